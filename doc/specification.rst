@@ -7,7 +7,63 @@ ports of a DisplayPort MST hub. One pipeline of slice lanes serves every
 stream. A lane changes context at each slice-line boundary, so the decoder is
 time-shared and keeps the state of every slice in SRAM between slice-lines.
 
-The block is hardened flat in ASAP7 as one level, ``cerknica_dsc``.
+The block is hardened flat in ASAP7 as one level, ``cerknica_dsc``, with
+about 50,000 cells and eight SRAM macros. There is no partition, so every
+budget of the requirements belongs to this level, the static IR-drop limit
+included.
+
+Units and pipeline
+------------------
+
+=====================  ====================================================  ======
+unit                   function                                              cells
+=====================  ====================================================  ======
+``dsc_ingress``        ``lnk_clk`` capture, 8-entry asynchronous FIFO of     4,000
+                       128-bit beats, chunk demultiplexer, 256-bit packer
+                       with a half-word register per stream
+``dsc_cbuf``           compressed buffer, 16 slots of 8 kbit in two          2,000
+                       256x256 macros, one writer and three lane readers
+``dsc_sched``          slice table, line credits, eligibility, lane          3,000
+                       allocation, swap sequencer, context-store port
+``dsc_lane``           bit fetch, entropy decode, rate control, ICH,         12,000
+                       prediction, inverse quantization, reconstruction,     each
+                       YCoCg-R to RGB
+``dsc_linestore``      five 256x256 macros interleaved by word, per-macro    3,000
+                       arbitration, read and write crossbar to the lanes
+``dsc_outrouter``      lane FIFOs, three tagged output lanes, credit         2,000
+                       capture
+``dsc_regs``           AHB-Lite slave, stream parameters, control and        3,000
+                       status, synchronizers to the core
+``dsc_clock_reset``    clock switch, scan clock muxes, reset                 200
+                       synchronizers, forwarded clock
+=====================  ====================================================  ======
+
+``NUM_LANES`` sets the number of slice lanes. We plan three (about 53,000
+cells with the estimates above), and four must also elaborate, so that the
+first synthesis can count both and keep the value nearest 50,000. There are
+always three output lanes, and decoder lane ``i`` feeds output lane ``i``
+when ``NUM_LANES`` is 3. About 14,000 cells are flops, most of them in the
+lanes' active and saved contexts (3,200 a lane), the prefetch buffers and the
+registered macro outputs.
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper
+(``dsc_sram_256x256``, ``dsc_sram_256x128``, ``dsc_clock_gate``,
+``dsc_sync``, ``dsc_reset_sync``).
+
+A lane decodes one pixel per cycle, so a group of three pixels takes three
+cycles. Its stages are:
+
+* bit fetch from a two-word prefetch buffer filled from the compressed buffer
+* entropy decode of one component unit per cycle (prefix, size and residuals)
+* rate control and inverse quantization
+* prediction and reconstruction, a two-stage loop of two 1.25 ns cycles
+* YCoCg-R to RGB conversion and the pixel FIFO of the output router
+
+The reconstruction loop (prediction from the left neighbour, residual add and
+two clamps) closes in two cycles because the left neighbour of a component is
+needed once per group. The previous line arrives from the line store six
+pixels a word, read ahead of the position, and the current line is written
+back in place once its old word has been read.
 
 Coding
 ------
@@ -216,3 +272,373 @@ mod 5`` at row ``w / 5``. Pixel ``p`` of a word (0 to 5) sits in bits ``38p +
 SLICE_WIDTH / 6)`` onwards, and pixel ``x`` of its line is pixel ``x mod 6``
 of its ``x / 6``-th word. The lane reads a word of the previous line before it
 writes the same word of the current line, so one copy of the line is kept.
+
+Memories
+--------
+
+=================  ========================  =============================================
+memory             macros                    use
+=================  ========================  =============================================
+compressed buffer  2 x ``fakeram7_256x256``  written by the ingress packer, read by the
+                                             lane that owns the slice
+context store      1 x ``fakeram_256x128``   slice context restored and saved by the
+                                             lanes, stream parameters of each slot
+line store         5 x ``fakeram7_256x256``  previous line read ahead and current line
+                                             written back by the lanes
+=================  ========================  =============================================
+
+The layouts of the three memories are given in the coding section above.
+Every macro is single-port. Its Liberty view is typical only, with 218 ps
+from clock to output and 50 ps setup and hold, so we derate it by 10% at
+sign-off and mark timing through the macros as an estimate. The wrapper
+registers the macro output, so read data is valid two cycles after the
+cycle in which ``ce`` is high (read on the first edge, registered on the
+second), and no logic sits between a macro output and a flop.
+
+Load on each port, with three lanes on 480-pixel slices at 12 bpp in
+``hr``:
+
+=================  ===============================================  ==========
+memory             accesses                                         load
+=================  ===============================================  ==========
+compressed buffer  ingress writes 0.20 words a cycle (40 Gbit/s at  0.21 of
+                   800 MHz), lanes read 3 x 12 / 256 words a cycle  two ports
+context store      16 reads and 13 writes a swap, one swap a lane   0.17
+                   every 516 cycles
+line store         one read and one write a lane every six pixels,  0.20 of
+                   spread over five macros by word address          each macro
+=================  ===============================================  ==========
+
+In ``lr`` the link writes the same 40 Gbit/s at half the clock, so the
+ingress share of the compressed buffer doubles to 0.39 words a cycle. Every
+other load stays the same per cycle.
+
+Scheduling and swap
+-------------------
+
+The scheduler holds up to 16 slices over at most four streams, with at most
+eight slices a line in one stream. Each stream has a credited line limit,
+which starts at zero and advances by one for each ``ck_out`` cycle in which
+its ``out_credit`` bit is high. Each slice keeps its own line number in its
+context. A slice-line is eligible when:
+
+* its stream is enabled
+* its line number is below its stream's credited line limit
+* its whole chunk is in the compressed buffer
+* its previous line has been written back to the line store
+* no lane owns the slice, and its last context write-back has finished
+
+Among eligible slice-lines the oldest line goes first, with round-robin among
+streams. A dispatch takes nothing from the credit count, so all slices of one
+line can run on one credit, and slice 0 of the next line waits for the next
+credit.
+
+A swap takes at most 36 core cycles from the last pixel of one slice-line to
+the first pixel of the next one on the same lane, when nothing else uses the
+context store. The lane copies its active context into a save buffer at the
+last pixel, restores the next slice from the context store (16 reads),
+refills its bit and line buffers and restarts. The save buffer is written
+back (13 writes) behind the restore, and the slice becomes eligible again
+once the write-back has finished.
+
+With 480-pixel slices each lane spends 480 + 36 = 516 cycles on a slice-line,
+which gives:
+
+======  ============================  ===========  ========
+mode    three lanes                   throughput   required
+======  ============================  ===========  ========
+``hr``  3 x 800 MHz x 480 / 516       2.23 Gpix/s  2.0
+``lr``  3 x 400 MHz x 480 / 516       1.12 Gpix/s  1.0
+======  ============================  ===========  ========
+
+The margin is 11.6% in both modes. The swap alone cuts the 2.4 Gpix/s peak
+of three lanes by 7%.
+
+Streams, limits and drops
+-------------------------
+
+A stream is enabled by ``S_CTRL.ENABLE``. The register block refuses the
+enable, keeps the stream disabled and reports the cause, unless:
+
+* every chunk fits its slot, so ``ceil(SLICE_WIDTH * BPP / 256)`` is at most
+  32 words (8,192 bits)
+* the line store holds every slice, so the sum of ``ceil(SLICE_WIDTH / 6)``
+  over all slices of all enabled and busy streams is at most 1,280 words
+* its slots and line-store words overlap none of an enabled or busy stream
+
+The line store keeps 7,680 pixels when slice widths are multiples of six, as
+with eight 480-pixel slices on a 3840-pixel line. With other widths the last
+word of each slice is partly used. Twelve 640-pixel slices, for example, need
+1,284 words and are refused.
+
+A stream that is disabled stops at its next slice-line boundary. Its slots
+and line-store words count as occupied until its lanes are idle and its last
+write-backs have finished, and its busy bit in ``STATUS`` stays high until
+then, also across ``hresetn``. An enable that needs any of those words is
+refused, so a new stream never gets storage that a stopping one still uses.
+
+Ingress packs each stream's beats into 256-bit words with a half-word
+register per stream, so streams never share a word. Every chunk starts on a
+word boundary of its slot, and the packer pads and writes the last word at
+each chunk end. Slot fill is counted in words.
+
+A stream is dropped until its next ``in_sof`` when:
+
+* its slot stays full for more than ``DROP_TIMEOUT`` link cycles
+* its beats arrive while it is disabled
+* a link or core reset has cut its picture (see resets)
+
+A drop sets the stream's bit in ``IRQ_STATUS`` and discards the partial chunk
+and the half-word. While a stream is dropped its beats are taken and thrown
+away, so one stalled stream never holds ``in_ready`` low for the others.
+Before the stream's next ``in_sof`` is taken, its slots hold only complete
+chunks, and every slice of the stream restarts at line 0 of the new picture.
+Tag bit 7 marks line 0, so the downstream side can discard the partial lines
+of the cut picture.
+
+Clocks and modes
+----------------
+
+=============  =============  =======  =========================================
+clock          source         period   drives
+=============  =============  =======  =========================================
+``ck_hr``      core PLL       1.25 ns  the core in mode ``hr``
+``ck_lp``      low-power PLL  2.5 ns   the core in mode ``lr``
+``lnk_clk``    link layer     3.2 ns   the link side of ingress
+``hclk``       fabric         5.0 ns   the AHB-Lite slave and the registers
+``scan_clk``   tester         10 ns    every register in mode ``shift``
+=============  =============  =======  =========================================
+
+The five clocks are asynchronous to each other. We sign off three modes,
+``hr`` and ``lr`` with ``ck_hr`` or ``ck_lp`` as the core clock, and
+``shift`` for scan shift.
+
+Clock switch and rate change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock is the output of a glitch-free switch between ``ck_hr`` and
+``ck_lp``, followed by a static test mux to ``scan_clk``. One tree behind the
+test mux drives every core register, the eight macros and ``ck_out``.
+
+``CTRL.RATE`` selects the rate (0 ``ck_hr``, 1 ``ck_lp``). A change under
+traffic runs in four steps:
+
+1. The new value is synchronized into the running clock by two flops.
+2. The running clock's enable falls on its next falling edge, so the output
+   stops low after a whole high phase.
+3. The stopped state is synchronized into the new clock by two flops.
+4. The new clock's enable rises on its next falling edge, so the first pulse
+   at the output is a whole high phase.
+
+A two-flop synchronizer is counted as three destination edges, because the
+first edge may miss a changing input. Measured from the register write to
+the first rising edge of the new clock at the switch output, the worst case
+is:
+
+===================================  ==================  ==================
+step                                 ``hr`` to ``lr``    ``lr`` to ``hr``
+===================================  ==================  ==================
+synchronize into the running clock   3 x 1.25 = 3.75 ns  3 x 2.5 = 7.5 ns
+stop on its falling edge             0.625 ns            1.25 ns
+synchronize into the new clock       3 x 2.5 = 7.5 ns    3 x 1.25 = 3.75 ns
+start, then first rising edge        2.5 ns              1.25 ns
+total                                14.4 ns             13.75 ns
+in ``ck_lp`` cycles                  5.75                5.5
+===================================  ==================  ==================
+
+The requirement is 12 ``ck_lp`` cycles (30 ns), so the margin is about six
+cycles. ``STATUS[1]`` is high while a change is in progress, and
+``IRQ_STATUS[8]`` is set when it completes. The core logic sees only missing
+edges, so no pixel is lost or repeated.
+
+Every pulse at the switch output is a whole phase of ``ck_hr`` (625 ps) or
+``ck_lp`` (1,250 ps), or a longer low time during a change. The 625 ps phase
+of ``ck_hr`` leaves only 25 ps of duty-cycle distortion against the 600 ps
+minimum pulse, so the switch uses cells with balanced rise and fall, and the
+constraints set a 600 ps minimum pulse width at its output.
+
+Scan clocking
+~~~~~~~~~~~~~
+
+In mode ``shift`` the static input ``scan_mode`` selects ``scan_clk`` at the
+test mux behind the switch and at test muxes in front of the ``lnk_clk`` and
+``hclk`` trees. Scan shift therefore needs only ``scan_clk`` running, and
+``ck_hr`` and ``ck_lp`` may be stopped on the tester. The switch's own flops
+and the reset synchronizers stay out of the chains.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+``ck_out`` is a branch of the core tree, driven at the east edge. It carries
+``ck_hr`` in ``hr``, ``ck_lp`` in ``lr`` and ``scan_clk`` in ``shift``, and
+stops low with the switch output during a rate change. The output lanes,
+``out_credit`` and ``out_credit_ready`` are timed against the ``ck_out`` pin.
+The tree builder balances the pin with the output and credit registers,
+because a pin that arrives far from their mean arrival fails output hold.
+
+Resets
+------
+
+Each domain has its own reset. A reset is asserted asynchronously at the
+pin and reaches the logic through a synchronizer in its own domain.
+
+==============  ===========  =============================================
+reset           domain       synchronizer
+==============  ===========  =============================================
+``core_rst_n``  core clock   two flops on the selected core clock, which
+                             assert and release the reset on a clock edge
+``lnk_rst_n``   ``lnk_clk``  ``dsc_reset_sync``, released on ``lnk_clk``
+``hresetn``     ``hclk``     ``dsc_reset_sync``, released on ``hclk``
+==============  ===========  =============================================
+
+Core control registers reset synchronously from the registered core reset,
+and datapath registers have no reset. Only the reset synchronizers and the
+switch's own flops reset asynchronously, because the ASAP7 scan flop
+(``SDFH``) has no reset pin.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* The selected core clock keeps running, so the synchronous resets act. The
+  switch never changes its output on a reset edge.
+* ``out_valid`` is reset synchronously from the registered reset, so it
+  falls and later rises only on core clock edges, which are ``ck_out``
+  edges, and no pixel leaves during reset.
+* ``out_credit_ready`` is low during core reset and for two ``ck_out``
+  cycles after it. Credit pulses in that time are ignored, and every credited
+  line limit restarts at zero. The downstream side resets its credit state
+  with ``core_rst_n`` and issues its first credit only after it has sampled
+  ``out_credit_ready`` high.
+* Both pointers of the ingress FIFO are cleared, the reset being
+  synchronized into the link domain. ``in_ready`` stays low until both sides
+  are out of reset, and every stream is dropped until its next ``in_sof``.
+* The registers keep their values, so enabled streams stay enabled and
+  restart with their next picture. AHB accesses to core-side state during
+  core reset complete with the response given in the interface
+  specification, and ``STATUS[8]`` reads 1.
+
+Link reset alone
+~~~~~~~~~~~~~~~~
+
+* Both pointers of the ingress FIFO are cleared, the reset being
+  synchronized into the core. ``in_ready`` stays low until both sides are
+  out of reset.
+* Every stream is dropped until its next ``in_sof``, as described under
+  drops. The core goes on decoding the complete chunks already in the
+  compressed buffer.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+* The registers return to their reset values, which disables every stream.
+  Each stream stops at its next slice-line boundary, and its busy bit shows
+  when its storage is free.
+* ``CTRL.RATE`` returns to 0, so a core that ran on ``ck_lp`` changes to
+  ``ck_hr`` by the normal sequence.
+* ``IRQ_STATUS`` clears, so ``irq`` falls.
+
+Protocol models
+---------------
+
+The slice ownership and swap protocol (scheduler, lanes, context store, line
+store and credits) is model-checked in Murphi before the scheduler RTL is
+written. ``make model`` runs the models outside CI.
+
+* The message model has two streams, two slices of one stream, two lanes and
+  one line credit.
+* The swap model follows the swap pipeline cycle by cycle, with the save
+  buffer and the context store's single port.
+
+Both check ownership, context data, order, credits and deadlock.
+
+Floorplan
+---------
+
+The outline follows from the cell count and the macros:
+
+=========================  ===============================  ===========
+item                       derivation                       size
+=========================  ===============================  ===========
+flops after scan           14,000 x 0.35 um2                4,900 um2
+other cells                39,000 x 0.125 um2               4,875 um2
+standard cells             sum, rounded                     9,800 um2
+256x256 macros             7 x 33.25 x 84.0 um              19,551 um2
+256x128 macro              16.72 x 84.0 um                  1,404 um2
+macros                     sum                              20,955 um2
+core                       (9,800 + 20,955) / 0.53          58,000 um2
+outline                    1.4:1                            285 x 204 um
+=========================  ===============================  ===========
+
+Utilization counts the macros as placed area. With 2 um halos the
+standard cells fill about 30% of the area left outside the macros, which
+leaves room for the wide buses around them. The outline is fixed from the
+first synthesis count.
+
+* The compressed buffer is a column near the west edge, both macros with
+  their pins facing east to the ingress packer and the lanes' bit fetch. The
+  two macros take 168 um of the 204 um height. The link-side FIFO sits
+  between the column and the west pins, and its read port crosses in the gap
+  between the two macros.
+* The line store is a row of five macros along the south edge, 166 um of
+  macro width, with their pins facing the lanes through channels of at least
+  10 um. The crossbar registers sit in the band just above the row.
+* The context store sits on the north side next to the scheduler, pins
+  facing it.
+* The lanes run west to east between the compressed buffer and the output
+  router in three stripes, entropy decode on the west and reconstruction on
+  the east.
+* The output router and the ``ck_out`` driver sit at the east edge, the
+  register block at the north edge centre, and the clock switch at the
+  centre of the core registers.
+
+Macros keep N or MY orientation, because their M4 pins must lie on a
+vertical edge. Each has a 2 um halo, and channels narrower than 20 um get
+soft blockages.
+
+A line-store macro connects 467 of its 523 pins (228 read bits, 228 write
+bits, address, enables and clock) on one 84 um edge. A 10 um channel holds
+277 M3 and 208 M5 tracks, and the macros block only M1 to M4, so the buses
+can also leave over the macro on M5 to M7.
+
+Signal routing uses M2 to M7. A third of the M7 tracks is reserved for the
+upstream PHY buses that cross the block at the top level:
+
+=========================  ==========================  =============
+item                       derivation                  size
+=========================  ==========================  =============
+M7 pitch (vertical)        technology LEF              64 nm
+reserved band              64 tracks                   4.096 um
+period                     192 tracks                  12.288 um
+free between bands         128 tracks                  8.192 um
+tracks across 285 um       285 / 0.064                 4,453
+reserved tracks            one third                   about 1,484
+=========================  ==========================  =============
+
+The bands are covered by routing blockages that neither signal wires nor
+supply straps may use.
+
+Power grid
+----------
+
+The grid has M1 rails, M2 followpins, M5 and M6 straps over the whole core
+and over the macros (their supply pins are M4 stripes), and M7 straps
+between the reserved bands, which are the block's supply pins. Static IR
+drop is at most 2.5% on each of VDD and VSS (17.5 mV at the nominal 0.7 V),
+fed over the M7 pins. The block takes the whole 2.5%, because it has no
+partition. The macros add 7 x 3.0 + 1.5 = 22.5 mW to the cell power of the
+workload.
+
+Clock tree and scan
+-------------------
+
+The switch drives one tree to every core register, the eight macros and the
+``ck_out`` port. Skew at the core registers is at most 80 ps, and insertion
+delay from ``ck_hr`` or ``ck_lp`` through the switch is at most 350 ps, in
+both modes. The tree runs on M5 and M6 with double spacing. Clock gates stop
+idle lanes and the save buffers. ``lnk_clk`` and ``hclk`` have trees of
+their own behind their test muxes.
+
+There are eight scan chains: six in the core domain, one in the link domain
+and one in the fabric domain, so no chain crosses a domain and no lockup
+latch is needed. ``scan_out`` is tied low in the RTL, and the chains are
+inserted after synthesis. SLVT cells are at most 28% of all cells.
