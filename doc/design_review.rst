@@ -1,0 +1,154 @@
+Cerknica-DSC design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it against the requirements: areas and pin counts against the floorplan,
+budgets across clocks and corners, the clock and power plans, and the
+design's own hazards. Every fault below was shown with a failing case, and
+the plan was fixed as stated before the RTL was written. A second review of
+the fixed plan added the last five rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Credits counted per stream but spent per slice-line. Taking one credit
+       at dispatch leaves slices 1 to 7 of line 0 waiting forever, and taking
+       it at line end lets slice 0 of line 1 start while the downstream has
+       room for line 0 only.
+     - high
+     - Each stream keeps a credited line limit that every ``out_credit``
+       pulse advances, each slice its own line number, and a slice-line is
+       eligible while its line number is below the limit.
+     - planned
+   * - 2
+     - A 960-pixel slice at 12 bpp needs 11,520 bits against an 8,192-bit
+       slot. The chunk never becomes whole, the slice never runs, and the
+       full slot stops the link for every stream.
+     - high
+     - The enable is refused unless ``ceil(width * bpp / 256)`` is at most
+       32 words, with an error status.
+     - planned
+   * - 3
+     - A stream without credits, or disabled in mid-picture, fills its slot
+       and holds ``in_ready`` low, so every other stream underruns.
+     - high
+     - A stream whose slot stays full beyond ``DROP_TIMEOUT`` link cycles,
+       or whose beats arrive while it is disabled, is dropped until its
+       next ``in_sof`` and flagged.
+     - planned
+   * - 4
+     - An asynchronous reset of the clock switch cuts the running clock in
+       mid-phase (a 0.3 ns pulse) while ``out_valid`` is high, so the
+       downstream can store a pixel twice.
+     - high
+     - The switch reset enters through its per-clock synchronizers and the
+       selected clock keeps running through core reset. The core reset is
+       asserted and released on a core clock edge (row 15).
+     - planned
+   * - 5
+     - A reset of one side of the ingress FIFO leaves its pointers apart
+       (write pointer 0 against read pointer 10), stale beats are popped and
+       every later chunk of the stream lands at the wrong offset.
+     - high
+     - Either reset clears both pointers, synchronized into the other
+       domain. ``in_ready`` stays low until both sides are out of reset, and
+       every stream is dropped until its next ``in_sof``.
+     - planned
+   * - 6
+     - Credits are lost or doubled across a core reset alone. Pulses during
+       a 10 us reset are missed, and a count reset to 2 doubles after a
+       short one.
+     - high
+     - Credit counts restart at zero and pulses during core reset are
+       ignored. The downstream resets its credit state with ``core_rst_n``
+       and issues its credits again (row 12).
+     - planned
+   * - 7
+     - Twelve word-aligned 640-pixel slices need 1,284 line-store words
+       against 1,280, and the row address wraps onto the previous line of
+       slice 0.
+     - high
+     - The enable is refused unless the sum of ``ceil(width / 6)`` over all
+       slices in use is at most 1,280 words.
+     - planned
+   * - 8
+     - A 45-beat chunk ends in half a 256-bit word. A shared packer either
+       holds the last beat for a whole line or packs two streams into one
+       word.
+     - medium
+     - A half-word register per stream. Every chunk starts on a word
+       boundary, the last word is padded and written at each chunk end, and
+       slot fill is counted in words.
+     - planned
+   * - 9
+     - The cell area of the first outline left out the 14,000 flops that the
+       plan implies, so 280 x 200 um is 55% utilized instead of 53%.
+     - medium
+     - Outline 285 x 204 um from 9,800 um2 of cells, to be fixed by the
+       first synthesis count.
+     - planned
+   * - 10
+     - The 625 ps phase of ``ck_hr`` leaves 25 ps of duty-cycle distortion
+       against the 600 ps minimum pulse.
+     - medium
+     - A 600 ps minimum pulse width is constrained at the switch output,
+       and the switch uses cells with balanced rise and fall.
+     - planned
+   * - 11
+     - A link reset after 20 beats of slice 4, line 500 leaves 10 stale
+       words in slot 4, slices 0 to 3 at line 501 and slices 4 to 7 at line
+       500. At the next ``in_sof`` new words follow the stale ones and the
+       lane decodes a mixture. An overflow drop leaves the same partial
+       chunk.
+     - high
+     - A drop or reset discards the partial chunk and the half-word. Before
+       the next ``in_sof`` is taken the stream's slots hold only complete
+       chunks, and all its slices restart at line 0, which tag bit 7 marks.
+     - planned
+   * - 12
+     - A credit sent in the first cycles after core reset can be missed, and
+       the stream then waits forever.
+     - high
+     - Output ``out_credit_ready`` is low in core reset and for two cycles
+       after it, and the downstream issues credits only after sampling it
+       high.
+     - planned
+   * - 13
+     - With the functional clocks stopped on the tester the core scan
+       chains get no clock.
+     - high
+     - ``scan_mode`` selects ``scan_clk`` at a static test mux after the
+       ``ck_hr`` and ``ck_lp`` switch.
+     - planned
+   * - 14
+     - A new stream can be given slots or line-store words that a lane of a
+       just disabled stream still reads or writes.
+     - high
+     - A disabled stream's storage counts as occupied until its lanes and
+       write-backs finish, a conflicting enable is refused, and ``STATUS``
+       shows a busy bit per stream, also after ``hresetn``.
+     - planned
+   * - 15
+     - ``out_valid`` gated by the asynchronous core reset can fall between
+       ``ck_out`` edges and corrupt the downstream FIFO.
+     - high
+     - The core reset is asserted and released through its synchronizer,
+       so ``out_valid`` changes only on ``ck_out`` edges, and the
+       constraints time it from ``ck_out``.
+     - planned
+
+The first review also checked, and found sound, the throughput (2.23 Gpix/s
+in ``hr`` and 1.12 in ``lr``), the swap schedule (about 28 to 30 cycles
+against 36), the context-store load with colliding swaps, the bandwidth of
+the line store and the compressed buffer, the memory maps, the rate change
+(about 5 to 8 ``ck_lp`` cycles against 12), the port budgets, the macro read
+slack, the pins per edge, the M7 reservation and the routing capacity across
+the line-store row. Static IR drop was not checked, because the plan gives
+no grid resistances.
