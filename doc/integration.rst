@@ -1,0 +1,139 @@
+Cerknica-DSC integration notes
+==============================
+
+``cerknica_dsc`` is hardened flat in ASAP7 and placed in the hub as one
+macro, about 285 x 204 um, with its pins on M4 to M7. Ingress pins are on
+the west edge, output pins and ``ck_out`` on the east, AHB-Lite on the north,
+and clocks, resets and scan on the south. The ports, registers and their
+timing are given in the interface specification. These notes give the rules
+that the chip around the block must keep.
+
+Clocks
+------
+
+=============  =======  ===================================================
+clock          period   rule at the chip
+=============  =======  ===================================================
+``ck_hr``      1.25 ns  from the core PLL, asynchronous to the others
+``ck_lp``      2.5 ns   from the low-power PLL, asynchronous to the others
+``lnk_clk``    3.2 ns   the link layer's clock, the one its ingress beats
+                        are launched on
+``hclk``       5.0 ns   the fabric clock of the AHB-Lite master
+``scan_clk``   10 ns    from the tester, used in scan shift only
+=============  =======  ===================================================
+
+* ``ck_hr`` and ``ck_lp`` must both run while ``CTRL.RATE`` changes, because
+  the switch stops the old clock and starts the new one on their own edges.
+  A change to a clock that is stopped completes only once that clock runs,
+  and the core clock is stopped until then.
+* The core clock selected by ``CTRL.RATE`` must run while ``core_rst_n`` is
+  low, because the core reset is applied through a synchronizer on it.
+* ``scan_mode`` and ``scan_en`` are tied low in functional use.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+``ck_out`` leaves the east edge next to the output lanes. It is a branch of
+the core tree, so it runs at 800 MHz in ``hr`` and 400 MHz in ``lr``,
+carries ``scan_clk`` in scan shift, and stops low for up to about 10 ns
+during a rate change before it resumes at the new rate. The output router
+writes its FIFOs on ``ck_out``, so its logic must take both rates and the
+missing edges of a change.
+
+Every output lane signal, ``out_credit`` and ``out_credit_ready`` is timed
+against the ``ck_out`` pin. The block meets the budgets below at its pins,
+and the chip wiring between the block and the output router must fit in what
+is left of the cycle:
+
+======  ===============================  ===============================
+mode    block outputs settle at the pin  block inputs must arrive at the
+        within this time after the       pin within this time after the
+        ``ck_out`` edge                  ``ck_out`` edge
+======  ===============================  ===============================
+``hr``  1.25 - 0.56 = 0.69 ns            0.5 ns
+``lr``  2.5 - 1.12 = 1.38 ns             1.0 ns
+======  ===============================  ===============================
+
+``ck_out`` and the output bus should be routed side by side to the output
+router so that their delays track.
+
+Resets
+------
+
+Each reset may be asserted at any time. The block synchronizes it into its
+own domain, and no port accepts a transfer while the logic behind it is in
+reset. What each reset alone does is given in the specification under
+resets. In short:
+
+==============  ===========================================================
+reset           seen at the ports
+==============  ===========================================================
+``core_rst_n``  ``out_valid`` and ``out_credit_ready`` low, ``in_ready``
+                low, credits ignored, every stream waits for its next
+                ``in_sof``, registers keep their values
+``lnk_rst_n``   ``in_ready`` low, every stream waits for its next
+                ``in_sof``, decoding of complete chunks goes on
+``hresetn``     registers to their reset values, every stream disabled at
+                its next slice-line boundary, ``CTRL.RATE`` back to
+                ``ck_hr``
+==============  ===========================================================
+
+The link layer should restart each stream with a new picture after a link
+or core reset, since beats before the next ``in_sof`` are dropped.
+
+Downstream credits
+~~~~~~~~~~~~~~~~~~
+
+The output router grants line credits to the decoder on ``out_credit``, one
+bit per stream. Each ``ck_out`` cycle in which a bit is high grants one line
+of that stream (every slice of the line). The decoder counts credits only
+while ``out_credit_ready`` is high, so the output router must:
+
+* reset its credit state for every stream whenever ``core_rst_n`` is low
+* issue its first credit only after it has sampled ``out_credit_ready``
+  high on ``ck_out``
+* issue one credit for each line that it can hold, and one more each time
+  it frees a line
+
+A credit issued while ``out_credit_ready`` is low is lost. Tag bit 7 marks
+line 0 of a picture, so the output router can discard the partial lines of a
+picture that a reset or a drop has cut.
+
+M7 reservation
+--------------
+
+A third of the M7 tracks belongs to the upstream PHY buses that cross the
+block at the top level. M7 runs vertically at a 64 nm pitch, and the block
+leaves vertical bands of 64 tracks (4.096 um) every 192 tracks (12.288 um)
+free of signal wires and supply straps. The 128 tracks (8.192 um) between
+two bands carry the block's M7 wiring and its supply pins. Across the
+285 um width there are about 23 bands, about 1,484 tracks.
+
+Supply pins and IR drop
+-----------------------
+
+VDD and VSS are M7 straps between the reserved bands, and the chip grid
+must connect to them from M8. Static IR drop inside the block is at most
+2.5% on each rail, fed over these pins, with 3.0 mW for each of the seven
+256x256 macros and 1.5 mW for the 256x128. The block has no partition, so
+it uses the whole 2.5% that the requirements give. The drop of the chip
+grid down to the M7 pins adds to it and must be budgeted at the chip level.
+
+Scan
+----
+
+=============  =============================================================
+port           use
+=============  =============================================================
+``scan_mode``  held high for the whole test, selects ``scan_clk`` for
+               every register of the three domains
+``scan_en``    high to shift, low to capture
+``scan_clk``   100 MHz shift clock, the only clock the test needs
+``scan_in``    eight chain inputs
+``scan_out``   eight chain outputs
+=============  =============================================================
+
+Six chains are in the core domain, one in the link domain and one in the
+fabric domain. No chain crosses a domain, so the chains need no lockup
+latches. The reset synchronizers and the clock switch's own flops are not
+on the chains.
