@@ -188,6 +188,18 @@ Streams and credits
 * Credit pulses while ``out_credit_ready`` is low are ignored. The credited
   line limits restart at zero after core reset.
 
+Shared memories
+~~~~~~~~~~~~~~~
+
+* Line store. Each of the five macros has its own round-robin arbiter over
+  the read and the write request of every lane (six requesters with three
+  lanes). A request is held until it is granted, one access per macro is
+  granted a cycle, and a read returns its word three cycles after its
+  grant. A request waits at most ``2 * NUM_LANES`` cycles. Two lanes never
+  address one word, because every word belongs to one slice, a slice has one
+  owner, and a slice becomes eligible only after its previous line has been
+  written back.
+
 Port timing
 -----------
 
@@ -200,12 +212,26 @@ ports                      mode        input delay  output delay  reference
 =========================  ==========  ===========  ============  ======================
 ``in_valid``, ``in_data``  ``hr``,     1.6 ns                     ``lnk_clk``
 ``in_stream``, ``in_sof``  ``lr``
+``in_ready``               ``hr``,                  1.6 ns        ``lnk_clk``
+                           ``lr``
 AHB-Lite inputs            ``hr``,     2.5 ns                     ``hclk``
                            ``lr``
 ``hreadyout``, ``hrdata``  ``hr``,                  2.25 ns       ``hclk``
-``hresp``                  ``lr``
+``hresp``, ``irq``         ``lr``
 ``out_*``                  ``hr``      0.5 ns       0.56 ns       ``ck_out`` at its pin
 ``out_*``                  ``lr``      1.0 ns       1.12 ns       ``ck_out`` at its pin
+``scan_in``, ``scan_en``   ``shift``   4.0 ns                     ``scan_clk``
+``scan_out``               ``shift``                4.0 ns        ``scan_clk``
+every other port           ``shift``   4.0 ns       4.0 ns        ``scan_clk``
 =========================  ==========  ===========  ============  ======================
 
 The ``out_*`` budgets cover ``out_credit`` and ``out_credit_ready``.
+References other than ``ck_out`` are the mean arrival of the clock at the
+block's registers. Minimum delays are 0 on every port, for hold.
+
+* ``core_rst_n``, ``lnk_rst_n`` and ``hresetn`` are asynchronous. Their
+  paths to the first synchronizer flop are bounded by a maximum delay and
+  have no input delay.
+* ``scan_mode`` is static and set by case analysis in each mode.
+* Inputs are driven by ``BUFx2_ASAP7_75t_R``, clock inputs by
+  ``BUFx4_ASAP7_75t_R``, and every output drives 3 fF.
