@@ -1,0 +1,133 @@
+// Group hold, YCoCg-R to RGB conversion and pixel output of a lane.
+module dsc_lane_output
+  import dsc_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+
+  // GROUP IN
+  input  logic                     load,
+  input  logic [2:0][PIX_BITS-1:0] load_pixel,
+  input  logic [TAG_BITS-1:0]      load_tag,     // first and last bits mark the group
+  output logic                     load_ready,
+
+  // PIXELS
+  output logic                     pix_valid,
+  input  logic                     pix_ready,
+  output logic [RGB_BITS-1:0]      pix_data,
+  output logic [TAG_BITS-1:0]      pix_tag,
+  output logic                     last_sent     // one cycle: last pixel of a line taken
+);
+
+  // GROUP HOLD
+  logic [2:0][PIX_BITS-1:0] hold_pixel;
+  logic [TAG_BITS-1:0]      hold_tag;
+  logic [1:0]               hold_count;
+  logic [1:0]               hold_next;
+  logic                     take;
+
+  // CONVERSION STAGE
+  logic                     convert_valid;
+  logic signed [13:0]       convert_t;
+  logic signed [12:0]       convert_co;
+  logic signed [12:0]       convert_cg;
+  logic [TAG_BITS-1:0]      convert_tag;
+  logic                     convert_ready;
+  logic                     out_ready;
+
+  assign out_ready = !pix_valid || pix_ready;
+  assign convert_ready = !convert_valid || out_ready;
+  assign take = (hold_count != 2'd0) && convert_ready;
+  assign load_ready = (hold_count == 2'd0) || (hold_count == 2'd1 && take);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_count <= 2'd0;
+      hold_next <= 2'd0;
+    end else if (load) begin
+      hold_count <= 2'd3;
+      hold_next <= 2'd0;
+    end else if (take) begin
+      hold_count <= hold_count - 2'd1;
+      hold_next <= hold_next + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      hold_pixel <= load_pixel;
+      hold_tag <= load_tag;
+    end
+  end
+
+  // FIRST STAGE: t = Y - (Cg >>> 1)
+  logic [PIX_BITS-1:0] pixel;
+  logic [TAG_BITS-1:0] tag;
+
+  always_comb begin
+    case (hold_next)
+      2'd0:    pixel = hold_pixel[0];
+      2'd1:    pixel = hold_pixel[1];
+      default: pixel = hold_pixel[2];
+    endcase
+    tag = hold_tag;
+    tag[TAG_FIRST] = hold_tag[TAG_FIRST] && (hold_next == 2'd0);
+    tag[TAG_LAST] = hold_tag[TAG_LAST] && (hold_next == 2'd2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      convert_valid <= 1'b0;
+    end else if (convert_ready) begin
+      convert_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      convert_t <= $signed({2'b00, pixel[37:26]}) - 14'($signed(pixel[12:0]) >>> 1);
+      convert_co <= pixel[25:13];
+      convert_cg <= pixel[12:0];
+      convert_tag <= tag;
+    end
+  end
+
+  // SECOND STAGE: G, B, R AND CLAMPS
+  logic signed [14:0] green;
+  logic signed [14:0] blue;
+  logic signed [14:0] red;
+
+  function automatic logic [11:0] clamp_rgb(input logic signed [14:0] value);
+    if (value < 0) begin
+      return 12'd0;
+    end
+    if (value > 15'sd4095) begin
+      return 12'd4095;
+    end
+    return value[11:0];
+  endfunction
+
+  always_comb begin
+    green = 15'(convert_t) + 15'(convert_cg);
+    blue = 15'(convert_t) - 15'(convert_co >>> 1);
+    red = blue + 15'(convert_co);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pix_valid <= 1'b0;
+    end else if (out_ready) begin
+      pix_valid <= convert_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_ready && convert_valid) begin
+      pix_data <= {clamp_rgb(red), clamp_rgb(green), clamp_rgb(blue)};
+      pix_tag <= convert_tag;
+    end
+  end
+
+  assign last_sent = pix_valid && pix_ready && pix_tag[TAG_LAST];
+
+endmodule
