@@ -1,0 +1,395 @@
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import dsc_model as model
+import gen_cases
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+# HAND-MADE STREAMS
+def field(value, size):
+    return format(value & ((1 << size) - 1), "0%db" % size) if size else ""
+
+
+def prefix(u):
+    return "1" * u + "0"
+
+
+def unit(u, size, residuals):
+    return prefix(u) + "".join(field(q, size) for q in residuals)
+
+
+def decode(bits, width, bpp=8, context=None, above=None):
+    chunk_bits = model.chunk_beats(width, bpp) * model.BEAT_BITS
+    assert len(bits) <= chunk_bits
+    chunk = int(bits.ljust(chunk_bits, "0"), 2)
+    context = context or model.Context()
+    records = []
+    recon = model.decode_slice_line(chunk, chunk_bits, width, bpp, context, above, records)
+    return recon, records, context
+
+
+def flat_above(width, pixel):
+    return [pixel] * width
+
+
+# COLOR SPACE
+def test_color_transform_is_lossless():
+    rnd = random.Random(1)
+    corners = [(r, g, b) for r in (0, 4095) for g in (0, 4095) for b in (0, 4095)]
+    for pixel in corners + [tuple(rnd.randrange(4096) for c in range(3)) for k in range(2000)]:
+        y, co, cg = model.rgb_to_ycocg(pixel)
+        assert 0 <= y <= 4095 and -4095 <= co <= 4095 and -4095 <= cg <= 4095
+        assert model.ycocg_to_rgb((y, co, cg)) == pixel
+
+
+def test_rgb_clamp():
+    assert model.inverse_transform((4095, 4095, 4095)) == (4096, 6143, 1)
+    assert model.ycocg_to_rgb((4095, 4095, 4095)) == (4095, 4095, 1)
+    assert model.ycocg_to_rgb((0, -4095, -4095)) == (1, 0, 4095)
+
+
+def test_pixel_packing():
+    assert model.pack_pixel((4095, -1, 1)) == (4095 << 26) | (0x1FFF << 13) | 1
+    assert model.pack_pixel((2048, 0, 0)) == 2048 << 26
+
+
+# SIZES AND RATE CONTROL
+def test_chunk_sizes():
+    assert model.chunk_beats(480, 12) == 45
+    assert model.chunk_words(480, 12) == 23
+    assert model.chunk_beats(48, 8) == 3
+    assert model.chunk_words(48, 8) == 2
+    assert model.chunk_words(960, 12) == 45
+
+
+def test_qp_rule():
+    table = {-1024: 0, -1: 0, 0: 0, 1: 1, 32: 1, 33: 2, 64: 2, 65: 3, 288: 9, 289: 10, 320: 10, 321: 11,
+             4095: 11}
+    for fullness, qp in table.items():
+        assert model.qp_of(fullness) == qp
+
+
+def test_prefix_table():
+    changes = [model.size_change(u) for u in range(16)]
+    assert changes == [0, 1, -1, 2, -2, 3, -3, 4, -4, 5, -5, 6, -6, 7, -7, 8]
+    for u in range(16):
+        assert model.prefix_of(changes[u]) == u
+
+
+# BIT-LEVEL DECODE
+def test_mmap_first_line():
+    bits = "00" + unit(1, 1, [-1, 0, -1]) + unit(0, 0, []) + unit(3, 2, [1, -2, -1])
+    recon, records, context = decode(bits, 3)
+    assert recon == [(2047, 0, 1), (2048, 0, -2), (2047, 0, -1)]
+    assert context.sp == [1, 0, 2]
+    assert records[0]["bits"] == len(bits) == 2 + 5 + 1 + 10
+    assert context.fullness == len(bits) - 24
+    assert context.ich[:4] == [(2047, 0, -1), (2048, 0, -2), (2047, 0, 1), (2048, 0, 0)]
+    assert records[0]["rgb"][0] == model.ycocg_to_rgb((2047, 0, 1))
+
+
+def test_mmap_median_and_left_neighbour():
+    # Group 1 takes L from pixel 2 of group 0 for all three pixels.
+    above = [(100, 0, 0), (100, 0, 0), (100, 0, 0), (400, 0, 0), (100, 0, 0), (900, 0, 0)]
+    zero = unit(0, 0, [])
+    bits = "00" + unit(15, 8, [50, 60, 70]) + zero + zero + "00" + zero + zero + zero
+    recon, records, context = decode(bits, 6, bpp=12, above=above)
+    assert [p[0] for p in recon[:3]] == [150, 160, 170]
+    # x=3: median(170, 400, 470), x=4: median(170, 100, -130), x=5: median(170, 900, 970)
+    assert [p[0] for p in recon[3:]] == [400, 100, 900]
+
+
+def test_gradient_clamp_is_flagged():
+    above = [(4095, 0, 0), (4095, 0, 0), (4095, 0, 0), (0, 0, 0), (4095, 0, 0), (4095, 0, 0)]
+    zero = unit(0, 0, [])
+    bits = "00" + zero * 3 + "00" + zero * 3
+    recon, records, context = decode(bits, 6, bpp=12, above=above)
+    assert ("gradient", 0, "high") in records[1]["clamps"]
+    assert recon[4][0] == 4095
+
+
+def test_result_clamp():
+    # Y predicts 4095 and adds 127; Co predicts 0 and adds -128 << qp in the second line.
+    context = model.Context()
+    context.fullness = 321
+    above = flat_above(3, (4095, -4000, 0))
+    bits = "00" + unit(15, 8, [127, 0, 0]) + unit(15, 8, [-128, 0, 0]) + unit(0, 0, [])
+    recon, records, context = decode(bits, 3, bpp=12, context=context, above=above)
+    assert records[0]["qp"] == 11
+    assert recon[0] == (4095, -4095, 0)
+    assert ("result", 0, "high") in records[0]["clamps"]
+    assert ("result", 1, "low") in records[0]["clamps"]
+
+
+def test_bp_left_edge_and_distance():
+    above = [(1000 + x, 0, 0) for x in range(9)]
+    zero = unit(0, 0, [])
+    group0 = "01" + "00" + unit(15, 8, [1, 2, 3]) + zero + zero
+    group1 = "01" + "11" + unit(0, 8, [0, 0, 0]) + zero + zero
+    group2 = "01" + "00" + unit(0, 8, [10, 20, 30]) + zero + zero
+    recon, records, context = decode(group0 + group1 + group2, 9, bpp=20, above=above)
+    # Group 0 and group 1 (d = 6) reach left of the slice and read A[x].
+    assert [p[0] for p in recon[:3]] == [1001, 1003, 1005]
+    assert [p[0] for p in recon[3:6]] == [1003, 1004, 1005]
+    # Group 2 (d = 3) reads R[x - 3].
+    assert [p[0] for p in recon[6:]] == [1013, 1024, 1035]
+    assert [r["v"] for r in records] == [0, 3, 0]
+    assert records[0]["bits"] == 4 + 16 + 24 + 2
+    assert max(r["qp"] for r in records) == 0
+
+
+@pytest.mark.parametrize("v", range(4))
+def test_bp_each_distance(v):
+    # Three MMAP groups over a zero line give Y = 10 to 90, then BP copies from x - 3 - v.
+    width = 12
+    above = [(0, 0, 0)] * width
+    zero = unit(0, 0, [])
+    values = [10 * (x + 1) for x in range(9)]
+    bits = "00" + unit(15, 8, values[0:3]) + zero + zero
+    bits += "00" + unit(0, 8, [v - 30 for v in values[3:6]]) + zero + zero
+    bits += "00" + unit(0, 8, [v - 60 for v in values[6:9]]) + zero + zero
+    bits += "01" + field(v, 2) + unit(0, 8, [0, 0, 0]) + zero + zero
+    recon, records, context = decode(bits, width, bpp=16, above=above)
+    assert [p[0] for p in recon[:9]] == values
+    distance = 3 + v
+    assert [p[0] for p in recon[9:]] == [values[x - distance] for x in range(9, 12)]
+
+
+def test_mpp():
+    above = flat_above(3, (100, 50, -50))
+    bits = "10" + unit(1, 1, [-1, 0, 0]) + unit(0, 0, []) + unit(3, 2, [1, 1, 1])
+    recon, records, context = decode(bits, 3, above=above)
+    assert recon == [(2047, 0, 1), (2048, 0, 1), (2048, 0, 1)]
+
+
+def test_ich_indices_and_history():
+    context = model.Context()
+    context.ich = [(k * 100, k, -k) for k in range(32)]
+    above = flat_above(6, (0, 0, 0))
+    zero = unit(0, 0, [])
+    bits = "11" + field(5, 5) + field(0, 5) + field(31, 5) + "11" + field(0, 5) + field(3, 5) + field(2, 5)
+    recon, records, context = decode(bits, 6, context=context, above=above)
+    assert recon[:3] == [(500, 5, -5), (0, 0, 0), (3100, 31, -31)]
+    # The second group sees the first group's pixels as entries 0 to 2 and the old entry 0 as entry 3.
+    assert recon[3:] == [(3100, 31, -31), (0, 0, 0), (500, 5, -5)]
+    assert records[0]["bits"] == 17
+    assert context.ich[:6] == [(500, 5, -5), (0, 0, 0), (3100, 31, -31), (3100, 31, -31), (0, 0, 0),
+                               (500, 5, -5)]
+    assert context.ich[6] == (0, 0, 0) and context.ich[31] == (2500, 25, -25)
+    assert context.sp == [0, 0, 0]
+
+
+@pytest.mark.parametrize("u", range(16))
+def test_each_prefix_change(u):
+    # Every change from -7 to +8 is reachable from 7, except +8, which needs 6.
+    start = 6 if u == 15 else 7
+    context = model.Context()
+    context.sp = [start, 7, 7]
+    size = start + model.size_change(u)
+    residuals = [-(1 << (size - 1)), 0, (1 << (size - 1)) - 1] if size else []
+    bits = "10" + unit(u, size, residuals) + unit(0, 7, [0, 0, 0]) + unit(0, 7, [0, 0, 0])
+    recon, records, context = decode(bits, 3, bpp=31, context=context, above=flat_above(3, (0, 0, 0)))
+    assert context.sp == [size, 7, 7]
+    assert records[0]["units"][0]["residuals"] == (residuals or [0, 0, 0])
+    assert records[0]["bits"] == len(bits)
+
+
+def test_size_zero_and_fourteen():
+    context = model.Context()
+    context.sp = [0, 6, 0]
+    bits = "10" + unit(0, 0, []) + unit(15, 14, [-8192, 8191, 0]) + unit(0, 0, [])
+    recon, records, context = decode(bits, 3, bpp=31, context=context, above=flat_above(3, (0, 0, 0)))
+    assert records[0]["units"][1]["residuals"] == [-8192, 8191, 0]
+    assert recon == [(2048, -4095, 0), (2048, 4095, 0), (2048, 0, 0)]
+    assert records[0]["bits"] == 2 + 1 + 16 + 42 + 1
+
+
+def test_invalid_streams_raise():
+    with pytest.raises(model.DecodeError):
+        decode("00" + "1" * 16 + "0", 3)
+    with pytest.raises(model.DecodeError):
+        decode("00" + prefix(2), 3)
+    context = model.Context()
+    context.sp = [14, 14, 14]
+    with pytest.raises(model.DecodeError):
+        decode("00" + prefix(1), 3, context=context, above=flat_above(3, (0, 0, 0)))
+    with pytest.raises(model.DecodeError):
+        decode("00" + (prefix(15) + "1" * 24) * 3, 6, bpp=8)
+
+
+def test_fullness_counts_every_bit_and_clamps():
+    zero = unit(0, 0, [])
+    bits = ("01" + "10" + zero * 3) * 12
+    recon, records, context = decode(bits, 36, bpp=31)
+    assert records[0]["bits"] == 7
+    assert [r["fullness"] for r in records[:3]] == [-86, -172, -258]
+    assert records[-1]["fullness"] == -1024
+    context = model.Context()
+    context.fullness = 4090
+    bits = "00" + unit(15, 8, [0, 0, 0]) * 3
+    recon, records, context = decode(bits, 3, bpp=6, context=context, above=flat_above(3, (0, 0, 0)))
+    assert records[0]["fullness"] == 4095
+
+
+def test_first_line_resets_context():
+    context = model.Context()
+    context.sp = [5, 5, 5]
+    context.fullness = 900
+    context.ich = [(0, 0, 0)] * 32
+    bits = "11" + field(0, 5) * 3
+    recon, records, context = decode(bits, 3, context=context, above=None)
+    assert recon == [(2048, 0, 0)] * 3
+    assert records[0]["qp"] == 0 and records[0]["sp_in"] == [0, 0, 0]
+
+
+def test_context_carry_and_picture_reset():
+    # Line 0 leaves sp, fullness and history, line 1 uses them, and line 2 starts a new picture.
+    params = model.StreamParams(1, 3, 1, 6, 2, 0, 0, 3)
+    line0 = "00" + unit(15, 8, [10, 0, 0]) + unit(0, 0, []) + unit(0, 0, [])
+    line1 = "00" + unit(0, 8, [1, 1, 1]) + unit(0, 0, []) + unit(0, 0, [])
+    line2 = "00" + unit(0, 0, []) + unit(0, 0, []) + unit(0, 0, [])
+    chunks = [[int(bits.ljust(128, "0"), 2)] for bits in (line0, line1, line2)]
+    records = []
+    recon = model.decode_stream(params, chunks, records)
+    fullness = 2 + 16 + 24 + 1 + 1 - 18
+    assert records[0][0][0]["fullness"] == fullness
+    assert records[0][1][0]["qp"] == model.qp_of(fullness) == 1
+    assert records[0][1][0]["units"][0]["size"] == 8
+    # MMAP on line 1 with L = A[0] = 2058 and A = 2058, 2048, 2048 predicts 2058, 2048, 2058.
+    assert [p[0] for p in recon[0][1]] == [2060, 2050, 2060]
+    assert records[0][2][0]["qp"] == 0 and records[0][2][0]["sp_in"] == [0, 0, 0]
+    assert recon[0][2] == [(2048, 0, 0)] * 3
+
+
+def test_context_words():
+    context = model.Context()
+    context.ich[0] = (4095, -1, 1)
+    context.ich[31] = (1, 2, 3)
+    context.fullness = -2
+    context.sp = [14, 1, 2]
+    context.line = 0xABC
+    vector = context.pack()
+    assert vector & ((1 << 38) - 1) == model.pack_pixel((4095, -1, 1))
+    assert (vector >> (31 * 38)) & ((1 << 38) - 1) == model.pack_pixel((1, 2, 3))
+    assert (vector >> 1216) & 0x1FFF == 0x1FFE
+    assert (vector >> 1229) & 0xFFF == 0xE12
+    assert (vector >> 1241) == 0xABC
+    words = context.words()
+    assert len(words) == 13 and words[0] & ((1 << 38) - 1) == model.pack_pixel((4095, -1, 1))
+
+
+def test_beat_order():
+    params = model.StreamParams(1, 48, 1, 8, 1, 0, 0, 1)
+    chunk = (1 << 383) | 5
+    beats = model.chunk_to_beats(params, chunk)
+    assert beats == [1 << 127, 0, 5]
+    assert model.beats_to_chunk(beats) == chunk
+
+
+# ENCODER
+def random_picture(rnd, width, lines):
+    return gen_cases.picture("segments", rnd, width, lines, seed=1)
+
+
+@pytest.mark.parametrize("bpp, slice_width, height, lines", [(6, 48, 3, 5), (8, 96, 6, 6), (12, 48, 2, 4),
+                                                             (20, 30, 4, 4)])
+def test_round_trip_and_chunk_fit(bpp, slice_width, height, lines):
+    rnd = random.Random(bpp)
+    params = model.StreamParams(1, slice_width, 2, bpp, height, 0, 0, lines)
+    picture = random_picture(rnd, 2 * slice_width, lines)
+    chunks, recon = model.encode_stream(params, picture)
+    records = []
+    assert model.decode_stream(params, chunks, records) == recon
+    for slice_records in records:
+        for line_records in slice_records:
+            used = sum(r["bits"] for r in line_records)
+            assert used <= params.chunk_bits
+            for r in line_records:
+                for u in r.get("units", []):
+                    assert 0 <= u["size"] <= model.MAX_SIZE and 0 <= u["prefix"] <= model.MAX_PREFIX
+    for row in chunks:
+        for chunk in row:
+            assert 0 <= chunk < 1 << params.chunk_bits
+
+
+def test_encoder_fits_noise_at_six_bpp():
+    rnd = random.Random(6)
+    params = model.StreamParams(1, 480, 1, 6, 2, 0, 0, 2)
+    picture = [[tuple(rnd.randrange(4096) for c in range(3)) for x in range(480)] for n in range(2)]
+    chunks, recon = model.encode_stream(params, picture)
+    assert model.decode_stream(params, chunks) == recon
+
+
+def test_encoder_refuses_unfit_budget():
+    context = model.Context()
+    context.sp = [14, 14, 14]
+    with pytest.raises(model.EncodeError):
+        model.encode_slice_line([(0, 0, 0)] * 30, 4, context, [(0, 0, 0)] * 30)
+
+
+def modes_of(params, picture):
+    chunks, recon = model.encode_stream(params, picture)
+    records = []
+    model.decode_stream(params, chunks, records)
+    return [(r["mode"], r.get("v")) for r in records[0][-1]]
+
+
+def test_encoder_picks_each_mode():
+    params = model.StreamParams(1, 48, 1, 16, 8, 0, 0, 2)
+    smooth = [[(1000 + 4 * x + n, 2000 + 2 * x, 1500) for x in range(48)] for n in range(2)]
+    assert modes_of(params, smooth)[4:].count((model.MMAP, None)) >= 8
+    # Noise of one code keeps ICH from matching exactly, so BP at a multiple of the period wins.
+    for period in range(3, 7):
+        rnd = random.Random(period)
+        colours = [tuple(rnd.randrange(100, 4000) for c in range(3)) for k in range(period)]
+        stripes = [[tuple(v + rnd.randrange(-1, 2) for v in colours[x % period]) for x in range(48)]
+                   for n in range(2)]
+        chosen = modes_of(params, stripes)[4:]
+        assert all(mode == model.BP and (3 + v) % period == 0 for mode, v in chosen)
+        assert chosen.count((model.BP, period - 3)) >= 6
+    grey = [[(2048, 2048, 2048) if (x // 3) % 2 else (0, 0, 0) for x in range(48)], [(0, 0, 0)] * 48]
+    grey[1] = [(2048, 2048, 2048) if (x // 3) % 2 == 0 and x >= 24 else (0, 0, 0) for x in range(48)]
+    assert (model.MPP, None) in modes_of(params, grey)
+    rnd = random.Random(9)
+    palette = [(4000, 10, 10), (10, 4000, 10), (10, 10, 4000), (3000, 3000, 100)]
+    text = [[palette[rnd.randrange(4)] for x in range(48)] for n in range(2)]
+    assert modes_of(params, text)[4:].count((model.ICH, None)) >= 8
+
+
+# CASE FILES
+@pytest.mark.parametrize("case", [c.name for c in gen_cases.CASES])
+def test_case_files_decode_to_expect(case):
+    directory = os.path.join(CASES, case)
+    streams, values = model.read_case_params(directory)
+    expect = model.read_hex(os.path.join(directory, "expect.hex"))
+    index = model.read_hex(os.path.join(directory, "index.hex"))
+    beats = model.read_hex(os.path.join(directory, "beats.hex"))
+    assert len(values) == 40
+    assert values[32] == (len(beats) if values[32] else 0)
+    assert values[33] == (len(expect) if values[33] else 0)
+    for t, params in enumerate(streams):
+        if not params.enable or not params.lines or not values[34 + t]:
+            continue
+        params_read, chunks = model.read_case_chunks(directory, t)
+        assert len(chunks) == params.lines
+        recon = model.decode_stream(params, chunks)
+        for i in range(params.slices):
+            start, count = index[2 * (8 * t + i)], index[2 * (8 * t + i) + 1]
+            pixels = [model.pack_rgb(model.ycocg_to_rgb(p)) for line in recon[i] for p in line]
+            assert count == len(pixels)
+            assert [word & ((1 << 36) - 1) for word in expect[start:start + count]] == pixels
+            tags = [word >> 36 for word in expect[start:start + count]]
+            assert all(tag & 0x1F == t | (i << 2) for tag in tags)
+            assert tags[0] & 0xE0 == 0xA0 and tags[params.slice_width - 1] & 0x60 == 0x40
+
+
+def test_trace_runs(capsys):
+    model.trace(os.path.join(CASES, "modes"), 1, 2, 7)
+    text = capsys.readouterr().out
+    assert "group 31 x 93" in text and "context at start" in text
