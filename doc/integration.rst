@@ -72,14 +72,16 @@ reset           seen at the ports
                 low, credits ignored, every stream waits for its next
                 ``in_sof``, registers keep their values
 ``lnk_rst_n``   ``in_ready`` low, every stream waits for its next
-                ``in_sof``, decoding of complete chunks goes on
+                ``in_sof``, slice-lines already started finish
 ``hresetn``     registers to their reset values, every stream disabled at
                 its next slice-line boundary, ``CTRL.RATE`` back to
                 ``ck_hr``
 ==============  ===========================================================
 
 The link layer should restart each stream with a new picture after a link
-or core reset, since beats before the next ``in_sof`` are dropped.
+or core reset, since beats before the next ``in_sof`` are dropped. At
+power-up ``core_rst_n`` and ``hresetn`` must be low together, because only
+then is the clock switch itself reset.
 
 Downstream credits
 ~~~~~~~~~~~~~~~~~~

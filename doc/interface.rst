@@ -99,9 +99,9 @@ port             width  dir   function
 ``htrans``       2      in    transfer type
 ``hwrite``       1      in    write
 ``hsize``        3      in    transfer size
-``hburst``       3      in    burst type
-``hprot``        4      in    protection
-``hmastlock``    1      in    locked transfer
+``hburst``       3      in    burst type, not used
+``hprot``        4      in    protection, not used
+``hmastlock``    1      in    locked transfer, not used
 ``hwdata``       32     in    write data
 ``hready``       1      in    the previous transfer on the bus has ended
 ``hreadyout``    1      out   this slave's transfer has ended

@@ -388,13 +388,18 @@ A stream is dropped until its next ``in_sof`` when:
 * its beats arrive while it is disabled
 * a link or core reset has cut its picture (see resets)
 
-A drop sets the stream's bit in ``IRQ_STATUS`` and discards the partial chunk
-and the half-word. While a stream is dropped its beats are taken and thrown
-away, so one stalled stream never holds ``in_ready`` low for the others.
-Before the stream's next ``in_sof`` is taken, its slots hold only complete
-chunks, and every slice of the stream restarts at line 0 of the new picture.
-Tag bit 7 marks line 0, so the downstream side can discard the partial lines
-of the cut picture.
+A drop discards the partial chunk and the half-word. A drop for a full slot
+or for beats of a disabled stream also sets the stream's bit in
+``IRQ_STATUS``. While a stream is dropped its beats
+are taken and thrown away, so one stalled stream never holds ``in_ready`` low
+for the others. The scheduler then realigns the stream. Slice-lines that a
+lane has started finish, and once no lane owns a slice of the stream the
+scheduler flushes its slots, which discards the complete chunks of the cut
+picture, and sets every slice to line 0. Ingress takes the stream's next
+``in_sof`` only after this, so the new picture starts with empty slots and
+equal line numbers. A disabled stream is realigned in the same way. Tag bit 7
+marks line 0, so the downstream side can discard the partial lines of the cut
+picture.
 
 Clocks and modes
 ----------------
@@ -418,16 +423,19 @@ Clock switch and rate change
 
 The core clock is the output of a glitch-free switch between ``ck_hr`` and
 ``ck_lp``, followed by a static test mux to ``scan_clk``. One tree behind the
-test mux drives every core register, the eight macros and ``ck_out``.
+test mux drives every core register, the eight macros and ``ck_out``. The
+switch gates each clock with an ASAP7 clock gate and joins the two gated
+clocks in an OR gate. A clock gate takes its enable only while its clock is
+low, so a clock can stop and start only in its low phase.
 
 ``CTRL.RATE`` selects the rate (0 ``ck_hr``, 1 ``ck_lp``). A change under
 traffic runs in four steps:
 
 1. The new value is synchronized into the running clock by two flops.
-2. The running clock's enable falls on its next falling edge, so the output
-   stops low after a whole high phase.
+2. The running clock's gate is disabled. This takes effect in its next low
+   phase, so the output stops low after a whole high phase.
 3. The stopped state is synchronized into the new clock by two flops.
-4. The new clock's enable rises on its next falling edge, so the first pulse
+4. The new clock's gate is enabled in its next low phase, so the first pulse
    at the output is a whole high phase.
 
 A two-flop synchronizer is counted as three destination edges, because the
@@ -439,9 +447,9 @@ is:
 step                                 ``hr`` to ``lr``    ``lr`` to ``hr``
 ===================================  ==================  ==================
 synchronize into the running clock   3 x 1.25 = 3.75 ns  3 x 2.5 = 7.5 ns
-stop on its falling edge             0.625 ns            1.25 ns
+stop in its low phase                0.625 ns            1.25 ns
 synchronize into the new clock       3 x 2.5 = 7.5 ns    3 x 1.25 = 3.75 ns
-start, then first rising edge        2.5 ns              1.25 ns
+start in the low phase, first edge   2.5 ns              1.25 ns
 total                                14.4 ns             13.75 ns
 in ``ck_lp`` cycles                  5.75                5.5
 ===================================  ==================  ==================
@@ -499,8 +507,9 @@ switch's own flops reset asynchronously, because the ASAP7 scan flop
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-* The selected core clock keeps running, so the synchronous resets act. The
-  switch never changes its output on a reset edge.
+* The selected core clock keeps running and the switch does not change, so
+  the synchronous resets act and the switch never changes its output on a
+  reset edge.
 * ``out_valid`` is reset synchronously from the registered reset, so it
   falls and later rises only on core clock edges, which are ``ck_out``
   edges, and no pixel leaves during reset.
@@ -523,9 +532,9 @@ Link reset alone
 * Both pointers of the ingress FIFO are cleared, the reset being
   synchronized into the core. ``in_ready`` stays low until both sides are
   out of reset.
-* Every stream is dropped until its next ``in_sof``, as described under
-  drops. The core goes on decoding the complete chunks already in the
-  compressed buffer.
+* Every stream is dropped until its next ``in_sof`` and realigned, as
+  described under drops. Slice-lines that lanes have started finish, and the
+  remaining chunks of the cut pictures are discarded.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -536,6 +545,15 @@ Fabric reset alone
 * ``CTRL.RATE`` returns to 0, so a core that ran on ``ck_lp`` changes to
   ``ck_hr`` by the normal sequence.
 * ``IRQ_STATUS`` clears, so ``irq`` falls.
+
+Power-up and scan
+~~~~~~~~~~~~~~~~~
+
+The clock switch itself is reset only while ``core_rst_n`` and ``hresetn``
+are both low, as at power-up. It then restarts on ``ck_hr``, and the core
+reset is stretched until the switch runs again, so the synchronous resets
+see clock edges. In ``scan_mode`` the three resets reach the logic straight
+from their pins, bypassing the synchronizers.
 
 Protocol models
 ---------------
