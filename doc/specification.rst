@@ -213,7 +213,8 @@ Indexed color history
 
 The history holds 32 pixels, entry 0 the newest, and is kept per component.
 In an ICH group, pixel ``j`` is entry ``i[j]`` of the history as it stands at
-the start of the group, exactly. After every group, in every mode, each
+the start of the group, exactly, so one index selects all three components of
+the entry. After every group, in every mode, each
 component's history moves down by three entries, entries 29 to 31 are lost,
 and the group's pixels enter as entry 0 (pixel 2), entry 1 (pixel 1) and
 entry 2 (pixel 0).
@@ -228,8 +229,10 @@ field         bits    meaning
 ============  ======  ================================================
 ``ich``       1,216   32 history entries of 38 bits
 ``fullness``  13      rate-control fullness, two's complement
-``sp``        12      size predictors of Y, Co and Cg, 4 bits each
-``line``      12      line of the picture that the slice decodes next
+``sp``        12      size predictors ``{sp[Y], sp[Co], sp[Cg]}``, 4 bits
+                      each
+``line``      12      line of the picture that the slice decodes next,
+                      0 after the last line of a picture
 ============  ======  ================================================
 
 At line 0 of a picture the lane starts from the reset context: every history
