@@ -1,0 +1,356 @@
+// AHB-Lite register block: control, stream parameters, status and interrupt.
+module dsc_regs
+  import dsc_pkg::*;
+#(
+  parameter int NUM_LANES = 3
+) (
+  // AHB-LITE
+  input  logic                         hclk,
+  input  logic                         rst,
+  input  logic                         hsel,
+  input  logic [11:0]                  haddr,
+  input  logic [1:0]                   htrans,
+  input  logic                         hwrite,
+  input  logic [2:0]                   hsize,
+  input  logic [31:0]                  hwdata,
+  input  logic                         hready,
+  output logic                         hreadyout,
+  output logic [31:0]                  hrdata,
+  output logic                         hresp,
+  output logic                         irq,
+
+  // CLOCK SWITCH
+  output logic                         rate_request,
+  input  logic                         rate_in_use,
+  input  logic                         rate_changing,
+  input  logic                         rate_done,
+  input  logic                         core_in_reset,
+
+  // CORE SIDE
+  input  logic                         core_clk,
+  input  logic                         core_rst,
+  output logic [NUM_STREAMS-1:0]       stream_enable,
+  output logic [NUM_STREAMS-1:0][11:0] slice_width,
+  output logic [NUM_STREAMS-1:0][3:0]  slices,
+  output logic [NUM_STREAMS-1:0][4:0]  bpp,
+  output logic [NUM_STREAMS-1:0][11:0] height,
+  output logic [NUM_STREAMS-1:0][3:0]  slot_base,
+  output logic [NUM_STREAMS-1:0][10:0] ls_base,
+  output logic [NUM_STREAMS-1:0][6:0]  chunk_beats,
+  output logic [NUM_STREAMS-1:0][5:0]  chunk_words,
+  output logic [15:0]                  drop_timeout,
+  input  logic [NUM_STREAMS-1:0]       sched_busy,
+  input  logic [NUM_STREAMS-1:0]       ingress_busy,
+  input  logic [NUM_STREAMS-1:0]       stream_overflow,
+  input  logic [NUM_LANES-1:0]         line_done,
+  input  logic [NUM_LANES-1:0][1:0]    line_done_stream
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h0D5C0001;
+
+  // Enable refusal causes (ERROR[2:0])
+  localparam logic [2:0] CAUSE_GEOMETRY = 3'd1;
+  localparam logic [2:0] CAUSE_SLICES   = 3'd2;
+  localparam logic [2:0] CAUSE_CHUNK    = 3'd3;
+  localparam logic [2:0] CAUSE_SLOTS    = 3'd4;
+  localparam logic [2:0] CAUSE_LINES    = 3'd5;
+  localparam logic [2:0] CAUSE_BUSY     = 3'd6;
+
+  // REGISTERS
+  logic [NUM_STREAMS-1:0] enable;
+  logic [8:0]             irq_status;
+  logic [8:0]             irq_enable;
+  logic [2:0]             error_cause;
+  logic [1:0]             error_stream;
+  logic [NUM_STREAMS-1:0][15:0] lines;
+
+  // CORE SIDE
+  logic [NUM_STREAMS-1:0] stream_active;
+  logic [NUM_STREAMS-1:0] active_sync;
+  logic [NUM_STREAMS-1:0] drop_flag;
+  logic [NUM_STREAMS-1:0] drop_flag_sync;
+  logic [NUM_STREAMS-1:0] drop_ack;
+  logic                   count_request;
+  logic                   count_ack;
+  logic                   count_ack_sync;
+  logic [NUM_STREAMS-1:0][15:0] count_hold;
+
+  dsc_regs_core #(.NUM_LANES(NUM_LANES)) u_core (
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .enable_bus        (enable),
+    .stream_enable     (stream_enable),
+    .sched_busy        (sched_busy),
+    .ingress_busy      (ingress_busy),
+    .stream_active     (stream_active),
+    .stream_overflow   (stream_overflow),
+    .drop_flag         (drop_flag),
+    .drop_ack_bus      (drop_ack),
+    .line_done         (line_done),
+    .line_done_stream  (line_done_stream),
+    .count_request_bus (count_request),
+    .count_ack         (count_ack),
+    .count_hold        (count_hold)
+  );
+
+  dsc_sync #(.WIDTH(2 * NUM_STREAMS + 1)) u_status_sync (
+    .clk (hclk),
+    .d   ({stream_active, drop_flag, count_ack}),
+    .q   ({active_sync, drop_flag_sync, count_ack_sync})
+  );
+
+  // BUSY STREAMS
+  // A stream counts as busy while enabled, while the core reports it active,
+  // and for seven cycles after its enable changes, which covers the round
+  // trip of the enable to the core and of its activity back.
+  logic [NUM_STREAMS-1:0][2:0] settle;
+  logic [NUM_STREAMS-1:0]      busy;
+  logic                        any_busy;
+
+  for (genvar t = 0; t < NUM_STREAMS; t++) begin : g_busy
+    assign busy[t] = enable[t] | active_sync[t] | (settle[t] != 3'd0);
+  end
+
+  assign any_busy = |busy;
+
+  // DERIVED SIZES
+  // Computed from the parameter registers without a register stage, so that
+  // an enable written right after a parameter is checked against it.
+  logic [NUM_STREAMS-1:0][16:0] chunk_bits;
+  logic [NUM_STREAMS-1:0][9:0]  chunk_beats_full;
+  logic [NUM_STREAMS-1:0][8:0]  chunk_words_full;
+  logic [NUM_STREAMS-1:0][9:0]  slice_words;
+  logic [NUM_STREAMS-1:0][13:0] ls_words;
+  logic [NUM_STREAMS-1:0]       width_bad;
+
+  always_comb begin
+    for (int t = 0; t < NUM_STREAMS; t++) begin
+      chunk_bits[t]       = {5'd0, slice_width[t]} * {12'd0, bpp[t]};
+      chunk_beats_full[t] = 10'((chunk_bits[t] + 17'd127) >> 7);
+      chunk_words_full[t] = 9'((chunk_beats_full[t] + 10'd1) >> 1);
+      slice_words[t]      = 10'(({1'b0, slice_width[t]} + 13'd5) / 13'd6);
+      ls_words[t]         = {10'd0, slices[t]} * {4'd0, slice_words[t]};
+      width_bad[t]        = (slice_width[t] == 12'd0) || (slice_width[t] % 12'd3 != 12'd0);
+      chunk_beats[t]      = chunk_beats_full[t][6:0];
+      chunk_words[t]      = chunk_words_full[t][5:0];
+    end
+  end
+
+  // ENABLE CHECK
+  logic [NUM_STREAMS-1:0][2:0] refuse_cause;
+
+  always_comb begin
+    for (int t = 0; t < NUM_STREAMS; t++) begin
+      logic        slots_bad;
+      logic        lines_bad;
+      logic [14:0] ls_total;
+      slots_bad = ({1'b0, slot_base[t]} + {1'b0, slices[t]}) > 5'd16;
+      lines_bad = ({3'd0, ls_base[t]} + ls_words[t]) > 14'd1280;
+      ls_total  = {1'b0, ls_words[t]};
+      for (int u = 0; u < NUM_STREAMS; u++) begin
+        if (u != t && busy[u]) begin
+          if (slot_base[t] < slot_base[u] + slices[u] && slot_base[u] < slot_base[t] + slices[t]) slots_bad = 1'b1;
+          if ({3'd0, ls_base[t]} < {3'd0, ls_base[u]} + ls_words[u] && {3'd0, ls_base[u]} < {3'd0, ls_base[t]} + ls_words[t]) lines_bad = 1'b1;
+          ls_total = ls_total + {1'b0, ls_words[u]};
+        end
+      end
+      if (ls_total > 15'd1280) lines_bad = 1'b1;
+
+      if (width_bad[t] || height[t] == 12'd0) refuse_cause[t] = CAUSE_GEOMETRY;
+      else if (slices[t] == 4'd0 || slices[t] > 4'd8) refuse_cause[t] = CAUSE_SLICES;
+      else if (bpp[t] == 5'd0 || chunk_words_full[t] > 9'd32) refuse_cause[t] = CAUSE_CHUNK;
+      else if (slots_bad) refuse_cause[t] = CAUSE_SLOTS;
+      else if (lines_bad) refuse_cause[t] = CAUSE_LINES;
+      else if (busy[t]) refuse_cause[t] = CAUSE_BUSY;
+      else refuse_cause[t] = 3'd0;
+    end
+  end
+
+  // AHB-LITE FRONT END
+  // The address phase and response flops have no reset. They follow the bus
+  // every cycle, so a transfer that starts in the first cycle after hresetn
+  // is taken while the registers leave their reset one edge later.
+  logic       phase_valid;
+  logic       phase_write;
+  logic       phase_error;
+  logic [9:0] phase_word;
+  logic       error_first;
+  logic       access;
+  logic       access_bad;
+  logic [9:0] access_word;
+  logic       write_now;
+
+  assign access      = hsel & htrans[1] & hready;
+  assign access_word = haddr[11:2];
+  assign access_bad  = (hsize != 3'd2) || (haddr[1:0] != 2'd0)
+                    || !((access_word <= 10'd6) || (access_word[9:5] == 5'd2));
+
+  always_ff @(posedge hclk) begin
+    if (hready) begin
+      phase_valid <= access;
+      phase_write <= hwrite;
+      phase_error <= access_bad;
+      phase_word  <= access_word;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (access && access_bad) begin
+      hreadyout   <= 1'b0;
+      hresp       <= 1'b1;
+      error_first <= 1'b1;
+    end else if (error_first) begin
+      hreadyout   <= 1'b1;
+      hresp       <= 1'b1;
+      error_first <= 1'b0;
+    end else begin
+      hreadyout   <= 1'b1;
+      hresp       <= 1'b0;
+      error_first <= 1'b0;
+    end
+  end
+
+  assign write_now = phase_valid & phase_write & ~phase_error & hreadyout;
+
+  // WRITE DECODE
+  logic       write_ctrl;
+  logic       write_irq_status;
+  logic       write_irq_enable;
+  logic       write_timeout;
+  logic [1:0] write_stream;
+  logic [2:0] write_field;
+  logic       write_stream_reg;
+
+  assign write_ctrl       = write_now && phase_word == 10'd1;
+  assign write_irq_status = write_now && phase_word == 10'd3;
+  assign write_irq_enable = write_now && phase_word == 10'd4;
+  assign write_timeout    = write_now && phase_word == 10'd5 && !any_busy;
+  assign write_stream     = phase_word[4:3];
+  assign write_field      = phase_word[2:0];
+  assign write_stream_reg = write_now && phase_word[9:5] == 5'd2;
+
+  // GLOBAL REGISTERS
+  logic [8:0] irq_set;
+  logic       refused;
+  logic [2:0] refused_cause;
+
+  assign refused       = write_stream_reg && write_field == 3'd0 && hwdata[0] && !enable[write_stream]
+                      && refuse_cause[write_stream] != 3'd0;
+  assign refused_cause = refuse_cause[write_stream];
+
+  always_comb begin
+    irq_set = {rate_done, 4'd0, drop_flag_sync & ~drop_ack};
+    if (refused) irq_set[4 + write_stream] = 1'b1;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (rst) begin
+      rate_request <= 1'b0;
+      irq_status   <= 9'd0;
+      irq_enable   <= 9'd0;
+      drop_timeout <= 16'h1000;
+      error_cause  <= 3'd0;
+      error_stream <= 2'd0;
+      irq          <= 1'b0;
+    end else begin
+      if (write_ctrl) rate_request <= hwdata[0];
+      if (write_irq_enable) irq_enable <= hwdata[8:0];
+      if (write_timeout) drop_timeout <= hwdata[15:0];
+      if (write_irq_status) irq_status <= (irq_status & ~hwdata[8:0]) | irq_set;
+      else irq_status <= irq_status | irq_set;
+      if (refused) begin
+        error_cause  <= refused_cause;
+        error_stream <= write_stream;
+      end
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // DROP HANDSHAKE
+  always_ff @(posedge hclk) begin
+    if (rst) drop_ack <= '0;
+    else drop_ack <= drop_flag_sync;
+  end
+
+  // STREAM REGISTERS
+  always_ff @(posedge hclk) begin
+    for (int t = 0; t < NUM_STREAMS; t++) begin
+      if (rst) begin
+        enable[t]      <= 1'b0;
+        settle[t]      <= 3'd7;
+        slice_width[t] <= 12'd0;
+        slices[t]      <= 4'd0;
+        bpp[t]         <= 5'd0;
+        height[t]      <= 12'd0;
+        slot_base[t]   <= 4'd0;
+        ls_base[t]     <= 11'd0;
+      end else begin
+        if (write_stream_reg && write_stream == t[1:0] && write_field == 3'd0) begin
+          if (!hwdata[0]) enable[t] <= 1'b0;
+          else if (refuse_cause[t] == 3'd0) enable[t] <= 1'b1;
+        end
+        if (write_stream_reg && write_stream == t[1:0] && write_field == 3'd0 && hwdata[0] != enable[t]
+            && (!hwdata[0] || refuse_cause[t] == 3'd0)) begin
+          settle[t] <= 3'd7;
+        end else if (settle[t] != 3'd0) begin
+          settle[t] <= settle[t] - 3'd1;
+        end
+        if (write_stream_reg && write_stream == t[1:0] && !busy[t]) begin
+          case (write_field)
+            3'd1: slice_width[t] <= hwdata[11:0];
+            3'd2: slices[t]      <= hwdata[3:0];
+            3'd3: bpp[t]         <= hwdata[4:0];
+            3'd4: height[t]      <= hwdata[11:0];
+            3'd5: slot_base[t]   <= hwdata[3:0];
+            3'd6: ls_base[t]     <= hwdata[10:0];
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  // LINE COUNT SNAPSHOT
+  always_ff @(posedge hclk) begin
+    if (rst) begin
+      count_request <= 1'b0;
+      lines         <= '0;
+    end else if (count_ack_sync == count_request) begin
+      count_request <= ~count_request;
+      lines         <= count_hold;
+    end
+  end
+
+  // READ DATA
+  logic [31:0] global_rdata;
+  logic [31:0] stream_rdata;
+  logic [1:0]  read_stream;
+
+  assign read_stream = phase_word[4:3];
+
+  always_comb begin
+    case (phase_word[2:0])
+      3'd0: global_rdata = ID_VALUE;
+      3'd1: global_rdata = {31'd0, rate_request};
+      3'd2: global_rdata = {23'd0, core_in_reset, busy, 2'd0, rate_changing, rate_in_use};
+      3'd3: global_rdata = {23'd0, irq_status};
+      3'd4: global_rdata = {23'd0, irq_enable};
+      3'd5: global_rdata = {16'd0, drop_timeout};
+      3'd6: global_rdata = {26'd0, error_stream, 1'b0, error_cause};
+      default: global_rdata = 32'd0;
+    endcase
+    case (phase_word[2:0])
+      3'd0: stream_rdata = {31'd0, enable[read_stream]};
+      3'd1: stream_rdata = {20'd0, slice_width[read_stream]};
+      3'd2: stream_rdata = {28'd0, slices[read_stream]};
+      3'd3: stream_rdata = {27'd0, bpp[read_stream]};
+      3'd4: stream_rdata = {20'd0, height[read_stream]};
+      3'd5: stream_rdata = {28'd0, slot_base[read_stream]};
+      3'd6: stream_rdata = {21'd0, ls_base[read_stream]};
+      default: stream_rdata = {16'd0, lines[read_stream]};
+    endcase
+  end
+
+  assign hrdata = (phase_valid && !phase_write && !phase_error) ? (phase_word[6] ? stream_rdata : global_rdata) : 32'd0;
+
+endmodule

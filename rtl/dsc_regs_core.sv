@@ -1,0 +1,95 @@
+// Core-clock side of the register block: enables in, status and counts out.
+module dsc_regs_core
+  import dsc_pkg::*;
+#(
+  parameter int NUM_LANES = 3
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+
+  input  logic [NUM_STREAMS-1:0]       enable_bus,      // ENABLE bits, bus clock
+  output logic [NUM_STREAMS-1:0]       stream_enable,
+  input  logic [NUM_STREAMS-1:0]       sched_busy,
+  input  logic [NUM_STREAMS-1:0]       ingress_busy,
+  output logic [NUM_STREAMS-1:0]       stream_active,
+
+  // DROP EVENTS
+  input  logic [NUM_STREAMS-1:0]       stream_overflow,
+  output logic [NUM_STREAMS-1:0]       drop_flag,
+  input  logic [NUM_STREAMS-1:0]       drop_ack_bus,
+
+  // SLICE-LINE COUNTS
+  input  logic [NUM_LANES-1:0]         line_done,
+  input  logic [NUM_LANES-1:0][1:0]    line_done_stream,
+  input  logic                         count_request_bus,
+  output logic                         count_ack,
+  output logic [NUM_STREAMS-1:0][15:0] count_hold
+);
+
+  logic [NUM_STREAMS-1:0]       drop_ack;
+  logic                         count_request;
+  logic [NUM_STREAMS-1:0][15:0] line_count;
+
+  dsc_sync #(.WIDTH(NUM_STREAMS)) u_enable_sync (
+    .clk (clk),
+    .d   (enable_bus),
+    .q   (stream_enable)
+  );
+
+  dsc_sync #(.WIDTH(NUM_STREAMS)) u_drop_ack_sync (
+    .clk (clk),
+    .d   (drop_ack_bus),
+    .q   (drop_ack)
+  );
+
+  dsc_sync u_count_request_sync (
+    .clk (clk),
+    .d   (count_request_bus),
+    .q   (count_request)
+  );
+
+  always_ff @(posedge clk) begin
+    stream_active <= stream_enable | sched_busy | ingress_busy;
+  end
+
+  // DROP FLAGS
+  // A flag stays set until the bus side has seen it, so a one-cycle drop is
+  // never lost. Drops that come while a flag is set are merged into it.
+  always_ff @(posedge clk) begin
+    if (rst) drop_flag <= '0;
+    else drop_flag <= stream_overflow | (drop_flag & ~drop_ack);
+  end
+
+  // LINE COUNTS
+  logic [NUM_STREAMS-1:0][2:0] line_increment;
+
+  always_comb begin
+    for (int t = 0; t < NUM_STREAMS; t++) begin
+      line_increment[t] = 3'd0;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (line_done[l] && line_done_stream[l] == t[1:0]) line_increment[t] = line_increment[t] + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_STREAMS; t++) begin
+      if (rst) line_count[t] <= 16'd0;
+      else line_count[t] <= line_count[t] + {13'd0, line_increment[t]};
+    end
+  end
+
+  // COUNT SNAPSHOT
+  // The bus side toggles the request. The counts are held together with the
+  // answering toggle, and stay stable until the next request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_ack  <= 1'b0;
+      count_hold <= '0;
+    end else if (count_request != count_ack) begin
+      count_ack  <= count_request;
+      count_hold <= line_count;
+    end
+  end
+
+endmodule
