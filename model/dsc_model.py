@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import signal
 import sys
 
 # CODING CONSTANTS
@@ -316,8 +317,10 @@ def decode_slice_line(chunk, chunk_bits, slice_width, bpp, context, above, recor
 
 
 # ENCODER
+# The reserve is the fewest bits that surely complete a slice-line from a size-predictor state, either
+# with ICH groups or with MMAP groups whose sizes step down to 0 at the least cost. Every group keeps it
+# free, so a chunk never overflows.
 class Reserve:
-    """Cheapest bit count that always completes a slice-line from a size-predictor state."""
 
     def __init__(self):
         self.table = [[0] * (MAX_SIZE + 1)]
@@ -685,6 +688,7 @@ def main(argv):
     trace_parser.add_argument("slice", type=int)
     trace_parser.add_argument("line", type=int, help="slice-line in send order, from 0")
     arguments = parser.parse_args(argv)
+    signal.signal(signal.SIGPIPE, signal.SIG_DFL)
 
     directory = arguments.case
     if not os.path.isdir(directory):

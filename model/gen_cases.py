@@ -158,7 +158,8 @@ CASES = [
           stream(slice_width=640, slices=4, bpp=12, height=4, slot=8, line_store_base=856, lines=0)],
          accepted=[1, 0, 0, 0]),
     Case("credits", "Streams 0 and 2, two 96-pixel slices each, twelve lines, chunks interleaved. The bench "
-         "withholds the credits of one stream, whose six-chunk slots then fill.",
+         "withholds the credits of one stream, whose slots then fill (six chunks of stream 0 or ten of "
+         "stream 2 fit a slot).",
          [stream(slice_width=96, slices=2, bpp=12, height=12, slot=0, line_store_base=0, lines=12),
           model.StreamParams(),
           stream(slice_width=96, slices=2, bpp=8, height=12, slot=4, line_store_base=64, lines=12)],

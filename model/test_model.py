@@ -211,15 +211,16 @@ def test_size_zero_and_fourteen():
 
 
 def test_invalid_streams_raise():
-    with pytest.raises(model.DecodeError):
-        decode("00" + "1" * 16 + "0", 3)
-    with pytest.raises(model.DecodeError):
-        decode("00" + prefix(2), 3)
-    context = model.Context()
-    context.sp = [14, 14, 14]
-    with pytest.raises(model.DecodeError):
-        decode("00" + prefix(1), 3, context=context, above=flat_above(3, (0, 0, 0)))
-    with pytest.raises(model.DecodeError):
+    high = model.Context()
+    high.sp = [14, 14, 14]
+    zeros = flat_above(6, (0, 0, 0))
+    with pytest.raises(model.DecodeError, match="prefix"):
+        decode("00" + "1" * 16 + "0", 6, bpp=31, context=high.copy(), above=zeros)
+    with pytest.raises(model.DecodeError, match="size -1"):
+        decode("00" + prefix(2), 6, bpp=31)
+    with pytest.raises(model.DecodeError, match="size 15"):
+        decode("00" + prefix(1), 6, bpp=31, context=high.copy(), above=zeros)
+    with pytest.raises(model.DecodeError, match="past the end"):
         decode("00" + (prefix(15) + "1" * 24) * 3, 6, bpp=8)
 
 
@@ -326,10 +327,34 @@ def test_encoder_fits_noise_at_six_bpp():
     assert model.decode_stream(params, chunks) == recon
 
 
+def test_reserve_values():
+    assert model.RESERVE.bits([0, 0, 0], 10) == 10 * 5
+    assert model.RESERVE.bits([14, 14, 14], 1) == 17
+    assert model.RESERVE.bits([3, 0, 14], 2) == 34
+    # From 14: down to 7 with 7-bit residuals (36 bits), down to 0 (15 bits), then one bit a group.
+    assert model.RESERVE.bits([14, 14, 14], 40) == 2 * 40 + 3 * (36 + 15 + 38)
+
+
+def test_encoder_fits_from_any_state():
+    for seed in range(40):
+        rnd = random.Random(seed)
+        context = model.Context()
+        context.sp = [rnd.randrange(15) for c in range(3)]
+        context.fullness = rnd.randrange(-1024, 4096)
+        start = context.copy()
+        width = 3 * rnd.randrange(2, 20)
+        above = [model.rgb_to_ycocg(tuple(rnd.randrange(4096) for c in range(3))) for x in range(width)]
+        line = [model.rgb_to_ycocg(tuple(rnd.randrange(4096) for c in range(3))) for x in range(width)]
+        chunk, recon = model.encode_slice_line(line, 6, context, above)
+        bits = model.chunk_beats(width, 6) * model.BEAT_BITS
+        assert model.decode_slice_line(chunk, bits, width, 6, start, above) == recon
+        assert start.fullness == context.fullness and start.ich == context.ich
+
+
 def test_encoder_refuses_unfit_budget():
     context = model.Context()
     context.sp = [14, 14, 14]
-    with pytest.raises(model.EncodeError):
+    with pytest.raises(model.EncodeError, match="no coding"):
         model.encode_slice_line([(0, 0, 0)] * 30, 4, context, [(0, 0, 0)] * 30)
 
 
@@ -385,8 +410,21 @@ def test_case_files_decode_to_expect(case):
             assert count == len(pixels)
             assert [word & ((1 << 36) - 1) for word in expect[start:start + count]] == pixels
             tags = [word >> 36 for word in expect[start:start + count]]
-            assert all(tag & 0x1F == t | (i << 2) for tag in tags)
-            assert tags[0] & 0xE0 == 0xA0 and tags[params.slice_width - 1] & 0x60 == 0x40
+            for position, tag in enumerate(tags):
+                sequence, x = divmod(position, params.slice_width)
+                first = x == 0
+                last = x == params.slice_width - 1
+                top = model.is_first_line(params, sequence)
+                assert tag == t | (i << 2) | (first << 5) | (last << 6) | (top << 7)
+
+        # SOF AND INTERLEAVE
+        own = [word for word in beats if (word >> 128) & 3 == t]
+        starts = [k for k, word in enumerate(own) if (word >> 130) & 1]
+        per_picture = params.beats * params.slices * params.height
+        assert starts == list(range(0, params.beats * params.slices * params.lines, per_picture))
+    if values[38] == 1 and len(beats) > 1:
+        streams_in_order = [(word >> 128) & 3 for word in beats]
+        assert all(a != b for a, b in zip(streams_in_order, streams_in_order[1:]))
 
 
 def test_trace_runs(capsys):
