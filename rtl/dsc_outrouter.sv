@@ -18,6 +18,9 @@ module dsc_outrouter
   input  logic [NUM_OUT-1:0]                   out_ready,
   output logic [NUM_OUT-1:0][RGB_BITS-1:0]     out_pixel,
   output logic [NUM_OUT-1:0][TAG_BITS-1:0]     out_tag,
+  output logic [NUM_OUT-1:0]                   line_left,      // last pixel of a slice-line taken
+  output logic [NUM_OUT-1:0][1:0]              line_left_stream,
+  output logic [NUM_OUT-1:0][2:0]              line_left_slice,
 
   // CREDITS
   input  logic [NUM_STREAMS-1:0]               out_credit,
@@ -155,6 +158,22 @@ module dsc_outrouter
       if (load[o] && nonempty[source[o]]) begin
         {out_tag[o], out_pixel[o]} <= front[source[o]];
       end
+    end
+  end
+
+  // SLICE-LINES THAT HAVE LEFT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_left <= '0;
+    end else begin
+      line_left <= out_valid & out_ready & {out_tag[2][TAG_LAST], out_tag[1][TAG_LAST], out_tag[0][TAG_LAST]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < NUM_OUT; o++) begin
+      line_left_stream[o] <= out_tag[o][TAG_STREAM +: 2];
+      line_left_slice[o]  <= out_tag[o][TAG_SLICE +: 3];
     end
   end
 

@@ -17,6 +17,9 @@ module dsc_outrouter_tb;
   logic [NUM_OUT-1:0]                 out_ready;
   logic [NUM_OUT-1:0][RGB_BITS-1:0]   out_pixel;
   logic [NUM_OUT-1:0][TAG_BITS-1:0]   out_tag;
+  logic [NUM_OUT-1:0]                 line_left;
+  logic [NUM_OUT-1:0][1:0]            line_left_stream;
+  logic [NUM_OUT-1:0][2:0]            line_left_slice;
   logic [NUM_STREAMS-1:0]             out_credit;
   logic                               out_credit_ready;
   logic [NUM_STREAMS-1:0]             credit_pulse;
@@ -149,6 +152,25 @@ module dsc_outrouter_tb;
     end
     for (int o = 0; o < NUM_OUT; o++) begin
       out_ready[o] <= ($urandom % 100) < ready_rate;
+    end
+  end
+
+  // LINE LEFT CHECK
+  logic [NUM_OUT-1:0]       left_due;
+  logic [NUM_OUT-1:0][4:0]  left_tag;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      left_due = '0;
+    end else begin
+      for (int o = 0; o < NUM_OUT; o++) begin
+        if (line_left[o] != left_due[o] || (left_due[o] && {line_left_slice[o], line_left_stream[o]} != left_tag[o])) begin
+          $display("ERROR cycle %0d output lane %0d line_left %0b, expected %0b", cycle, o, line_left[o], left_due[o]);
+          errors++;
+        end
+        left_due[o] = out_valid[o] && out_ready[o] && out_tag[o][TAG_LAST];
+        left_tag[o] = out_tag[o][4:0];
+      end
     end
   end
 
