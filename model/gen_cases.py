@@ -286,7 +286,22 @@ def expected(case, recon):
     return pixels, index
 
 
+def acceptance(streams):
+    # Enables are taken in stream order, each against the line-store words of those already enabled.
+    accepted = []
+    words = 0
+    for params in streams:
+        fits = params.enable and params.words <= model.SLOT_WORDS
+        need = params.slices * model.line_store_words(params.slice_width) if params.enable else 0
+        fits = fits and words + need <= model.LINE_STORE_WORDS
+        words += need if fits else 0
+        accepted.append(int(bool(fits)))
+    return accepted
+
+
 def write_case(case, directory, rnd):
+    if acceptance(case.streams) != list(case.accepted):
+        raise SystemExit("%s: the enable rule gives %s" % (case.name, acceptance(case.streams)))
     os.makedirs(directory, exist_ok=True)
     chunks, recon = build(case, rnd)
     beats = interleave(case, beat_queues(case, chunks))
