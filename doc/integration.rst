@@ -35,7 +35,7 @@ Forwarded clock
 
 ``ck_out`` leaves the east edge next to the output lanes. It is a branch of
 the core tree, so it runs at 800 MHz in ``hr`` and 400 MHz in ``lr``,
-carries ``scan_clk`` in scan shift, and stops low for up to about 10 ns
+carries ``scan_clk`` in scan shift, and stops low for up to 12 ns
 during a rate change before it resumes at the new rate. The output router
 writes its FIFOs on ``ck_out``, so its logic must take both rates and the
 missing edges of a change.

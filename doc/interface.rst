@@ -120,49 +120,109 @@ Registers
 Global registers
 ~~~~~~~~~~~~~~~~
 
-==========  ================  ======  =====================================
-offset      name              access  fields
-==========  ================  ======  =====================================
-``0x000``   ``ID``            RO      ``0x0D5C0001``
-``0x004``   ``CTRL``          RW      ``[0]`` ``RATE``: 0 ``ck_hr``, 1
-                                      ``ck_lp``
-``0x008``   ``STATUS``        RO      ``[0]`` rate in use, ``[1]`` rate
-                                      change in progress, ``[7:4]``
-                                      stream busy, ``[8]`` core in reset
-``0x00C``   ``IRQ_STATUS``    W1C     ``[3:0]`` stream dropped, ``[7:4]``
-                                      enable refused, ``[8]`` rate change
-                                      done
-``0x010``   ``IRQ_ENABLE``    RW      as ``IRQ_STATUS``
-``0x014``   ``DROP_TIMEOUT``  RW      ``[15:0]`` link cycles that a full
-                                      slot may hold its stream; reset
-                                      ``0x1000``
-``0x018``   ``ERROR``         RO      ``[2:0]`` cause of the last refused
-                                      enable, ``[5:4]`` its stream
-==========  ================  ======  =====================================
+==========  ================  ======  ==========  ============================
+offset      name              access  reset       fields
+==========  ================  ======  ==========  ============================
+``0x000``   ``ID``            RO      0x0D5C0001
+``0x004``   ``CTRL``          RW      0           ``[0]`` ``RATE``, 0 ``ck_hr``,
+                                                  1 ``ck_lp``
+``0x008``   ``STATUS``        RO                  ``[0]`` rate in use, ``[1]``
+                                                  rate change in progress,
+                                                  ``[7:4]`` stream busy,
+                                                  ``[8]`` core in reset
+``0x00C``   ``IRQ_STATUS``    W1C     0           ``[3:0]`` stream dropped,
+                                                  ``[7:4]`` enable refused,
+                                                  ``[8]`` rate change done
+``0x010``   ``IRQ_ENABLE``    RW      0           as ``IRQ_STATUS``
+``0x014``   ``DROP_TIMEOUT``  RW      0x1000      ``[15:0]`` link cycles that
+                                                  a full slot may hold its
+                                                  stream
+``0x018``   ``ERROR``         RO      0           ``[2:0]`` cause of the last
+                                                  refused enable, ``[5:4]``
+                                                  its stream
+==========  ================  ======  ==========  ============================
 
 Stream registers
 ~~~~~~~~~~~~~~~~
 
 Stream ``t`` (0 to 3) has its registers at ``0x100 + 0x20 * t``.
 
-==========  ===============  ======  ======================================
-offset      name             access  fields
-==========  ===============  ======  ======================================
-``+0x00``   ``S_CTRL``       RW      ``[0]`` ``ENABLE``
-``+0x04``   ``S_WIDTH``      RW      ``[11:0]`` slice width in pixels
-``+0x08``   ``S_SLICES``     RW      ``[3:0]`` slices a line, 1 to 8
-``+0x0C``   ``S_BPP``        RW      ``[4:0]`` bits per pixel
-``+0x10``   ``S_HEIGHT``     RW      ``[11:0]`` lines a picture
-``+0x14``   ``S_SLOT``       RW      ``[3:0]`` first compressed-buffer slot
-``+0x18``   ``S_LSBASE``     RW      ``[10:0]`` first line-store word
-``+0x1C``   ``S_LINES``      RO      ``[15:0]`` slice-lines decoded
-==========  ===============  ======  ======================================
+==========  ===============  ======  =====  ================================
+offset      name             access  reset  fields
+==========  ===============  ======  =====  ================================
+``+0x00``   ``S_CTRL``       RW      0      ``[0]`` ``ENABLE``
+``+0x04``   ``S_WIDTH``      RW      0      ``[11:0]`` slice width in pixels
+``+0x08``   ``S_SLICES``     RW      0      ``[3:0]`` slices a line, 1 to 8
+``+0x0C``   ``S_BPP``        RW      0      ``[4:0]`` bits per pixel
+``+0x10``   ``S_HEIGHT``     RW      0      ``[11:0]`` lines a picture
+``+0x14``   ``S_SLOT``       RW      0      ``[3:0]`` first compressed-buffer
+                                            slot
+``+0x18``   ``S_LSBASE``     RW      0      ``[10:0]`` first line-store word
+``+0x1C``   ``S_LINES``      RO      0      ``[15:0]`` slice-lines decoded
+                                            since core reset, modulo 2^16
+==========  ===============  ======  =====  ================================
+
+Register access
+~~~~~~~~~~~~~~~
+
+The slave has no wait states. A word access (``hsize`` 2) to a listed
+address completes with OKAY. Writes to RO registers are ignored, and reads
+of unused bits return 0. A byte or halfword access, an unaligned address or
+an address outside ``0x000`` to ``0x018`` and ``0x100`` to ``0x17C``
+completes with the two-cycle ERROR response and changes nothing.
+
+A stream is busy while it is enabled, while the core still holds state of it
+(a lane owns one of its slices, a context write-back is pending, or ingress
+holds part of a chunk), and for seven ``hclk`` cycles after its enable
+changes, which covers the round trip through the synchronizers.
+``STATUS[7:4]`` shows it. While a stream is busy, writes to its ``S_WIDTH``
+to ``S_LSBASE`` are ignored, and while any stream is busy, writes to
+``DROP_TIMEOUT`` are ignored. ``S_LINES`` is a snapshot of a core counter and
+follows it within a few ``hclk`` cycles.
+
+Writing 1 to ``ENABLE`` of a disabled stream checks its parameters. When a
+check fails the enable is refused, ``ENABLE`` stays 0, ``IRQ_STATUS[4 + t]``
+is set and ``ERROR`` takes the cause of the first failing check and the
+stream. Writing 1 to an enabled stream changes nothing, and writing 0 always
+disables.
+
+=====  ========  ==============================================================
+cause  name      refused when
+=====  ========  ==============================================================
+1      geometry  the slice width is 0 or not a multiple of 3, or the height is 0
+2      slices    ``S_SLICES`` is 0 or more than 8
+3      chunk     ``S_BPP`` is 0, or ``ceil(width * bpp / 256)`` is over 32 words
+4      slots     the slots run past slot 15 or overlap a busy stream's
+5      lines     the line-store words run past word 1,279 or overlap a busy
+                 stream's, or all busy streams and this one need more than
+                 1,280 words
+6      busy      the stream itself is still busy
+=====  ========  ==============================================================
+
+A stream needs ``ceil(width / 6)`` line-store words a slice, starting at
+``S_LSBASE``, and slots ``S_SLOT`` to ``S_SLOT + S_SLICES - 1``.
 
 Ordering
 --------
 
 Where two requests meet on one address or resource, the outcome is fixed as
 below, or the order is free and the testbench must accept every order.
+
+Registers
+~~~~~~~~~
+
+* A W1C write and a hardware event on the same ``IRQ_STATUS`` bit in one
+  ``hclk`` cycle leave the bit set.
+* Two drops of one stream before the first reaches the bus side set its bit
+  once.
+* ``ENABLE`` changes only by an AHB write and by ``hresetn``. No hardware
+  event clears it.
+* The enable check reads the parameter registers directly, so an enable
+  written in the transfer right after a parameter write is checked against
+  the new value.
+* ``CTRL.RATE`` written while a change is in progress is taken once that
+  change has completed, so the switch ends on the last value written and
+  ``STATUS[1]`` stays high until then.
 
 Output order
 ~~~~~~~~~~~~
@@ -185,11 +245,22 @@ Streams and credits
   its lanes and write-backs have finished.
 * An enable that needs slots or line-store words of a busy stream is
   refused.
-* Credit pulses while ``out_credit_ready`` is low are ignored. The credited
+* A credit counts only when ``out_credit_ready`` is high in the same
+  ``ck_out`` cycle as the credit bit, and others are ignored. The credited
   line limits restart at zero after core reset.
 
 Shared memories
 ~~~~~~~~~~~~~~~
+
+* Compressed buffer. Each of the two macros has its own round-robin arbiter
+  over the lanes' reads and the ingress write (four requesters with three
+  lanes), and the requester granted last goes to the back, so each waits at
+  most ``NUM_LANES`` cycles. A lane has one read in flight, and its words
+  return in grant order, three or more cycles after the request. A lane
+  reads only whole chunks, and a word is written again only after the lane
+  that read it has released its chunk, so the write and the reads never
+  meet on one word. A flush and a release of one slot in the same cycle
+  leave the read pointer at the flush position.
 
 * Line store. Each of the five macros has its own round-robin arbiter over
   the read and the write request of every lane (six requesters with three

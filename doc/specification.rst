@@ -432,35 +432,41 @@ clocks in an OR gate. A clock gate takes its enable only while its clock is
 low, so a clock can stop and start only in its low phase.
 
 ``CTRL.RATE`` selects the rate (0 ``ck_hr``, 1 ``ck_lp``). A change under
-traffic runs in four steps:
+traffic runs in five steps:
 
-1. The new value is synchronized into the running clock by two flops.
-2. The running clock's gate is disabled. This takes effect in its next low
-   phase, so the output stops low after a whole high phase.
-3. The stopped state is synchronized into the new clock by two flops.
-4. The new clock's gate is enabled in its next low phase, so the first pulse
-   at the output is a whole high phase.
+1. The switch takes the new value into its select flop on the next ``hclk``
+   edge, once any previous change has completed.
+2. The select is synchronized into the running clock by two flops, and that
+   clock's enable flop clears on the following edge. Its gate closes in the
+   next low phase, so the output stops low after a whole high phase.
+3. The cleared enable is synchronized into the new clock by two flops, and
+   that clock's enable flop sets on the following edge.
+4. The new clock's gate opens in its next low phase, so the first pulse at
+   the output is a whole high phase.
+5. The completion is synchronized back to ``hclk`` and sets
+   ``IRQ_STATUS[8]``.
 
 A two-flop synchronizer is counted as three destination edges, because the
 first edge may miss a changing input. Measured from the register write to
 the first rising edge of the new clock at the switch output, the worst case
-is:
+computed from the circuit is:
 
-===================================  ==================  ==================
-step                                 ``hr`` to ``lr``    ``lr`` to ``hr``
-===================================  ==================  ==================
-synchronize into the running clock   3 x 1.25 = 3.75 ns  3 x 2.5 = 7.5 ns
-stop in its low phase                0.625 ns            1.25 ns
-synchronize into the new clock       3 x 2.5 = 7.5 ns    3 x 1.25 = 3.75 ns
-start in the low phase, first edge   2.5 ns              1.25 ns
-total                                14.4 ns             13.75 ns
-in ``ck_lp`` cycles                  5.75                5.5
-===================================  ==================  ==================
+=====================================  ==================  ==================
+step                                   ``hr`` to ``lr``    ``lr`` to ``hr``
+=====================================  ==================  ==================
+select flop, one ``hclk`` cycle        5.0 ns              5.0 ns
+synchronizer and enable, old clock     4 x 1.25 = 5.0 ns   4 x 2.5 = 10.0 ns
+synchronizer and enable, new clock     4 x 2.5 = 10.0 ns   4 x 1.25 = 5.0 ns
+gate opens, first rising edge          2.5 ns              1.25 ns
+total                                  22.5 ns             21.25 ns
+in ``ck_lp`` cycles                    9.0                 8.5
+=====================================  ==================  ==================
 
-The requirement is 12 ``ck_lp`` cycles (30 ns), so the margin is about six
-cycles. ``STATUS[1]`` is high while a change is in progress, and
-``IRQ_STATUS[8]`` is set when it completes. The core logic sees only missing
-edges, so no pixel is lost or repeated.
+The requirement is 12 ``ck_lp`` cycles (30 ns), so the margin is three
+cycles. The old gate closes 0.6 ns or 1.25 ns after its enable clears, long
+before the new one can open, so the output is low for up to 12 ns in a
+change. ``STATUS[1]`` is high while a change is in progress. The core logic
+sees only missing edges, so no pixel is lost or repeated.
 
 Every pulse at the switch output is a whole phase of ``ck_hr`` (625 ps) or
 ``ck_lp`` (1,250 ps), or a longer low time during a change. The 625 ps phase
