@@ -232,7 +232,10 @@ Output order
 * Within one (stream, slice) pair the order is fixed. Slice-lines leave in
   line order and the pixels of a slice-line in ``x`` order, and every pixel
   leaves exactly once. A slice-line leaves whole on one output lane, from
-  the pixel with tag bit 5 to the pixel with tag bit 6.
+  the pixel with tag bit 5 to the pixel with tag bit 6. The next slice-line
+  of a slice starts decoding only after the last pixel of the previous one
+  has been taken at the port, so two slice-lines of one slice never overlap
+  at the ports, even on different lanes.
 
 Streams and credits
 ~~~~~~~~~~~~~~~~~~~
@@ -266,10 +269,16 @@ Shared memories
   the read and the write request of every lane (six requesters with three
   lanes). A request is held until it is granted, one access per macro is
   granted a cycle, and a read returns its word three cycles after its
-  grant. A request waits at most ``2 * NUM_LANES`` cycles. Two lanes never
-  address one word, because every word belongs to one slice, a slice has one
-  owner, and a slice becomes eligible only after its previous line has been
-  written back.
+  grant. A request waits at most ``2 * NUM_LANES`` cycles. Accesses to a
+  macro happen in grant order, also a read and a write of one word, and a
+  lane requests the write of a word only after the read of that word has
+  been granted. Two lanes never address one word, because every word
+  belongs to one slice, a slice has one owner, and a slice becomes eligible
+  only after its previous line has been written back.
+* Context store. The scheduler drives its single port with one request a
+  cycle. A restore goes before a write-back, and a write-back before a
+  parameter write. A slice is never restored before its own write-back has
+  completed, because it becomes eligible only then.
 
 Port timing
 -----------

@@ -306,7 +306,7 @@ memory             accesses                                         load
 =================  ===============================================  ==========
 compressed buffer  ingress writes 0.20 words a cycle (40 Gbit/s at  0.21 of
                    800 MHz), lanes read 3 x 12 / 256 words a cycle  two ports
-context store      16 reads and 13 writes a swap, one swap a lane   0.17
+context store      12 reads and 13 writes a swap, one swap a lane   0.15
                    every 516 cycles
 line store         one read and one write a lane every six pixels,  0.20 of
                    spread over five macros by word address          each macro
@@ -320,29 +320,46 @@ Scheduling and swap
 -------------------
 
 The scheduler holds up to 16 slices over at most four streams, with at most
-eight slices a line in one stream. Each stream has a credited line limit,
-which starts at zero and advances by one for each ``ck_out`` cycle in which
-its ``out_credit`` bit is high. Each slice keeps its own line number in its
-context. A slice-line is eligible when:
+eight slices a line in one stream. Each stream walks its slice-lines in link
+order (slice 0 to ``SLICES - 1`` of a line, then the next line), so it offers
+exactly one candidate, its oldest slice-line not yet dispatched. Each stream
+also has a credited line limit, a 16-bit count that starts at zero after core
+reset and advances by one for each ``ck_out`` cycle in which its
+``out_credit`` bit is high, and a 16-bit count of the lines it has started.
+The counts run on across pictures and are compared modulo 2^16. A candidate
+is eligible when:
 
-* its stream is enabled
-* its line number is below its stream's credited line limit
+* its stream is enabled, its parameter words are in the context store, and
+  the stream is not being realigned after a drop
+* its stream has started fewer lines than its credited limit, where every
+  slice of a line runs on the credit of that line
 * its whole chunk is in the compressed buffer
-* its previous line has been written back to the line store
-* no lane owns the slice, and its last context write-back has finished
+* the slice's previous slice-line is finished: the lane has reported it
+  done with its last line-store word written, its chunk is released, its
+  context write-back is complete, and its last pixel has been taken at the
+  output port
 
-Among eligible slice-lines the oldest line goes first, with round-robin among
-streams. A dispatch takes nothing from the credit count, so all slices of one
-line can run on one credit, and slice 0 of the next line waits for the next
-credit.
+The scheduler dispatches eligible candidates round-robin among streams. A
+dispatch takes nothing from the credit count, so all slices of one line run
+on one credit, and slice 0 of the next line waits for the next credit.
+Because the next slice-line of a slice waits until the last pixel of the
+previous one has left the port, the slice-lines of one slice leave in order
+even when they run on different lanes.
+
+The context store has one port, which the scheduler drives with one
+registered request a cycle. Restores go first, then write-backs, then the
+parameter words that the scheduler writes when a stream is enabled. The
+context uses 1,253 of the 1,664 bits of words 0 to 12, all in words 0 to 9
+(1,280 bits), and words 10 to 12 are zero. A restore therefore reads 12
+words (13, 14, then 0 to 9), and only the two parameter words on line 0 of a
+picture, where the lane starts from the reset context. A write-back writes
+words 0 to 12.
 
 A swap takes at most 36 core cycles from the last pixel of one slice-line to
 the first pixel of the next one on the same lane, when nothing else uses the
 context store. The lane copies its active context into a save buffer at the
-last pixel, restores the next slice from the context store (16 reads),
-refills its bit and line buffers and restarts. The save buffer is written
-back (13 writes) behind the restore, and the slice becomes eligible again
-once the write-back has finished.
+last pixel, restores the next slice, refills its bit and line buffers and
+restarts. The save buffer is written back behind the restore.
 
 With 480-pixel slices each lane spends 480 + 36 = 516 cycles on a slice-line,
 which gives:
