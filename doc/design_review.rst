@@ -23,9 +23,10 @@ the fixed plan added the last five rows.
        it at line end lets slice 0 of line 1 start while the downstream has
        room for line 0 only.
      - high
-     - Each stream keeps a credited line limit that every ``out_credit``
-       pulse advances, each slice its own line number, and a slice-line is
-       eligible while its line number is below the limit.
+     - Each stream keeps a credited line limit, which every ``out_credit``
+       pulse advances, and a count of the lines it has started. A slice-line
+       runs while fewer lines have been started than the limit, and every
+       slice of a line runs on the credit of that line.
      - planned
    * - 2
      - A 960-pixel slice at 12 bpp needs 11,520 bits against an 8,192-bit
