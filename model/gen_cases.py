@@ -20,7 +20,6 @@ def random_colour(rnd):
 def natural_line(rnd, width, sequence, seed):
     # Smooth background with text-like bands of few colours and a noisy photo band.
     rows = []
-    local = random.Random(seed * 7919 + sequence)
     ink = [(200, 180, 3900), (4000, 4000, 3800), (30, 60, 20)]
     for x in range(width):
         r = (x * 3 + sequence * 40 + seed * 500) % 4096
@@ -28,11 +27,11 @@ def natural_line(rnd, width, sequence, seed):
         b = (4095 - x // 2 + sequence * 7) % 4096
         band = (x // 192 + seed) % 5
         if band == 1:
-            r, g, b = ink[local.randrange(3)] if local.random() < 0.4 else (3000, 3000, 3000)
+            r, g, b = ink[rnd.randrange(3)] if rnd.random() < 0.4 else (3000, 3000, 3000)
         elif band == 3:
-            r = clamp12(r + local.randrange(-300, 301))
-            g = clamp12(g + local.randrange(-300, 301))
-            b = clamp12(b + local.randrange(-300, 301))
+            r = clamp12(r + rnd.randrange(-300, 301))
+            g = clamp12(g + rnd.randrange(-300, 301))
+            b = clamp12(b + rnd.randrange(-300, 301))
         elif band == 4 and (x // 24) % 2:
             r, g, b = (1000, 1500 + 8 * (sequence % 4), 500)
         rows.append((r, g, b))
