@@ -352,7 +352,12 @@ module dsc_lane_parse
   assign last_group = ({1'b0, x0} + 13'd3 >= {1'b0, width});
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst) begin
+      comp <= 2'd0;
+      x0 <= 12'd0;
+      odd <= 1'b0;
+      done <= 1'b1;
+    end else if (start) begin
       comp <= 2'd0;
       x0 <= 12'd0;
       odd <= 1'b0;

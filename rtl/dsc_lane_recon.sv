@@ -64,8 +64,8 @@ module dsc_lane_recon
   assign field_two = residual_bits << {unit_size, 1'b0};
 
   // RATE CONTROL
-  // qp of a group comes from the fullness after the group before it, so the
-  // register below is a cycle behind the fullness and still early enough.
+  // The fullness changes when the last unit of a group leaves stage 2, so
+  // every unit of the next group takes its qp there, whatever the stalls.
   logic [7:0]         group_bits;
   logic signed [13:0] fullness_sum;
   logic [3:0]         qp;
@@ -98,13 +98,13 @@ module dsc_lane_recon
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if ($signed(fullness) <= 0) begin
-      qp <= 4'd0;
+      qp = 4'd0;
     end else if (fullness > 13'd320) begin
-      qp <= 4'd11;
+      qp = 4'd11;
     end else begin
-      qp <= 4'((fullness + 13'd31) >> 5);
+      qp = 4'((fullness + 13'd31) >> 5);
     end
   end
 
@@ -116,6 +116,7 @@ module dsc_lane_recon
   logic [14:0]              s3_index;
   logic [2:0][13:0]         s3_field;
   logic [3:0]               s3_size;
+  logic [3:0]               s3_qp;
   logic                     s3_first;
   logic                     s3_second;
   logic                     s3_odd;
@@ -139,6 +140,7 @@ module dsc_lane_recon
       s3_field[1] <= field_one[63:50];
       s3_field[2] <= field_two[63:50];
       s3_size <= unit_size;
+      s3_qp <= qp;
       s3_first <= unit_first;
       s3_second <= unit_second;
       s3_odd <= unit_odd;
@@ -171,7 +173,7 @@ module dsc_lane_recon
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      residual[j] = dequantize(s3_field[j], s3_size, qp);
+      residual[j] = dequantize(s3_field[j], s3_size, s3_qp);
     end
   end
 
