@@ -412,7 +412,9 @@ module dsc_lane
   logic [11:0]          line_next;
   logic [16*CTX_WORD-1:0] save_image;
 
-  assign save_free = !save_valid || save_done;
+  // A save buffer freed in this cycle is taken a cycle later, to keep
+  // save_done off the lane's stall path.
+  assign save_free = !save_valid;
   assign save_load = group_fire && g_last;
   assign line_next = (line + 12'd1 == height) ? 12'd0 : line + 12'd1;
 

@@ -20,11 +20,15 @@ module dsc_lane_output
 );
 
   // GROUP HOLD
-  logic [2:0][PIX_BITS-1:0] hold_pixel;
-  logic [TAG_BITS-1:0]      hold_tag;
-  logic [1:0]               hold_count;
-  logic [1:0]               hold_next;
-  logic                     take;
+  // Two groups are held, so the lane sees a ready that depends on registers
+  // alone and pix_ready stays off the lane's stall path.
+  logic [1:0][2:0][PIX_BITS-1:0] hold_pixel;
+  logic [1:0][TAG_BITS-1:0]      hold_tag;
+  logic [1:0]                    hold_full;
+  logic                          write_slot;
+  logic                          read_slot;
+  logic [1:0]                    hold_next;   // pixel of the read slot
+  logic                          take;
 
   // CONVERSION STAGE
   logic                     convert_valid;
@@ -37,26 +41,36 @@ module dsc_lane_output
 
   assign out_ready = !pix_valid || pix_ready;
   assign convert_ready = !convert_valid || out_ready;
-  assign take = (hold_count != 2'd0) && convert_ready;
-  assign load_ready = (hold_count == 2'd0) || (hold_count == 2'd1 && take);
+  assign take = hold_full[read_slot] && convert_ready;
+  assign load_ready = !hold_full[write_slot];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_count <= 2'd0;
+      hold_full <= 2'b00;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       hold_next <= 2'd0;
-    end else if (load) begin
-      hold_count <= 2'd3;
-      hold_next <= 2'd0;
-    end else if (take) begin
-      hold_count <= hold_count - 2'd1;
-      hold_next <= hold_next + 2'd1;
+    end else begin
+      if (load) begin
+        hold_full[write_slot] <= 1'b1;
+        write_slot <= !write_slot;
+      end
+      if (take) begin
+        if (hold_next == 2'd2) begin
+          hold_full[read_slot] <= 1'b0;
+          read_slot <= !read_slot;
+          hold_next <= 2'd0;
+        end else begin
+          hold_next <= hold_next + 2'd1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      hold_pixel <= load_pixel;
-      hold_tag <= load_tag;
+      hold_pixel[write_slot] <= load_pixel;
+      hold_tag[write_slot] <= load_tag;
     end
   end
 
@@ -65,14 +79,18 @@ module dsc_lane_output
   logic [TAG_BITS-1:0] tag;
 
   always_comb begin
+    logic [2:0][PIX_BITS-1:0] group;
+    logic [TAG_BITS-1:0]      group_tag;
+    group = hold_pixel[read_slot];
+    group_tag = hold_tag[read_slot];
     case (hold_next)
-      2'd0:    pixel = hold_pixel[0];
-      2'd1:    pixel = hold_pixel[1];
-      default: pixel = hold_pixel[2];
+      2'd0:    pixel = group[0];
+      2'd1:    pixel = group[1];
+      default: pixel = group[2];
     endcase
-    tag = hold_tag;
-    tag[TAG_FIRST] = hold_tag[TAG_FIRST] && (hold_next == 2'd0);
-    tag[TAG_LAST] = hold_tag[TAG_LAST] && (hold_next == 2'd2);
+    tag = group_tag;
+    tag[TAG_FIRST] = group_tag[TAG_FIRST] && (hold_next == 2'd0);
+    tag[TAG_LAST] = group_tag[TAG_LAST] && (hold_next == 2'd2);
   end
 
   always_ff @(posedge clk) begin

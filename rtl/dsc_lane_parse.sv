@@ -55,6 +55,7 @@ module dsc_lane_parse
   logic [1:0]   outstanding;
   logic [5:0]   request_offset;
   logic [5:0]   fed_words;
+  logic         fed_all;        // every word of the chunk is in the window
   logic [1:0]   piece;
 
   // WINDOW STATE
@@ -71,24 +72,32 @@ module dsc_lane_parse
   logic [5:0]   candidate [16]; // u + 1 + 3 * size for the next component
 
   // FETCH
-  logic       granted;
-  logic       fill;
-  logic       pop;
-  logic [5:0] request_limit;
-  logic [5:0] request_offset_next;
-  logic [1:0] outstanding_next;
-  logic [1:0] word_count_next;
-  logic       request_next;
+  logic        granted;
+  logic        fill;
+  logic        load_piece;
+  logic        pop;
+  logic [5:0]  request_limit;
+  logic [5:0]  request_offset_next;
+  logic [1:0]  outstanding_next;
+  logic [1:0]  word_count_next;
+  logic [5:0]  fed_words_next;
+  logic        piece_valid_next;
+  logic        request_next;
+  logic [63:0] piece_data;     // next 64 stream bits, registered off the word buffer
+  logic        piece_valid;
 
   assign granted = cb_req && cb_gnt;
-  assign fill = (word_count != 2'd0) && (bit_count <= 8'd128) && !start;
-  assign pop = fill && (piece == 2'd3);
+  assign fill = piece_valid && (bit_count <= 8'd128);
+  assign load_piece = (word_count != 2'd0) && (!piece_valid || fill);
+  assign pop = load_piece && (piece == 2'd3);
   assign request_limit = params_valid ? chunk_words : 6'd1;
 
   always_comb begin
     request_offset_next = request_offset + {5'd0, granted};
     outstanding_next = outstanding + {1'b0, granted} - {1'b0, cb_rvalid};
     word_count_next = word_count + {1'b0, cb_rvalid} - {1'b0, pop};
+    fed_words_next = fed_words + {5'd0, pop};
+    piece_valid_next = load_piece || (piece_valid && !fill);
     request_next = !done && (request_offset_next < request_limit)
                    && ({1'b0, word_count_next} + {1'b0, outstanding_next} < 3'd2);
   end
@@ -100,7 +109,9 @@ module dsc_lane_parse
       word_count <= 2'd0;
       request_offset <= 6'd0;
       fed_words <= 6'd0;
+      fed_all <= 1'b0;
       piece <= 2'd0;
+      piece_valid <= 1'b0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end else if (start) begin
@@ -109,7 +120,9 @@ module dsc_lane_parse
       word_count <= 2'd0;
       request_offset <= 6'd0;
       fed_words <= 6'd0;
+      fed_all <= 1'b0;
       piece <= 2'd0;
+      piece_valid <= 1'b0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end else begin
@@ -117,15 +130,17 @@ module dsc_lane_parse
       outstanding <= outstanding_next;
       word_count <= word_count_next;
       request_offset <= request_offset_next;
+      fed_words <= fed_words_next;
+      fed_all <= params_valid && (fed_words_next == chunk_words) && !piece_valid_next;
+      piece_valid <= piece_valid_next;
       if (cb_rvalid) begin
         write_pointer <= !write_pointer;
       end
-      if (fill) begin
+      if (load_piece) begin
         piece <= piece + 2'd1;
       end
       if (pop) begin
         read_pointer <= !read_pointer;
-        fed_words <= fed_words + 6'd1;
       end
     end
   end
@@ -142,20 +157,24 @@ module dsc_lane_parse
 
   // WINDOW FILL
   logic [255:0] head_word;
-  logic [63:0]  head_piece;
   logic [191:0] placed;
   logic [191:0] filled;
 
   assign head_word = word_buffer[read_pointer];
 
+  always_ff @(posedge clk) begin
+    if (load_piece) begin
+      case (piece)
+        2'd0:    piece_data <= head_word[255:192];
+        2'd1:    piece_data <= head_word[191:128];
+        2'd2:    piece_data <= head_word[127:64];
+        default: piece_data <= head_word[63:0];
+      endcase
+    end
+  end
+
   always_comb begin
-    case (piece)
-      2'd0:    head_piece = head_word[255:192];
-      2'd1:    head_piece = head_word[191:128];
-      2'd2:    head_piece = head_word[127:64];
-      default: head_piece = head_word[63:0];
-    endcase
-    placed = {head_piece, 128'd0} >> bit_count;
+    placed = {piece_data, 128'd0} >> bit_count;
     filled = fill ? (bits | placed) : bits;
   end
 
@@ -232,7 +251,7 @@ module dsc_lane_parse
     total_bits = {1'b0, offset} + unit_bits;
   end
 
-  assign bits_ready = (bit_count >= 8'd64) || (fed_words == chunk_words && params_valid);
+  assign bits_ready = (bit_count >= 8'd64) || fed_all;
   assign fire = run && !done && bits_ready && advance;
 
   always_comb begin
