@@ -321,6 +321,7 @@ module cerknica_dsc
   dsc_linestore #(.NUM_LANES(NUM_LANES)) u_linestore (
     .clk     (core_clk),
     .rst     (core_rst),
+    .scan_en (scan_en),
     .rd_req  (ls_rd_req),
     .rd_addr (ls_rd_addr),
     .rd_gnt  (ls_rd_gnt),

@@ -6,6 +6,7 @@ module dsc_linestore
 ) (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   scan_en,
 
   // LANE READS
   input  logic [NUM_LANES-1:0]                   rd_req,
@@ -79,28 +80,31 @@ module dsc_linestore
   end
 
   // ROUND ROBIN PER MACRO
+  // A request is never withdrawn before its grant, so the grant is taken
+  // from registers alone and the lanes' request wires stay off the path.
   always_comb begin
     for (int m = 0; m < LS_MACROS; m++) begin
       for (int r = 0; r < NUM_REQ; r++) begin
-        want[m][r] = pending[r] & req[r] & (macro_index[r] == 3'(m));
+        want[m][r] = pending[r] & (macro_index[r] == 3'(m));
       end
     end
   end
 
   always_comb begin
     for (int m = 0; m < LS_MACROS; m++) begin
-      logic found;
-      int   candidate;
+      logic [NUM_REQ-1:0] after;
+      logic [NUM_REQ-1:0] first;
+      logic               found;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        after[r] = REQ_BITS'(r) > last[m];
+      end
+      first    = ((want[m] & after) != '0) ? (want[m] & after) : want[m];
       grant[m] = '0;
       found    = 1'b0;
-      for (int k = 1; k <= NUM_REQ; k++) begin
-        candidate = int'(last[m]) + k;
-        if (candidate >= NUM_REQ) begin
-          candidate = candidate - NUM_REQ;
-        end
-        if (!found && want[m][candidate]) begin
-          grant[m][candidate] = 1'b1;
-          found               = 1'b1;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        if (!found && first[r]) begin
+          grant[m][r] = 1'b1;
+          found       = 1'b1;
         end
       end
     end
@@ -179,14 +183,32 @@ module dsc_linestore
     stage_macro <= issue_macro;
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < NUM_LANES; l++) begin
+  // The crossbar registers load only in the cycle their read returns, so
+  // each lane's bank sits behind its own clock gate instead of a hold mux.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_return
+    logic               return_clk;
+    logic [LS_WORD-1:0] selected;
+    logic [LS_WORD-1:0] held;
+
+    dsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rd_stage[l]),
+      .test_enable (scan_en),
+      .gclk        (return_clk)
+    );
+
+    always_comb begin
+      selected = '0;
       for (int m = 0; m < LS_MACROS; m++) begin
-        if (rd_stage[l] && stage_macro[l] == 3'(m)) begin
-          rdata[l] <= mem_rdata[m][LS_WORD-1:0];
-        end
+        selected = selected | ({LS_WORD{stage_macro[l] == 3'(m)}} & mem_rdata[m][LS_WORD-1:0]);
       end
     end
+
+    always_ff @(posedge return_clk) begin
+      held <= selected;
+    end
+
+    assign rdata[l] = held;
   end
 
 endmodule
