@@ -356,7 +356,7 @@ module dsc_lane_parse
       size_predictor[2] <= sp_data[3:0];
     end else if (fire && !skip) begin
       for (int c = 0; c < 3; c++) begin
-        if (comp == c) begin
+        if (comp == 2'(c)) begin
           size_predictor[c] <= size;
         end
       end

@@ -33,7 +33,7 @@ $(OUT)/obj/Vdsc_lane_tb: $(SOURCES)
 vectors:
 	python3 $(ROOT)/tests/lane/lane_vectors.py $(CASES)/$(CASE) $(STREAM) $(OUT)/$(CASE)-$(STREAM)
 
-# Every stream of the model's cases, without and with random stalls, in the three context orders
+# Every stream of the model's cases, without and with random stalls, in four context orders
 RUNS := small8:0 small12:3 modes:1 oversize:1 credits:0 credits:2 workload:0 workload:1
 
 .PHONY: regress
@@ -42,12 +42,12 @@ regress: build
 	for run in $(RUNS); do \
 	  case=$${run%%:*}; stream=$${run##*:}; \
 	  python3 $(ROOT)/tests/lane/lane_vectors.py $(CASES)/$$case $$stream $(OUT)/$$case-$$stream > /dev/null || exit 1; \
-	  for stall in 0 1; do for order in 0 1 2; do \
+	  for stall in 0 1; do for order in 0 1 2 3; do \
 	    result=$$($(OUT)/obj/Vdsc_lane_tb +vectors=$(OUT)/$$case-$$stream +stall=$$stall +order=$$order \
 	      +seed=$$((order + 7 * stall + 1)) 2>&1); \
 	    if echo "$$result" | grep -q "^1 passed, 0 failed"; then status=pass; else status=FAIL; failed=$$((failed + 1)); fi; \
 	    echo "$$case stream $$stream stall $$stall order $$order: $$status $$(echo "$$result" | grep FIGURE)"; \
 	  done; done; \
 	done; \
-	echo "$$((48 - failed)) passed, $$failed failed"; \
+	echo "$$((64 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0

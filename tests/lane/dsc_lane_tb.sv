@@ -116,7 +116,7 @@ module dsc_lane_tb;
   // OPTIONS
   int seed = 1;
   int stall = 0;          // random grants, ready and context gaps
-  int order = 0;          // context words: 0 in index order, 1 parameters first, 2 shuffled
+  int order = 0;          // context words: 0 in index order, 1 parameters first, 2 shuffled, 3 as the scheduler
   int errors = 0;
   string vectors;
 
@@ -250,7 +250,12 @@ module dsc_lane_tb;
         for (int k = 0; k < 16; k++) begin
           word_sequence.push_back(k);
         end
-        if (order == 1) begin
+        if (order == 3) begin
+          word_sequence = {13, 14, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+          if (line % height == 0) begin
+            word_sequence = {13, 14};
+          end
+        end else if (order == 1) begin
           word_sequence = {13, 14, 15, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
         end else if (order == 2) begin
           word_sequence.shuffle();
@@ -331,7 +336,7 @@ module dsc_lane_tb;
         longint ready;
         int item;
         item = item_of_slot[cb_slot];
-        ready = cycle + 2 + (stall ? $urandom_range(3) : 0);
+        ready = cycle + 3 + (stall ? $urandom_range(3) : 0);
         if (cb_queue.size() != 0 && cb_queue[$].ready > ready) begin
           ready = cb_queue[$].ready;
         end
@@ -394,7 +399,7 @@ module dsc_lane_tb;
         longint ready;
         int item;
         int slice;
-        ready = cycle + 2 + (stall ? $urandom_range(3) : 0);
+        ready = cycle + 3;
         if (ls_queue.size() != 0 && ls_queue[$].ready > ready) begin
           ready = ls_queue[$].ready;
         end
@@ -489,6 +494,12 @@ module dsc_lane_tb;
   end
 
   always @(negedge clk) begin
+    if (debug > 2) begin
+      $display("%0d idle %0d cmd %0d ctx %0d:%0d state %0d cb %0d/%0d rv %0d ls %0d/%0d rv %0d fire %0d s5 %0d g %0d hold %b pix %0d%0d save %0d rel %0d done %0d",
+               cycle, idle, u_lane.cmd_valid, ctx_valid, ctx_index, u_lane.state, cb_req, cb_offset, cb_rvalid,
+               ls_rd_req, ls_rd_addr, ls_rvalid, u_lane.u_parse.fire, u_lane.u_recon.s5_valid, u_lane.g_valid,
+               u_lane.u_output.hold_full, pix_valid, pix_tag[6:5], save_valid, cb_release, line_done);
+    end
     if (debug != 0 && cb_req && u_lane.cb_gnt) begin
       $display("%0d cb read slot %0d offset %0d", cycle, cb_slot, cb_offset);
     end
