@@ -50,20 +50,32 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper
 (``dsc_sram_256x256``, ``dsc_sram_256x128``, ``dsc_clock_gate``,
 ``dsc_sync``, ``dsc_reset_sync``).
 
-A lane decodes one pixel per cycle, so a group of three pixels takes three
-cycles. Its stages are:
+A lane decodes one component unit per cycle and hands out one pixel per
+cycle, so a group of three pixels takes three cycles. Its stages are:
 
-* bit fetch from a two-word prefetch buffer filled from the compressed buffer
-* entropy decode of one component unit per cycle (prefix, size and residuals)
-* rate control and inverse quantization
-* prediction and reconstruction, a two-stage loop of two 1.25 ns cycles
-* YCoCg-R to RGB conversion and the pixel FIFO of the output router
+======  =====================================================================
+stage   work
+======  =====================================================================
+window  the next 64 stream bits registered off the two-word buffer, placed
+        into a 192-bit window when 128 bits or fewer are left
+P1      header, BP code, ICH indices, prefix, unit length and window shift
+S2      residual fields, group bits, fullness at the Cg unit, ``qp``
+S3      sign extension and ``q << qp``, previous-line values
+S4      left neighbour, MMAP, BP, MPP and ICH predictions
+S5      add and clamp, history update of the unit's component
+G       group complete, line-store write half-word, save copy at the end
+C1, C2  YCoCg-R to RGB and the clamps into the pixel register
+======  =====================================================================
 
 The reconstruction loop (prediction from the left neighbour, residual add and
-two clamps) closes in two cycles because the left neighbour of a component is
-needed once per group. The previous line arrives from the line store six
-pixels a word, read ahead of the position, and the current line is written
-back in place once its old word has been read.
+two clamps) is S4 and S5. It closes in two 1.25 ns cycles because a
+component's history is written at the end of S5 and read by the same
+component's next group in S4 three cycles later. The previous line arrives
+from the line store six pixels a word, two words ahead of the position, and
+the current line is written back in place once its old word has been read.
+Stalls come only from registers (a full output hold, a busy write-back
+register or save buffer, or a missing previous-line word), so the grants of
+the shared memories and ``pix_ready`` never reach a stall path.
 
 Coding
 ------
@@ -355,11 +367,37 @@ words (13, 14, then 0 to 9), and only the two parameter words on line 0 of a
 picture, where the lane starts from the reset context. A write-back writes
 words 0 to 12.
 
-A swap takes at most 36 core cycles from the last pixel of one slice-line to
-the first pixel of the next one on the same lane, when nothing else uses the
-context store. The lane copies its active context into a save buffer at the
-last pixel, restores the next slice, refills its bit and line buffers and
-restarts. The save buffer is written back behind the restore.
+A swap must take at most 36 core cycles from the last pixel of one
+slice-line to the first pixel of the next one on the same lane, when nothing
+else uses the context store. The lane copies its context into a save buffer
+at its last group, so it takes the next command before the last pixel has
+left, and the save buffer is written back behind the restore. The lane's
+unit testbench, with the scheduler's word order and three-cycle memory
+latency, gives this schedule for a slice-line that is not on line 0, where C
+is the command cycle:
+
+================  ==========================================================
+cycle             event
+================  ==========================================================
+C - 8             last unit of the old slice-line parsed
+C - 3             last group in the group stage, context into the save buffer
+C - 1             lane idle, chunk released
+C                 command, read of chunk word 0 requested
+C + 2             last pixel of the old slice-line at the lane output
+C + 3             context word 13, old slice-line reported done
+C + 4             context word 14, chunk word 0 returns
+C + 5             first previous-line read requested
+C + 5 to C + 14   context words 0 to 9
+C + 15            first unit parsed
+C + 19            first unit in S5
+C + 22            first group in the group stage
+C + 25            first pixel at the lane output
+================  ==========================================================
+
+Last pixel to first pixel is 23 cycles, 13 under the limit. With the context
+words in index order it is 27 cycles, and a scheduler that takes a cycle from
+idle to command adds one. The 5-bit chunk-words field of word 13 holds 0 for
+a chunk of 32 words.
 
 With 480-pixel slices each lane spends 480 + 36 = 516 cycles on a slice-line,
 which gives:
@@ -371,8 +409,9 @@ mode    three lanes                   throughput   required
 ``lr``  3 x 400 MHz x 480 / 516       1.12 Gpix/s  1.0
 ======  ============================  ===========  ========
 
-The margin is 11.6% in both modes. The swap alone cuts the 2.4 Gpix/s peak
-of three lanes by 7%.
+The margin is 11.6% in both modes at the 36-cycle limit. The swap alone cuts
+the 2.4 Gpix/s peak of three lanes by 7%. With the 23-cycle swap of the lane
+testbench a slice-line takes 503 cycles, which gives 2.29 and 1.15 Gpix/s.
 
 Streams, limits and drops
 -------------------------
@@ -420,6 +459,14 @@ picture, and sets every slice to line 0. Ingress takes the stream's next
 equal line numbers. A disabled stream is realigned in the same way. Tag bit 7
 marks line 0, so the downstream side can discard the partial lines of the cut
 picture.
+
+Invalid streams
+~~~~~~~~~~~~~~~
+
+The decoder does not check the stream. An invalid chunk gives undefined
+pixels but cannot hang a lane, because sizes are clamped to 0 to 14, sixteen
+ones are read as prefix 15, and the parse ends after ``SLICE_WIDTH / 3``
+groups whatever the bits.
 
 Clocks and modes
 ----------------
@@ -484,6 +531,11 @@ cycles. The old gate closes 0.6 ns or 1.25 ns after its enable clears, long
 before the new one can open, so the output is low for up to 12 ns in a
 change. ``STATUS[1]`` is high while a change is in progress. The core logic
 sees only missing edges, so no pixel is lost or repeated.
+
+The switch's unit testbench measured at most 13.1 ns (5.2 ``ck_lp`` cycles)
+in six runs of 41 changes at random clock phases, and no phase at the switch
+output shorter than 625 ps. Simulation has no metastability, so it stays
+below the computed bound.
 
 Every pulse at the switch output is a whole phase of ``ck_hr`` (625 ps) or
 ``ck_lp`` (1,250 ps), or a longer low time during a change. The 625 ps phase
