@@ -15,9 +15,9 @@ included.
 Units and pipeline
 ------------------
 
-=====================  ====================================================  ======
-unit                   function                                              cells
-=====================  ====================================================  ======
+=====================  ====================================================  ========
+unit                   function                                              estimate
+=====================  ====================================================  ========
 ``dsc_ingress``        ``lnk_clk`` capture, 8-entry asynchronous FIFO of     4,000
                        128-bit beats, chunk demultiplexer, 256-bit packer
                        with a half-word register per stream
@@ -36,7 +36,7 @@ unit                   function                                              cel
                        status, synchronizers to the core
 ``dsc_clock_reset``    clock switch, scan clock muxes, reset                 200
                        synchronizers, forwarded clock
-=====================  ====================================================  ======
+=====================  ====================================================  ========
 
 ``NUM_LANES`` sets the number of slice lanes. We plan three (about 53,000
 cells with the estimates above), and four must also elaborate, so that the
@@ -45,6 +45,12 @@ always three output lanes, and decoder lane ``i`` feeds output lane ``i``
 when ``NUM_LANES`` is 3. About 14,000 cells are flops, most of them in the
 lanes' active and saved contexts (3,200 a lane), the prefetch buffers and the
 registered macro outputs.
+
+Unit synthesis of one lane at 1,250 ps (RVT, SS) gives about 20,700 cells,
+5,100 of them flops, far over the estimate. The contexts, the word buffers
+and the previous-line words set the flop count, and ASAP7 flops have only an
+inverted output, which adds about 2,600 inverters. The first synthesis of
+the whole block therefore sets ``NUM_LANES`` and the outline.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper
 (``dsc_sram_256x256``, ``dsc_sram_256x128``, ``dsc_clock_gate``,
