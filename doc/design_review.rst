@@ -43,7 +43,7 @@ the fixed plan added the last five rows.
      - A stream whose slot stays full beyond ``DROP_TIMEOUT`` link cycles,
        or whose beats arrive while it is disabled, is dropped until its
        next ``in_sof`` and flagged.
-     - planned
+     - ingress unit testbench (stall, disable)
    * - 4
      - An asynchronous reset of the clock switch cuts the running clock in
        mid-phase (a 0.3 ns pulse) while ``out_valid`` is high, so the
@@ -52,7 +52,8 @@ the fixed plan added the last five rows.
      - The switch reset enters through its per-clock synchronizers and the
        selected clock keeps running through core reset. The core reset is
        asserted and released on a core clock edge (row 15).
-     - planned
+     - clock and reset unit testbench, output router unit testbench (reset in
+       mid-traffic)
    * - 5
      - A reset of one side of the ingress FIFO leaves its pointers apart
        (write pointer 0 against read pointer 10), stale beats are popped and
@@ -61,7 +62,8 @@ the fixed plan added the last five rows.
      - Either reset clears both pointers, synchronized into the other
        domain. ``in_ready`` stays low until both sides are out of reset, and
        every stream is dropped until its next ``in_sof``.
-     - planned
+     - ingress FIFO unit testbench at random clock ratios, ingress unit
+       testbench (link_reset, core_reset, both_resets)
    * - 6
      - Credits are lost or doubled across a core reset alone. Pulses during
        a 10 us reset are missed, and a count reset to 2 doubles after a
@@ -70,7 +72,7 @@ the fixed plan added the last five rows.
      - Credit counts restart at zero and pulses during core reset are
        ignored. The downstream resets its credit state with ``core_rst_n``
        and issues its credits again (row 12).
-     - planned
+     - output router unit testbench (credit counts across core resets)
    * - 7
      - Twelve word-aligned 640-pixel slices need 1,284 line-store words
        against 1,280, and the row address wraps onto the previous line of
@@ -87,7 +89,7 @@ the fixed plan added the last five rows.
      - A half-word register per stream. Every chunk starts on a word
        boundary, the last word is padded and written at each chunk end, and
        slot fill is counted in words.
-     - planned
+     - ingress unit testbench (traffic, odd beat counts and zero padding)
    * - 9
      - The cell area of the first outline left out the 14,000 flops that the
        plan implies, so 280 x 200 um is 55% utilized instead of 53%.
@@ -101,7 +103,7 @@ the fixed plan added the last five rows.
      - medium
      - A 600 ps minimum pulse width is constrained at the switch output,
        and the switch uses cells with balanced rise and fall.
-     - planned
+     - clock and reset unit testbench (pulse monitor at the switch output)
    * - 11
      - A link reset after 20 beats of slice 4, line 500 leaves 10 stale
        words in slot 4, slices 0 to 3 at line 501 and slices 4 to 7 at line
@@ -117,10 +119,10 @@ the fixed plan added the last five rows.
      - A credit sent in the first cycles after core reset can be missed, and
        the stream then waits forever.
      - high
-     - Output ``out_credit_ready`` is low in core reset and for two cycles
-       after it, and the downstream issues credits only after sampling it
-       high.
-     - planned
+     - A new output, ``out_credit_ready``, is low in core reset and for two
+       cycles after it, and the downstream issues credits only after
+       sampling it high.
+     - output router unit testbench (``out_credit_ready`` after reset)
    * - 13
      - With the functional clocks stopped on the tester the core scan
        chains get no clock.
@@ -143,7 +145,7 @@ the fixed plan added the last five rows.
      - The core reset is asserted and released through its synchronizer,
        so ``out_valid`` changes only on ``ck_out`` edges, and the
        constraints time it from ``ck_out``.
-     - planned
+     - clock and reset unit testbench (core reset only on clock edges)
 
 The first review also checked, and found sound, the throughput (2.23 Gpix/s
 in ``hr`` and 1.12 in ``lr``), the swap schedule (about 28 to 30 cycles
