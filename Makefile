@@ -3,8 +3,19 @@ SHELL := /bin/bash
 BUILD ?= build
 export BUILD
 
-.PHONY: all check signoff
+.PHONY: all check bench-signoff
 all: check
+
+# CONTINUOUS INTEGRATION
+# The checks that every landing passes, in order; each runs even when an earlier one failed.
+CHECKS := model-test cases-check bench-signoff flow-ci eqcheck early floorplan-check
+SIGNOFF_CI := lock,design,bench
+
+check:
+	python3 tests/run_checks.py $(CHECKS)
+
+bench-signoff:
+	signoff run signoff/cerknica_dsc.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci -j 4
 
 include tools/tools.mk
 include model/model.mk
