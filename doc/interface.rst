@@ -39,8 +39,7 @@ port            width  dir   function
                              and released on ``lnk_clk`` inside
 ``in_valid``    1      in    a beat is offered
 ``in_ready``    1      out   the beat is taken when both are high at a
-                             rising edge of ``lnk_clk``, low while either
-                             the link or the core side is in reset
+                             rising edge of ``lnk_clk``
 ``in_data``     128    in    beat, first bit of the chunk in bit 127
 ``in_stream``   2      in    stream of the beat
 ``in_sof``      1      in    first beat of a picture (slice 0, line 0)
@@ -48,6 +47,12 @@ port            width  dir   function
 
 ``in_stream`` and ``in_sof`` are sampled with ``in_data``, in the cycle that
 takes the beat.
+
+``in_ready`` falls as ``lnk_rst_n`` falls. After ``core_rst_n`` falls it
+falls once the core reset has crossed into the link domain, within four
+core cycles and four ``lnk_clk`` cycles. It rises again only when both sides
+are out of reset and both FIFO pointers are zero. Beats taken before it
+falls belong to a picture that the reset cuts, and are dropped.
 
 Output (east edge, ``ck_out``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
