@@ -1,1 +1,121 @@
+# SETTINGS
+FLOW_OUT := $(BUILD)/flow
+FLOW_TOP := cerknica_dsc
+FLOW_THREADS := 6
+FLOW_PYTHON ?= python3
+FLOW_VT := RVT LVT SLVT
+FLOW_MACROS := fakeram7_256x256 fakeram_256x128
+STAMP = $(FLOW_PYTHON) flow/stamp.py
+export FLOW_OUT FLOW_TOP FLOW_THREADS FLOW_VT FLOW_MACROS
 
+# UNITS FOUND BY NAME
+FLOW_CLOCK_RESET := u_clock_reset
+FLOW_CBUF := u_cbuf
+FLOW_LINESTORE := u_linestore
+FLOW_SCHED := u_sched
+export FLOW_CLOCK_RESET FLOW_CBUF FLOW_LINESTORE FLOW_SCHED
+
+# SYNTHESIS
+NUM_LANES ?= 3
+RTL_FILES := rtl/dsc_pkg.sv $(filter-out rtl/dsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC := constraints/environment.sdc constraints/hr.sdc
+SYNTH_DIR := $(FLOW_OUT)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(FLOW_TOP).v
+export FLOW_SDC
+
+# FLOORPLAN
+# Outline from the first synthesis count at 53% and 1.4:1 (runs/ and the specification).
+CORE_WIDTH := 290.2
+CORE_HEIGHT := 207.3
+FIFO_STRIP := 20
+CBUF_GAP := 12
+CBUF_CHANNEL := 12
+CONTEXT_OFFSET := 20
+export CORE_WIDTH CORE_HEIGHT FIFO_STRIP CBUF_GAP CBUF_CHANNEL CONTEXT_OFFSET
+
+# PLACEMENT
+PLACE_DENSITY := 0.60
+PLACE_SEED := 1
+export PLACE_DENSITY PLACE_SEED
+
+FLOOR_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(FIFO_STRIP) $(CBUF_GAP) $(CBUF_CHANNEL) $(CONTEXT_OFFSET) \
+  $(FLOW_CBUF) $(FLOW_LINESTORE) $(FLOW_SCHED)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_SEED)
+
+.PHONY: synth floorplan flow-ci place eqcheck early floorplan-check FORCE
+FORCE:
+
+define run_stage
+	@mkdir -p $(FLOW_OUT)/logs
+	$(PNR_RUN) flow/$(1).tcl > $(FLOW_OUT)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_OUT)/logs/$(1).log; exit 1; }
+	$(FLOW_PYTHON) flow/check_log.py $(FLOW_OUT)/logs/$(1).log
+endef
+
+# STAGES
+# Each stage reads the database of the one before. Its stamp keeps its date unless the hash of
+# its scripts, inputs and settings moves, so a stage runs again only when their content changes.
+$(FLOW_OUT)/stamps/synth.sum: FORCE
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) -- $(NUM_LANES) $(FLOW_VT) $(FLOW_MACROS) $(RTL_FILES)
+
+$(SYNTH_NETLIST): $(FLOW_OUT)/stamps/synth.sum
+	@mkdir -p $(FLOW_OUT)/logs
+	SYNTH_TOP=$(FLOW_TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_VT="$(FLOW_VT)" SYNTH_MACROS="$(FLOW_MACROS)" \
+	  SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC="$(FLOW_SDC)" SYNTH_PARAMS="NUM_LANES=$(NUM_LANES)" \
+	  $(SYNTH_RUN) > $(FLOW_OUT)/logs/synth.log 2>&1 || { tail -40 $(FLOW_OUT)/logs/synth.log; exit 1; }
+	$(FLOW_PYTHON) flow/cell_share.py $(SYNTH_NETLIST)
+
+$(FLOW_OUT)/stamps/setup.sum: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) flow/setup.tcl flow/load.tcl $(FLOW_SDC)
+
+$(FLOW_OUT)/1_setup.odb: export FLOW_NETLIST = $(SYNTH_NETLIST)
+$(FLOW_OUT)/1_setup.odb: $(FLOW_OUT)/stamps/setup.sum
+	$(call run_stage,setup)
+
+$(FLOW_OUT)/stamps/floorplan.sum: $(FLOW_OUT)/1_setup.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/1_setup.odb flow/floorplan.tcl flow/load.tcl -- $(FLOOR_SETTINGS)
+
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/stamps/floorplan.sum
+	$(call run_stage,floorplan)
+
+$(FLOW_OUT)/stamps/scan_swap.sum: $(FLOW_OUT)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/2_floorplan.odb flow/scan_swap.tcl flow/load.tcl -- $(FLOW_CLOCK_RESET)
+
+$(FLOW_OUT)/3_scan.odb: $(FLOW_OUT)/stamps/scan_swap.sum
+	$(call run_stage,scan_swap)
+
+$(FLOW_OUT)/stamps/grid.sum: $(FLOW_OUT)/3_scan.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/3_scan.odb flow/grid.tcl flow/load.tcl
+
+$(FLOW_OUT)/4_grid.odb: $(FLOW_OUT)/stamps/grid.sum
+	$(call run_stage,grid)
+
+$(FLOW_OUT)/stamps/global_place.sum: $(FLOW_OUT)/4_grid.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/4_grid.odb flow/global_place.tcl flow/load.tcl $(FLOW_SDC) -- $(PLACE_SETTINGS)
+
+$(FLOW_OUT)/5_global.odb: $(FLOW_OUT)/stamps/global_place.sum
+	$(call run_stage,global_place)
+
+$(FLOW_OUT)/stamps/scan_stitch.sum: $(FLOW_OUT)/5_global.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/5_global.odb flow/scan_stitch.tcl flow/load.tcl -- $(FLOW_CLOCK_RESET)
+
+$(FLOW_OUT)/6_stitch.odb: $(FLOW_OUT)/stamps/scan_stitch.sum
+	$(call run_stage,scan_stitch)
+
+$(FLOW_OUT)/stamps/legalize.sum: $(FLOW_OUT)/6_stitch.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/6_stitch.odb flow/legalize.tcl flow/load.tcl $(FLOW_SDC)
+
+$(FLOW_OUT)/7_legal.odb: $(FLOW_OUT)/stamps/legalize.sum
+	$(call run_stage,legalize)
+
+$(FLOW_OUT)/stamps/place.sum: $(FLOW_OUT)/7_legal.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/7_legal.odb flow/place.tcl flow/load.tcl $(FLOW_SDC)
+
+$(FLOW_OUT)/8_place.odb: $(FLOW_OUT)/stamps/place.sum
+	$(call run_stage,place)
+
+# TARGETS
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+flow-ci: $(FLOW_OUT)/7_legal.odb
+place: $(FLOW_OUT)/8_place.odb
+-include flow/backend.mk

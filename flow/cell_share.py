@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+import collections
+import re
+import sys
+
+SLVT_LIMIT = 0.28
+
+# Counts cells of a mapped netlist by threshold flavour, and fails on SLVT above the
+# specification's share or on a flop that has no scan twin.
+netlist = open(sys.argv[1]).read()
+masters = re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", netlist, re.MULTILINE)
+if not masters:
+    sys.exit(f"cell_share.py: no kit cells in {sys.argv[1]}")
+
+flavours = collections.Counter(master.rsplit("_", 1)[1] for master in masters)
+total = len(masters)
+slvt = flavours["SL"] / total
+flops = sum(1 for master in masters if master.startswith(("DFF", "SDF")))
+print(f"cells {total}, flops {flops}, LVT {flavours['L']}, RVT {flavours['R']}, "
+      f"SLVT {flavours['SL']} ({100 * slvt:.1f}%)")
+
+failed = False
+if slvt > SLVT_LIMIT:
+    print(f"FAIL: SLVT share {100 * slvt:.1f}% is over {100 * SLVT_LIMIT:.0f}%")
+    failed = True
+barred = sorted({master for master in masters if master.startswith("DFFHQx4")})
+if barred:
+    print(f"FAIL: flops without a scan twin: {', '.join(barred)}")
+    failed = True
+sys.exit(1 if failed else 0)

@@ -1,0 +1,155 @@
+source flow/load.tcl
+read_stage $::env(FLOW_OUT)/1_setup.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+# The core is fixed from the first synthesis count (flow settings). Its origin sits 2.16 um
+# inside the die, a common multiple of the 0.27 um rows and the 0.048 um M4 pitch, so that
+# macros flush with the core keep their M4 pins on track.
+set margin 2.16
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
+initialize_floorplan -site asap7sc7p5t -core_space $margin \
+  -rows [expr {round($height / 0.27)}] -sites [expr {round($width / 0.054)}]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set width [expr {[$core dx] / double($dbu)}]
+set height [expr {[$core dy] / double($dbu)}]
+
+# MACROS
+# Found by master and by the unit that holds them, and ordered by their index in that unit.
+proc macros {master unit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "$unit.*" [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Coordinates are rounded to 0.432 um in x (8 sites, 9 M5 tracks) and 2.16 um in y.
+proc put {name x y orientation} {
+  global core_x core_y
+  set x [expr {$core_x + 0.432 * round($x / 0.432)}]
+  set y [expr {$core_y + 2.16 * round($y / 2.16)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+set buffer_macros [macros fakeram7_256x256 $::env(FLOW_CBUF)]
+set line_macros [macros fakeram7_256x256 $::env(FLOW_LINESTORE)]
+set context_macros [macros fakeram_256x128 $::env(FLOW_SCHED)]
+if {[llength $buffer_macros] != 2 || [llength $line_macros] != 5 || [llength $context_macros] > 1} {
+  error "expected 2 + 5 + 1 macros, found $buffer_macros / $line_macros / $context_macros"
+}
+
+set macro_width 33.25
+set macro_height 84.0
+set context_width 16.72
+
+# The compressed buffer is a column west of the lanes, pins east (MY). The link FIFO fills the
+# strip between the column and the west pins, and its read port crosses in the gap.
+set fifo_strip $::env(FIFO_STRIP)
+set buffer_gap $::env(CBUF_GAP)
+set column_bottom [expr {($height - 2 * $macro_height - $buffer_gap) / 2}]
+put [lindex $buffer_macros 0] $fifo_strip [expr {$column_bottom + $macro_height + $buffer_gap}] MY
+put [lindex $buffer_macros 1] $fifo_strip $column_bottom MY
+
+# The line store is a row along the south edge, each macro with its pins (MY) facing a channel
+# to its east that leads up to the lanes.
+set row_start [expr {$fifo_strip + $macro_width + $::env(CBUF_CHANNEL)}]
+set channel [expr {($width - $row_start) / 5.0 - $macro_width}]
+if {$channel < 10.0} {
+  error "line-store channels of [format %.2f $channel] um are under 10 um"
+}
+set index 0
+foreach name $line_macros {
+  put $name [expr {$row_start + $index * ($macro_width + $channel)}] 0 MY
+  incr index
+}
+
+# The context store sits on the north edge west of the middle, pins (MY) facing the scheduler.
+foreach name $context_macros {
+  put $name [expr {0.5 * $width - $context_width - $::env(CONTEXT_OFFSET)}] [expr {$height - $macro_height}] MY
+}
+
+# HALOS AND CHANNELS
+# Rows are cut back 2 um around every macro, and the macros get the same halo.
+set halo 2.0
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+set halo_dbu [expr {round($halo * $dbu)}]
+set placed_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+    lappend placed_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# A gap under 20 um between two macros, or between a macro and the core edge, gets a soft
+# blockage, so that global placement leaves it to the buses and their buffers.
+set wide [expr {round(20.0 * $dbu)}]
+set edges [list [list [$core xMin] [$core yMin] [$core xMin] [$core yMax]] \
+  [list [$core xMax] [$core yMin] [$core xMax] [$core yMax]] \
+  [list [$core xMin] [$core yMin] [$core xMax] [$core yMin]] \
+  [list [$core xMin] [$core yMax] [$core xMax] [$core yMax]]]
+set channels {}
+foreach a $placed_macros {
+  lassign $a ax0 ay0 ax1 ay1
+  foreach b [concat $placed_macros $edges] {
+    lassign $b bx0 by0 bx1 by1
+    set low_x [expr {max($ax0, $bx0)}]
+    set high_x [expr {min($ax1, $bx1)}]
+    set low_y [expr {max($ay0, $by0)}]
+    set high_y [expr {min($ay1, $by1)}]
+    if {$high_y > $low_y && $bx0 > $ax1 && $bx0 - $ax1 < $wide} {
+      lappend channels [list $ax1 $low_y $bx0 $high_y]
+    }
+    if {$high_y > $low_y && $bx1 < $ax0 && $ax0 - $bx1 < $wide} {
+      lappend channels [list $bx1 $low_y $ax0 $high_y]
+    }
+    if {$high_x > $low_x && $by0 > $ay1 && $by0 - $ay1 < $wide} {
+      lappend channels [list $low_x $ay1 $high_x $by0]
+    }
+    if {$high_x > $low_x && $by1 < $ay0 && $ay0 - $by1 < $wide} {
+      lappend channels [list $low_x $by1 $high_x $ay0]
+    }
+  }
+}
+foreach box [lsort -unique $channels] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+
+# M7 RESERVATION
+# Bands of 64 tracks every 192 tracks, from the die's origin, are routing blockages on M7 for
+# the PHY buses above. Signal routes and supply straps stay out of them.
+set m7 [[$block getTech] findLayer M7]
+set die [$block getDieArea]
+set period [expr {round(12.288 * $dbu)}]
+set band [expr {round(4.096 * $dbu)}]
+for {set start [expr {[$die xMin] + $band}]} {$start < [$die xMax]} {incr start $period} {
+  odb::dbObstruction_create $block $m7 $start [$die yMin] [expr {min($start + $band, [$die xMax])}] [$die yMax]
+}
+
+# PINS
+# Ingress west, output east, AHB-Lite north, clocks and test on the middle of the south edge
+# between the line-store macros. Pins stay on M4 and M5, off the reserved M7.
+set_io_pin_constraint -region left:* -pin_names [get_ports {lnk_clk lnk_rst_n in_*}]
+set_io_pin_constraint -region right:* -pin_names [get_ports {ck_out out_*}]
+set_io_pin_constraint -region top:* -pin_names [get_ports {hclk hresetn h* irq}]
+set south_start [expr {$margin + $row_start}]
+set_io_pin_constraint -region bottom:[format %.3f $south_start]-[format %.3f [expr {$margin + $width}]] \
+  -pin_names [get_ports {ck_hr ck_lp scan_* core_rst_n}]
+place_pins -hor_layers M4 -ver_layers M5
+
+write_db $::env(FLOW_OUT)/2_floorplan.odb
