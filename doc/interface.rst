@@ -167,6 +167,10 @@ offset      name             access  reset  fields
                                             since core reset, modulo 2^16
 ==========  ===============  ======  =====  ================================
 
+``IRQ_STATUS[3:0]`` is set by a drop of its stream for any cause but core
+reset, as the specification lists them under streams, limits and drops.
+``IRQ_STATUS[8]`` is set when a rate change completes.
+
 Register access
 ~~~~~~~~~~~~~~~
 

@@ -447,24 +447,33 @@ register per stream, so streams never share a word. Every chunk starts on a
 word boundary of its slot, and the packer pads and writes the last word at
 each chunk end. Slot fill is counted in words.
 
-A stream is dropped until its next ``in_sof`` when:
+Ingress follows each enabled stream's position (slice, beat and line) from
+the ``in_sof`` that brought it into step. A stream is dropped until its next
+``in_sof`` when:
 
-* its slot stays full for more than ``DROP_TIMEOUT`` link cycles
-* its beats arrive while it is disabled
+* its slot stays full for more than ``DROP_TIMEOUT`` link cycles, counted in
+  steps of four (0 turns the time-out off)
+* an ``in_sof`` comes anywhere but on the first beat of a picture, or the
+  first beat of a picture comes without it
+* it is disabled
 * a link or core reset has cut its picture (see resets)
 
-A drop discards the partial chunk and the half-word. A drop for a full slot
-or for beats of a disabled stream also sets the stream's bit in
-``IRQ_STATUS``. While a stream is dropped its beats
-are taken and thrown away, so one stalled stream never holds ``in_ready`` low
-for the others. The scheduler then realigns the stream. Slice-lines that a
-lane has started finish, and once no lane owns a slice of the stream the
-scheduler flushes its slots, which discards the complete chunks of the cut
-picture, and sets every slice to line 0. Ingress takes the stream's next
-``in_sof`` only after this, so the new picture starts with empty slots and
-equal line numbers. A disabled stream is realigned in the same way. Tag bit 7
-marks line 0, so the downstream side can discard the partial lines of the cut
-picture.
+A drop discards the partial chunk and the half-word. Every cause but the
+core reset sets the stream's bit in ``IRQ_STATUS``. A link reset sets it for
+each stream that was in step, and beats that arrive for a disabled stream set
+it again. While a stream is dropped its beats are taken and thrown away, so
+one stalled stream never holds ``in_ready`` low for the others.
+
+The scheduler then realigns the stream. Slice-lines that a lane has started
+finish, and once no lane owns a slice of the stream the scheduler flushes
+its slots, which discards the complete chunks of the cut picture, and sets
+every slice to line 0. A disabled stream is realigned in the same way.
+Ingress takes the stream's next ``in_sof`` only after this, so the new
+picture starts with empty slots and equal line numbers. An ``in_sof`` that
+arrives before the realignment has finished waits at the head of the link
+FIFO and holds ``in_ready`` low, for at most ``DROP_TIMEOUT`` link cycles,
+after which it is dropped too. Tag bit 7 marks line 0, so the downstream
+side can discard the partial lines of the cut picture.
 
 Invalid streams
 ~~~~~~~~~~~~~~~
