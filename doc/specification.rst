@@ -322,8 +322,8 @@ Load on each port, with three lanes on 480-pixel slices at 12 bpp in
 =================  ===============================================  ==========
 memory             accesses                                         load
 =================  ===============================================  ==========
-compressed buffer  ingress writes 0.20 words a cycle (40 Gbit/s at  0.21 of
-                   800 MHz), lanes read 3 x 12 / 256 words a cycle  two ports
+compressed buffer  ingress writes 0.20 words a cycle (40 Gbit/s at  0.17 of
+                   800 MHz), lanes read 3 x 12 / 256 = 0.14         each macro
 context store      12 reads and 13 writes a swap, one swap a lane   0.15
                    every 516 cycles
 line store         one read and one write a lane every six pixels,  0.20 of
@@ -331,8 +331,9 @@ line store         one read and one write a lane every six pixels,  0.20 of
 =================  ===============================================  ==========
 
 In ``lr`` the link writes the same 40 Gbit/s at half the clock, so the
-ingress share of the compressed buffer doubles to 0.39 words a cycle. Every
-other load stays the same per cycle.
+ingress share of the compressed buffer doubles to 0.39 words a cycle and
+each of its macros is busy 0.27 of the cycles. Every other load stays the
+same per cycle.
 
 Scheduling and swap
 -------------------
