@@ -28,6 +28,8 @@ SOURCES_cbuf := $(COMMON) $(SRAM) $(ROOT)/rtl/dsc_cbuf.sv
 TB_cbuf4 := dsc_cbuf_tb
 SOURCES_cbuf4 := $(SOURCES_cbuf)
 GFLAGS_cbuf4 := -GLANES=4
+TESTS_cbuf := default flush
+TESTS_cbuf4 := default flush
 
 TB_ingress := dsc_ingress_tb
 SOURCES_ingress := $(SOURCES_cbuf) $(ROOT)/rtl/dsc_ingress_fifo.sv $(ROOT)/rtl/dsc_ingress.sv

@@ -114,10 +114,10 @@ module dsc_fifo_tb;
   end
 
   task automatic read_reset(input int cycles);
-    @(posedge rclk);
-    rrst <= 1'b1;
-    repeat (cycles) @(posedge rclk);
-    rrst <= 1'b0;
+    @(negedge rclk);
+    rrst = 1'b1;
+    repeat (cycles) @(negedge rclk);
+    rrst = 1'b0;
   endtask
 
   task automatic link_reset(input real length);

@@ -160,6 +160,18 @@ module dsc_ingress_tb;
     end
   end
 
+  // Handshakes are sampled at the falling edge and complete at the next rising edge
+  // Coroutines drive after a falling edge and sample just before the rising
+  // edge, so the design never sees a change in its own edge.
+  task automatic wait_grant(int l);
+    bit granted;
+    do begin
+      #(core_half * 0.8);
+      granted = cb_gnt[l] | rst;
+      @(negedge clk);
+    end while (!granted);
+  endtask
+
   // SCHEDULER AND LANES
   // Each slot expects its chunks in order. After a realignment the next
   // chunk must be line 0 of a later picture.
@@ -219,14 +231,14 @@ module dsc_ingress_tb;
       int t;
       int returned;
       forever begin
-        @(posedge clk);
+        @(negedge clk);
         s = -1;
         if (!rst) begin
           for (int k = 0; k < NUM_SLOTS; k++) begin
             int c;
             c = (k + l * 5 + $urandom % 3) % NUM_SLOTS;
             t = slot_stream(c);
-            if (t >= 0 && !slot_owned[c] && !realigning[t] && !reader_stopped[t] && int'(slot_fill[c]) >= words[t]) begin
+            if (t >= 0 && !slot_owned[c] && !realigning[t] && !reader_stopped[t] && int'(slot_fill[c]) >= words[t] && !rst) begin
               s = c;
               break;
             end
@@ -238,32 +250,32 @@ module dsc_ingress_tb;
           fork
             begin
               for (int w = 0; w < words[t] && !rst; w++) begin
-                cb_req[l]    <= 1'b1;
-                cb_slot[l]   <= 4'(s);
-                cb_offset[l] <= 5'(w);
-                @(posedge clk);
-                while (!cb_gnt[l] && !rst) @(posedge clk);
-                cb_req[l] <= 1'b0;
-                repeat ($urandom % 3) @(posedge clk);
+                cb_req[l]    = 1'b1;
+                cb_slot[l]   = 4'(s);
+                cb_offset[l] = 5'(w);
+                wait_grant(l);
+                cb_req[l] = 1'b0;
+                repeat ($urandom % 3) @(negedge clk);
               end
             end
             begin
               while (returned < words[t] && !rst) begin
-                @(posedge clk);
+                #(core_half * 0.8);
                 if (cb_rvalid[l]) begin
                   data[returned] = cb_rdata[l];
                   returned++;
                 end
+                @(negedge clk);
               end
             end
           join
           if (!rst) begin
             check_chunk(s, t, data);
-            cb_release[l]       <= 1'b1;
-            cb_release_slot[l]  <= 4'(s);
-            cb_release_words[l] <= 6'(words[t]);
-            @(posedge clk);
-            cb_release[l] <= 1'b0;
+            cb_release[l]       = 1'b1;
+            cb_release_slot[l]  = 4'(s);
+            cb_release_words[l] = 6'(words[t]);
+            @(negedge clk);
+            cb_release[l] = 1'b0;
           end
           slot_owned[s] = 1'b0;
         end
@@ -285,21 +297,21 @@ module dsc_ingress_tb;
 
   initial begin
     forever begin
-      @(posedge clk);
+      @(negedge clk);
       for (int t = 0; t < NUM_STREAMS; t++) begin
         bit owned;
         owned = 1'b0;
         for (int s = int'(slot_base[t]); s < int'(slot_base[t]) + int'(slices[t]); s++) owned |= slot_owned[s];
         if (realigning[t] && !stream_drop[t] && !owned && !stream_busy[t]) begin
           for (int s = int'(slot_base[t]); s < int'(slot_base[t]) + int'(slices[t]); s++) begin
-            flush_valid <= 1'b1;
-            flush_slot  <= 4'(s);
-            @(posedge clk);
+            flush_valid = 1'b1;
+            flush_slot  = 4'(s);
+            @(negedge clk);
           end
-          flush_valid <= 1'b0;
+          flush_valid = 1'b0;
           expect_new_picture(t);
           realigning[t] = 1'b0;
-          resync[t] <= 1'b0;
+          resync[t] = 1'b0;
         end
       end
     end
@@ -345,9 +357,10 @@ module dsc_ingress_tb;
   endtask
 
   task automatic start_streams();
+    @(negedge clk);
     for (int t = 0; t < NUM_STREAMS; t++) begin
       if (width[t] != 0) begin
-        stream_enable[t] <= 1'b1;
+        stream_enable[t] = 1'b1;
         src_on[t] = 1'b1;
         expect_new_picture(t);
       end
@@ -363,15 +376,15 @@ module dsc_ingress_tb;
   endtask
 
   task automatic core_reset();
-    @(posedge clk);
-    rst <= 1'b1;
-    repeat (2 + $urandom % 4) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (2 + $urandom % 4) @(negedge clk);
     for (int s = 0; s < NUM_SLOTS; s++) exp_any[s] = 1'b1;
     for (int t = 0; t < NUM_STREAMS; t++) begin
       realigning[t] = 1'b0;
-      resync[t] <= 1'b0;
+      resync[t] = 1'b0;
     end
-    rst <= 1'b0;
+    rst = 1'b0;
   endtask
 
   task automatic link_reset();
@@ -398,8 +411,8 @@ module dsc_ingress_tb;
 
     #20;
     lnk_rst_n = 1'b1;
-    @(posedge clk);
-    rst <= 1'b0;
+    @(negedge clk);
+    rst = 1'b0;
     start_streams();
     wait_chunks(12);
 
@@ -424,7 +437,8 @@ module dsc_ingress_tb;
         wait_chunks(10);
       end
       "stall": begin
-        drop_timeout <= 16'd200;
+        @(negedge clk);
+        drop_timeout = 16'd200;
         reader_stopped[0] = 1'b1;
         #8000;
         if (overflows[0] == 0) fail("stalled stream not dropped");
@@ -433,11 +447,13 @@ module dsc_ingress_tb;
         wait_chunks(10);
       end
       "disable": begin
-        stream_enable[1] <= 1'b0;
+        @(negedge clk);
+        stream_enable[1] = 1'b0;
         #1000;
         if (overflows[1] == 0) fail("no overflow for beats of a disabled stream");
         wait_chunks(5);
-        stream_enable[1] <= 1'b1;
+        @(negedge clk);
+        stream_enable[1] = 1'b1;
         wait_chunks(10);
       end
       "protocol": begin
