@@ -666,54 +666,73 @@ Both check ownership, context data, order, credits and deadlock.
 Floorplan
 ---------
 
-The outline follows from the cell count and the macros:
+The plan derived the outline from its cell estimate. The first synthesis of
+three lanes then set it, and the flow keeps it fixed:
 
-=========================  ===============================  ===========
-item                       derivation                       size
-=========================  ===============================  ===========
-flops after scan           14,000 x 0.35 um2                4,900 um2
-other cells                39,000 x 0.125 um2               4,875 um2
-standard cells             sum, rounded                     9,800 um2
-256x256 macros             7 x 33.25 x 84.0 um              19,551 um2
-256x128 macro              16.72 x 84.0 um                  1,404 um2
-macros                     sum                              20,955 um2
-core                       (9,800 + 20,955) / 0.53          58,000 um2
-outline                    1.4:1                            285 x 204 um
-=========================  ===============================  ===========
+==============================  ======================  ===================
+item                            plan                    first synthesis
+==============================  ======================  ===================
+standard cells                  53,000                  75,254
+flops, all scan but the clock   14,000                  17,514
+and reset unit
+standard-cell area after the    14,000 x 0.35 +         12,316 um2
+scan swap                       39,000 x 0.125 =
+                                9,800 um2
+256x256 macros                  7 x 33.25 x 84.0 um     19,551 um2
+                                = 19,551 um2
+256x128 macro                   16.72 x 84.0 um         not yet in the
+                                = 1,404 um2             netlist
+core at 53%                     58,000 um2              60,126 um2
+core at 1.4:1                   285 x 204 um            290.2 x 207.3 um
+==============================  ======================  ===================
 
-Utilization counts the macros as placed area. With 2 um halos the
-standard cells fill about 30% of the area left outside the macros, which
-leaves room for the wide buses around them. The outline is fixed from the
-first synthesis count.
+Utilization counts the macros as placed area. The core sits 2.16 um inside
+the die (a multiple of the 0.27 um rows and the 0.048 um M4 pitch), so the
+die is 294.5 x 211.7 um. The first synthesis ran before the scheduler and
+the context store had landed. With them (1,404 um2 of macro and about
+3,000 cells, some 500 um2) the same outline starts at about 56% instead of
+53%. The floorplan check measures it once they are in.
 
-* The compressed buffer is a column near the west edge, both macros with
-  their pins facing east to the ingress packer and the lanes' bit fetch. The
-  two macros take 168 um of the 204 um height. The link-side FIFO sits
-  between the column and the west pins, and its read port crosses in the gap
-  between the two macros.
-* The line store is a row of five macros along the south edge, 166 um of
-  macro width, with their pins facing the lanes through channels of at least
-  10 um. The crossbar registers sit in the band just above the row.
-* The context store sits on the north side next to the scheduler, pins
-  facing it.
+=================  =====================================================  ======
+macros             place                                                  orient
+=================  =====================================================  ======
+compressed buffer  a column 21 um east of the west core edge, from the    MY
+                   north edge down, 12 um between the two macros
+line store         a row on the south edge from x = 66.25 um, each macro  MY
+                   followed by an 11.5 um channel to its east
+context store      on the north edge, its east side 20 um west of the     MY
+                   centre line
+=================  =====================================================  ======
+
+All macros face east (MY), because their M4 pins must lie on a vertical
+edge, and the lanes and the scheduler lie east of them.
+
+* The link FIFO fills the 21 um strip between the compressed-buffer column
+  and the west pins, and its read port crosses in the gap between the two
+  macros. A 12 um channel separates the column from the line-store row.
+* The line-store pins face the lanes through their channels, and the
+  crossbar registers sit in the band just above the row.
 * The lanes run west to east between the compressed buffer and the output
   router in three stripes, entropy decode on the west and reconstruction on
   the east.
 * The output router and the ``ck_out`` driver sit at the east edge, the
-  register block at the north edge centre, and the clock switch at the
-  centre of the core registers.
+  register block at the north edge, and the clock switch at the centre of
+  the core registers.
 
-Macros keep N or MY orientation, because their M4 pins must lie on a
-vertical edge. Each has a 2 um halo, and channels narrower than 20 um get
-soft blockages.
+Each macro has a 2 um halo, and every gap under 20 um between two macros,
+or between a macro and the core edge, gets a soft blockage, so that global
+placement leaves it to the buses and their buffers. Pins are on M4 and M5:
+ingress on the west edge, output on the east, AHB-Lite on the north, and
+clocks and test on the south edge between the line-store macros.
 
 A line-store macro connects 467 of its 523 pins (228 read bits, 228 write
-bits, address, enables and clock) on one 84 um edge. A 10 um channel holds
-277 M3 and 208 M5 tracks, and the macros block only M1 to M4, so the buses
-can also leave over the macro on M5 to M7.
+bits, address, enables and clock) on one 84 um edge. An 11.5 um channel
+holds 320 M3 and 240 M5 tracks, and the macros block only M1 to M4, so the
+buses can also leave over the macro on M5 to M7.
 
 Signal routing uses M2 to M7. A third of the M7 tracks is reserved for the
-upstream PHY buses that cross the block at the top level:
+upstream PHY buses that cross the block at the top level. The bands start
+4.096 um from the die origin:
 
 =========================  ==========================  =============
 item                       derivation                  size
@@ -722,23 +741,34 @@ M7 pitch (vertical)        technology LEF              64 nm
 reserved band              64 tracks                   4.096 um
 period                     192 tracks                  12.288 um
 free between bands         128 tracks                  8.192 um
-tracks across 285 um       285 / 0.064                 4,453
-reserved tracks            one third                   about 1,484
+tracks across the die      294.5 / 0.064               4,602
+bands                      from 4.096 um, every        24
+                           12.288 um
+reserved tracks            24 x 64                     1,536 (33.4%)
 =========================  ==========================  =============
 
-The bands are covered by routing blockages that neither signal wires nor
-supply straps may use.
+The bands are M7 routing blockages that neither signal wires nor supply
+straps may use.
 
 Power grid
 ----------
 
-The grid has M1 rails, M2 followpins, M5 and M6 straps over the whole core
-and over the macros (their supply pins are M4 stripes), and M7 straps
-between the reserved bands, which are the block's supply pins. Static IR
-drop is at most 2.5% on each of VDD and VSS (17.5 mV at the nominal 0.7 V),
-fed over the M7 pins. The block takes the whole 2.5%, because it has no
-partition. The macros add 7 x 3.0 + 1.5 = 22.5 mW to the cell power of the
-workload.
+=======  ==========================================================
+layer    supply wiring
+=======  ==========================================================
+M1, M2   rails and followpins on every row
+M4       the macros' own supply stripes, tied to M5 over the macros
+M5       0.12 um straps at a 5.4 um pitch over the core and macros
+M6       0.288 um straps at a 5.4 um pitch over the core and macros
+M7       one VSS and one VDD strap, 0.544 um wide, in each gap between
+         two bands, centred 9.968 um and 14.064 um from the die origin
+         and then every 12.288 um (23 pairs); these are the pins
+=======  ==========================================================
+
+Static IR drop is at most 2.5% on each of VDD and VSS (17.5 mV at the
+nominal 0.7 V), fed over the M7 pins. The block takes the whole 2.5%,
+because it has no partition. The macros add 7 x 3.0 + 1.5 = 22.5 mW to the
+cell power of the workload.
 
 Clock tree and scan
 -------------------
@@ -752,5 +782,8 @@ their own behind their test muxes.
 
 There are eight scan chains: six in the core domain, one in the link domain
 and one in the fabric domain, so no chain crosses a domain and no lockup
-latch is needed. ``scan_out`` is tied low in the RTL, and the chains are
+latch is needed. The stitch of the first placement gives core chains of
+2,677 to 2,692 flops, a link chain of 1,074 and a fabric chain of 352, so a
+load takes 2,692 ``scan_clk`` cycles (26.9 us). A synchronizer's second
+stage always follows its first on a chain. ``scan_out`` is tied low in the RTL, and the chains are
 inserted after synthesis. SLVT cells are at most 28% of all cells.
