@@ -2,7 +2,8 @@ Cerknica-DSC integration notes
 ==============================
 
 ``cerknica_dsc`` is hardened flat in ASAP7 and placed in the hub as one
-macro, about 285 x 204 um, with its pins on M4 to M7. Ingress pins are on
+macro of 294.5 x 211.7 um, with its signal pins on M4 and M5 and its supply
+pins on M7. Ingress pins are on
 the west edge, output pins and ``ck_out`` on the east, AHB-Lite on the north,
 and clocks, resets and scan on the south. The ports, registers and their
 timing are given in the interface specification. These notes give the rules
@@ -107,15 +108,19 @@ M7 reservation
 A third of the M7 tracks belongs to the upstream PHY buses that cross the
 block at the top level. M7 runs vertically at a 64 nm pitch, and the block
 leaves vertical bands of 64 tracks (4.096 um) every 192 tracks (12.288 um)
-free of signal wires and supply straps. The 128 tracks (8.192 um) between
-two bands carry the block's M7 wiring and its supply pins. Across the
-285 um width there are about 23 bands, about 1,484 tracks.
+free of signal wires and supply straps. The first band starts 4.096 um from
+the die origin, and there are 24 bands, 1,536 tracks in all. The 128 tracks
+(8.192 um) between two bands carry the block's M7 wiring and its supply
+pins. The PHY buses must be placed with the block's origin on the same
+12.288 um grid as the bands.
 
 Supply pins and IR drop
 -----------------------
 
-VDD and VSS are M7 straps between the reserved bands, and the chip grid
-must connect to them from M8. Static IR drop inside the block is at most
+VDD and VSS are M7 straps between the reserved bands, one pair in each of
+the 23 gaps, 0.544 um wide, with VSS centred 9.968 um and VDD 14.064 um from
+the die origin and then every 12.288 um. The chip grid connects to them from
+M8. Static IR drop inside the block is at most
 2.5% on each rail, fed over these pins, with 3.0 mW for each of the seven
 256x256 macros and 1.5 mW for the 256x128. The block has no partition, so
 it uses the whole 2.5% that the requirements give. The drop of the chip
@@ -135,7 +140,10 @@ port           use
 ``scan_out``   eight chain outputs
 =============  =============================================================
 
-Six chains are in the core domain, one in the link domain and one in the
-fabric domain. No chain crosses a domain, so the chains need no lockup
+Six chains of about 2,680 flops are in the core domain, one of 1,074 in the
+link domain and one of 352 in the fabric domain, so a load takes 2,692
+``scan_clk`` cycles. No chain crosses a domain, so the chains need no lockup
 latches. The reset synchronizers and the clock switch's own flops are not
-on the chains.
+on the chains. Every chain flop stores its value inverted, so a bit shifted
+in comes out after N clocks inverted N times. In scan mode the three resets
+reach the logic straight from their pins.
