@@ -111,8 +111,8 @@ leaves vertical bands of 64 tracks (4.096 um) every 192 tracks (12.288 um)
 free of signal wires and supply straps. The first band starts 4.096 um from
 the die origin, and there are 24 bands, 1,536 tracks in all. The 128 tracks
 (8.192 um) between two bands carry the block's M7 wiring and its supply
-pins. The PHY buses must be placed with the block's origin on the same
-12.288 um grid as the bands.
+pins. The bands are fixed to the block's origin, so the block must be
+placed where they line up with the PHY bus tracks.
 
 Supply pins and IR drop
 -----------------------
