@@ -548,7 +548,7 @@ before the new one can open, so the output is low for up to 12 ns in a
 change. ``STATUS[1]`` is high while a change is in progress. The core logic
 sees only missing edges, so no pixel is lost or repeated.
 
-The switch's unit testbench measured at most 13.1 ns (5.2 ``ck_lp`` cycles)
+The switch's unit testbench measured at most 18.1 ns (7.3 ``ck_lp`` cycles)
 in six runs of 41 changes at random clock phases, and no phase at the switch
 output shorter than 625 ps. Simulation has no metastability, so it stays
 below the computed bound.
