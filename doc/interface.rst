@@ -178,7 +178,9 @@ The slave has no wait states. A word access (``hsize`` 2) to a listed
 address completes with OKAY. Writes to RO registers are ignored, and reads
 of unused bits return 0. A byte or halfword access, an unaligned address or
 an address outside ``0x000`` to ``0x018`` and ``0x100`` to ``0x17C``
-completes with the two-cycle ERROR response and changes nothing.
+completes with the two-cycle ERROR response and changes nothing. A
+transfer whose address phase is in the first ``hclk`` cycle after
+``hresetn`` rises is taken like any other, and a write in it takes effect.
 
 A stream is busy while it is enabled, while the core still holds state of it
 (a lane owns one of its slices, a context write-back is pending, or ingress
