@@ -58,6 +58,13 @@ module dsc_regs
 
   // REGISTERS
   logic [NUM_STREAMS-1:0] enable;
+  logic [NUM_STREAMS-1:0][11:0] width_reg;
+  logic [NUM_STREAMS-1:0][3:0]  slices_reg;
+  logic [NUM_STREAMS-1:0][4:0]  bpp_reg;
+  logic [NUM_STREAMS-1:0][11:0] height_reg;
+  logic [NUM_STREAMS-1:0][3:0]  slot_reg;
+  logic [NUM_STREAMS-1:0][10:0] ls_base_reg;
+  logic [15:0]            timeout_reg;
   logic [8:0]             irq_status;
   logic [8:0]             irq_enable;
   logic [2:0]             error_cause;
@@ -74,30 +81,6 @@ module dsc_regs
   logic                   count_ack;
   logic                   count_ack_sync;
   logic [NUM_STREAMS-1:0][15:0] count_hold;
-
-  dsc_regs_core #(.NUM_LANES(NUM_LANES)) u_core (
-    .clk               (core_clk),
-    .rst               (core_rst),
-    .enable_bus        (enable),
-    .stream_enable     (stream_enable),
-    .sched_busy        (sched_busy),
-    .ingress_busy      (ingress_busy),
-    .stream_active     (stream_active),
-    .stream_overflow   (stream_overflow),
-    .drop_flag         (drop_flag),
-    .drop_ack_bus      (drop_ack),
-    .line_done         (line_done),
-    .line_done_stream  (line_done_stream),
-    .count_request_bus (count_request),
-    .count_ack         (count_ack),
-    .count_hold        (count_hold)
-  );
-
-  dsc_sync #(.WIDTH(2 * NUM_STREAMS + 1)) u_status_sync (
-    .clk (hclk),
-    .d   ({stream_active, drop_flag, count_ack}),
-    .q   ({active_sync, drop_flag_sync, count_ack_sync})
-  );
 
   // BUSY STREAMS
   // A stream counts as busy while enabled, while the core reports it active,
@@ -125,40 +108,84 @@ module dsc_regs
 
   always_comb begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
-      chunk_bits[t]       = {5'd0, slice_width[t]} * {12'd0, bpp[t]};
+      chunk_bits[t]       = {5'd0, width_reg[t]} * {12'd0, bpp_reg[t]};
       chunk_beats_full[t] = 10'((chunk_bits[t] + 17'd127) >> 7);
       chunk_words_full[t] = 9'((chunk_beats_full[t] + 10'd1) >> 1);
-      slice_words[t]      = 10'(({1'b0, slice_width[t]} + 13'd5) / 13'd6);
-      ls_words[t]         = {10'd0, slices[t]} * {4'd0, slice_words[t]};
-      width_bad[t]        = (slice_width[t] == 12'd0) || (slice_width[t] % 12'd3 != 12'd0);
-      chunk_beats[t]      = chunk_beats_full[t][6:0];
-      chunk_words[t]      = chunk_words_full[t][5:0];
+      slice_words[t]      = 10'(({1'b0, width_reg[t]} + 13'd5) / 13'd6);
+      ls_words[t]         = {10'd0, slices_reg[t]} * {4'd0, slice_words[t]};
+      width_bad[t]        = (width_reg[t] == 12'd0) || (width_reg[t] % 12'd3 != 12'd0);
     end
   end
 
+  // CORE SIDE
+  localparam int PARAM_BITS = 12 + 4 + 5 + 12 + 4 + 11 + 7 + 6;
+
+  logic [NUM_STREAMS-1:0][PARAM_BITS-1:0] params_bus;
+  logic [NUM_STREAMS-1:0][PARAM_BITS-1:0] params_core;
+
+  for (genvar t = 0; t < NUM_STREAMS; t++) begin : g_params
+    assign params_bus[t] = {width_reg[t], slices_reg[t], bpp_reg[t], height_reg[t], slot_reg[t], ls_base_reg[t],
+                            chunk_beats_full[t][6:0], chunk_words_full[t][5:0]};
+    assign {slice_width[t], slices[t], bpp[t], height[t], slot_base[t], ls_base[t], chunk_beats[t], chunk_words[t]} = params_core[t];
+  end
+
+  dsc_regs_core #(.NUM_LANES(NUM_LANES), .PARAM_BITS(PARAM_BITS)) u_core (
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .enable_bus        (enable),
+    .params_bus        (params_bus),
+    .timeout_bus       (timeout_reg),
+    .stream_enable     (stream_enable),
+    .params            (params_core),
+    .drop_timeout      (drop_timeout),
+    .sched_busy        (sched_busy),
+    .ingress_busy      (ingress_busy),
+    .stream_active     (stream_active),
+    .stream_overflow   (stream_overflow),
+    .drop_flag         (drop_flag),
+    .drop_ack_bus      (drop_ack),
+    .line_done         (line_done),
+    .line_done_stream  (line_done_stream),
+    .count_request_bus (count_request),
+    .count_ack         (count_ack),
+    .count_hold        (count_hold)
+  );
+
+  dsc_sync #(.WIDTH(2 * NUM_STREAMS + 1)) u_status_sync (
+    .clk (hclk),
+    .d   ({stream_active, drop_flag, count_ack}),
+    .q   ({active_sync, drop_flag_sync, count_ack_sync})
+  );
+
   // ENABLE CHECK
+  // Line-store ranges must lie below word 1,280 and miss every busy stream's,
+  // which also keeps the sum of all ranges within the 1,280 words.
   logic [NUM_STREAMS-1:0][2:0] refuse_cause;
+
+  // The ranges of an enabled stream are kept without reset, so that a stream
+  // still draining after hresetn keeps its slots and line-store words. They
+  // are read only while the stream is busy.
+  logic [NUM_STREAMS-1:0][3:0]  used_slot;
+  logic [NUM_STREAMS-1:0][3:0]  used_slices;
+  logic [NUM_STREAMS-1:0][10:0] used_ls_base;
+  logic [NUM_STREAMS-1:0][13:0] used_ls_words;
 
   always_comb begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
       logic        slots_bad;
       logic        lines_bad;
-      logic [14:0] ls_total;
-      slots_bad = ({1'b0, slot_base[t]} + {1'b0, slices[t]}) > 5'd16;
-      lines_bad = ({3'd0, ls_base[t]} + ls_words[t]) > 14'd1280;
-      ls_total  = {1'b0, ls_words[t]};
+      slots_bad = ({1'b0, slot_reg[t]} + {1'b0, slices_reg[t]}) > 5'd16;
+      lines_bad = ({3'd0, ls_base_reg[t]} + ls_words[t]) > 14'd1280;
       for (int u = 0; u < NUM_STREAMS; u++) begin
         if (u != t && busy[u]) begin
-          if (slot_base[t] < slot_base[u] + slices[u] && slot_base[u] < slot_base[t] + slices[t]) slots_bad = 1'b1;
-          if ({3'd0, ls_base[t]} < {3'd0, ls_base[u]} + ls_words[u] && {3'd0, ls_base[u]} < {3'd0, ls_base[t]} + ls_words[t]) lines_bad = 1'b1;
-          ls_total = ls_total + {1'b0, ls_words[u]};
+          if ({1'b0, slot_reg[t]} < {1'b0, used_slot[u]} + {1'b0, used_slices[u]} && {1'b0, used_slot[u]} < {1'b0, slot_reg[t]} + {1'b0, slices_reg[t]}) slots_bad = 1'b1;
+          if ({3'd0, ls_base_reg[t]} < {3'd0, used_ls_base[u]} + used_ls_words[u] && {3'd0, used_ls_base[u]} < {3'd0, ls_base_reg[t]} + ls_words[t]) lines_bad = 1'b1;
         end
       end
-      if (ls_total > 15'd1280) lines_bad = 1'b1;
 
-      if (width_bad[t] || height[t] == 12'd0) refuse_cause[t] = CAUSE_GEOMETRY;
-      else if (slices[t] == 4'd0 || slices[t] > 4'd8) refuse_cause[t] = CAUSE_SLICES;
-      else if (bpp[t] == 5'd0 || chunk_words_full[t] > 9'd32) refuse_cause[t] = CAUSE_CHUNK;
+      if (width_bad[t] || height_reg[t] == 12'd0) refuse_cause[t] = CAUSE_GEOMETRY;
+      else if (slices_reg[t] == 4'd0 || slices_reg[t] > 4'd8) refuse_cause[t] = CAUSE_SLICES;
+      else if (bpp_reg[t] == 5'd0 || chunk_words_full[t] > 9'd32) refuse_cause[t] = CAUSE_CHUNK;
       else if (slots_bad) refuse_cause[t] = CAUSE_SLOTS;
       else if (lines_bad) refuse_cause[t] = CAUSE_LINES;
       else if (busy[t]) refuse_cause[t] = CAUSE_BUSY;
@@ -168,8 +195,8 @@ module dsc_regs
 
   // AHB-LITE FRONT END
   // The address phase and response flops have no reset. They follow the bus
-  // every cycle, so a transfer that starts in the first cycle after hresetn
-  // is taken while the registers leave their reset one edge later.
+  // every cycle, so a transfer that starts right after hresetn rises is taken
+  // and held with wait states until the registers have left their reset.
   logic       phase_valid;
   logic       phase_write;
   logic       phase_error;
@@ -202,6 +229,10 @@ module dsc_regs
     end else if (error_first) begin
       hreadyout   <= 1'b1;
       hresp       <= 1'b1;
+      error_first <= 1'b0;
+    end else if (rst && (access || (phase_valid && !hreadyout))) begin
+      hreadyout   <= 1'b0;
+      hresp       <= 1'b0;
       error_first <= 1'b0;
     end else begin
       hreadyout   <= 1'b1;
@@ -248,14 +279,14 @@ module dsc_regs
       rate_request <= 1'b0;
       irq_status   <= 9'd0;
       irq_enable   <= 9'd0;
-      drop_timeout <= 16'h1000;
+      timeout_reg <= 16'h1000;
       error_cause  <= 3'd0;
       error_stream <= 2'd0;
       irq          <= 1'b0;
     end else begin
       if (write_ctrl) rate_request <= hwdata[0];
       if (write_irq_enable) irq_enable <= hwdata[8:0];
-      if (write_timeout) drop_timeout <= hwdata[15:0];
+      if (write_timeout) timeout_reg <= hwdata[15:0];
       if (write_irq_status) irq_status <= (irq_status & ~hwdata[8:0]) | irq_set;
       else irq_status <= irq_status | irq_set;
       if (refused) begin
@@ -277,13 +308,13 @@ module dsc_regs
     for (int t = 0; t < NUM_STREAMS; t++) begin
       if (rst) begin
         enable[t]      <= 1'b0;
-        settle[t]      <= 3'd7;
-        slice_width[t] <= 12'd0;
-        slices[t]      <= 4'd0;
-        bpp[t]         <= 5'd0;
-        height[t]      <= 12'd0;
-        slot_base[t]   <= 4'd0;
-        ls_base[t]     <= 11'd0;
+        settle[t]      <= 3'd0;
+        width_reg[t] <= 12'd0;
+        slices_reg[t]      <= 4'd0;
+        bpp_reg[t]         <= 5'd0;
+        height_reg[t]      <= 12'd0;
+        slot_reg[t]   <= 4'd0;
+        ls_base_reg[t]     <= 11'd0;
       end else begin
         if (write_stream_reg && write_stream == t[1:0] && write_field == 3'd0) begin
           if (!hwdata[0]) enable[t] <= 1'b0;
@@ -297,15 +328,26 @@ module dsc_regs
         end
         if (write_stream_reg && write_stream == t[1:0] && !busy[t]) begin
           case (write_field)
-            3'd1: slice_width[t] <= hwdata[11:0];
-            3'd2: slices[t]      <= hwdata[3:0];
-            3'd3: bpp[t]         <= hwdata[4:0];
-            3'd4: height[t]      <= hwdata[11:0];
-            3'd5: slot_base[t]   <= hwdata[3:0];
-            3'd6: ls_base[t]     <= hwdata[10:0];
+            3'd1: width_reg[t] <= hwdata[11:0];
+            3'd2: slices_reg[t]      <= hwdata[3:0];
+            3'd3: bpp_reg[t]         <= hwdata[4:0];
+            3'd4: height_reg[t]      <= hwdata[11:0];
+            3'd5: slot_reg[t]   <= hwdata[3:0];
+            3'd6: ls_base_reg[t]     <= hwdata[10:0];
             default: ;
           endcase
         end
+      end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    for (int t = 0; t < NUM_STREAMS; t++) begin
+      if (write_stream_reg && write_stream == t[1:0] && write_field == 3'd0 && hwdata[0] && refuse_cause[t] == 3'd0) begin
+        used_slot[t]     <= slot_reg[t];
+        used_slices[t]   <= slices_reg[t];
+        used_ls_base[t]  <= ls_base_reg[t];
+        used_ls_words[t] <= ls_words[t];
       end
     end
   end
@@ -335,18 +377,18 @@ module dsc_regs
       3'd2: global_rdata = {23'd0, core_in_reset, busy, 2'd0, rate_changing, rate_in_use};
       3'd3: global_rdata = {23'd0, irq_status};
       3'd4: global_rdata = {23'd0, irq_enable};
-      3'd5: global_rdata = {16'd0, drop_timeout};
+      3'd5: global_rdata = {16'd0, timeout_reg};
       3'd6: global_rdata = {26'd0, error_stream, 1'b0, error_cause};
       default: global_rdata = 32'd0;
     endcase
     case (phase_word[2:0])
       3'd0: stream_rdata = {31'd0, enable[read_stream]};
-      3'd1: stream_rdata = {20'd0, slice_width[read_stream]};
-      3'd2: stream_rdata = {28'd0, slices[read_stream]};
-      3'd3: stream_rdata = {27'd0, bpp[read_stream]};
-      3'd4: stream_rdata = {20'd0, height[read_stream]};
-      3'd5: stream_rdata = {28'd0, slot_base[read_stream]};
-      3'd6: stream_rdata = {21'd0, ls_base[read_stream]};
+      3'd1: stream_rdata = {20'd0, width_reg[read_stream]};
+      3'd2: stream_rdata = {28'd0, slices_reg[read_stream]};
+      3'd3: stream_rdata = {27'd0, bpp_reg[read_stream]};
+      3'd4: stream_rdata = {20'd0, height_reg[read_stream]};
+      3'd5: stream_rdata = {28'd0, slot_reg[read_stream]};
+      3'd6: stream_rdata = {21'd0, ls_base_reg[read_stream]};
       default: stream_rdata = {16'd0, lines[read_stream]};
     endcase
   end

@@ -2,13 +2,18 @@
 module dsc_regs_core
   import dsc_pkg::*;
 #(
-  parameter int NUM_LANES = 3
+  parameter int NUM_LANES = 3,
+  parameter int PARAM_BITS = 61
 ) (
   input  logic                         clk,
   input  logic                         rst,
 
   input  logic [NUM_STREAMS-1:0]       enable_bus,      // ENABLE bits, bus clock
+  input  logic [NUM_STREAMS-1:0][PARAM_BITS-1:0] params_bus,
+  input  logic [15:0]                  timeout_bus,
   output logic [NUM_STREAMS-1:0]       stream_enable,
+  output logic [NUM_STREAMS-1:0][PARAM_BITS-1:0] params,
+  output logic [15:0]                  drop_timeout,
   input  logic [NUM_STREAMS-1:0]       sched_busy,
   input  logic [NUM_STREAMS-1:0]       ingress_busy,
   output logic [NUM_STREAMS-1:0]       stream_active,
@@ -26,6 +31,7 @@ module dsc_regs_core
   output logic [NUM_STREAMS-1:0][15:0] count_hold
 );
 
+  logic [NUM_STREAMS-1:0]       enable_sync;
   logic [NUM_STREAMS-1:0]       drop_ack;
   logic                         count_request;
   logic [NUM_STREAMS-1:0][15:0] line_count;
@@ -33,8 +39,24 @@ module dsc_regs_core
   dsc_sync #(.WIDTH(NUM_STREAMS)) u_enable_sync (
     .clk (clk),
     .d   (enable_bus),
-    .q   (stream_enable)
+    .q   (enable_sync)
   );
+
+  // PARAMETER COPIES
+  // The bus-side parameters are stable whenever an enable rises, so they are
+  // copied then, and the core works from the copy until the stream stops.
+  // This keeps a stream that is still draining after hresetn consistent.
+  always_ff @(posedge clk) begin
+    if (rst) stream_enable <= '0;
+    else stream_enable <= enable_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_STREAMS; t++) begin
+      if (enable_sync[t] && !stream_enable[t]) params[t] <= params_bus[t];
+    end
+    if (enable_sync == '0) drop_timeout <= timeout_bus;
+  end
 
   dsc_sync #(.WIDTH(NUM_STREAMS)) u_drop_ack_sync (
     .clk (clk),
