@@ -52,13 +52,13 @@ set macro_width 33.25
 set macro_height 84.0
 set context_width 16.72
 
-# The compressed buffer is a column west of the lanes, pins east (MY). The link FIFO fills the
-# strip between the column and the west pins, and its read port crosses in the gap.
+# The compressed buffer is a column from the north edge west of the lanes, pins east (MY). The
+# link FIFO fills the strip between the column and the west pins, and its read port crosses in
+# the gap between the two macros.
 set fifo_strip $::env(FIFO_STRIP)
 set buffer_gap $::env(CBUF_GAP)
-set column_bottom [expr {($height - 2 * $macro_height - $buffer_gap) / 2}]
-put [lindex $buffer_macros 0] $fifo_strip [expr {$column_bottom + $macro_height + $buffer_gap}] MY
-put [lindex $buffer_macros 1] $fifo_strip $column_bottom MY
+put [lindex $buffer_macros 0] $fifo_strip [expr {$height - $macro_height}] MY
+put [lindex $buffer_macros 1] $fifo_strip [expr {$height - 2 * $macro_height - $buffer_gap}] MY
 
 # The line store is a row along the south edge, each macro with its pins (MY) facing a channel
 # to its east that leads up to the lanes.

@@ -27,7 +27,7 @@ export FLOW_SDC
 # Outline from the first synthesis count at 53% and 1.4:1 (runs/ and the specification).
 CORE_WIDTH := 290.2
 CORE_HEIGHT := 207.3
-FIFO_STRIP := 20
+FIFO_STRIP := 21
 CBUF_GAP := 12
 CBUF_CHANNEL := 12
 CONTEXT_OFFSET := 20
@@ -118,4 +118,25 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 flow-ci: $(FLOW_OUT)/7_legal.odb
 place: $(FLOW_OUT)/8_place.odb
+
+# CHECKS
+PLACED_DEF := $(FLOW_OUT)/cerknica_dsc_legal.def
+PLACED_NETLIST := $(FLOW_OUT)/cerknica_dsc_legal.v
+
+eqcheck: $(FLOW_OUT)/7_legal.odb
+	$(EQUIV_RUN) $(FLOW_OUT)/eqcheck $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(FLOW_TOP) "NUM_LANES=$(NUM_LANES)" \
+	  $(RTL_FILES)
+
+early: $(FLOW_OUT)/7_legal.odb
+	signoff run signoff/cerknica_dsc.toml --early $(PLACED_DEF) --out $(FLOW_OUT)/signoff-early
+
+# The check must also fail on a layout with a turned macro.
+floorplan-check: $(FLOW_OUT)/7_legal.odb
+	$(FLOW_PYTHON) flow/check_floorplan.py $(PLACED_DEF) --chains $(FLOW_OUT)/scan_chains.txt
+	$(FLOW_PYTHON) flow/rotate_macro.py $(PLACED_DEF) $(FLOW_OUT)/rotated.def
+	! $(FLOW_PYTHON) flow/check_floorplan.py $(FLOW_OUT)/rotated.def --chains $(FLOW_OUT)/scan_chains.txt \
+	  > $(FLOW_OUT)/logs/rotated_check.log
+	grep -q "has orientation E, not N or MY" $(FLOW_OUT)/logs/rotated_check.log
+
+# LATER STAGES
 -include flow/backend.mk

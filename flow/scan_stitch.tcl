@@ -138,7 +138,7 @@ for {set index 0} {$index < 8} {incr index} {
 
   puts $list "chain $index [lindex $domains $index] scan_in\[$index\] scan_out\[$index\] [llength $chain]"
   foreach inst $chain {
-    puts $list "  [$inst getName]"
+    puts $list "  [string map {\\ {}} [$inst getName]]"
   }
   puts "scan stitch: chain $index ([lindex $domains $index]) has [llength $chain] flops"
 }
