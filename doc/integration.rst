@@ -28,7 +28,9 @@ clock          period   rule at the chip
   A change to a clock that is stopped completes only once that clock runs,
   and the core clock is stopped until then.
 * The core clock selected by ``CTRL.RATE`` must run while ``core_rst_n`` is
-  low, because the core reset is applied through a synchronizer on it.
+  low, because the core reset is applied through a synchronizer on it. A
+  ``core_rst_n`` pulse must last at least one cycle of that clock plus
+  setup, and a shorter one may be missed.
 * ``scan_mode`` and ``scan_en`` are tied low in functional use.
 
 Forwarded clock
@@ -82,7 +84,9 @@ reset           seen at the ports
 The link layer should restart each stream with a new picture after a link
 or core reset, since beats before the next ``in_sof`` are dropped. At
 power-up ``core_rst_n`` and ``hresetn`` must be low together, because only
-then is the clock switch itself reset.
+then is the clock switch itself reset. The core clock and ``ck_out`` are
+stopped while both are low, and start on ``ck_hr`` about three ``ck_hr``
+cycles after either rises.
 
 Downstream credits
 ~~~~~~~~~~~~~~~~~~
@@ -118,7 +122,7 @@ Supply pins and IR drop
 -----------------------
 
 VDD and VSS are M7 straps between the reserved bands, one pair in each of
-the 23 gaps, 0.544 um wide, with VSS centred 9.968 um and VDD 14.064 um from
+the 23 gaps, 0.544 um wide, with VSS centred 10.24 um and VDD 14.336 um from
 the die origin and then every 12.288 um. The chip grid connects to them from
 M8. Static IR drop inside the block is at most
 2.5% on each rail, fed over these pins, with 3.0 mW for each of the seven

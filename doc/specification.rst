@@ -437,11 +437,15 @@ with eight 480-pixel slices on a 3840-pixel line. With other widths the last
 word of each slice is partly used. Twelve 640-pixel slices, for example, need
 1,284 words and are refused.
 
-A stream that is disabled stops at its next slice-line boundary. Its slots
-and line-store words count as occupied until its lanes are idle and its last
+The core takes a copy of the stream's parameters when the enable reaches
+it, and works from the copy until the stream is enabled again. A stream
+that is disabled stops at its next slice-line boundary. Its slots and
+line-store words count as occupied until its lanes are idle and its last
 write-backs have finished, and its busy bit in ``STATUS`` stays high until
-then, also across ``hresetn``. An enable that needs any of those words is
-refused, so a new stream never gets storage that a stopping one still uses.
+then. The register block keeps the ranges of every accepted enable in
+registers that ``hresetn`` does not clear, so both hold across ``hresetn``.
+An enable that needs any of those words is refused, so a new stream never
+gets storage that a stopping one still uses.
 
 Ingress packs each stream's beats into 256-bit words with a half-word
 register per stream, so streams never share a word. Every chunk starts on a
@@ -460,9 +464,9 @@ the ``in_sof`` that brought it into step. A stream is dropped until its next
 * a link or core reset has cut its picture (see resets)
 
 A drop discards the partial chunk and the half-word. Every cause but the
-core reset sets the stream's bit in ``IRQ_STATUS``. A link reset sets it for
-each stream that was in step, and beats that arrive for a disabled stream set
-it again. While a stream is dropped its beats are taken and thrown away, so
+core reset and the disable itself sets the stream's bit in ``IRQ_STATUS``.
+A link reset sets it for each stream that was in step, and every beat that
+arrives for a disabled stream sets it again. While a stream is dropped its beats are taken and thrown away, so
 one stalled stream never holds ``in_ready`` low for the others.
 
 The scheduler then realigns the stream. Slice-lines that a lane has started
@@ -601,6 +605,10 @@ switch's own flops reset asynchronously, because the ASAP7 scan flop
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
+A ``core_rst_n`` pulse of one core clock cycle plus setup is always seen,
+and a shorter one may be missed. The core stays in reset for two core
+edges after ``core_rst_n`` rises.
+
 * The selected core clock keeps running and the switch does not change, so
   the synchronous resets act and the switch never changes its output on a
   reset edge.
@@ -644,9 +652,11 @@ Power-up and scan
 ~~~~~~~~~~~~~~~~~
 
 The clock switch itself is reset only while ``core_rst_n`` and ``hresetn``
-are both low, as at power-up. It then restarts on ``ck_hr``, and the core
-reset is stretched until the switch runs again, so the synchronous resets
-see clock edges. In ``scan_mode`` the three resets reach the logic straight
+are both low, as at power-up. The core clock is stopped during that reset.
+The switch restarts on ``ck_hr`` about three ``ck_hr`` cycles after either
+reset rises, and the core reset is held for the first two edges of the
+restarted clock, so the synchronous resets see clock edges even when
+``core_rst_n`` rose while the clock was off. In ``scan_mode`` the three resets reach the logic straight
 from their pins, bypassing the synchronizers.
 
 Protocol models
@@ -761,8 +771,9 @@ M4       the macros' own supply stripes, tied to M5 over the macros
 M5       0.12 um straps at a 5.4 um pitch over the core and macros
 M6       0.288 um straps at a 5.4 um pitch over the core and macros
 M7       one VSS and one VDD strap, 0.544 um wide, in each gap between
-         two bands, centred 9.968 um and 14.064 um from the die origin
-         and then every 12.288 um (23 pairs); these are the pins
+         two bands, centred 10.24 um and 14.336 um from the die origin
+         and then every 12.288 um (23 pairs), 2.048 um from the nearest
+         band; these are the pins
 =======  ==========================================================
 
 Static IR drop is at most 2.5% on each of VDD and VSS (17.5 mV at the
