@@ -35,7 +35,7 @@ the fixed plan added the last five rows.
      - high
      - The enable is refused unless ``ceil(width * bpp / 256)`` is at most
        32 words, with an error status.
-     - planned
+     - register block unit testbench (oversized chunk refused)
    * - 3
      - A stream without credits, or disabled in mid-picture, fills its slot
        and holds ``in_ready`` low, so every other stream underruns.
@@ -80,7 +80,7 @@ the fixed plan added the last five rows.
      - high
      - The enable is refused unless the sum of ``ceil(width / 6)`` over all
        slices in use is at most 1,280 words.
-     - planned
+     - register block unit testbench (line store one word over)
    * - 8
      - A 45-beat chunk ends in half a 256-bit word. A shared packer either
        holds the last beat for a whole line or packs two streams into one
@@ -137,7 +137,8 @@ the fixed plan added the last five rows.
      - A disabled stream's storage counts as occupied until its lanes and
        write-backs finish, a conflicting enable is refused, and ``STATUS``
        shows a busy bit per stream, also after ``hresetn``.
-     - planned
+     - register block unit testbench (busy after disable and after
+       ``hresetn``, enables on busy storage refused)
    * - 15
      - ``out_valid`` gated by the asynchronous core reset can fall between
        ``ck_out`` edges and corrupt the downstream FIFO.
