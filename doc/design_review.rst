@@ -129,7 +129,8 @@ the fixed plan added the last five rows.
      - high
      - ``scan_mode`` selects ``scan_clk`` at a static test mux after the
        ``ck_hr`` and ``ck_lp`` switch.
-     - planned
+     - clock and reset unit testbench (scan mode with ``ck_hr`` and
+       ``ck_lp`` stopped)
    * - 14
      - A new stream can be given slots or line-store words that a lane of a
        just disabled stream still reads or writes.
