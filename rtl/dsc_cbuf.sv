@@ -163,6 +163,19 @@ module dsc_cbuf
   end
 
   // POINTER UPDATES
+  // One adder for the write port and one a lane: a slot is released only by
+  // the lane that owns it.
+  logic [5:0]                write_next;
+  logic [NUM_LANES-1:0][5:0] release_next;
+
+  assign write_next = write_ptr[wr_slot] + 6'd1;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      release_next[l] = read_ptr[cb_release_slot[l]] + cb_release_words[l];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       if (rst) begin
@@ -171,18 +184,14 @@ module dsc_cbuf
         read_ptr[s]  <= 6'd0;
       end else begin
         if (wr_ready && wr_slot == s[3:0]) begin
-          if (wr_rewind) begin
-            write_ptr[s] <= chunk_ptr[s];
-          end else begin
-            write_ptr[s] <= write_ptr[s] + 6'd1;
-            if (wr_last) chunk_ptr[s] <= write_ptr[s] + 6'd1;
-          end
+          write_ptr[s] <= wr_rewind ? chunk_ptr[s] : write_next;
+          if (!wr_rewind && wr_last) chunk_ptr[s] <= write_next;
         end
         if (flush_valid && flush_slot == s[3:0]) begin
           read_ptr[s] <= chunk_ptr[s];
         end else begin
           for (int l = 0; l < NUM_LANES; l++) begin
-            if (cb_release[l] && cb_release_slot[l] == s[3:0]) read_ptr[s] <= read_ptr[s] + cb_release_words[l];
+            if (cb_release[l] && cb_release_slot[l] == s[3:0]) read_ptr[s] <= release_next[l];
           end
         end
       end

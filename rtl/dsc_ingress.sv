@@ -2,6 +2,8 @@
 module dsc_ingress
   import dsc_pkg::*;
 (
+  input  logic                         scan_en,
+
   // LINK SIDE
   input  logic                         link_clk,
   input  logic                         link_rst,
@@ -45,6 +47,7 @@ module dsc_ingress
   logic       link_reset_seen;
 
   dsc_ingress_fifo #(.WIDTH(BEAT_BITS)) u_fifo (
+    .scan_en      (scan_en),
     .wclk         (link_clk),
     .wrst         (link_rst),
     .w_valid      (in_valid),
@@ -236,8 +239,23 @@ module dsc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_take && head_store) half[head_stream] <= head_data;
+  // Half-word registers and the output word load through clock gates
+  for (genvar t = 0; t < NUM_STREAMS; t++) begin : g_half
+    logic         half_clk;
+    logic [127:0] half_word;
+
+    dsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_take && head_store && head_stream == t[1:0]),
+      .test_enable (scan_en),
+      .gclk        (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      half_word <= head_data;
+    end
+
+    assign half[t] = half_word;
   end
 
   // STATUS PULSES
@@ -281,8 +299,20 @@ module dsc_ingress
     end else if (head_take && head_write) begin
       wr_slot <= head_slot;
       wr_last <= head_last;
-      wr_data <= beat[head_stream][0] ? {half[head_stream], head_data} : {head_data, 128'd0};
     end
+  end
+
+  logic word_clk;
+
+  dsc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (head_take && head_write && !drop_now),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    wr_data <= beat[head_stream][0] ? {half[head_stream], head_data} : {head_data, 128'd0};
   end
 
 endmodule

@@ -2,6 +2,8 @@
 module dsc_ingress_fifo #(
   parameter int WIDTH = 131
 ) (
+  input  logic             scan_en,
+
   // WRITE SIDE
   input  logic             wclk,
   input  logic             wrst,        // asserted asynchronously, released on wclk
@@ -90,8 +92,23 @@ module dsc_ingress_fifo #(
     end
   end
 
-  always_ff @(posedge wclk) begin
-    if (w_push) memory[wptr[2:0]] <= w_data;
+  // Each entry has its own clock gate, opened for the cycle that writes it
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    dsc_clock_gate u_gate (
+      .clk         (wclk),
+      .enable      (w_push && wptr[2:0] == e[2:0]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= w_data;
+    end
+
+    assign memory[e] = entry;
   end
 
   // The ready flop is reset synchronously, so the asynchronous reset also

@@ -57,141 +57,40 @@ module dsc_regs
   localparam logic [2:0] CAUSE_BUSY     = 3'd6;
 
   // REGISTERS
-  logic [NUM_STREAMS-1:0] enable;
+  logic [NUM_STREAMS-1:0]       enable;
   logic [NUM_STREAMS-1:0][11:0] width_reg;
   logic [NUM_STREAMS-1:0][3:0]  slices_reg;
   logic [NUM_STREAMS-1:0][4:0]  bpp_reg;
   logic [NUM_STREAMS-1:0][11:0] height_reg;
   logic [NUM_STREAMS-1:0][3:0]  slot_reg;
   logic [NUM_STREAMS-1:0][10:0] ls_base_reg;
-  logic [15:0]            timeout_reg;
-  logic [8:0]             irq_status;
-  logic [8:0]             irq_enable;
-  logic [2:0]             error_cause;
-  logic [1:0]             error_stream;
   logic [NUM_STREAMS-1:0][15:0] lines;
+  logic [15:0]                  timeout_reg;
+  logic [8:0]                   irq_status;
+  logic [8:0]                   irq_enable;
+  logic [2:0]                   error_cause;
+  logic [1:0]                   error_stream;
 
-  // CORE SIDE
-  logic [NUM_STREAMS-1:0] stream_active;
-  logic [NUM_STREAMS-1:0] active_sync;
-  logic [NUM_STREAMS-1:0] drop_flag;
-  logic [NUM_STREAMS-1:0] drop_flag_sync;
-  logic [NUM_STREAMS-1:0] drop_ack;
-  logic                   count_request;
-  logic                   count_ack;
-  logic                   count_ack_sync;
-  logic [NUM_STREAMS-1:0][15:0] count_hold;
-
-  // BUSY STREAMS
-  // A stream counts as busy while enabled, while the core reports it active,
-  // and for seven cycles after its enable changes, which covers the round
-  // trip of the enable to the core and of its activity back.
-  logic [NUM_STREAMS-1:0][2:0] settle;
-  logic [NUM_STREAMS-1:0]      busy;
-  logic                        any_busy;
-
-  for (genvar t = 0; t < NUM_STREAMS; t++) begin : g_busy
-    assign busy[t] = enable[t] | active_sync[t] | (settle[t] != 3'd0);
-  end
-
-  assign any_busy = |busy;
-
-  // DERIVED SIZES
-  // Computed from the parameter registers without a register stage, so that
-  // an enable written right after a parameter is checked against it.
-  logic [NUM_STREAMS-1:0][16:0] chunk_bits;
-  logic [NUM_STREAMS-1:0][9:0]  chunk_beats_full;
-  logic [NUM_STREAMS-1:0][8:0]  chunk_words_full;
-  logic [NUM_STREAMS-1:0][9:0]  slice_words;
-  logic [NUM_STREAMS-1:0][13:0] ls_words;
-  logic [NUM_STREAMS-1:0]       width_bad;
-
-  always_comb begin
-    for (int t = 0; t < NUM_STREAMS; t++) begin
-      chunk_bits[t]       = {5'd0, width_reg[t]} * {12'd0, bpp_reg[t]};
-      chunk_beats_full[t] = 10'((chunk_bits[t] + 17'd127) >> 7);
-      chunk_words_full[t] = 9'((chunk_beats_full[t] + 10'd1) >> 1);
-      slice_words[t]      = 10'(({1'b0, width_reg[t]} + 13'd5) / 13'd6);
-      ls_words[t]         = {10'd0, slices_reg[t]} * {4'd0, slice_words[t]};
-      width_bad[t]        = (width_reg[t] == 12'd0) || (width_reg[t] % 12'd3 != 12'd0);
-    end
-  end
-
-  // CORE SIDE
-  localparam int PARAM_BITS = 12 + 4 + 5 + 12 + 4 + 11 + 7 + 6;
-
-  logic [NUM_STREAMS-1:0][PARAM_BITS-1:0] params_bus;
-  logic [NUM_STREAMS-1:0][PARAM_BITS-1:0] params_core;
-
-  for (genvar t = 0; t < NUM_STREAMS; t++) begin : g_params
-    assign params_bus[t] = {width_reg[t], slices_reg[t], bpp_reg[t], height_reg[t], slot_reg[t], ls_base_reg[t],
-                            chunk_beats_full[t][6:0], chunk_words_full[t][5:0]};
-    assign {slice_width[t], slices[t], bpp[t], height[t], slot_base[t], ls_base[t], chunk_beats[t], chunk_words[t]} = params_core[t];
-  end
-
-  dsc_regs_core #(.NUM_LANES(NUM_LANES), .PARAM_BITS(PARAM_BITS)) u_core (
-    .clk               (core_clk),
-    .rst               (core_rst),
-    .enable_bus        (enable),
-    .params_bus        (params_bus),
-    .timeout_bus       (timeout_reg),
-    .stream_enable     (stream_enable),
-    .params            (params_core),
-    .drop_timeout      (drop_timeout),
-    .sched_busy        (sched_busy),
-    .ingress_busy      (ingress_busy),
-    .stream_active     (stream_active),
-    .stream_overflow   (stream_overflow),
-    .drop_flag         (drop_flag),
-    .drop_ack_bus      (drop_ack),
-    .line_done         (line_done),
-    .line_done_stream  (line_done_stream),
-    .count_request_bus (count_request),
-    .count_ack         (count_ack),
-    .count_hold        (count_hold)
-  );
-
-  dsc_sync #(.WIDTH(2 * NUM_STREAMS + 1)) u_status_sync (
-    .clk (hclk),
-    .d   ({stream_active, drop_flag, count_ack}),
-    .q   ({active_sync, drop_flag_sync, count_ack_sync})
-  );
-
-  // ENABLE CHECK
-  // Line-store ranges must lie below word 1,280 and miss every busy stream's,
-  // which also keeps the sum of all ranges within the 1,280 words.
-  logic [NUM_STREAMS-1:0][2:0] refuse_cause;
-
-  // The ranges of an enabled stream are kept without reset, so that a stream
-  // still draining after hresetn keeps its slots and line-store words. They
-  // are read only while the stream is busy.
+  // The ranges and chunk size of an accepted enable are kept without reset,
+  // so that a stream still draining after hresetn keeps its slots and
+  // line-store words. They are read only while the stream is busy.
   logic [NUM_STREAMS-1:0][3:0]  used_slot;
   logic [NUM_STREAMS-1:0][3:0]  used_slices;
   logic [NUM_STREAMS-1:0][10:0] used_ls_base;
   logic [NUM_STREAMS-1:0][13:0] used_ls_words;
+  logic [NUM_STREAMS-1:0][6:0]  used_chunk_beats;
+  logic [NUM_STREAMS-1:0][5:0]  used_chunk_words;
 
-  always_comb begin
-    for (int t = 0; t < NUM_STREAMS; t++) begin
-      logic        slots_bad;
-      logic        lines_bad;
-      slots_bad = ({1'b0, slot_reg[t]} + {1'b0, slices_reg[t]}) > 5'd16;
-      lines_bad = ({3'd0, ls_base_reg[t]} + ls_words[t]) > 14'd1280;
-      for (int u = 0; u < NUM_STREAMS; u++) begin
-        if (u != t && busy[u]) begin
-          if ({1'b0, slot_reg[t]} < {1'b0, used_slot[u]} + {1'b0, used_slices[u]} && {1'b0, used_slot[u]} < {1'b0, slot_reg[t]} + {1'b0, slices_reg[t]}) slots_bad = 1'b1;
-          if ({3'd0, ls_base_reg[t]} < {3'd0, used_ls_base[u]} + used_ls_words[u] && {3'd0, used_ls_base[u]} < {3'd0, ls_base_reg[t]} + ls_words[t]) lines_bad = 1'b1;
-        end
-      end
-
-      if (width_bad[t] || height_reg[t] == 12'd0) refuse_cause[t] = CAUSE_GEOMETRY;
-      else if (slices_reg[t] == 4'd0 || slices_reg[t] > 4'd8) refuse_cause[t] = CAUSE_SLICES;
-      else if (bpp_reg[t] == 5'd0 || chunk_words_full[t] > 9'd32) refuse_cause[t] = CAUSE_CHUNK;
-      else if (slots_bad) refuse_cause[t] = CAUSE_SLOTS;
-      else if (lines_bad) refuse_cause[t] = CAUSE_LINES;
-      else if (busy[t]) refuse_cause[t] = CAUSE_BUSY;
-      else refuse_cause[t] = 3'd0;
-    end
-  end
+  // CORE SIDE STATUS
+  logic [NUM_STREAMS-1:0]       stream_active;
+  logic [NUM_STREAMS-1:0]       active_sync;
+  logic [NUM_STREAMS-1:0]       drop_flag;
+  logic [NUM_STREAMS-1:0]       drop_flag_sync;
+  logic [NUM_STREAMS-1:0]       drop_ack;
+  logic                         count_request;
+  logic                         count_ack;
+  logic                         count_ack_sync;
+  logic [NUM_STREAMS-1:0][15:0] count_hold;
 
   // AHB-LITE FRONT END
   // The address phase and response flops have no reset. They follow the bus
@@ -251,23 +150,90 @@ module dsc_regs
   logic [1:0] write_stream;
   logic [2:0] write_field;
   logic       write_stream_reg;
+  logic       write_enable;
 
+  assign write_stream     = phase_word[4:3];
+  assign write_field      = phase_word[2:0];
   assign write_ctrl       = write_now && phase_word == 10'd1;
   assign write_irq_status = write_now && phase_word == 10'd3;
   assign write_irq_enable = write_now && phase_word == 10'd4;
-  assign write_timeout    = write_now && phase_word == 10'd5 && !any_busy;
-  assign write_stream     = phase_word[4:3];
-  assign write_field      = phase_word[2:0];
   assign write_stream_reg = write_now && phase_word[9:5] == 5'd2;
+  assign write_enable     = write_stream_reg && write_field == 3'd0;
+
+  // BUSY STREAMS
+  // A stream counts as busy while enabled, while the core reports it active,
+  // and for seven cycles after a write changes its enable, which covers the
+  // round trip of the enable to the core and of its activity back.
+  logic [NUM_STREAMS-1:0][2:0] settle;
+  logic [NUM_STREAMS-1:0]      busy;
+
+  for (genvar t = 0; t < NUM_STREAMS; t++) begin : g_busy
+    assign busy[t] = enable[t] | active_sync[t] | (settle[t] != 3'd0);
+  end
+
+  assign write_timeout = write_now && phase_word == 10'd5 && busy == '0;
+
+  // ENABLE CHECK
+  // One checker serves the stream addressed by the data phase. It reads the
+  // parameter registers without a register stage, so an enable written right
+  // after a parameter is checked against it. Line-store ranges must lie below
+  // word 1,280 and miss every busy stream's, which also keeps the sum of all
+  // ranges within the 1,280 words.
+  logic [11:0] check_width;
+  logic [3:0]  check_slices;
+  logic [4:0]  check_bpp;
+  logic [3:0]  check_slot;
+  logic [10:0] check_ls_base;
+  logic [16:0] chunk_bits;
+  logic [9:0]  chunk_beats_full;
+  logic [8:0]  chunk_words_full;
+  logic [9:0]  slice_words;
+  logic [13:0] ls_words;
+  logic        slots_bad;
+  logic        lines_bad;
+  logic [2:0]  refuse_cause;
+
+  assign check_width   = width_reg[write_stream];
+  assign check_slices  = slices_reg[write_stream];
+  assign check_bpp     = bpp_reg[write_stream];
+  assign check_slot    = slot_reg[write_stream];
+  assign check_ls_base = ls_base_reg[write_stream];
+
+  assign chunk_bits       = {5'd0, check_width} * {12'd0, check_bpp};
+  assign chunk_beats_full = 10'((chunk_bits + 17'd127) >> 7);
+  assign chunk_words_full = 9'((chunk_beats_full + 10'd1) >> 1);
+  assign slice_words      = 10'(({1'b0, check_width} + 13'd5) / 13'd6);
+  assign ls_words         = {10'd0, check_slices} * {4'd0, slice_words};
+
+  always_comb begin
+    slots_bad = ({1'b0, check_slot} + {1'b0, check_slices}) > 5'd16;
+    lines_bad = ({3'd0, check_ls_base} + ls_words) > 14'd1280;
+    for (int u = 0; u < NUM_STREAMS; u++) begin
+      if (u[1:0] != write_stream && busy[u]) begin
+        if ({1'b0, check_slot} < {1'b0, used_slot[u]} + {1'b0, used_slices[u]}
+            && {1'b0, used_slot[u]} < {1'b0, check_slot} + {1'b0, check_slices}) slots_bad = 1'b1;
+        if ({3'd0, check_ls_base} < {3'd0, used_ls_base[u]} + used_ls_words[u]
+            && {3'd0, used_ls_base[u]} < {3'd0, check_ls_base} + ls_words) lines_bad = 1'b1;
+      end
+    end
+
+    if (check_width == 12'd0 || check_width % 12'd3 != 12'd0 || height_reg[write_stream] == 12'd0) refuse_cause = CAUSE_GEOMETRY;
+    else if (check_slices == 4'd0 || check_slices > 4'd8) refuse_cause = CAUSE_SLICES;
+    else if (check_bpp == 5'd0 || chunk_words_full > 9'd32) refuse_cause = CAUSE_CHUNK;
+    else if (slots_bad) refuse_cause = CAUSE_SLOTS;
+    else if (lines_bad) refuse_cause = CAUSE_LINES;
+    else if (busy[write_stream]) refuse_cause = CAUSE_BUSY;
+    else refuse_cause = 3'd0;
+  end
+
+  logic enable_taken;
+  logic refused;
+
+  assign enable_taken = write_enable && hwdata[0] && !enable[write_stream] && refuse_cause == 3'd0;
+  assign refused      = write_enable && hwdata[0] && !enable[write_stream] && refuse_cause != 3'd0;
 
   // GLOBAL REGISTERS
   logic [8:0] irq_set;
-  logic       refused;
-  logic [2:0] refused_cause;
-
-  assign refused       = write_stream_reg && write_field == 3'd0 && hwdata[0] && !enable[write_stream]
-                      && refuse_cause[write_stream] != 3'd0;
-  assign refused_cause = refuse_cause[write_stream];
 
   always_comb begin
     irq_set = {rate_done, 4'd0, drop_flag_sync & ~drop_ack};
@@ -279,7 +245,7 @@ module dsc_regs
       rate_request <= 1'b0;
       irq_status   <= 9'd0;
       irq_enable   <= 9'd0;
-      timeout_reg <= 16'h1000;
+      timeout_reg  <= 16'h1000;
       error_cause  <= 3'd0;
       error_stream <= 2'd0;
       irq          <= 1'b0;
@@ -290,7 +256,7 @@ module dsc_regs
       if (write_irq_status) irq_status <= (irq_status & ~hwdata[8:0]) | irq_set;
       else irq_status <= irq_status | irq_set;
       if (refused) begin
-        error_cause  <= refused_cause;
+        error_cause  <= refuse_cause;
         error_stream <= write_stream;
       end
       irq <= |(irq_status & irq_enable);
@@ -309,31 +275,26 @@ module dsc_regs
       if (rst) begin
         enable[t]      <= 1'b0;
         settle[t]      <= 3'd0;
-        width_reg[t] <= 12'd0;
-        slices_reg[t]      <= 4'd0;
-        bpp_reg[t]         <= 5'd0;
-        height_reg[t]      <= 12'd0;
-        slot_reg[t]   <= 4'd0;
-        ls_base_reg[t]     <= 11'd0;
+        width_reg[t]   <= 12'd0;
+        slices_reg[t]  <= 4'd0;
+        bpp_reg[t]     <= 5'd0;
+        height_reg[t]  <= 12'd0;
+        slot_reg[t]    <= 4'd0;
+        ls_base_reg[t] <= 11'd0;
       end else begin
-        if (write_stream_reg && write_stream == t[1:0] && write_field == 3'd0) begin
-          if (!hwdata[0]) enable[t] <= 1'b0;
-          else if (refuse_cause[t] == 3'd0) enable[t] <= 1'b1;
-        end
-        if (write_stream_reg && write_stream == t[1:0] && write_field == 3'd0 && hwdata[0] != enable[t]
-            && (!hwdata[0] || refuse_cause[t] == 3'd0)) begin
-          settle[t] <= 3'd7;
-        end else if (settle[t] != 3'd0) begin
-          settle[t] <= settle[t] - 3'd1;
-        end
+        if (write_enable && write_stream == t[1:0] && !hwdata[0]) enable[t] <= 1'b0;
+        if (enable_taken && write_stream == t[1:0]) enable[t] <= 1'b1;
+        if (write_enable && write_stream == t[1:0] && enable[t] && !hwdata[0]) settle[t] <= 3'd7;
+        else if (enable_taken && write_stream == t[1:0]) settle[t] <= 3'd7;
+        else if (settle[t] != 3'd0) settle[t] <= settle[t] - 3'd1;
         if (write_stream_reg && write_stream == t[1:0] && !busy[t]) begin
           case (write_field)
-            3'd1: width_reg[t] <= hwdata[11:0];
-            3'd2: slices_reg[t]      <= hwdata[3:0];
-            3'd3: bpp_reg[t]         <= hwdata[4:0];
-            3'd4: height_reg[t]      <= hwdata[11:0];
-            3'd5: slot_reg[t]   <= hwdata[3:0];
-            3'd6: ls_base_reg[t]     <= hwdata[10:0];
+            3'd1: width_reg[t]   <= hwdata[11:0];
+            3'd2: slices_reg[t]  <= hwdata[3:0];
+            3'd3: bpp_reg[t]     <= hwdata[4:0];
+            3'd4: height_reg[t]  <= hwdata[11:0];
+            3'd5: slot_reg[t]    <= hwdata[3:0];
+            3'd6: ls_base_reg[t] <= hwdata[10:0];
             default: ;
           endcase
         end
@@ -342,15 +303,55 @@ module dsc_regs
   end
 
   always_ff @(posedge hclk) begin
-    for (int t = 0; t < NUM_STREAMS; t++) begin
-      if (write_stream_reg && write_stream == t[1:0] && write_field == 3'd0 && hwdata[0] && refuse_cause[t] == 3'd0) begin
-        used_slot[t]     <= slot_reg[t];
-        used_slices[t]   <= slices_reg[t];
-        used_ls_base[t]  <= ls_base_reg[t];
-        used_ls_words[t] <= ls_words[t];
-      end
+    if (enable_taken) begin
+      used_slot[write_stream]        <= check_slot;
+      used_slices[write_stream]      <= check_slices;
+      used_ls_base[write_stream]     <= check_ls_base;
+      used_ls_words[write_stream]    <= ls_words;
+      used_chunk_beats[write_stream] <= chunk_beats_full[6:0];
+      used_chunk_words[write_stream] <= chunk_words_full[5:0];
     end
   end
+
+  // CORE SIDE
+  localparam int PARAM_BITS = 12 + 4 + 5 + 12 + 4 + 11 + 7 + 6;
+
+  logic [NUM_STREAMS-1:0][PARAM_BITS-1:0] params_bus;
+  logic [NUM_STREAMS-1:0][PARAM_BITS-1:0] params_core;
+
+  for (genvar t = 0; t < NUM_STREAMS; t++) begin : g_params
+    assign params_bus[t] = {width_reg[t], slices_reg[t], bpp_reg[t], height_reg[t], slot_reg[t], ls_base_reg[t],
+                            used_chunk_beats[t], used_chunk_words[t]};
+    assign {slice_width[t], slices[t], bpp[t], height[t], slot_base[t], ls_base[t], chunk_beats[t], chunk_words[t]} = params_core[t];
+  end
+
+  dsc_regs_core #(.NUM_LANES(NUM_LANES), .PARAM_BITS(PARAM_BITS)) u_core (
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .enable_bus        (enable),
+    .params_bus        (params_bus),
+    .timeout_bus       (timeout_reg),
+    .stream_enable     (stream_enable),
+    .params            (params_core),
+    .drop_timeout      (drop_timeout),
+    .sched_busy        (sched_busy),
+    .ingress_busy      (ingress_busy),
+    .stream_active     (stream_active),
+    .stream_overflow   (stream_overflow),
+    .drop_flag         (drop_flag),
+    .drop_ack_bus      (drop_ack),
+    .line_done         (line_done),
+    .line_done_stream  (line_done_stream),
+    .count_request_bus (count_request),
+    .count_ack         (count_ack),
+    .count_hold        (count_hold)
+  );
+
+  dsc_sync #(.WIDTH(2 * NUM_STREAMS + 1)) u_status_sync (
+    .clk (hclk),
+    .d   ({stream_active, drop_flag, count_ack}),
+    .q   ({active_sync, drop_flag_sync, count_ack_sync})
+  );
 
   // LINE COUNT SNAPSHOT
   always_ff @(posedge hclk) begin

@@ -25,6 +25,7 @@ module dsc_fifo_tb;
   assign wrst = ~wrst_n;
 
   dsc_ingress_fifo #(.WIDTH(32)) dut (
+    .scan_en      (1'b0),
     .wclk         (wclk),
     .wrst         (wrst),
     .w_valid      (w_valid),

@@ -5,6 +5,7 @@ module dsc_ingress_tb;
 
   localparam int LANES = 3;
 
+  logic scan_en = 1'b0;
   logic link_clk = 1'b0;
   logic clk = 1'b0;
   logic lnk_rst_n = 1'b0;
