@@ -52,13 +52,13 @@ set_output_delay {*}$fabric -min 0 [get_ports {hreadyout hrdata* hresp irq}]
 
 # SCAN OUTPUTS
 # Chains 0 to 5 end in the core, chain 6 in the link domain and chain 7 in the fabric domain.
-# Unused in functional modes, they only have to settle within a cycle of their own clock.
+# Unused in functional modes, they keep a small budget of 250 ps against their own clock.
 set core [at_mean_arrival core_clk]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$core -max 250 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay {*}$link -max 0 [get_ports {scan_out[6]}]
+set_output_delay {*}$link -max 250 [get_ports {scan_out[6]}]
 set_output_delay {*}$link -min 0 [get_ports {scan_out[6]}]
-set_output_delay {*}$fabric -max 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -max 250 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
