@@ -42,7 +42,7 @@ FLOOR_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(FIFO_STRIP) $(CBUF_GAP) $(CBUF_C
   $(FLOW_CBUF) $(FLOW_LINESTORE) $(FLOW_SCHED)
 PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_SEED)
 
-.PHONY: synth floorplan flow-ci place eqcheck early floorplan-check FORCE
+.PHONY: synth floorplan flow-ci place eqcheck early floorplan-check picture FORCE
 FORCE:
 
 define run_stage
@@ -137,6 +137,13 @@ floorplan-check: $(FLOW_OUT)/7_legal.odb
 	! $(FLOW_PYTHON) flow/check_floorplan.py $(FLOW_OUT)/rotated.def --chains $(FLOW_OUT)/scan_chains.txt \
 	  > $(FLOW_OUT)/logs/rotated_check.log
 	grep -q "has orientation E, not N or MY" $(FLOW_OUT)/logs/rotated_check.log
+
+# PICTURE
+# Cells only show at a fine resolution, so the image is drawn large and then scaled down.
+picture: $(FLOW_OUT)/8_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/cerknica_dsc_place.def PICTURE_PNG=$(FLOW_OUT)/place_full.png \
+	  openroad -exit flow/picture.tcl > $(FLOW_OUT)/logs/picture.log 2>&1
+	convert $(FLOW_OUT)/place_full.png -resize 800x -colors 64 runs/cerknica_dsc_place.png
 
 # LATER STAGES
 -include flow/backend.mk

@@ -15,8 +15,9 @@ set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 report_worst_slack -max -digits 1 > $reports/place_wns.rpt
 report_tns -digits 1 > $reports/place_tns.rpt
-report_checks -path_delay max -group_path_count 30 -format end > $reports/place_ends.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 40 -format end > $reports/place_ends.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $reports/place_paths.rpt
 report_design_area > $reports/place_area.rpt
 report_worst_slack -max -digits 1
 report_tns -digits 1
