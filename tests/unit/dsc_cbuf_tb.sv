@@ -149,12 +149,18 @@ module dsc_cbuf_tb;
   endtask
 
   // LANES
+  // A lane gives up its chunk when a reset came since it started
+  int resets = 0;
+
+  always @(posedge rst) resets++;
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     initial begin
       forever begin
         int s;
         int words;
         int returned;
+        int start_resets;
         logic [255:0] data [32];
         @(negedge clk);
         s = -1;
@@ -172,15 +178,16 @@ module dsc_cbuf_tb;
         slot_owned[s] = 1'b1;
         words = chunk_words[s];
         returned = 0;
+        start_resets = resets;
         fork
-          for (int w = 0; w < words && !rst; w++) begin
+          for (int w = 0; w < words && resets == start_resets; w++) begin
             cb_req[l]    = 1'b1;
             cb_slot[l]   = 4'(s);
             cb_offset[l] = 5'(w);
             wait_grant(l);
             cb_req[l] = 1'b0;
           end
-          while (returned < words && !rst) begin
+          while (returned < words && resets == start_resets) begin
             #0.5;
             if (cb_rvalid[l]) begin
               data[returned] = cb_rdata[l];
@@ -189,7 +196,7 @@ module dsc_cbuf_tb;
             @(negedge clk);
           end
         join
-        if (!rst) begin
+        if (resets == start_resets) begin
           for (int w = 0; w < words; w++) begin
             if (data[w] !== committed[s][w]) fail($sformatf("lane %0d slot %0d word %0d wrong", l, s, w));
           end

@@ -109,6 +109,8 @@ module dsc_ingress_tb;
   bit  src_on [NUM_STREAMS];
   bit  src_restart [NUM_STREAMS];
   int  valid_percent = 90;
+  bit  arm_first [NUM_STREAMS];
+  int  first_picture [NUM_STREAMS];
   int  beats_taken = 0;
   int  beats_in_reset = 0;
 
@@ -117,6 +119,10 @@ module dsc_ingress_tb;
       int t;
       t = in_stream;
       beats_taken++;
+      if (in_sof && arm_first[t]) begin
+        first_picture[t] = src_picture[t];
+        arm_first[t] = 1'b0;
+      end
       if (!lnk_rst_n || link_rst) beats_in_reset++;
       if (src_beat[t] == int'(chunk_beats[t]) - 1) begin
         src_beat[t] = 0;
@@ -135,7 +141,10 @@ module dsc_ingress_tb;
         src_beat[t]++;
       end
     end
-    if (!in_valid || in_ready) begin
+    // A link layer in reset abandons the beat it offers
+    if (!lnk_rst_n) begin
+      in_valid <= 1'b0;
+    end else if (!in_valid || in_ready) begin
       int choice;
       int tries;
       in_valid <= 1'b0;
@@ -173,11 +182,19 @@ module dsc_ingress_tb;
     end while (!granted);
   endtask
 
+  // A lane gives up its chunk when a core reset came since it started, however
+  // short the reset was.
+  int resets = 0;
+
+  always @(posedge rst) resets++;
+
   // SCHEDULER AND LANES
   // Each slot expects its chunks in order. After a realignment the next
   // chunk must be line 0 of a later picture.
   int  exp_picture [NUM_SLOTS];
   int  last_picture [NUM_SLOTS];
+  bit  check_first [NUM_SLOTS];
+  bit  reset_pending [NUM_STREAMS];
   int  exp_line [NUM_SLOTS];
   bit  exp_any [NUM_SLOTS];
   bit  slot_owned [NUM_SLOTS];
@@ -204,6 +221,12 @@ module dsc_ingress_tb;
     logic [127:0] value;
     picture = int'(data[0][253:244]);
     line = int'(data[0][243:236]);
+    // The first picture after a reset is the first one whose in_sof the link
+    // handed over once the port was open again, so no beat was lost then.
+    if (check_first[s]) begin
+      if (arm_first[t] || picture != first_picture[t]) fail($sformatf("slot %0d: picture %0d first after a reset, link sent %0d", s, picture, first_picture[t]));
+      check_first[s] = 1'b0;
+    end
     if (exp_any[s]) begin
       if (line != 0) fail($sformatf("slot %0d: line %0d after a realignment", s, line));
       if (picture <= last_picture[s]) fail($sformatf("slot %0d: old picture %0d after a realignment", s, picture));
@@ -231,6 +254,7 @@ module dsc_ingress_tb;
       int s;
       int t;
       int returned;
+      int start_resets;
       forever begin
         @(negedge clk);
         s = -1;
@@ -248,9 +272,10 @@ module dsc_ingress_tb;
         if (s >= 0) begin
           slot_owned[s] = 1'b1;
           returned = 0;
+          start_resets = resets;
           fork
             begin
-              for (int w = 0; w < words[t] && !rst; w++) begin
+              for (int w = 0; w < words[t] && resets == start_resets; w++) begin
                 cb_req[l]    = 1'b1;
                 cb_slot[l]   = 4'(s);
                 cb_offset[l] = 5'(w);
@@ -260,7 +285,7 @@ module dsc_ingress_tb;
               end
             end
             begin
-              while (returned < words[t] && !rst) begin
+              while (returned < words[t] && resets == start_resets) begin
                 #(core_half * 0.8);
                 if (cb_rvalid[l]) begin
                   data[returned] = cb_rdata[l];
@@ -270,7 +295,7 @@ module dsc_ingress_tb;
               end
             end
           join
-          if (!rst) begin
+          if (resets == start_resets) begin
             check_chunk(s, t, data);
             cb_release[l]       = 1'b1;
             cb_release_slot[l]  = 4'(s);
@@ -311,6 +336,10 @@ module dsc_ingress_tb;
           end
           flush_valid = 1'b0;
           expect_new_picture(t);
+          if (reset_pending[t]) begin
+            for (int s = int'(slot_base[t]); s < int'(slot_base[t]) + int'(slices[t]); s++) check_first[s] = 1'b1;
+            reset_pending[t] = 1'b0;
+          end
           realigning[t] = 1'b0;
           resync[t] = 1'b0;
         end
@@ -376,24 +405,41 @@ module dsc_ingress_tb;
     end
   endtask
 
+  // Beats taken before the FIFO has been cleared are lost by design, so the
+  // first picture is the first in_sof taken once in_ready has fallen and risen.
+  task automatic arm_after_clear();
+    wait (!in_ready);
+    wait (in_ready);
+    for (int t = 0; t < NUM_STREAMS; t++) arm_first[t] = stream_enable[t];
+  endtask
+
   task automatic core_reset();
     @(negedge clk);
     rst = 1'b1;
     repeat (2 + $urandom % 4) @(negedge clk);
-    for (int s = 0; s < NUM_SLOTS; s++) exp_any[s] = 1'b1;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      exp_any[s] = 1'b1;
+      check_first[s] = slot_stream(s) >= 0;
+    end
     for (int t = 0; t < NUM_STREAMS; t++) begin
+      reset_pending[t] = 1'b0;
       realigning[t] = 1'b0;
       resync[t] = 1'b0;
     end
     rst = 1'b0;
+    arm_after_clear();
   endtask
 
   task automatic link_reset();
     #($urandom % 1000 * 0.001);
     lnk_rst_n = 1'b0;
-    for (int t = 0; t < NUM_STREAMS; t++) src_restart[t] = 1'b1;
+    for (int t = 0; t < NUM_STREAMS; t++) begin
+      src_restart[t] = 1'b1;
+      reset_pending[t] = stream_enable[t];
+    end
     #(1 + $urandom % 20);
     lnk_rst_n = 1'b1;
+    arm_after_clear();
   endtask
 
   initial begin
