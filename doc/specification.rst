@@ -676,32 +676,34 @@ Both check ownership, context data, order, credits and deadlock.
 Floorplan
 ---------
 
-The plan derived the outline from its cell estimate. The first synthesis of
-three lanes then set it, and the flow keeps it fixed:
+The plan derived the outline from its cell estimate. The trial synthesis
+of the integrated RTL then counted 71,320 cells with three lanes and 93,722
+with four, so ``NUM_LANES`` stays at 3, and its count sets the outline:
 
 ==============================  ======================  ===================
-item                            plan                    first synthesis
+item                            plan                    trial synthesis
 ==============================  ======================  ===================
-standard cells                  53,000                  75,254
-flops, all scan but the clock   14,000                  17,514
-and reset unit
-standard-cell area after the    14,000 x 0.35 +         12,316 um2
+standard cells                  53,000                  71,320
+flops                           14,000                  17,832
+standard-cell area after the    14,000 x 0.35 +         12,013 um2
 scan swap                       39,000 x 0.125 =
                                 9,800 um2
 256x256 macros                  7 x 33.25 x 84.0 um     19,551 um2
                                 = 19,551 um2
 256x128 macro                   16.72 x 84.0 um         not yet in the
                                 = 1,404 um2             netlist
-core at 53%                     58,000 um2              60,126 um2
-core at 1.4:1                   285 x 204 um            290.2 x 207.3 um
+core at 53%                     58,000 um2              59,555 um2
+core at 1.4:1                   285 x 204 um            288.8 x 206.3 um
 ==============================  ======================  ===================
+
+The flow uses a core of 290.2 x 207.4 um.
 
 Utilization counts the macros as placed area. The core sits 2.16 um inside
 the die (a multiple of the 0.27 um rows and the 0.048 um M4 pitch), so the
-die is 294.5 x 211.7 um. The first synthesis ran before the scheduler and
-the context store had landed. With them (1,404 um2 of macro and about
-3,000 cells, some 500 um2) the same outline starts at about 56% instead of
-53%. The floorplan check measures it once they are in.
+die is 294.5 x 211.7 um. The trial ran before the scheduler and the context
+store had landed. With them (1,404 um2 of macro and about 3,000 cells, some
+500 um2) the same outline starts at about 56% instead of 53%, so the
+outline is set again from the count of the complete RTL.
 
 =================  =====================================================  ======
 macros             place                                                  orient
@@ -709,7 +711,7 @@ macros             place                                                  orient
 compressed buffer  a column 21 um east of the west core edge, from the    MY
                    north edge down, 12 um between the two macros
 line store         a row on the south edge from x = 66.25 um, each macro  MY
-                   followed by an 11.5 um channel to its east
+                   followed by an 11.25 um channel to its east
 context store      on the north edge, its east side 20 um west of the     MY
                    centre line
 =================  =====================================================  ======
@@ -736,8 +738,8 @@ ingress on the west edge, output on the east, AHB-Lite on the north, and
 clocks and test on the south edge between the line-store macros.
 
 A line-store macro connects 467 of its 523 pins (228 read bits, 228 write
-bits, address, enables and clock) on one 84 um edge. An 11.5 um channel
-holds 320 M3 and 240 M5 tracks, and the macros block only M1 to M4, so the
+bits, address, enables and clock) on one 84 um edge. An 11.25 um channel
+holds 312 M3 and 234 M5 tracks, and the macros block only M1 to M4, so the
 buses can also leave over the macro on M5 to M7.
 
 Signal routing uses M2 to M7. A third of the M7 tracks is reserved for the
