@@ -319,6 +319,8 @@ AHB-Lite inputs            ``hr``,     2.5 ns                     ``hclk``
 ``hresp``, ``irq``         ``lr``
 ``out_*``                  ``hr``      0.5 ns       0.56 ns       ``ck_out`` at its pin
 ``out_*``                  ``lr``      1.0 ns       1.12 ns       ``ck_out`` at its pin
+``scan_out``               ``hr``,                  0.25 ns       clock of the chain's
+                           ``lr``                                 domain
 ``scan_in``, ``scan_en``   ``shift``   4.0 ns                     ``scan_clk``
 ``scan_out``               ``shift``                4.0 ns        ``scan_clk``
 every other port           ``shift``   4.0 ns       4.0 ns        ``scan_clk``
@@ -328,9 +330,12 @@ The ``out_*`` budgets cover ``out_credit`` and ``out_credit_ready``.
 References other than ``ck_out`` are the mean arrival of the clock at the
 block's registers. Minimum delays are 0 on every port, for hold.
 
-* ``core_rst_n``, ``lnk_rst_n`` and ``hresetn`` are asynchronous. Their
-  paths to the first synchronizer flop are bounded by a maximum delay and
-  have no input delay.
+* ``core_rst_n``, ``lnk_rst_n`` and ``hresetn`` are asynchronous and have
+  no input delay. Their paths to the registers are bounded by a maximum
+  delay of 1.25 ns in ``hr``, 2.5 ns in ``lr`` and 5 ns in ``shift``.
+* ``lnk_rst_n`` also clears ``in_ready`` directly. That path is bounded to
+  one link cycle (3.2 ns), the output delay of ``in_ready`` included, and to
+  10 ns in ``shift``.
 * ``scan_mode`` is static and set by case analysis in each mode.
 * Inputs are driven by ``BUFx2_ASAP7_75t_R``, clock inputs by
   ``BUFx4_ASAP7_75t_R``, and every output drives 3 fF.
