@@ -3,16 +3,21 @@ SHELL := /bin/bash
 BUILD ?= build
 export BUILD
 
-.PHONY: all check bench-signoff
+.PHONY: all check unit bench-signoff
 all: check
 
 # CONTINUOUS INTEGRATION
 # The checks that every landing passes, in order; each runs even when an earlier one failed.
-CHECKS := model-test cases-check bench-signoff flow-ci eqcheck early floorplan-check
+CHECKS := model-test cases-check unit bench-signoff flow-ci eqcheck early floorplan-check
 SIGNOFF_CI := lock,design,bench
 
 check:
 	python3 tests/run_checks.py $(CHECKS)
+
+# Unit benches of the RTL's authors, the lane against the reference model.
+unit:
+	$(MAKE) -C tests/unit
+	$(MAKE) -C tests/lane regress
 
 bench-signoff:
 	signoff run signoff/cerknica_dsc.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci -j 4
