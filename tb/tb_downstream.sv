@@ -1,0 +1,307 @@
+module tb_downstream #(
+  parameter int MAX_PIXELS = 131072
+) (
+  input  logic         ck_out,
+  input  logic         core_rst_n,
+  input  logic [2:0]   out_valid,
+  output logic [2:0]   out_ready,
+  input  logic [107:0] out_pixel,
+  input  logic [23:0]  out_tag,
+  output logic [3:0]   out_credit,
+  input  logic         out_credit_ready
+);
+
+  // Loop bounds are variables so that the simulator's compiler keeps the loops rolled. Unrolled and
+  // inlined into every caller, they made the bench take minutes to compile.
+  int stream_count = 4;
+  int pair_count = 32;
+  int lane_count = 3;
+
+  realtime drive_delay = 0.1;             // after the edge, set by the top
+
+  // EXPECTED PIXELS
+  logic [43:0] expect_mem [MAX_PIXELS];   // {tag, R, G, B}
+  logic [31:0] index_mem [64];
+  int expected_pixels;
+  int width [4];
+  int slices [4];
+  int lines_sent [4];
+  int height [4];
+  bit traffic [4];                        // stream has beats in the case
+
+  // SETTINGS
+  int space [4];                          // lines of buffer per stream
+  bit hold_credits [4];
+  bit check_overrun [4];
+  int ready_percent = 100;
+  int drain_percent = 100;
+  bit credit_noise;
+  logic [31:0] random_state = 32'h2545_F491;
+
+  // PAIR STATE, INDEX 8 * STREAM + SLICE
+  int next_line [32];
+  bit resync [32];
+  bit resync_strict [32];
+  int restart_line [4];
+  int started [32];                       // slice-lines begun since the credit state was reset
+  int completed [32];
+
+  // OUTPUT SAMPLES
+  logic [2:0]   valid_sample;
+  logic [107:0] pixel_sample;
+  logic [23:0]  tag_sample;
+  logic         credit_ready_sample;
+
+  // LANE STATE
+  bit lane_busy [3];
+  int lane_pair [3];
+  int lane_line [3];
+  int lane_x [3];
+
+  // CREDITS
+  int credits_issued [4];
+  int lines_drained [4];
+  bit credit_ready_seen;
+
+  // MEASUREMENT
+  int pixels;
+  int ignored_in_reset;
+  bit gap_watch [4];
+  realtime stream_last_time [4];
+  realtime stream_max_gap [4];
+  realtime last_pixel_time;
+  int mark_low = -1;
+  int mark_high = -1;
+  realtime mark_low_time;
+  realtime mark_high_time;
+  int errors;
+  int mismatches;
+
+  initial begin
+    out_ready  = 3'b111;
+    out_credit = 4'b0;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 12)
+      $display("%t ERROR downstream: %s", $realtime, message);
+  endtask
+
+  function automatic int random_below(input int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % limit);
+  endfunction
+
+  task automatic seed_random(input int seed);
+    random_state = 32'h7F4A_7C15 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 32'h1;
+  endtask
+
+  // LOADING
+  task automatic load(input string expect_path, input string index_path, input int count);
+    if (count > MAX_PIXELS) begin
+      fail($sformatf("%0d pixels, the bench holds %0d", count, MAX_PIXELS));
+      count = MAX_PIXELS;
+    end
+    $readmemh(expect_path, expect_mem);
+    $readmemh(index_path, index_mem);
+    expected_pixels = count;
+    for (int p = 0; p < pair_count; p++) begin
+      next_line[p] = 0;
+      resync[p] = 1'b0;
+      resync_strict[p] = 1'b0;
+      started[p] = 0;
+      completed[p] = 0;
+    end
+  endtask
+
+  function automatic bit pair_used(input int pair);
+    return traffic[pair / 8] && (pair % 8) < slices[pair / 8] && index_mem[2 * pair + 1] != 0;
+  endfunction
+
+  // RESETS SEEN BY THE DOWNSTREAM
+  // Partial slice-lines are discarded. After a core reset the next slice-line of every pair must start
+  // the restarted picture; after other resets whole slice-lines of the old picture may still come first.
+  task automatic reset_event(input bit strict, input bit [3:0] streams);
+    for (int p = 0; p < pair_count; p++)
+      if (streams[p / 8]) begin
+        resync[p] = 1'b1;
+        resync_strict[p] = strict;
+      end
+    if (strict)
+      for (int lane = 0; lane < lane_count; lane++)
+        if (lane_busy[lane] && streams[lane_pair[lane] / 8])
+          lane_busy[lane] = 1'b0;
+  endtask
+
+  function automatic int stream_lines_complete(input int stream);
+    int lines = completed[8 * stream];
+    for (int s = 1; s < slices[stream]; s++)
+      if (completed[8 * stream + s] < lines)
+        lines = completed[8 * stream + s];
+    return lines;
+  endfunction
+
+  function automatic bit complete();
+    for (int p = 0; p < pair_count; p++)
+      if (pair_used(p) && (resync[p] || next_line[p] < lines_sent[p / 8]))
+        return 1'b0;
+    for (int lane = 0; lane < lane_count; lane++)
+      if (lane_busy[lane])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every used pair of the stream has begun at least this many slice-lines of its current picture.
+  function automatic bit stream_progress(input int stream, input int lines);
+    for (int s = 0; s < slices[stream]; s++) begin
+      int pair = 8 * stream + s;
+      if (resync[pair] || next_line[pair] - restart_line[stream] < lines)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // PIXEL CHECK
+  task automatic take(input int lane);
+    logic [35:0] pixel;
+    logic [7:0]  tag;
+    logic [43:0] expected;
+    int stream;
+    int pair;
+    int at;
+
+    pixel = pixel_sample[36 * lane +: 36];
+    tag = tag_sample[8 * lane +: 8];
+    if ($isunknown({pixel, tag})) begin
+      fail($sformatf("lane %0d: unknown pixel or tag with out_valid high", lane));
+      return;
+    end
+    stream = int'(tag[1:0]);
+    pair = 8 * stream + int'(tag[4:2]);
+
+    // slice-line start
+    if (!lane_busy[lane]) begin
+      if (!tag[5]) begin
+        fail($sformatf("lane %0d: tag 0x%02h outside a slice-line", lane, tag));
+        return;
+      end
+      if (!pair_used(pair)) begin
+        fail($sformatf("lane %0d: stream %0d slice %0d is not in the case", lane, stream, pair % 8));
+        return;
+      end
+      if (resync[pair]) begin
+        if (tag[7]) begin
+          next_line[pair] = restart_line[stream];
+          resync[pair] = 1'b0;
+        end
+        else if (resync_strict[pair]) begin
+          fail($sformatf("stream %0d slice %0d: old picture goes on after core reset", stream, pair % 8));
+          return;
+        end
+      end
+      if (next_line[pair] >= lines_sent[stream]) begin
+        fail($sformatf("stream %0d slice %0d: slice-line %0d is more than the case sends", stream, pair % 8,
+                       next_line[pair]));
+        return;
+      end
+      lane_busy[lane] = 1'b1;
+      lane_pair[lane] = pair;
+      lane_line[lane] = next_line[pair];
+      lane_x[lane] = 0;
+      next_line[pair]++;
+      started[pair]++;
+      if (check_overrun[stream] && started[pair] > credits_issued[stream])
+        fail($sformatf("stream %0d slice %0d: slice-line %0d begins with %0d line credits given", stream,
+                       pair % 8, started[pair] - 1, credits_issued[stream]));
+    end
+
+    // compare
+    at = int'(index_mem[2 * lane_pair[lane]]) + lane_line[lane] * width[lane_pair[lane] / 8] + lane_x[lane];
+    expected = expect_mem[at];
+    if ({tag, pixel} !== expected) begin
+      mismatches++;
+      fail($sformatf("lane %0d stream %0d slice %0d line %0d x %0d: got tag 0x%02h RGB %03h %03h %03h, expected tag 0x%02h RGB %03h %03h %03h",
+                     lane, lane_pair[lane] / 8, lane_pair[lane] % 8, lane_line[lane], lane_x[lane], tag,
+                     pixel[35:24], pixel[23:12], pixel[11:0], expected[43:36], expected[35:24],
+                     expected[23:12], expected[11:0]));
+    end
+    pixels++;
+    if (gap_watch[stream] && stream_last_time[stream] > 0 && $realtime - stream_last_time[stream] > stream_max_gap[stream])
+      stream_max_gap[stream] = $realtime - stream_last_time[stream];
+    stream_last_time[stream] = $realtime;
+    last_pixel_time = $realtime;
+    if (pixels == mark_low)
+      mark_low_time = $realtime;
+    if (pixels == mark_high)
+      mark_high_time = $realtime;
+
+    // slice-line end
+    lane_x[lane]++;
+    if (lane_x[lane] >= width[lane_pair[lane] / 8]) begin
+      lane_busy[lane] = 1'b0;
+      completed[lane_pair[lane]]++;
+    end
+  endtask
+
+  // OUTPUT LANES
+  // Outputs are sampled at the falling edge of ck_out, where they hold the values of the next rising edge.
+  always @(negedge ck_out) begin
+    valid_sample = out_valid;
+    pixel_sample = out_pixel;
+    tag_sample = out_tag;
+    credit_ready_sample = out_credit_ready;
+  end
+
+  always @(posedge ck_out) begin
+    for (int lane = 0; lane < lane_count; lane++)
+      if (valid_sample[lane] === 1'b1 && out_ready[lane]) begin
+        // Pixels that leave while core_rst_n is low belong to no picture.
+        if (!core_rst_n)
+          ignored_in_reset++;
+        else
+          take(lane);
+      end
+    for (int lane = 0; lane < lane_count; lane++)
+      out_ready[lane] <= #(drive_delay) ready_percent >= 100 || random_below(100) < ready_percent;
+  end
+
+  // LINE CREDITS
+  // The credit state follows core_rst_n, and the first credit goes out after out_credit_ready is seen high.
+  always @(posedge ck_out) begin
+    logic [3:0] pulse;
+    pulse = 4'b0;
+    if (!core_rst_n) begin
+      credit_ready_seen = 1'b0;
+      for (int t = 0; t < stream_count; t++) begin
+        credits_issued[t] = 0;
+        lines_drained[t] = 0;
+      end
+      for (int p = 0; p < pair_count; p++) begin
+        started[p] = 0;
+        completed[p] = 0;
+      end
+    end
+    else if (!credit_ready_seen && credit_ready_sample === 1'b1)
+      credit_ready_seen = 1'b1;
+    if (!credit_ready_seen) begin
+      if (credit_noise)
+        pulse = 4'(random_below(16));
+    end
+    else
+      for (int t = 0; t < stream_count; t++) begin
+        if (lines_drained[t] < stream_lines_complete(t) && random_below(100) < drain_percent)
+          lines_drained[t]++;
+        if (traffic[t] && !hold_credits[t] && credits_issued[t] < lines_drained[t] + space[t]) begin
+          pulse[t] = 1'b1;
+          credits_issued[t]++;
+        end
+      end
+    out_credit <= #(drive_delay) pulse;
+  end
+
+endmodule
