@@ -19,6 +19,7 @@ BAND_PERIOD_UM = 12.288
 M7_PITCH_UM = 0.064
 SIGNAL_LAYERS = ("M2", "M7")
 CHAINS = {"core": 6, "link": 1, "bus": 1}
+SCAN_ENABLE_FANOUT = 64            # largest net of the scan_en tree
 SIDES = {
     "west": r"lnk_clk|lnk_rst_n|in_.*",
     "east": r"ck_out|out_.*",
@@ -308,6 +309,26 @@ for chain in chains:
     if not reaches(net_of.get(("PIN", chain["out"])), source):
         broken += 1
 (passed if not broken else fail)(f"{sum(len(c['flops']) for c in chains)} chained flops, {broken} links broken")
+
+# The scan enable reaches every SE pin through a tree of buffers and inverters.
+tree = [net_of.get(("PIN", "scan_en"))]
+widest, enables, seen = 0, 0, set()
+while tree:
+    net = tree.pop()
+    if net is None or net in seen:
+        continue
+    seen.add(net)
+    loads = [(inst, pin) for inst, pin in nets[net] if inst != "PIN" and pin not in ("Y",)]
+    widest = max(widest, len(loads))
+    for inst, pin in loads:
+        if pin == "SE":
+            enables += 1
+        elif pin == "A" and re.match(r"(BUF|INV|HB)", components.get(inst, {}).get("master", "")):
+            tree.append(net_of.get((inst, "Y")))
+(passed if widest <= SCAN_ENABLE_FANOUT else fail)(
+    f"scan_en tree of {len(seen)} nets reaches {enables} SE pins, widest net {widest} loads")
+if enables < len(scan_flops):
+    fail(f"scan_en reaches {enables} of {len(scan_flops)} scan flops through buffers")
 
 print(f"{'FLOORPLAN CHECK FAIL' if failures else 'FLOORPLAN CHECK PASS'}: {len(failures)} failures")
 sys.exit(1 if failures else 0)

@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 # OUTLINE
 # The core is fixed from the first synthesis count (flow settings). Its origin sits 2.16 um
 # inside the die, a common multiple of the 0.27 um rows and the 0.048 um M4 pitch, so that
-# macros flush with the core keep their M4 pins on track.
+# macros placed from the core keep their M4 pins on track.
 set margin 2.16
 set width $::env(CORE_WIDTH)
 set height $::env(CORE_HEIGHT)
@@ -33,11 +33,12 @@ proc macros {master unit} {
   return [lsort -dictionary $found]
 }
 
-# Coordinates are rounded to 0.432 um in x (8 sites, 9 M5 tracks) and 2.16 um in y.
+# Coordinates are rounded to 0.432 um in x (8 sites, 9 M5 tracks) and to the 0.048 um M4 pitch
+# in y, which keeps the macros' M4 pins on track.
 proc put {name x y orientation} {
   global core_x core_y
   set x [expr {$core_x + 0.432 * round($x / 0.432)}]
-  set y [expr {$core_y + 2.16 * round($y / 2.16)}]
+  set y [expr {$core_y + 0.048 * round($y / 0.048)}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 
@@ -76,6 +77,23 @@ foreach name $line_macros {
 # The context store sits on the north edge west of the middle, pins (MY) facing the scheduler.
 foreach name $context_macros {
   put $name [expr {0.5 * $width - $context_width - $::env(CONTEXT_OFFSET)}] [expr {$height - $macro_height}] MY
+}
+
+# CLOCK SWITCH
+# The switch, the core test mux and the core reset synchronizers are the root of the core tree.
+# They are held in a 20 um box in the middle of the register area above the line store, so that
+# the tree starts at the centre of its sinks.
+set centre_x [expr {$core_x + 0.5 * ($row_start + $width)}]
+set centre_y [expr {$core_y + 0.5 * ($macro_height + $height)}]
+set region [odb::dbRegion_create $block clock_switch]
+odb::dbBox_create $region [expr {round(($centre_x - 10) * $dbu)}] [expr {round(($centre_y - 10) * $dbu)}] \
+  [expr {round(($centre_x + 10) * $dbu)}] [expr {round(($centre_y + 10) * $dbu)}]
+set group [odb::dbGroup_create $region clock_switch]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match "$::env(FLOW_CLOCK_RESET).u_switch.*" $name] || [string match "$::env(FLOW_CLOCK_RESET).u_core_*" $name]} {
+    $group addInst $inst
+  }
 }
 
 # HALOS AND CHANNELS

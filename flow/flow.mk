@@ -112,6 +112,7 @@ $(FLOW_OUT)/stamps/place.sum: $(FLOW_OUT)/7_legal.odb FORCE
 
 $(FLOW_OUT)/8_place.odb: $(FLOW_OUT)/stamps/place.sum
 	$(call run_stage,place)
+	$(FLOW_PYTHON) flow/cell_share.py $(FLOW_OUT)/cerknica_dsc_place.v
 
 # TARGETS
 synth: $(SYNTH_NETLIST)

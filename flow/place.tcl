@@ -25,3 +25,4 @@ report_design_area
 
 write_db $::env(FLOW_OUT)/8_place.odb
 write_def $::env(FLOW_OUT)/cerknica_dsc_place.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(FLOW_OUT)/cerknica_dsc_place.v
