@@ -27,7 +27,7 @@ the fixed plan added the last five rows.
        pulse advances, and a count of the lines it has started. A slice-line
        runs while fewer lines have been started than the limit, and every
        slice of a line runs on the credit of that line.
-     - planned
+     - testbench run ``credits``
    * - 2
      - A 960-pixel slice at 12 bpp needs 11,520 bits against an 8,192-bit
        slot. The chunk never becomes whole, the slice never runs, and the
@@ -35,7 +35,7 @@ the fixed plan added the last five rows.
      - high
      - The enable is refused unless ``ceil(width * bpp / 256)`` is at most
        32 words, with an error status.
-     - register block unit testbench (oversized chunk refused)
+     - testbench run ``limits``, register block unit testbench
    * - 3
      - A stream without credits, or disabled in mid-picture, fills its slot
        and holds ``in_ready`` low, so every other stream underruns.
@@ -43,7 +43,7 @@ the fixed plan added the last five rows.
      - A stream whose slot stays full beyond ``DROP_TIMEOUT`` link cycles,
        or whose beats arrive while it is disabled, is dropped until its
        next ``in_sof`` and flagged.
-     - ingress unit testbench (stall, disable)
+     - testbench run ``stall_drop``, ingress unit testbench (stall, disable)
    * - 4
      - An asynchronous reset of the clock switch cuts the running clock in
        mid-phase (a 0.3 ns pulse) while ``out_valid`` is high, so the
@@ -52,8 +52,7 @@ the fixed plan added the last five rows.
      - The switch reset enters through its per-clock synchronizers and the
        selected clock keeps running through core reset. The core reset is
        asserted and released on a core clock edge (row 15).
-     - clock and reset unit testbench, output router unit testbench (reset in
-       mid-traffic)
+     - testbench run ``reset_core``, clock and reset unit testbench
    * - 5
      - A reset of one side of the ingress FIFO leaves its pointers apart
        (write pointer 0 against read pointer 10), stale beats are popped and
@@ -62,8 +61,8 @@ the fixed plan added the last five rows.
      - Either reset clears both pointers, synchronized into the other
        domain. ``in_ready`` stays low until both sides are out of reset, and
        every stream is dropped until its next ``in_sof``.
-     - ingress FIFO unit testbench at random clock ratios, ingress unit
-       testbench (link_reset, core_reset, both_resets)
+     - testbench runs ``reset_link`` and ``reset_core``, ingress FIFO and
+       ingress unit testbenches
    * - 6
      - Credits are lost or doubled across a core reset alone. Pulses during
        a 10 us reset are missed, and a count reset to 2 doubles after a
@@ -72,15 +71,15 @@ the fixed plan added the last five rows.
      - Credit counts restart at zero and pulses during core reset are
        ignored. The downstream resets its credit state with ``core_rst_n``
        and issues its credits again (row 12).
-     - output router unit testbench (credit counts across core resets)
+     - testbench run ``reset_core``, output router unit testbench
    * - 7
-     - Twelve word-aligned 640-pixel slices need 1,284 line-store words
-       against 1,280, and the row address wraps onto the previous line of
-       slice 0.
+     - Twelve word-aligned 642-pixel slices (eight in one stream, four in
+       another) need 1,284 line-store words against 1,280, and the row
+       address wraps onto the previous line of slice 0.
      - high
      - The enable is refused unless the sum of ``ceil(width / 6)`` over all
        slices in use is at most 1,280 words.
-     - register block unit testbench (line store one word over)
+     - testbench run ``limits``, register block unit testbench
    * - 8
      - A 45-beat chunk ends in half a 256-bit word. A shared packer either
        holds the last beat for a whole line or packs two streams into one
@@ -89,21 +88,22 @@ the fixed plan added the last five rows.
      - A half-word register per stream. Every chunk starts on a word
        boundary, the last word is padded and written at each chunk end, and
        slot fill is counted in words.
-     - ingress unit testbench (traffic, odd beat counts and zero padding)
+     - testbench runs ``workload`` and ``workload_lr``, ingress unit testbench
    * - 9
      - The cell area of the first outline left out the 14,000 flops that the
        plan implies, so 280 x 200 um is 55% utilized instead of 53%.
      - medium
      - Outline 285 x 204 um from 9,800 um2 of cells, to be fixed by the
        first synthesis count.
-     - planned
+     - floorplan check of the placed design (utilization and aspect ratio)
    * - 10
      - The 625 ps phase of ``ck_hr`` leaves 25 ps of duty-cycle distortion
        against the 600 ps minimum pulse.
      - medium
      - A 600 ps minimum pulse width is constrained at the switch output,
        and the switch uses cells with balanced rise and fall.
-     - clock and reset unit testbench (pulse monitor at the switch output)
+     - pulse monitor on ``ck_out`` in every testbench run, clock and reset
+       unit testbench
    * - 11
      - A link reset after 20 beats of slice 4, line 500 leaves 10 stale
        words in slot 4, slices 0 to 3 at line 501 and slices 4 to 7 at line
@@ -114,7 +114,7 @@ the fixed plan added the last five rows.
      - A drop or reset discards the partial chunk and the half-word. Before
        the next ``in_sof`` is taken the stream's slots hold only complete
        chunks, and all its slices restart at line 0, which tag bit 7 marks.
-     - planned
+     - testbench runs ``reset_link``, ``stall_drop`` and ``limits``
    * - 12
      - A credit sent in the first cycles after core reset can be missed, and
        the stream then waits forever.
@@ -122,15 +122,15 @@ the fixed plan added the last five rows.
      - A new output, ``out_credit_ready``, is low in core reset and for two
        cycles after it, and the downstream issues credits only after
        sampling it high.
-     - output router unit testbench (``out_credit_ready`` after reset)
+     - testbench run ``reset_core``, output router unit testbench
    * - 13
      - With the functional clocks stopped on the tester the core scan
        chains get no clock.
      - high
      - ``scan_mode`` selects ``scan_clk`` at a static test mux after the
        ``ck_hr`` and ``ck_lp`` switch.
-     - clock and reset unit testbench (scan mode with ``ck_hr`` and
-       ``ck_lp`` stopped)
+     - testbench run ``errors``, clock and reset unit testbench (scan mode
+       with ``ck_hr`` and ``ck_lp`` stopped)
    * - 14
      - A new stream can be given slots or line-store words that a lane of a
        just disabled stream still reads or writes.
@@ -138,8 +138,7 @@ the fixed plan added the last five rows.
      - A disabled stream's storage counts as occupied until its lanes and
        write-backs finish, a conflicting enable is refused, and ``STATUS``
        shows a busy bit per stream, also after ``hresetn``.
-     - register block unit testbench (busy after disable and after
-       ``hresetn``, enables on busy storage refused)
+     - testbench run ``limits``, register block unit testbench
    * - 15
      - ``out_valid`` gated by the asynchronous core reset can fall between
        ``ck_out`` edges and corrupt the downstream FIFO.
@@ -147,7 +146,8 @@ the fixed plan added the last five rows.
      - The core reset is asserted and released through its synchronizer,
        so ``out_valid`` changes only on ``ck_out`` edges, and the
        constraints time it from ``ck_out``.
-     - clock and reset unit testbench (core reset only on clock edges)
+     - ``out_valid`` edge monitor in every testbench run, clock and reset unit
+       testbench
 
 The first review also checked, and found sound, the throughput (2.23 Gpix/s
 in ``hr`` and 1.12 in ``lr``), the swap schedule (about 28 to 30 cycles

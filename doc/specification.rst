@@ -434,8 +434,9 @@ enable, keeps the stream disabled and reports the cause, unless:
 
 The line store keeps 7,680 pixels when slice widths are multiples of six, as
 with eight 480-pixel slices on a 3840-pixel line. With other widths the last
-word of each slice is partly used. Twelve 640-pixel slices, for example, need
-1,284 words and are refused.
+word of each slice is partly used. Twelve 642-pixel slices, eight in one
+stream and four in another, need 1,284 words, so the second stream is
+refused.
 
 The core takes a copy of the stream's parameters when the enable reaches
 it, and works from the copy until the stream is enabled again. A stream
@@ -477,8 +478,10 @@ Ingress takes the stream's next ``in_sof`` only after this, so the new
 picture starts with empty slots and equal line numbers. An ``in_sof`` that
 arrives before the realignment has finished waits at the head of the link
 FIFO and holds ``in_ready`` low, for at most ``DROP_TIMEOUT`` link cycles,
-after which it is dropped too. Tag bit 7 marks line 0, so the downstream
-side can discard the partial lines of the cut picture.
+after which it is dropped too. In the same way, the first ``in_sof`` after
+an enable is taken only once the scheduler has written the stream's
+parameter words into the context store. Tag bit 7 marks line 0, so the
+downstream side can discard the partial lines of the cut picture.
 
 Invalid streams
 ~~~~~~~~~~~~~~~
