@@ -313,6 +313,11 @@ module cerknica_dsc_tb;
     $display("%t run %s: %0d pixels checked, %0d mismatched, %0d left in core reset, %0d AHB transfers, shortest ck_out pulse %0.3f ns",
              $realtime, test, u_down.pixels, u_down.mismatches, u_down.ignored_in_reset, u_ahb.transfers,
              u_monitor.shortest_pulse);
+    for (int t = 0; t < stream_count; t++)
+      if (case_streams[t])
+        $display("%t stream %0d: %0d of %0d beats offered, next slice-line of slice 0 is %0d of %0d%s", $realtime, t,
+                 u_link.position[t], u_link.stream_beats[t], u_down.next_line[8 * t], lines_sent[t],
+                 u_down.resync[8 * t] ? ", waiting for line 0" : "");
     if (total == 0)
       $display("BENCH PASS");
     else begin
@@ -1039,16 +1044,14 @@ module cerknica_dsc_tb;
     disable_streams(4'b0010, "stream 1");
 
     // a stopping stream keeps its storage
+    // The enable follows the disable in the next transfer, inside the seven hclk cycles for which the
+    // interface keeps a disabled stream busy.
     wait_progress(4'(1 << stop), 2, "stream 2 before its disable");
     program_stream(1, cfg_width[stop], cfg_slices[stop], cfg_bpp[stop], cfg_height[stop], cfg_slot[stop],
                    cfg_base[stop]);
     u_ahb.write(stream_register(stop, S_CTRL), 32'h0);
     u_down.reset_event(1'b0, 4'(1 << stop));
-    try_enable(stop, 6, "stream 2 again while it stops");
     check_enable(1, "storage of stopping stream 2");
-    read_register(STATUS, status);
-    if (!status[4 + stop])
-      fail("stream 2 was idle before the conflicting enable was checked");
     wait_idle(4'(1 << stop), 400, "stream 2 after its disable");
     check_enable(1, "storage of stream 2 once idle");
     disable_streams(4'b0010, "stream 1 on the storage of stream 2");
@@ -1063,6 +1066,10 @@ module cerknica_dsc_tb;
     if (u_down.stream_max_gap[keep] > 3000.0 * scale)
       fail($sformatf("stream 0 stopped for %0.0f ns", u_down.stream_max_gap[keep]));
     check_drops(4'b0, 4'b1011);
+
+    // a stream enabled again while it is still busy from its disable
+    u_ahb.write(stream_register(keep, S_CTRL), 32'h0);
+    try_enable(keep, 6, "stream 0 again right after its disable");
   endtask
 
   // One stream's credits are withheld until it is dropped, the other keeps going.

@@ -108,6 +108,12 @@ module tb_ahb_master (
       $display("%t ERROR ahb: %s", $realtime, message);
   endtask
 
+  function automatic string access_name(input bit write_access);
+    if (write_access)
+      return "write";
+    return "read";
+  endfunction
+
   // BUS CHECK
   // An ERROR response takes two cycles, the first with hreadyout low.
   always @(posedge hclk) begin
@@ -215,7 +221,7 @@ module tb_ahb_master (
       case (operation.kind)
         WRITE, READ:
           if (error_response)
-            fail($sformatf("%s of 0x%03h got ERROR", operation.write ? "write" : "read", operation.address));
+            fail($sformatf("%s of 0x%03h got ERROR", access_name(operation.write), operation.address));
         EXPECT:
           if (error_response)
             fail($sformatf("%s: read of 0x%03h got ERROR", operation.what, operation.address));
@@ -224,7 +230,7 @@ module tb_ahb_master (
                            operation.address, read_data, operation.data, operation.mask));
         EXPECT_ERROR:
           if (!error_response)
-            fail($sformatf("%s of 0x%03h with hsize %0d got OKAY", operation.write ? "write" : "read",
+            fail($sformatf("%s of 0x%03h with hsize %0d got OKAY", access_name(operation.write),
                            operation.address, operation.size));
         default: ;
       endcase

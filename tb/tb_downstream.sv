@@ -50,7 +50,6 @@ module tb_downstream #(
   logic [2:0]   valid_sample;
   logic [107:0] pixel_sample;
   logic [23:0]  tag_sample;
-  logic         credit_ready_sample;
 
   // LANE STATE
   bit lane_busy [3];
@@ -254,7 +253,6 @@ module tb_downstream #(
     valid_sample = out_valid;
     pixel_sample = out_pixel;
     tag_sample = out_tag;
-    credit_ready_sample = out_credit_ready;
   end
 
   always @(posedge ck_out) begin
@@ -271,8 +269,10 @@ module tb_downstream #(
   end
 
   // LINE CREDITS
-  // The credit state follows core_rst_n, and the first credit goes out after out_credit_ready is seen high.
-  always @(posedge ck_out) begin
+  // The credit state follows core_rst_n. Credits are decided at the falling edge from the value that
+  // out_credit_ready holds at the next rising edge, so the first credit meets the first cycle in which
+  // it is high. Pulses in cycles where it is low must be ignored by the decoder.
+  always @(negedge ck_out) begin
     logic [3:0] pulse;
     pulse = 4'b0;
     if (!core_rst_n) begin
@@ -286,13 +286,13 @@ module tb_downstream #(
         completed[p] = 0;
       end
     end
-    else if (!credit_ready_seen && credit_ready_sample === 1'b1)
+    else if (out_credit_ready === 1'b1)
       credit_ready_seen = 1'b1;
-    if (!credit_ready_seen) begin
+    if (!core_rst_n || out_credit_ready !== 1'b1) begin
       if (credit_noise)
         pulse = 4'(random_below(16));
     end
-    else
+    else if (credit_ready_seen)
       for (int t = 0; t < stream_count; t++) begin
         if (lines_drained[t] < stream_lines_complete(t) && random_below(100) < drain_percent)
           lines_drained[t]++;
@@ -301,7 +301,7 @@ module tb_downstream #(
           credits_issued[t]++;
         end
       end
-    out_credit <= #(drive_delay) pulse;
+    out_credit = pulse;
   end
 
 endmodule

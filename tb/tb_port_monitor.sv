@@ -49,19 +49,25 @@ module tb_port_monitor (
   endtask
 
   // CK_OUT PULSES
+  // Pulses are measured from the first rising edge on, since the start value is no edge.
   always @(ck_out) begin
     if (!$isunknown(ck_out)) begin
       if (pulse_check && last_change >= 0.0) begin
         if ($realtime - last_change < shortest_pulse)
           shortest_pulse = $realtime - last_change;
-        if ($realtime - last_change < min_pulse - 0.0005)
-          fail($sformatf("%s pulse of %0.3f ns on ck_out", ck_out ? "low" : "high", $realtime - last_change));
+        if ($realtime - last_change < min_pulse - 0.0005) begin
+          if (ck_out)
+            fail($sformatf("low pulse of %0.3f ns on ck_out", $realtime - last_change));
+          else
+            fail($sformatf("high pulse of %0.3f ns on ck_out", $realtime - last_change));
+        end
       end
-      last_change = $realtime;
       if (ck_out) begin
         last_rise = $realtime;
         ck_out_rises++;
       end
+      if (ck_out || last_change >= 0.0)
+        last_change = $realtime;
     end
   end
 
