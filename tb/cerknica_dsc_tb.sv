@@ -310,9 +310,9 @@ module cerknica_dsc_tb;
   task automatic finish_run();
     int total;
     total = total_errors();
-    $display("%t run %s: %0d pixels checked, %0d mismatched, %0d left in core reset, %0d AHB transfers, shortest ck_out pulse %0.3f ns",
-             $realtime, test, u_down.pixels, u_down.mismatches, u_down.ignored_in_reset, u_ahb.transfers,
-             u_monitor.shortest_pulse);
+    $display("%t run %s: %0d pixels checked, %0d mismatched, %0d old-picture lines by tag only, %0d left in core reset, %0d AHB transfers, shortest ck_out pulse %0.3f ns",
+             $realtime, test, u_down.pixels, u_down.mismatches, u_down.unchecked_lines, u_down.ignored_in_reset,
+             u_ahb.transfers, u_monitor.shortest_pulse);
     for (int t = 0; t < stream_count; t++)
       if (case_streams[t])
         $display("%t stream %0d: %0d of %0d beats offered, next slice-line of slice 0 is %0d of %0d%s", $realtime, t,
@@ -829,9 +829,10 @@ module cerknica_dsc_tb;
     check_drops(4'b0);
   endtask
 
-  // Core reset at three phases of ck_hr, with credits pulsed while the decoder does not count them.
+  // Core reset at two phases of ck_hr and once right after a credit pulse, with credits pulsed while the
+  // decoder does not count them.
   task automatic test_reset_core();
-    real phases [3] = '{0.05, 0.33, 0.62};
+    real phases [3] = '{0.05, 0.33, 0.0};
     real holds [3] = '{31.0, 47.0, 64.0};
     logic [31:0] status;
     load_case("credits");
@@ -847,8 +848,16 @@ module cerknica_dsc_tb;
     start_traffic();
     for (int i = 0; i < core_resets; i++) begin
       wait_progress(case_streams, 2, $sformatf("core reset %0d", i));
-      @(posedge ck_hr);
-      #(phases[i] * 1.25 * scale);
+      if (phases[i] > 0.0) begin
+        @(posedge ck_hr);
+        #(phases[i] * 1.25 * scale);
+      end
+      else begin
+        do
+          @(negedge ck_out);
+        while (u_down.out_credit == 4'b0 || !u_down.credit_ready_seen);
+        #(drive_delay);
+      end
       core_rst_n = 1'b0;
       $display("%t core reset %0d asserted", $realtime, i);
       restart_streams(case_streams);
@@ -986,7 +995,10 @@ module cerknica_dsc_tb;
     int good_width;
     int keep;
     int stop;
+    bit taken;
     logic [31:0] status;
+    logic [31:0] status_after;
+    logic [31:0] control;
 
     // line-store total, at and over 1,280 words
     load_case("linestore");
@@ -1052,8 +1064,25 @@ module cerknica_dsc_tb;
     u_ahb.write(stream_register(stop, S_CTRL), 32'h0);
     u_down.reset_event(1'b0, 4'(1 << stop));
     check_enable(1, "storage of stopping stream 2");
-    wait_idle(4'(1 << stop), 400, "stream 2 after its disable");
-    check_enable(1, "storage of stream 2 once idle");
+    taken = 1'b0;
+    for (int attempt = 0; attempt < 400 && !taken; attempt++) begin
+      // A busy bit only falls once the stream is disabled, so the read before bounds a refusal and the
+      // read after bounds an enable that was taken.
+      read_register(STATUS, status);
+      u_ahb.write(stream_register(1, S_CTRL), 32'h1);
+      read_register(stream_register(1, S_CTRL), control);
+      read_register(STATUS, status_after);
+      taken = control[0];
+      if (taken && status_after[4 + stop])
+        fail("stream 1 taken on the storage of stream 2 while stream 2 was busy");
+      if (!taken && !status[4 + stop])
+        fail("stream 1 refused with stream 2 idle");
+      if (!taken)
+        u_ahb.write(IRQ_STATUS, 32'h1 << 5);
+    end
+    if (!taken)
+      fail("stream 1 never taken on the storage of stream 2");
+    occupied = (occupied & ~4'(1 << stop)) | 4'b0010;
     disable_streams(4'b0010, "stream 1 on the storage of stream 2");
 
     // stream 2 again from its next picture
@@ -1084,6 +1113,10 @@ module cerknica_dsc_tb;
     u_ahb.write(DROP_TIMEOUT, TIMEOUT_CYCLES);
     u_ahb.write(IRQ_ENABLE, 32'h1 << stall);
     configure_case();
+    for (int t = 0; t < stream_count; t++) begin
+      u_down.space[t] = 1;
+      u_down.check_overrun[t] = case_streams[t];
+    end
     u_down.gap_watch[keep] = 1'b1;
     start_traffic();
 

@@ -43,6 +43,9 @@ module tb_downstream #(
   bit resync [32];
   bit resync_strict [32];
   int restart_line [4];
+  bit old_top [32];                       // the pair had not begun its picture when it was cut
+  bit second_top [32];                    // a second line 0 may still follow
+  int unchecked_lines;
   int started [32];                       // slice-lines begun since the credit state was reset
   int completed [32];
 
@@ -53,6 +56,7 @@ module tb_downstream #(
 
   // LANE STATE
   bit lane_busy [3];
+  bit lane_unchecked [3];                 // old-picture line, tags compared only
   int lane_pair [3];
   int lane_line [3];
   int lane_x [3];
@@ -124,12 +128,17 @@ module tb_downstream #(
 
   // RESETS SEEN BY THE DOWNSTREAM
   // Partial slice-lines are discarded. After a core reset the next slice-line of every pair must start
-  // the restarted picture; after other resets whole slice-lines of the old picture may still come first.
+  // the restarted picture. After a link or fabric reset, a drop or a disable, whole slice-lines of the old
+  // picture may come first, decoded or as fill lines, so only their tags are compared. A pair cut before
+  // it began its picture may give the old line 0 too, which looks like the new one until a second line 0
+  // follows.
   task automatic reset_event(input bit strict, input bit [3:0] streams);
     for (int p = 0; p < pair_count; p++)
       if (streams[p / 8]) begin
         resync[p] = 1'b1;
         resync_strict[p] = strict;
+        old_top[p] = !strict && height[p / 8] > 0 && next_line[p] % height[p / 8] == 0;
+        second_top[p] = 1'b0;
       end
     if (strict)
       for (int lane = 0; lane < lane_count; lane++)
@@ -193,16 +202,28 @@ module tb_downstream #(
         fail($sformatf("lane %0d: stream %0d slice %0d is not in the case", lane, stream, pair % 8));
         return;
       end
+      lane_unchecked[lane] = 1'b0;
       if (resync[pair]) begin
         if (tag[7]) begin
           next_line[pair] = restart_line[stream];
           resync[pair] = 1'b0;
+          second_top[pair] = old_top[pair];
+          lane_unchecked[lane] = old_top[pair];
         end
         else if (resync_strict[pair]) begin
           fail($sformatf("stream %0d slice %0d: old picture goes on after core reset", stream, pair % 8));
           return;
         end
+        else
+          lane_unchecked[lane] = 1'b1;
       end
+      else if (second_top[pair]) begin
+        second_top[pair] = 1'b0;
+        if (tag[7] && next_line[pair] == restart_line[stream] + 1)
+          next_line[pair] = restart_line[stream];
+      end
+      if (lane_unchecked[lane])
+        unchecked_lines++;
       if (next_line[pair] >= lines_sent[stream]) begin
         fail($sformatf("stream %0d slice %0d: slice-line %0d is more than the case sends", stream, pair % 8,
                        next_line[pair]));
@@ -222,7 +243,7 @@ module tb_downstream #(
     // compare
     at = int'(index_mem[2 * lane_pair[lane]]) + lane_line[lane] * width[lane_pair[lane] / 8] + lane_x[lane];
     expected = expect_mem[at];
-    if ({tag, pixel} !== expected) begin
+    if (lane_unchecked[lane] ? tag !== expected[43:36] : {tag, pixel} !== expected) begin
       mismatches++;
       fail($sformatf("lane %0d stream %0d slice %0d line %0d x %0d: got tag 0x%02h RGB %03h %03h %03h, expected tag 0x%02h RGB %03h %03h %03h",
                      lane, lane_pair[lane] / 8, lane_pair[lane] % 8, lane_line[lane], lane_x[lane], tag,
