@@ -95,7 +95,8 @@
       "+test=limits",
       "+test=stall_drop",
       "+test=modes",
-      "+test=errors"
+      "+test=errors",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1151,6 +1151,66 @@ module cerknica_dsc_tb;
     check_drops(4'b0, 4'(~(1 << stall)));
   endtask
 
+  // Protocol model cases not covered by the other runs: a drop while line 0 still waits in the slots,
+  // and a disable after one slice of line 0 has left. One line of room and overrun checks throughout.
+  task automatic test_protocol();
+    localparam int TIMEOUT_CYCLES = 256;
+    logic [31:0] data;
+    int polls;
+    int first;
+    int keep = 0;
+    int stall = 2;
+    load_case("credits");
+    reset_all();
+    u_ahb.write(DROP_TIMEOUT, TIMEOUT_CYCLES);
+    configure_case();
+    for (int t = 0; t < stream_count; t++) begin
+      u_down.space[t] = 1;
+      u_down.check_overrun[t] = case_streams[t];
+    end
+
+    // stream 2 gets no credit until the full slot drops it
+    u_down.hold_credits[stall] = 1'b1;
+    u_down.reset_event(1'b0, 4'(1 << stall));
+    start_traffic();
+    polls = 0;
+    do begin
+      read_register(IRQ_STATUS, data);
+      polls++;
+    end while (!data[stall] && polls < 4000);
+    if (!data[stall])
+      fail("stream 2 never dropped with its line 0 waiting");
+    if (data[keep])
+      fail("stream 0 dropped");
+    restart_streams(4'(1 << stall));
+    u_down.hold_credits[stall] = 1'b0;
+    u_ahb.write(IRQ_STATUS, 32'h1 << stall);
+    wait_complete("drop with line 0 waiting");
+
+    // stream 0 disabled once the first slice-line of a new picture has left
+    first = u_down.completed[8 * keep] + u_down.completed[8 * keep + 1];
+    u_down.reset_event(1'b0, 4'(1 << keep));
+    pause_link();
+    restart_streams(4'(1 << keep));
+    u_link.paused = 1'b0;
+    traffic_running = 1'b1;
+    polls = 0;
+    while (u_down.completed[8 * keep] + u_down.completed[8 * keep + 1] == first && polls < 20000) begin
+      @(posedge ck_out);
+      polls++;
+    end
+    u_ahb.write(stream_register(keep, S_CTRL), 32'h0);
+    u_down.reset_event(1'b0, 4'(1 << keep));
+    wait_idle(4'(1 << keep), 400, "stream 0 after its disable");
+    pause_link();
+    restart_streams(4'(1 << keep));
+    program_stream(keep, width[keep], slices[keep], bpp[keep], height[keep], first_slot[keep], ls_base[keep]);
+    check_enable(keep, "stream 0 again");
+    u_link.paused = 1'b0;
+    wait_complete(test);
+    check_drops(4'b0, 4'(~(1 << stall) & ~(1 << keep)));
+  endtask
+
   task automatic test_modes();
     string cases [3] = '{"modes", "small12", "small8"};
     reset_all();
@@ -1323,6 +1383,7 @@ module cerknica_dsc_tb;
       "stall_drop":   test_stall_drop();
       "modes":        test_modes();
       "errors":       test_errors();
+      "protocol":     test_protocol();
       default:        fail({"no test ", test});
     endcase
     if (foreign_edges != 0)
