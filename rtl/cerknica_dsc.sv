@@ -162,6 +162,7 @@ module cerknica_dsc
   logic [3:0]             flush_slot;
 
   dsc_ingress u_ingress (
+    .scan_en         (scan_en),
     .link_clk        (link_clk),
     .link_rst        (link_rst),
     .in_valid        (in_valid),
@@ -243,20 +244,46 @@ module cerknica_dsc
   logic [NUM_OUT-1:0][2:0]            line_left_slice;
   logic [NUM_STREAMS-1:0]             credit_pulse;
 
-  // Lanes stay idle until the scheduler is connected.
-  assign cmd_valid        = '0;
-  assign cmd_slot         = '0;
-  assign cmd_first_line   = '0;
-  assign ctx_valid        = '0;
-  assign ctx_index        = '0;
-  assign ctx_data         = '0;
-  assign save_index       = '0;
-  assign save_done        = '0;
-  assign resync           = '0;
-  assign sched_busy       = '0;
-  assign flush_valid      = 1'b0;
-  assign flush_slot       = '0;
-  assign line_done_stream = '0;
+  dsc_sched #(.NUM_LANES(NUM_LANES)) u_sched (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .stream_enable    (stream_enable),
+    .slice_width      (slice_width),
+    .slices           (slices),
+    .bpp              (bpp),
+    .height           (height),
+    .slot_base        (slot_base),
+    .ls_base          (ls_base),
+    .chunk_words      (chunk_words),
+    .sched_busy       (sched_busy),
+    .stream_drop      (stream_drop),
+    .ingress_busy     (ingress_busy),
+    .resync           (resync),
+    .slot_fill        (slot_fill),
+    .flush_valid      (flush_valid),
+    .flush_slot       (flush_slot),
+    .credit_pulse     (credit_pulse),
+    .line_left        (line_left),
+    .line_left_stream (line_left_stream),
+    .line_left_slice  (line_left_slice),
+    .lane_idle        (lane_idle),
+    .cmd_valid        (cmd_valid),
+    .cmd_slot         (cmd_slot),
+    .cmd_first_line   (cmd_first_line),
+    .ctx_valid        (ctx_valid),
+    .ctx_index        (ctx_index),
+    .ctx_data         (ctx_data),
+    .save_valid       (save_valid),
+    .save_slot        (save_slot),
+    .save_index       (save_index),
+    .save_data        (save_data),
+    .save_done        (save_done),
+    .line_done        (line_done),
+    .line_done_slot   (line_done_slot),
+    .line_done_stream (line_done_stream),
+    .cb_release       (cb_release),
+    .cb_release_slot  (cb_release_slot)
+  );
 
   // SLICE LANES
   logic [NUM_LANES-1:0]                   ls_rd_req;

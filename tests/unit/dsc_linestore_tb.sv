@@ -190,6 +190,10 @@ module dsc_linestore_tb;
 
   // SEQUENCE
   initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     cycle      = 0;
     errors     = 0;
     worst_wait = 0;

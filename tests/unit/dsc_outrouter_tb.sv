@@ -234,6 +234,10 @@ module dsc_outrouter_tb;
 
   // SEQUENCE
   initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     cycle       = 0;
     errors      = 0;
     valid_rate  = 0;
