@@ -111,9 +111,11 @@ the fixed plan added the last five rows.
        lane decodes a mixture. An overflow drop leaves the same partial
        chunk.
      - high
-     - A drop or reset discards the partial chunk and the half-word. Before
-       the next ``in_sof`` is taken the stream's slots hold only complete
-       chunks, and all its slices restart at line 0, which tag bit 7 marks.
+     - A drop or reset discards the partial chunk and the half-word. The
+       slices behind the most advanced one decode fill lines (zero chunks),
+       so the cut line leaves whole. The slots are then flushed and all
+       slices restart at line 0 with equal counts before the next ``in_sof``
+       is taken.
      - testbench runs ``reset_link``, ``stall_drop`` and ``limits``
    * - 12
      - A credit sent in the first cycles after core reset can be missed, and

@@ -75,7 +75,7 @@ reset           seen at the ports
                 low, credits ignored, every stream waits for its next
                 ``in_sof``, registers keep their values
 ``lnk_rst_n``   ``in_ready`` low, every stream waits for its next
-                ``in_sof``, slice-lines already started finish
+                ``in_sof``, cut lines are completed with fill lines
 ``hresetn``     registers to their reset values, every stream disabled at
                 its next slice-line boundary, ``CTRL.RATE`` back to
                 ``ck_hr``
@@ -102,9 +102,11 @@ while ``out_credit_ready`` is high, so the output router must:
 * issue one credit for each line that it can hold, and one more each time
   it frees a line
 
-A credit issued while ``out_credit_ready`` is low is lost. Tag bit 7 marks
-line 0 of a picture, so the output router can discard the partial lines of a
-picture that a reset or a drop has cut.
+A credit issued while ``out_credit_ready`` is low is lost. After a drop, a
+disable or a link reset the decoder completes the cut line with fill lines
+(pixels of zero residuals), so the output router receives whole lines only
+and counts them as usual. Only a core reset cuts a line, and the output
+router resets its state then. Tag bit 7 marks line 0 of a picture.
 
 M7 reservation
 --------------

@@ -376,7 +376,7 @@ words 0 to 12.
 
 A swap must take at most 36 core cycles from the last pixel of one
 slice-line to the first pixel of the next one on the same lane, when nothing
-else uses the context store. The lane copies its context into a save buffer
+else uses the context store and the next slice-line is of another slice. The lane copies its context into a save buffer
 at its last group, so it takes the next command before the last pixel has
 left, and the save buffer is written back behind the restore. The lane's
 unit testbench, with the scheduler's word order and three-cycle memory
@@ -471,17 +471,21 @@ arrives for a disabled stream sets it again. While a stream is dropped its beats
 one stalled stream never holds ``in_ready`` low for the others.
 
 The scheduler then realigns the stream. Slice-lines that a lane has started
-finish, and once no lane owns a slice of the stream the scheduler flushes
-its slots, which discards the complete chunks of the cut picture, and sets
-every slice to line 0. A disabled stream is realigned in the same way.
+finish. Every slice that is behind the most advanced slice of the stream
+then decodes a fill line, a chunk of zero words, which is a valid line of
+MMAP groups with zero residuals, so the cut line reaches the downstream
+whole. Once no lane owns a slice of the stream and ingress holds nothing of
+it, the scheduler flushes its slots, which discards the complete chunks of
+the cut picture, and sets every slice to line 0 with equal line counts. A
+disabled stream is realigned in the same way.
 Ingress takes the stream's next ``in_sof`` only after this, so the new
 picture starts with empty slots and equal line numbers. An ``in_sof`` that
 arrives before the realignment has finished waits at the head of the link
 FIFO and holds ``in_ready`` low, for at most ``DROP_TIMEOUT`` link cycles,
 after which it is dropped too. In the same way, the first ``in_sof`` after
 an enable is taken only once the scheduler has written the stream's
-parameter words into the context store. Tag bit 7 marks line 0, so the
-downstream side can discard the partial lines of the cut picture.
+parameter words into the context store. Only a core reset cuts a line at
+the downstream, and the downstream then clears its own state.
 
 Invalid streams
 ~~~~~~~~~~~~~~~
@@ -638,8 +642,9 @@ Link reset alone
   synchronized into the core. ``in_ready`` stays low until both sides are
   out of reset.
 * Every stream is dropped until its next ``in_sof`` and realigned, as
-  described under drops. Slice-lines that lanes have started finish, and the
-  remaining chunks of the cut pictures are discarded.
+  described under drops. Slice-lines that lanes have started finish, fill
+  lines complete the cut lines, and the remaining chunks of the cut pictures
+  are discarded.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -666,15 +671,80 @@ Protocol models
 ---------------
 
 The slice ownership and swap protocol (scheduler, lanes, context store, line
-store and credits) is model-checked in Murphi before the scheduler RTL is
-written. ``make model`` runs the models outside CI.
+store, compressed buffer, ingress and credits) was model-checked in Murphi
+before the scheduler RTL was written. ``make murphi``, which ``make model``
+also runs, checks both models outside CI with one thread, and fails on an
+error, on a run past 300 s or on a missing verdict.
 
-* The message model has two streams, two slices of one stream, two lanes and
-  one line credit.
-* The swap model follows the swap pipeline cycle by cycle, with the save
-  buffer and the context store's single port.
+=============  ===============================================  =========  ======
+run            size                                             states     time
+=============  ===============================================  =========  ======
+messages       2 streams (2 slices and 1 slice), 2 lanes,       1,726,011  71 s
+               3 slots, 1 line of downstream room, height 2,
+               four scenarios
+swap           2 lanes, 3 slices, context-store port cycle by   65,336     4 s
+               cycle
+swap_3lanes    the swap model with 3 lanes on 3 slices          223,424    50 s
+=============  ===============================================  =========  ======
 
-Both check ownership, context data, order, credits and deadlock.
+The message model holds the slice table, two lanes with save buffers, the
+context store, the line store, the compressed buffer, ingress on the shared
+link, a downstream with one line of room per stream, separately
+synchronized enable views in the scheduler and in ingress, and a core reset
+in four phases. It starts from four scenarios: a core reset, a drop on
+time-out, a disable followed by an enable of the same stream, and a disable
+followed by an enable of the other stream on the same slot. It checks that
+no slot is on two lanes, that a restore returns the last saved context and
+never meets an unfinished write-back, that the line store holds the previous
+line, that chunk, context and command agree on the line, that no new line
+starts while the downstream has no room, and that every stream can always
+deliver another whole line (no deadlock).
+
+The swap model follows each lane through run, command, restore (16 reads),
+fill and first pixel, with its save buffer (13 writes) and the context
+store's single port. It checks that every restored word comes from the last
+save, that the port serves one access a cycle, that no slice is on two lanes,
+that every lane restarts and every save buffer empties, and that an
+uncontended swap ends within 36 cycles. With 16 reads the uncontended swap
+is 27 cycles (a limit of 27 passes and 26 fails). A lane that takes back the
+slice it has just saved, as with a stream of one slice and nothing else to
+run, waits for its own write-back, and its first pixel comes 41 cycles after
+the last at best, so the 36-cycle bound holds only for a change of slice.
+
+The models settled these rules, which the scheduler keeps:
+
+* Nothing is taken from the credit count at dispatch (a credit taken per
+  slice-line deadlocks in 12 steps).
+* Credit pulses do not count during core reset, and the counts restart at
+  zero (counting them deadlocks in 14 steps).
+* An enable is refused while its slots belong to a busy stream, and a
+  stream is busy while the register block, the scheduler or ingress still
+  sees it enabled, or while one of its slices is owned, has a write-back
+  pending or has not been flushed. Ingress must have seen the disable before
+  the slots are flushed, or a late chunk of the old stream lands in the new
+  one's slot.
+* A slice is eligible again only after the last word of its write-back has
+  been written. There is no bypass from the save buffer.
+* A lane raises its save request no later than its done report, and owns
+  its slice until that report. It holds its last pixel while its save buffer
+  is still full.
+* A drop or a stop must never leave a partial line at the downstream. Two
+  counterexamples showed why. Holding back the old chunks of line 0
+  deadlocked, and restarting every slice at line 0, with the line count
+  rounded up or not, either overran or deadlocked the downstream with one
+  line of room. The rule below (fill lines) was adopted instead.
+
+The models leave out more than one line of room, heights above 2, more than
+two slices a stream, more than one drop, reset or disable in a run, link reset
+and ``hresetn``, slots that hold more than one chunk, and the cut of a
+slice-line by core reset, to stay under five minutes. Messages are taken in
+the cycle they are sent. The swap model serves the port in arrival order by
+whole bursts, whereas the RTL gives restores priority word by word, and it
+restores 16 words where the RTL restores 12. The message model decodes the
+whole chunks that are left after a drop, whereas the scheduler flushes them
+and completes the cut line with fill lines, and that combination was not
+run. Each counterexample is a protocol scenario for the testbench's
+``protocol`` run.
 
 Floorplan
 ---------
