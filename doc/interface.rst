@@ -262,9 +262,13 @@ Streams and credits
 * A stream enabled in mid-picture is dropped until its next ``in_sof``, so
   its first decoded slice-line is line 0 of a picture.
 * A stream disabled in mid-picture stops at its next slice-line boundary.
-  Slice-lines that a lane has started leave whole. Beats that arrive after
-  the disable are dropped, and its busy bit in ``STATUS`` stays high until
-  its lanes and write-backs have finished.
+  Slice-lines that a lane has started leave whole, and the slices behind the
+  most advanced one then send fill lines, so the last line leaves whole.
+  Beats that arrive after the disable are dropped, and its busy bit in
+  ``STATUS`` stays high until its lanes and write-backs have finished.
+* A drop and a link reset end a picture in the same way. A fill line carries
+  the usual tags, and its pixels are the decoder's prediction with zero
+  residuals.
 * An enable that needs slots or line-store words of a busy stream is
   refused.
 * A credit counts only when ``out_credit_ready`` is high in the same
