@@ -298,10 +298,15 @@ Shared memories
   been granted. Two lanes never address one word, because every word
   belongs to one slice, a slice has one owner, and a slice becomes eligible
   only after its previous line has been written back.
-* Context store. The scheduler drives its single port with one request a
-  cycle. A restore goes before a write-back, and a write-back before a
-  parameter write. A slice is never restored before its own write-back has
-  completed, because it becomes eligible only then.
+* Context store. The scheduler drives its single port with one access a
+  cycle. In each cycle a restore read goes before a write-back word, and a
+  write-back word before a parameter word. A lane is commanded only while
+  no restore is in progress, so when two lanes finish together their
+  restores run one after the other and the second swap waits up to 12
+  cycles. Write-backs run one lane at a time, whole, taken in turn among the
+  lanes whose save buffers are full, in the cycles that restores leave free.
+  A slice is never restored before its own write-back has completed,
+  because it becomes eligible only then.
 
 Port timing
 -----------
