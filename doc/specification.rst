@@ -358,8 +358,9 @@ is eligible when:
   context write-back is complete, and its last pixel has been taken at the
   output port
 
-The scheduler dispatches eligible candidates round-robin among streams. A
-dispatch takes nothing from the credit count, so all slices of one line run
+The scheduler dispatches eligible candidates round-robin among streams, at
+most one a cycle and only while no restore is in progress, each to the next
+idle lane in turn. A dispatch takes nothing from the credit count, so all slices of one line run
 on one credit, and slice 0 of the next line waits for the next credit.
 Because the next slice-line of a slice waits until the last pixel of the
 previous one has left the port, the slice-lines of one slice leave in order
