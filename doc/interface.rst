@@ -175,12 +175,12 @@ Register access
 ~~~~~~~~~~~~~~~
 
 A word access (``hsize`` 2) to a listed address completes with OKAY and
-without wait states, except just after ``hresetn``. Writes to RO registers are ignored, and reads
-of unused bits return 0. A byte or halfword access, an unaligned address or
-an address outside ``0x000`` to ``0x018`` and ``0x100`` to ``0x17C``
-completes with the two-cycle ERROR response and changes nothing. The
-registers leave reset on the second ``hclk`` edge after ``hresetn`` rises. A
-transfer whose data phase falls before that gets wait states (``hreadyout``
+without wait states, except just after ``hresetn``. Writes to RO registers are
+ignored, and reads of unused bits return 0. A byte or halfword access, an
+unaligned address or an address outside ``0x000`` to ``0x018`` and ``0x100``
+to ``0x17C`` completes with the two-cycle ERROR response and changes nothing.
+The registers leave reset on the second ``hclk`` edge after ``hresetn`` rises.
+A transfer whose data phase falls before that gets wait states (``hreadyout``
 low, OKAY) until the registers are out of reset and then completes, so a
 transfer in the first cycle after ``hresetn`` is taken like any other and a
 write in it takes effect.

@@ -7,10 +7,10 @@ ports of a DisplayPort MST hub. One pipeline of slice lanes serves every
 stream. A lane changes context at each slice-line boundary, so the decoder is
 time-shared and keeps the state of every slice in SRAM between slice-lines.
 
-The block is hardened flat in ASAP7 as one level, ``cerknica_dsc``, with
-about 50,000 cells and eight SRAM macros. There is no partition, so every
-budget of the requirements belongs to this level, the static IR-drop limit
-included.
+The block is hardened flat in ASAP7 as one level, ``cerknica_dsc``, with eight
+SRAM macros and, by the trial synthesis, about 71,000 cells. There is no
+partition, so every budget of the requirements belongs to this level, the
+static IR-drop limit included.
 
 Units and pipeline
 ------------------
@@ -38,19 +38,18 @@ unit                   function                                              est
                        synchronizers, forwarded clock
 =====================  ====================================================  ========
 
-``NUM_LANES`` sets the number of slice lanes. We plan three (about 53,000
-cells with the estimates above), and four must also elaborate, so that the
-first synthesis can count both and keep the value nearest 50,000. There are
-always three output lanes, and decoder lane ``i`` feeds output lane ``i``
-when ``NUM_LANES`` is 3. About 14,000 cells are flops, most of them in the
-lanes' active and saved contexts (3,200 a lane), the prefetch buffers and the
-registered macro outputs.
+``NUM_LANES`` sets the number of slice lanes, and 3 and 4 both elaborate.
+The plan estimated about 53,000 cells with three lanes and kept the count
+nearest 50,000. There are always three output lanes, and decoder lane ``i``
+feeds output lane ``i`` when ``NUM_LANES`` is 3. With four lanes, lanes 2
+and 3 share output lane 2 by whole slice-lines.
 
 Unit synthesis of one lane at 1,250 ps (RVT, SS) gives about 20,700 cells,
-5,100 of them flops, far over the estimate. The contexts, the word buffers
-and the previous-line words set the flop count, and ASAP7 flops have only an
-inverted output, which adds about 2,600 inverters. The first synthesis of
-the whole block therefore sets ``NUM_LANES`` and the outline.
+5,100 of them flops, against the estimate of 12,000. The contexts, the word
+buffers and the previous-line words set the flop count, and ASAP7 flops
+have only an inverted output, which adds about 2,600 inverters. The trial
+synthesis of the whole block counted 71,320 cells with three lanes and
+93,722 with four, so ``NUM_LANES`` stays at 3.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper
 (``dsc_sram_256x256``, ``dsc_sram_256x128``, ``dsc_clock_gate``,
@@ -360,11 +359,11 @@ is eligible when:
 
 The scheduler dispatches eligible candidates round-robin among streams, at
 most one a cycle and only while no restore is in progress, each to the next
-idle lane in turn. A dispatch takes nothing from the credit count, so all slices of one line run
-on one credit, and slice 0 of the next line waits for the next credit.
-Because the next slice-line of a slice waits until the last pixel of the
-previous one has left the port, the slice-lines of one slice leave in order
-even when they run on different lanes.
+idle lane in turn. A dispatch takes nothing from the credit count, so all
+slices of one line run on one credit, and slice 0 of the next line waits for
+the next credit. Because the next slice-line of a slice waits until the last
+pixel of the previous one has left the port, the slice-lines of one slice
+leave in order even when they run on different lanes.
 
 The context store has one port, which the scheduler drives with one
 registered request a cycle. Restores go first, then write-backs, then the
@@ -375,14 +374,14 @@ words (13, 14, then 0 to 9), and only the two parameter words on line 0 of a
 picture, where the lane starts from the reset context. A write-back writes
 words 0 to 12.
 
-A swap must take at most 36 core cycles from the last pixel of one
-slice-line to the first pixel of the next one on the same lane, when nothing
-else uses the context store and the next slice-line is of another slice. The lane copies its context into a save buffer
-at its last group, so it takes the next command before the last pixel has
-left, and the save buffer is written back behind the restore. The lane's
-unit testbench, with the scheduler's word order and three-cycle memory
-latency, gives this schedule for a slice-line that is not on line 0, where C
-is the command cycle:
+A swap must take at most 36 core cycles from the last pixel of one slice-line
+to the first pixel of the next one on the same lane, when nothing else uses
+the context store and the next slice-line is of another slice. The lane copies
+its context into a save buffer at its last group, so it takes the next command
+before the last pixel has left, and the save buffer is written back behind the
+restore. The lane's unit testbench, with the scheduler's word order and
+three-cycle memory latency, gives this schedule for a slice-line that is not
+on line 0, where C is the command cycle:
 
 ================  ==========================================================
 cycle             event
@@ -465,11 +464,12 @@ the ``in_sof`` that brought it into step. A stream is dropped until its next
 * it is disabled
 * a link or core reset has cut its picture (see resets)
 
-A drop discards the partial chunk and the half-word. Every cause but the
-core reset and the disable itself sets the stream's bit in ``IRQ_STATUS``.
-A link reset sets it for each stream that was in step, and every beat that
-arrives for a disabled stream sets it again. While a stream is dropped its beats are taken and thrown away, so
-one stalled stream never holds ``in_ready`` low for the others.
+A drop discards the partial chunk and the half-word. Every cause but the core
+reset and the disable itself sets the stream's bit in ``IRQ_STATUS``. A link
+reset sets it for each stream that was in step, and every beat that arrives
+for a disabled stream sets it again. While a stream is dropped its beats are
+taken and thrown away, so one stalled stream never holds ``in_ready`` low for
+the others.
 
 The scheduler then realigns the stream. Slice-lines that a lane has started
 finish. Every slice that is behind the most advanced slice of the stream
@@ -660,13 +660,13 @@ Fabric reset alone
 Power-up and scan
 ~~~~~~~~~~~~~~~~~
 
-The clock switch itself is reset only while ``core_rst_n`` and ``hresetn``
-are both low, as at power-up. The core clock is stopped during that reset.
-The switch restarts on ``ck_hr`` about three ``ck_hr`` cycles after either
-reset rises, and the core reset is held for the first two edges of the
-restarted clock, so the synchronous resets see clock edges even when
-``core_rst_n`` rose while the clock was off. In ``scan_mode`` the three resets reach the logic straight
-from their pins, bypassing the synchronizers.
+The clock switch itself is reset only while ``core_rst_n`` and ``hresetn`` are
+both low, as at power-up. The core clock is stopped during that reset. The
+switch restarts on ``ck_hr`` about three ``ck_hr`` cycles after either reset
+rises, and the core reset is held for the first two edges of the restarted
+clock, so the synchronous resets see clock edges even when ``core_rst_n`` rose
+while the clock was off. In ``scan_mode`` the three resets reach the logic
+straight from their pins, bypassing the synchronizers.
 
 Protocol models
 ---------------
@@ -868,9 +868,9 @@ idle lanes and the save buffers. ``lnk_clk`` and ``hclk`` have trees of
 their own behind their test muxes.
 
 There are eight scan chains: six in the core domain, one in the link domain
-and one in the fabric domain, so no chain crosses a domain and no lockup
-latch is needed. The stitch of the first placement gives core chains of
-2,677 to 2,692 flops, a link chain of 1,074 and a fabric chain of 352, so a
-load takes 2,692 ``scan_clk`` cycles (26.9 us). A synchronizer's second
-stage always follows its first on a chain. ``scan_out`` is tied low in the RTL, and the chains are
-inserted after synthesis. SLVT cells are at most 28% of all cells.
+and one in the fabric domain, so no chain crosses a domain and no lockup latch
+is needed. The stitch of the first placement gives core chains of 2,677 to
+2,692 flops, a link chain of 1,074 and a fabric chain of 352, so a load takes
+2,692 ``scan_clk`` cycles (26.9 us). A synchronizer's second stage always
+follows its first on a chain. ``scan_out`` is tied low in the RTL, and the
+chains are inserted after synthesis. SLVT cells are at most 28% of all cells.
