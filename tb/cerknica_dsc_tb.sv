@@ -315,9 +315,9 @@ module cerknica_dsc_tb;
              u_ahb.transfers, u_monitor.shortest_pulse);
     for (int t = 0; t < stream_count; t++)
       if (case_streams[t])
-        $display("%t stream %0d: %0d of %0d beats offered, next slice-line of slice 0 is %0d of %0d%s", $realtime, t,
-                 u_link.position[t], u_link.stream_beats[t], u_down.next_line[8 * t], lines_sent[t],
-                 u_down.resync[8 * t] ? ", waiting for line 0" : "");
+        $display("%t stream %0d: %0d of %0d beats offered, next slice-line of slice 0 is %0d of %0d, %0d credits%s",
+                 $realtime, t, u_link.position[t], u_link.stream_beats[t], u_down.next_line[8 * t], lines_sent[t],
+                 u_down.credits_issued[t], u_down.resync[8 * t] ? ", waiting for line 0" : "");
     if (total == 0)
       $display("BENCH PASS");
     else begin
@@ -836,12 +836,12 @@ module cerknica_dsc_tb;
     real holds [3] = '{31.0, 47.0, 64.0};
     logic [31:0] status;
     load_case("credits");
-    reset_all();
-    configure_case();
     for (int t = 0; t < stream_count; t++) begin
       u_down.space[t] = 1;
       u_down.check_overrun[t] = case_streams[t];
     end
+    reset_all();
+    configure_case();
     u_down.ready_percent = 80;
     u_down.drain_percent = 50;
     u_down.credit_noise = 1'b1;
@@ -860,7 +860,6 @@ module cerknica_dsc_tb;
       end
       core_rst_n = 1'b0;
       $display("%t core reset %0d asserted", $realtime, i);
-      restart_streams(case_streams);
       u_down.reset_event(1'b1, case_streams);
 
       // register access during the reset
@@ -870,7 +869,9 @@ module cerknica_dsc_tb;
       u_ahb.sync();
       #((holds[i] - 20.0) * scale);
 
-      // release with an access in the first fabric cycle
+      // The link restarts its streams once in_ready is low, since beats taken before the reset reached the
+      // port are lost with the FIFO. Then the release, with an access in the first fabric cycle.
+      restart_streams(case_streams);
       u_ahb.sync();
       @(posedge hclk);
       core_rst_n <= #(drive_delay) 1'b1;
@@ -974,12 +975,12 @@ module cerknica_dsc_tb;
 
   task automatic test_credits();
     load_case("credits");
-    reset_all();
-    configure_case();
     for (int t = 0; t < stream_count; t++) begin
       u_down.space[t] = 1;
       u_down.check_overrun[t] = case_streams[t];
     end
+    reset_all();
+    configure_case();
     u_down.ready_percent = 60;
     u_down.drain_percent = 30;
     u_link.gap_percent = 20;
@@ -1101,26 +1102,27 @@ module cerknica_dsc_tb;
     try_enable(keep, 6, "stream 0 again right after its disable");
   endtask
 
-  // One stream's credits are withheld until it is dropped, the other keeps going.
+  // Stream 0's credits are withheld until it is dropped, stream 2 keeps going. Six chunks of stream 0 fill
+  // a slot, so the link stalls on it.
   task automatic test_stall_drop();
     localparam int TIMEOUT_CYCLES = 1024;
     logic [31:0] data;
     int polls;
-    int keep = 0;
-    int stall = 2;
+    int keep = 2;
+    int stall = 0;
     load_case("credits");
-    reset_all();
-    u_ahb.write(DROP_TIMEOUT, TIMEOUT_CYCLES);
-    u_ahb.write(IRQ_ENABLE, 32'h1 << stall);
-    configure_case();
     for (int t = 0; t < stream_count; t++) begin
       u_down.space[t] = 1;
       u_down.check_overrun[t] = case_streams[t];
     end
+    reset_all();
+    u_ahb.write(DROP_TIMEOUT, TIMEOUT_CYCLES);
+    u_ahb.write(IRQ_ENABLE, 32'h1 << stall);
+    configure_case();
     u_down.gap_watch[keep] = 1'b1;
     start_traffic();
 
-    wait_progress(4'(1 << stall), 2, "stream 2 before the stall");
+    wait_progress(4'(1 << stall), 2, "stream 0 before the stall");
     u_down.hold_credits[stall] = 1'b1;
     u_down.reset_event(1'b0, 4'(1 << stall));
     u_down.stream_max_gap[keep] = 0.0;
@@ -1131,11 +1133,11 @@ module cerknica_dsc_tb;
       polls++;
     end while (!data[stall] && polls < 4000);
     if (!data[stall])
-      fail("stream 2 never dropped");
+      fail("stream 0 never dropped");
     else
       $display("%t stream %0d dropped", $realtime, stall);
     if (data[keep])
-      fail("stream 0 dropped");
+      fail("stream 2 dropped");
     if (irq !== 1'b1)
       fail("irq low with the drop enabled");
 
@@ -1145,9 +1147,9 @@ module cerknica_dsc_tb;
     u_ahb.write(IRQ_STATUS, 32'h1 << stall);
     u_ahb.expect_value(IRQ_STATUS, 32'h1 << stall, 32'h0, "drop bit after its clear");
     wait_complete(test);
-    $display("%t longest gap of stream 0: %0.0f ns", $realtime, u_down.stream_max_gap[keep]);
+    $display("%t longest gap of stream 2: %0.0f ns", $realtime, u_down.stream_max_gap[keep]);
     if (u_down.stream_max_gap[keep] > (TIMEOUT_CYCLES * 3.2 + 1500.0) * scale)
-      fail($sformatf("stream 0 stopped for %0.0f ns", u_down.stream_max_gap[keep]));
+      fail($sformatf("stream 2 stopped for %0.0f ns", u_down.stream_max_gap[keep]));
     check_drops(4'b0, 4'(~(1 << stall)));
   endtask
 
@@ -1158,19 +1160,19 @@ module cerknica_dsc_tb;
     logic [31:0] data;
     int polls;
     int first;
-    int keep = 0;
-    int stall = 2;
+    int keep = 2;
+    int stall = 0;
     load_case("credits");
-    reset_all();
-    u_ahb.write(DROP_TIMEOUT, TIMEOUT_CYCLES);
-    configure_case();
     for (int t = 0; t < stream_count; t++) begin
       u_down.space[t] = 1;
       u_down.check_overrun[t] = case_streams[t];
     end
 
-    // stream 2 gets no credit until the full slot drops it
+    // stream 0 gets no credit until the full slot drops it
     u_down.hold_credits[stall] = 1'b1;
+    reset_all();
+    u_ahb.write(DROP_TIMEOUT, TIMEOUT_CYCLES);
+    configure_case();
     u_down.reset_event(1'b0, 4'(1 << stall));
     start_traffic();
     polls = 0;
@@ -1179,15 +1181,15 @@ module cerknica_dsc_tb;
       polls++;
     end while (!data[stall] && polls < 4000);
     if (!data[stall])
-      fail("stream 2 never dropped with its line 0 waiting");
+      fail("stream 0 never dropped with its line 0 waiting");
     if (data[keep])
-      fail("stream 0 dropped");
+      fail("stream 2 dropped");
     restart_streams(4'(1 << stall));
     u_down.hold_credits[stall] = 1'b0;
     u_ahb.write(IRQ_STATUS, 32'h1 << stall);
     wait_complete("drop with line 0 waiting");
 
-    // stream 0 disabled once the first slice-line of a new picture has left
+    // stream 2 disabled once the first slice-line of a new picture has left
     first = u_down.completed[8 * keep] + u_down.completed[8 * keep + 1];
     u_down.reset_event(1'b0, 4'(1 << keep));
     pause_link();
@@ -1201,21 +1203,26 @@ module cerknica_dsc_tb;
     end
     u_ahb.write(stream_register(keep, S_CTRL), 32'h0);
     u_down.reset_event(1'b0, 4'(1 << keep));
-    wait_idle(4'(1 << keep), 400, "stream 0 after its disable");
+    wait_idle(4'(1 << keep), 400, "stream 2 after its disable");
     pause_link();
     restart_streams(4'(1 << keep));
     program_stream(keep, width[keep], slices[keep], bpp[keep], height[keep], first_slot[keep], ls_base[keep]);
-    check_enable(keep, "stream 0 again");
+    check_enable(keep, "stream 2 again");
     u_link.paused = 1'b0;
     wait_complete(test);
     check_drops(4'b0, 4'(~(1 << stall) & ~(1 << keep)));
   endtask
 
+  // Two lines of room, so that a second picture that ran ahead of its credits shows as an overrun.
   task automatic test_modes();
     string cases [3] = '{"modes", "small12", "small8"};
     reset_all();
     foreach (cases[i]) begin
       load_case(cases[i]);
+      for (int t = 0; t < stream_count; t++) begin
+        u_down.space[t] = 2;
+        u_down.check_overrun[t] = case_streams[t];
+      end
       configure_case();
       start_traffic();
       wait_complete(cases[i]);
