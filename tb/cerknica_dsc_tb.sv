@@ -44,8 +44,8 @@ module cerknica_dsc_tb;
   bit      traffic_running;
   int      errors;
 
-  // Inputs change a little after the clock edge. The core registers sit behind clock gates and muxes,
-  // and a change at the edge itself can reach them in the same edge in a two-state simulator.
+  // Inputs change a little after the clock edge, so that no register sees an input change at its own
+  // edge, whatever order a simulator gives to the events of one time.
   realtime drive_delay = 0.1;
 
   // CLOCKS AND RESETS
