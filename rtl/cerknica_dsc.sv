@@ -160,6 +160,7 @@ module cerknica_dsc
   logic [NUM_SLOTS-1:0][5:0] slot_fill;
   logic                   flush_valid;
   logic [3:0]             flush_slot;
+  logic [NUM_SLOTS-1:0]   fill_slots;
 
   dsc_ingress u_ingress (
     .scan_en         (scan_en),
@@ -262,6 +263,7 @@ module cerknica_dsc
     .slot_fill        (slot_fill),
     .flush_valid      (flush_valid),
     .flush_slot       (flush_slot),
+    .fill_slots       (fill_slots),
     .credit_pulse     (credit_pulse),
     .line_left        (line_left),
     .line_left_stream (line_left_stream),

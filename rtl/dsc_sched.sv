@@ -26,6 +26,7 @@ module dsc_sched
   input  logic [NUM_SLOTS-1:0][5:0]          slot_fill,
   output logic                               flush_valid,
   output logic [3:0]                         flush_slot,
+  output logic [NUM_SLOTS-1:0]               fill_slots,     // lane reads of these slots return zeros
 
   // OUTPUT
   input  logic [NUM_STREAMS-1:0]             credit_pulse,
@@ -53,11 +54,12 @@ module dsc_sched
   input  logic [NUM_LANES-1:0][3:0]          cb_release_slot
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     OFF,
     INIT,
     RUN,
-    ALIGN
+    FINISH,
+    FLUSH
   } stream_state_t;
 
   // STREAM STATE
@@ -80,11 +82,13 @@ module dsc_sched
   logic [NUM_SLOTS-1:0]                  wait_save;
   logic [NUM_SLOTS-1:0]                  wait_left;
   logic [NUM_SLOTS-1:0]                  slot_busy;
+  logic [NUM_SLOTS-1:0]                  fill_line;
 
   // CANDIDATES
   logic [NUM_STREAMS-1:0]                cand_valid;
   logic [NUM_STREAMS-1:0][3:0]           cand_slot;
   logic [NUM_STREAMS-1:0]                cand_first;
+  logic [NUM_STREAMS-1:0]                cand_fill;
 
   // CONTEXT STORE
   logic                                  restore_busy;
@@ -95,7 +99,8 @@ module dsc_sched
   logic                                  wb_done;
   logic [3:0]                            wb_slot;
 
-  assign slot_busy = wait_done | wait_release | wait_save | wait_left;
+  assign slot_busy  = wait_done | wait_release | wait_save | wait_left;
+  assign fill_slots = fill_line;
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
@@ -103,7 +108,7 @@ module dsc_sched
     end
     for (int t = 0; t < NUM_STREAMS; t++) begin
       sched_busy[t] = state[t] != OFF;
-      resync[t]     = state[t] == ALIGN;
+      resync[t]     = state[t] == FINISH || state[t] == FLUSH;
     end
   end
 
@@ -126,22 +131,29 @@ module dsc_sched
   // Each stream offers one slice-line, the next one in link order, which is
   // its oldest. It runs when the stream is running, its line is below the
   // credited limit, its chunk is whole in the slot and the slot is free.
+  // While a stopped stream finishes its cut line, a slice without a whole
+  // chunk runs on a chunk of zeros (a fill line), so that the downstream
+  // side always receives whole lines.
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
       logic [3:0]  slot;
       logic [15:0] headroom;
-      slot     = slot_base[t] + {1'b0, cursor_slice[t]};
-      headroom = limit[t] - line_seq[t];
+      logic        whole;
+      logic        running;
+      logic        finishing;
+      slot      = slot_base[t] + {1'b0, cursor_slice[t]};
+      headroom  = limit[t] - line_seq[t];
+      whole     = slot_fill[slot] >= chunk_words[t];
+      running   = state[t] == RUN && stream_enable[t] && !drop_seen[t] && !stream_drop[t] && whole;
+      finishing = state[t] == FINISH && !ingress_busy[t] && cursor_slice[t] != 3'd0;
       if (rst) begin
         cand_valid[t] <= 1'b0;
       end else begin
-        cand_valid[t] <= state[t] == RUN && stream_enable[t] && !drop_seen[t] && !stream_drop[t]
-                         && headroom != 16'd0 && !headroom[15]
-                         && slot_fill[slot] >= chunk_words[t]
-                         && !slot_busy[slot];
+        cand_valid[t] <= (running || finishing) && headroom != 16'd0 && !headroom[15] && !slot_busy[slot];
       end
       cand_slot[t]  <= slot;
       cand_first[t] <= cursor_line[t] == 12'd0;
+      cand_fill[t]  <= !whole;
     end
   end
 
@@ -158,7 +170,7 @@ module dsc_sched
 
   always_comb begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
-      stream_ready[t] = cand_valid[t] && state[t] == RUN;
+      stream_ready[t] = cand_valid[t] && (state[t] == RUN || state[t] == FINISH);
     end
     lane_free = lane_idle & ~cmd_valid;
 
@@ -213,10 +225,9 @@ module dsc_sched
   end
 
   // REALIGNMENT
-  // A stream that is dropped or disabled takes no new slice-line. Once its
-  // slots are free and ingress holds nothing of it, the slots are flushed
-  // one a cycle, and it restarts at slice 0 of line 0 with a whole line
-  // count, so a line cut short keeps the credit it took.
+  // A dropped or disabled stream takes no new line. Once ingress holds
+  // nothing of it, its cut line is finished, and once its slots are free
+  // they are flushed one a cycle. It then restarts at slice 0 of line 0.
   logic [NUM_STREAMS-1:0] flush_ready;
   logic [1:0]             flush_stream;
   logic                   flush_found;
@@ -226,7 +237,7 @@ module dsc_sched
     flush_stream = 2'd0;
     flush_found  = 1'b0;
     for (int t = 0; t < NUM_STREAMS; t++) begin
-      flush_ready[t] = state[t] == ALIGN && !in_use[t] && !ingress_busy[t];
+      flush_ready[t] = state[t] == FLUSH && !in_use[t];
       if (!flush_found && flush_ready[t]) begin
         flush_stream = 2'(t);
         flush_found  = 1'b1;
@@ -294,7 +305,12 @@ module dsc_sched
           RUN: begin
             drop_seen[t] <= drop_seen[t] || stream_drop[t];
             if (!stream_enable[t] || drop_seen[t] || stream_drop[t]) begin
-              state[t]       <= ALIGN;
+              state[t] <= FINISH;
+            end
+          end
+          FINISH: begin
+            if (!ingress_busy[t] && cursor_slice[t] == 3'd0 && !(dispatch && pick == 2'(t))) begin
+              state[t]       <= FLUSH;
               flush_count[t] <= 3'd0;
             end
           end
@@ -306,9 +322,6 @@ module dsc_sched
                 drop_seen[t]    <= 1'b0;
                 cursor_slice[t] <= 3'd0;
                 cursor_line[t]  <= 12'd0;
-                if (cursor_slice[t] != 3'd0) begin
-                  line_seq[t] <= line_seq[t] + 16'd1;
-                end
               end
             end
           end
@@ -355,6 +368,7 @@ module dsc_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid   <= '0;
+      fill_line    <= '0;
       wait_done    <= '0;
       wait_release <= '0;
       wait_save    <= '0;
@@ -362,6 +376,7 @@ module dsc_sched
     end else begin
       wait_done    <= wait_done & ~done_slots;
       wait_release <= wait_release & ~release_slots;
+      fill_line    <= fill_line & ~release_slots;
       wait_left    <= wait_left & ~left_slots;
       if (wb_done) begin
         wait_save[wb_slot] <= 1'b0;
@@ -372,6 +387,7 @@ module dsc_sched
         wait_release[cand_slot[pick]] <= 1'b1;
         wait_save[cand_slot[pick]]    <= 1'b1;
         wait_left[cand_slot[pick]]    <= 1'b1;
+        fill_line[cand_slot[pick]]    <= cand_fill[pick];
       end
 
       slot_valid <= slot_valid_next;

@@ -28,6 +28,7 @@ module dsc_sched_tb;
   logic [NUM_SLOTS-1:0][5:0]          slot_fill;
   logic                               flush_valid;
   logic [3:0]                         flush_slot;
+  logic [NUM_SLOTS-1:0]               fill_slots;
   logic [NUM_STREAMS-1:0]             credit_pulse;
   logic [NUM_OUT-1:0]                 line_left;
   logic [NUM_OUT-1:0][1:0]            line_left_stream;
@@ -107,6 +108,8 @@ module dsc_sched_tb;
   logic synced [NUM_STREAMS];
   logic drop_wait [NUM_STREAMS];
   logic drop_request [NUM_STREAMS];
+  int   link_stop_at [NUM_STREAMS];    // the link pauses before this slice, -1 never
+  int   drop_delay;
   int   drop_timer [NUM_STREAMS];
   int   link_stream;
 
@@ -137,8 +140,9 @@ module dsc_sched_tb;
     // disable: the ingress drops a stream in sync a few cycles later
     for (int u = 0; u < NUM_STREAMS; u++) begin
       if (!stream_enable[u] && synced[u]) begin
+        // the ingress sees the disable after some cycles, at most a line later
         drop_timer[u]++;
-        if (drop_timer[u] == 3) begin
+        if (drop_timer[u] == 3 + drop_delay) begin
           drop_request[u] = 1'b1;
           drop_timer[u]   = 0;
         end
@@ -165,6 +169,9 @@ module dsc_sched_tb;
       synced[t]       = 1'b1;
       source_slice[t] = 0;
       source_line[t]  = 0;
+    end
+    if (source_slice[t] == link_stop_at[t]) begin
+      return;
     end
     s = int'(slot_base[t]) + source_slice[t];
     if ((chunk_count[s] + 1) * int'(chunk_words[t]) > CB_SLOT_WORDS) begin
@@ -209,6 +216,9 @@ module dsc_sched_tb;
   int   lane_line [NUM_LANES];
   int   lane_start [NUM_LANES];
   int   lane_timer [NUM_LANES];
+  logic [NUM_STREAMS-1:0] enable_before;     // stream_enable one cycle earlier
+  logic lane_fill [NUM_LANES];
+  int   fills;
   logic [15:0] lane_got [NUM_LANES];
   logic [CTX_WORD-1:0] lane_save [NUM_LANES][13];
   logic save_full [NUM_LANES];
@@ -234,6 +244,7 @@ module dsc_sched_tb;
   task automatic dispatch_check(int l, int s, logic first);
     int t;
     int i;
+    int line;
     t = stream_of(s);
     if (t < 0) begin
       fail($sformatf("lane %0d given unused slot %0d", l, s));
@@ -241,20 +252,25 @@ module dsc_sched_tb;
     end
     i = s - int'(slot_base[t]);
     if (lane_state[l] != 0) fail($sformatf("lane %0d commanded while busy", l));
-    if (!stream_enable[t]) fail($sformatf("slot %0d dispatched while its stream is disabled", s));
+    if (!enable_before[t] && !resync[t]) fail($sformatf("slot %0d dispatched while its stream is disabled", s));
     if (owned[s]) fail($sformatf("slot %0d owned twice", s));
     if (write_back[s]) fail($sformatf("slot %0d dispatched before its write-back", s));
     if (leaving[s]) fail($sformatf("slot %0d dispatched before its previous line left", s));
     if (done_due[s]) fail($sformatf("slot %0d dispatched before its line_done", s));
-    if (chunk_count[s] == 0) begin
+    // Without a whole chunk only a fill line of a cut line may run.
+    lane_fill[l] = chunk_count[s] == 0;
+    if (lane_fill[l] && !(resync[t] && i != 0)) begin
       fail($sformatf("slot %0d dispatched without a whole chunk", s));
       return;
     end
-    if (i != expect_slice[t] || chunk_line[s][chunk_head[s]] != expect_line[t]) begin
+    if (lane_fill[l] != fill_slots[s]) fail($sformatf("slot %0d fill flag %0b", s, fill_slots[s]));
+    line = lane_fill[l] ? expect_line[t] : chunk_line[s][chunk_head[s]];
+    if (i != expect_slice[t] || line != expect_line[t]) begin
       fail($sformatf("stream %0d dispatched slice %0d line %0d, expected slice %0d line %0d",
-                     t, i, chunk_line[s][chunk_head[s]], expect_slice[t], expect_line[t]));
+                     t, i, line, expect_slice[t], expect_line[t]));
     end
-    if (first != (chunk_line[s][chunk_head[s]] == 0)) fail($sformatf("slot %0d first-line flag %0b", s, first));
+    if (first != (line == 0)) fail($sformatf("slot %0d first-line flag %0b", s, first));
+    if (lane_fill[l]) fills++;
     if (i == 0) begin
       lines_started[t]++;
       if (lines_started[t] > credits_given[t]) begin
@@ -264,14 +280,14 @@ module dsc_sched_tb;
     expect_slice[t] = i + 1;
     if (expect_slice[t] == int'(slices[t])) begin
       expect_slice[t] = 0;
-      expect_line[t]  = (chunk_line[s][chunk_head[s]] + 1) % int'(height[t]);
+      expect_line[t]  = (line + 1) % int'(height[t]);
     end
     owned[s]      = 1'b1;
     dispatches[t]++;
     lane_state[l] = 1;
     lane_slot[l]  = s;
     lane_first[l] = first;
-    lane_line[l]  = chunk_line[s][chunk_head[s]];
+    lane_line[l]  = line;
     lane_start[l] = cycle;
     lane_got[l]   = '0;
   endtask
@@ -280,6 +296,7 @@ module dsc_sched_tb;
   // settled at its rising edge.
   always @(negedge clk) begin
     cycle <= cycle + 1;
+    enable_before <= stream_enable;
     if (rst) begin
       for (int l = 0; l < NUM_LANES; l++) begin
         lane_state[l] = 0;
@@ -359,8 +376,10 @@ module dsc_sched_tb;
               // last pixel: release the chunk, fill the save buffer
               cb_release[l]      <= 1'b1;
               cb_release_slot[l] <= 4'(s);
-              chunk_head[s]  = (chunk_head[s] + 1) % 32;
-              chunk_count[s] = chunk_count[s] - 1;
+              if (!lane_fill[l]) begin
+                chunk_head[s]  = (chunk_head[s] + 1) % 32;
+                chunk_count[s] = chunk_count[s] - 1;
+              end
               save_full[l] = 1'b1;
               save_of[l]   = s;
               for (int k = 0; k < 13; k++) begin
@@ -475,9 +494,7 @@ module dsc_sched_tb;
             if (chunk_count[s] != 0) fail($sformatf("slot %0d keeps chunks after its realignment", s));
           end
           if (expect_slice[t] != 0) begin
-            // the partial line keeps its credit, and the downstream discards it
-            credit_wait[t]++;
-            left_count[t] = 0;
+            fail($sformatf("stream %0d restarts with its line cut at slice %0d", t, expect_slice[t]));
           end
           expect_slice[t] = 0;
           expect_line[t]  = 0;
@@ -566,6 +583,8 @@ module dsc_sched_tb;
     link_stream   = 0;
     worst_restore = 0;
     worst_first   = 0;
+    fills         = 0;
+    drop_delay    = 60;
     stream_enable = '0;
     stream_drop   = '0;
     line_left     = '0;
@@ -577,7 +596,8 @@ module dsc_sched_tb;
     ls_base       = '0;
     chunk_words   = '0;
     for (int t = 0; t < NUM_STREAMS; t++) begin
-      credit_room[t] = 2;
+      credit_room[t]  = 2;
+      link_stop_at[t] = -1;
       lines_done[t]  = 0;
       dispatches[t]  = 0;
     end
@@ -598,12 +618,22 @@ module dsc_sched_tb;
     expect_progress(0, 0, "at the start");
     expect_progress(1, 0, "on one credit");
 
-    // drops of stream 0 at random points of its lines
-    for (int i = 0; i < 6; i++) begin
+    // drops of stream 0 at random points of its lines, some on a slow link
+    // so that the cut line lacks chunks
+    for (int i = 0; i < 8; i++) begin
       mark[0] = lines_done[0];
       mark[1] = lines_done[1];
-      run(200 + $urandom % 600);
+      if (i % 2 == 0) begin
+        run(200 + $urandom % 600);
+      end else begin
+        link_stop_at[0] = 1 + (i / 2) % 3;
+        for (int c = 0; c < 40000 && chunk_count[link_stop_at[0]] != 0; c++) begin
+          @(posedge clk);
+        end
+        run(200);
+      end
       drop_stream(0);
+      link_stop_at[0] = -1;
       run(1500);
       expect_progress(0, mark[0], "after its drop");
       expect_progress(1, mark[1], "beside a drop");
@@ -646,8 +676,9 @@ module dsc_sched_tb;
 
     if (worst_restore > RESTORE_CYCLES) fail($sformatf("restore took %0d cycles", worst_restore));
     if (worst_first > FIRST_CYCLES) fail($sformatf("line-0 restore took %0d cycles", worst_first));
-    $display("lanes %0d, slice-lines %p, restore %0d cycles, line 0 %0d cycles",
-             NUM_LANES, lines_done, worst_restore, worst_first);
+    if (fills == 0) fail("no fill line ran");
+    $display("lanes %0d, slice-lines %p, fill lines %0d, restore %0d cycles, line 0 %0d cycles",
+             NUM_LANES, lines_done, fills, worst_restore, worst_first);
     if (errors == 0) begin
       $display("PASS dsc_sched");
     end else begin
