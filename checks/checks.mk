@@ -18,7 +18,7 @@ export PLATFORM_DIR
 CHECK_AFTER ?= $(FLOW_OUT)/7_legal.odb
 CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
-CHECK_DEFS := $(wildcard $(FLOW_OUT)/$(FLOW_TOP)_*.def)
+CHECK_DEFS = $(wildcard $(FLOW_OUT)/$(FLOW_TOP)_*.def)
 CHECK_DEF ?= $(firstword $(shell ls -t $(filter-out %/rotated.def,$(CHECK_DEFS)) 2>/dev/null))
 
 .PHONY: checks checks-selftest check-scan check-scan-selftest scan-model check-xstate check-xstate-selftest \
@@ -63,7 +63,7 @@ check-scan-selftest: $(CHECK_AFTER)
 # FOUR-STATE RESET
 # The bench runs on the RTL and on the flow's netlist, in each mode.
 XSTATE_MODES := hr lr shift
-XSTATE_RAMS := $(PLATFORM_DIR)/verilog/fakeram7_256x256.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+XSTATE_RAMS = $(PLATFORM_DIR)/verilog/fakeram7_256x256.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 
 $(CHECK_OUT)/xstate/rtl.f: FORCE
 	@mkdir -p $(@D)
@@ -115,8 +115,9 @@ check-m7: $(CHECK_AFTER)
 	@test -n "$(CHECK_DEF)" || { echo "check-m7: no DEF of the flow in $(FLOW_OUT)"; exit 1; }
 	$(CHECK_PYTHON) checks/m7_reservation.py $(CHECK_DEF)
 
-# A copy of the DEF whose first M7 supply strap is moved east by half a band period (6.144 um at
-# 1000 units a micron) must fail, since every strap sits in the middle of a gap between bands.
+# A copy of the DEF with its first M7 supply strap moved east by half a band period (6.144 um at
+# 1000 units a micron) must fail. The straps lie 2.048 um from a band, so the moved one ends up
+# across a band's edge.
 check-m7-selftest: $(CHECK_AFTER)
 	@test -n "$(CHECK_DEF)" || { echo "check-m7-selftest: no DEF of the flow in $(FLOW_OUT)"; exit 1; }
 	@mkdir -p $(CHECK_OUT)/m7

@@ -257,7 +257,7 @@ for number, line in enumerate(open(arguments.chains), 1):
             stop(f"{arguments.chains}:{number}: unknown domain {domain}")
         chains.append({"domain": DOMAIN_NAMES[domain], "length": int(length), "flops": []})
     elif re.fullmatch(r"  \S+\n?", line) and chains:
-        chains[-1]["flops"].append(line.strip())
+        chains[-1]["flops"].append(line.strip().replace("\\", ""))
     else:
         stop(f"{arguments.chains}:{number}: unparsed line {line.rstrip()!r}")
 if len(chains) != 8:
