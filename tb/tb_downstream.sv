@@ -276,7 +276,18 @@ module tb_downstream #(
     tag_sample = out_tag;
   end
 
+  // A pixel offered and not taken must stay as it is.
+  bit          offer_held [3];
+  logic [43:0] offer_value [3];
+
   always @(posedge ck_out) begin
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (offer_held[lane] && valid_sample[lane] === 1'b1 && core_rst_n &&
+          {tag_sample[8 * lane +: 8], pixel_sample[36 * lane +: 36]} !== offer_value[lane])
+        fail($sformatf("lane %0d: pixel changed while out_ready was low", lane));
+      offer_held[lane] = valid_sample[lane] === 1'b1 && !out_ready[lane];
+      offer_value[lane] = {tag_sample[8 * lane +: 8], pixel_sample[36 * lane +: 36]};
+    end
     for (int lane = 0; lane < lane_count; lane++)
       if (valid_sample[lane] === 1'b1 && out_ready[lane]) begin
         // Pixels that leave while core_rst_n is low belong to no picture.
