@@ -150,10 +150,24 @@ def add_via(name, point, owner):
             add("via", owner, (point[0] + box[0], point[1] + box[1], point[0] + box[2], point[1] + box[3]))
 
 
+# Widths of non-default rules on the layer.
+rule_widths = {}
+for item in section("NONDEFAULTRULES", required=False):
+    found = re.search(rf"\+ LAYER {LAYER} WIDTH (\d+)", item)
+    if found:
+        rule_widths[item.split()[1]] = int(found.group(1))
+
+ARGUMENTS = {"SHAPE": 1, "MASK": 1, "STYLE": 1, "TAPERRULE": 1, "USE": 1, "SOURCE": 1, "WEIGHT": 1,
+             "ORIGINAL": 1, "PATTERN": 1, "ESTCAP": 1, "VOLTAGE": 1, "PROPERTY": 2, "FIXEDBUMP": 0,
+             "TAPER": 0, "NOSHIELD": 0, "+": 0, "N": 0, "S": 0, "E": 0, "W": 0, "FN": 0, "FS": 0, "FE": 0,
+             "FW": 0}
+
+
 def read_wiring(item, special):
     tokens = re.findall(r"\([^)]*\)|[^\s()]+", item)
     owner = tokens[1]
-    rules = {}
+    rule = re.search(r"\+ NONDEFAULTRULE (\S+)", item)
+    rule_width = rule_widths.get(rule.group(1)) if rule else None
     layer, width, point = None, 0, None
     index = 2
     while index < len(tokens):
@@ -163,28 +177,25 @@ def read_wiring(item, special):
                 index += 1
             layer = tokens[index + 1]
             index += 2
-            width = width_um * units
+            width = rule_width if rule_width and layer == LAYER else width_um * units
             if special and index < len(tokens) and re.fullmatch(r"\d+", tokens[index]):
                 width = int(tokens[index])
                 index += 1
-            if not special and layer == LAYER and owner in rules:
-                width = rules[owner]
             point = None
             continue
-        if token.startswith("(") and layer is None:
+        if layer is None:
             index += 1
             continue
         if token.startswith("("):
             values = token.strip("()").split()
-            if point is None and len(values) >= 2:
-                point = (int(values[0]), int(values[1]))
-            elif len(values) >= 2 and point is not None:
-                x = point[0] if values[0] == "*" else int(values[0])
-                y = point[1] if values[1] == "*" else int(values[1])
-                if layer == LAYER:
-                    add("wire", owner, (min(point[0], x) - width / 2, min(point[1], y) - width / 2,
-                                        max(point[0], x) + width / 2, max(point[1], y) + width / 2))
-                point = (x, y)
+            if len(values) < 2:
+                stop(f"unread point {token} in net {owner}")
+            x = point[0] if values[0] == "*" and point else int(values[0])
+            y = point[1] if values[1] == "*" and point else int(values[1])
+            if point is not None and layer == LAYER:
+                add("wire", owner, (min(point[0], x) - width / 2, min(point[1], y) - width / 2,
+                                    max(point[0], x) + width / 2, max(point[1], y) + width / 2))
+            point = (x, y)
             index += 1
             continue
         if token == "VIRTUAL":
@@ -192,16 +203,36 @@ def read_wiring(item, special):
             point = (int(values[0]), int(values[1]))
             index += 2
             continue
-        if token == "RECT":
+        if token == "RECT" and tokens[index + 1].startswith("("):
             values = [int(v) for v in tokens[index + 1].strip("()").split()]
             if layer == LAYER and point is not None and len(values) == 4:
                 add("patch", owner, (point[0] + values[0], point[1] + values[1],
                                      point[0] + values[2], point[1] + values[3]))
             index += 2
             continue
-        if token in ("+", "SHAPE", "MASK", "STYLE", "TAPER", "TAPERRULE", "USE", "SOURCE", "WEIGHT",
-                     "NONDEFAULTRULE", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP", "VOLTAGE", "PROPERTY"):
-            index += 1
+        if token in ("RECT", "POLYGON"):
+            shape_layer = tokens[index + 1]
+            index += 2
+            corners = []
+            while index < len(tokens) and tokens[index].startswith("("):
+                corners.append([int(v) for v in tokens[index].strip("()").split()])
+                index += 1
+            if shape_layer == LAYER and corners:
+                add("patch", owner, (min(c[0] for c in corners), min(c[1] for c in corners),
+                                     max(c[0] for c in corners), max(c[1] for c in corners)))
+            continue
+        if token == "VIA":
+            name = tokens[index + 1]
+            index += 2
+            if index < len(tokens) and tokens[index] in ARGUMENTS:
+                index += 1
+            while index < len(tokens) and tokens[index].startswith("("):
+                values = tokens[index].strip("()").split()
+                add_via(name, (int(values[0]), int(values[1])), owner)
+                index += 1
+            continue
+        if token in ARGUMENTS:
+            index += 1 + ARGUMENTS[token]
             continue
         if token in vias and point is not None:
             add_via(token, point, owner)
@@ -210,7 +241,10 @@ def read_wiring(item, special):
                 layer = others.pop()
             index += 1
             continue
-        index += 1
+        if re.fullmatch(r"\d+", token):
+            index += 1
+            continue
+        stop(f"unread token {token!r} in the wiring of {owner}")
 
 
 nets = section("NETS")
@@ -224,6 +258,13 @@ unknown_layers = {layer for item in nets + special_nets
                   if not re.fullmatch(r"M\d+|Pad", layer)}
 if unknown_layers:
     stop(f"wiring on unknown layers {sorted(unknown_layers)}")
+
+# FILLS
+for item in section("FILLS", required=False):
+    found = re.match(rf"- LAYER {LAYER}\b(.*)", item, re.DOTALL)
+    if found:
+        for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", found.group(1)):
+            add("fill", "FILLS", tuple(int(v) for v in box))
 
 # PINS
 ORIENT = {

@@ -40,11 +40,12 @@ if arguments.design.endswith(".def"):
     if len(masters) != int(found.group(1)):
         stop(f"COMPONENTS says {found.group(1)}, {len(masters)} read")
 else:
-    body = re.search(r"^module \w+.*?^endmodule", re.sub(r"//[^\n]*", "", text), re.MULTILINE | re.DOTALL)
-    if not body:
-        stop(f"no module in {arguments.design}")
+    modules = re.findall(r"^module \w+.*?^endmodule", re.sub(r"//[^\n]*", "", text), re.MULTILINE | re.DOTALL)
+    if len(modules) != 1:
+        stop(f"{len(modules)} modules in {arguments.design}, a flat netlist has one")
+    body = modules[0]
     masters = []
-    for statement in body.group(0).split(";"):
+    for statement in body.split(";"):
         statement = statement.strip()
         keyword = statement.split(None, 1)[0] if statement else ""
         if keyword in ("", "module", "input", "output", "inout", "wire", "assign", "endmodule"):
