@@ -21,7 +21,7 @@ CHECK_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 CHECK_DEFS = $(wildcard $(FLOW_OUT)/$(FLOW_TOP)_*.def)
 CHECK_DEF ?= $(firstword $(shell ls -t $(filter-out %/rotated.def,$(CHECK_DEFS)) 2>/dev/null))
 
-.PHONY: checks checks-selftest check-scan check-scan-selftest scan-model check-xstate check-xstate-selftest \
+.PHONY: checks checks-selftest check-scan check-scan-selftest check-xstate check-xstate-selftest \
   check-slvt check-slvt-selftest check-m7 check-m7-selftest
 
 checks: check-scan check-xstate check-slvt check-m7
@@ -124,5 +124,5 @@ check-m7-selftest: $(CHECK_AFTER)
 	awk '!moved && /(ROUTED|NEW) M7 [0-9]+ \+ SHAPE STRIPE/ { for (i = 1; i < NF; i++) if ($$i == "(") $$(i + 1) += 6144; \
 	  moved = 1 } { print }' $(CHECK_DEF) > $(CHECK_OUT)/m7/strap_in_band.def
 	! $(CHECK_PYTHON) checks/m7_reservation.py $(CHECK_OUT)/m7/strap_in_band.def > $(CHECK_OUT)/m7/selftest.log
-	grep -q "^FAIL wire of VDD .* lies in a band" $(CHECK_OUT)/m7/selftest.log
+	grep -q "^FAIL wire of [^ ]* at .* lies in a band" $(CHECK_OUT)/m7/selftest.log
 	@echo "M7 reservation self-test: the check failed as it must"
