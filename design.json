@@ -22,6 +22,8 @@
     "rtl/dsc_lane.sv",
     "rtl/dsc_linestore.sv",
     "rtl/dsc_outrouter.sv",
+    "rtl/dsc_sched_ctx.sv",
+    "rtl/dsc_sched.sv",
     "rtl/cerknica_dsc.sv"
   ],
   "inc": [],

@@ -34,7 +34,7 @@ bench: $(TB_SIM)
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	  t0=$$(date +%s.%N); \
 	  $(TB_SIM) $$args +period_ns=$(TB_PERIOD) > $(TB_DIR)/logs/$$name.log 2>&1; \
-	  last=$$(tail -n 1 $(TB_DIR)/logs/$$name.log); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(TB_DIR)/logs/$$name.log | tail -n 1); \
 	  printf '%-28s %-12s %6.1f s\n' "$$name" "$$last" $$(echo "$$(date +%s.%N) - $$t0" | bc); \
 	  grep '^FIGURE' $(TB_DIR)/logs/$$name.log || true; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
@@ -46,4 +46,4 @@ bench-one: $(TB_SIM)
 	mkdir -p $(TB_DIR)/logs
 	@args=$$($(TB_DESIGN) 'next((a for a in d["bench"]["plusargs"] if a.split()[0] == "+test=$(TEST)"), "+test=$(TEST)")'); \
 	$(TB_SIM) $$args +period_ns=$(TB_PERIOD) $(ARGS) 2>&1 | tee $(TB_DIR)/logs/$(TEST).log | tail -n 40; \
-	[ "$$(tail -n 1 $(TB_DIR)/logs/$(TEST).log)" = "BENCH PASS" ]
+	[ "$$(grep -v -e '^- ' -e '^FIGURE ' $(TB_DIR)/logs/$(TEST).log | tail -n 1)" = "BENCH PASS" ]
