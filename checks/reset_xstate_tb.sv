@@ -117,6 +117,7 @@ module reset_xstate_tb;
   // reset clears, so +stitched leaves it out.
   bit armed;
   int unknown;
+  int errors;
   bit stitched = $test$plusargs("stitched");
 
   always #0.05 begin
@@ -209,8 +210,8 @@ module reset_xstate_tb;
     #0.01;
     scan_mode = !functional;
 
-    // Every register starts unknown. A skipped reset is never asserted, which the check's
-    // self-test uses to see it fail.
+    // Every register starts unknown. With +skip=all no reset is ever asserted, which the
+    // self-test uses to see the check fail.
     phase = "all resets";
     core_rst_n = skip == "all" ? 1'b1 : 1'b0;
     lnk_rst_n  = skip == "all" ? 1'b1 : 1'b0;
@@ -236,7 +237,7 @@ module reset_xstate_tb;
       $display("XSTATE lr: STATUS %h at %0.1f ns", status, $realtime);
       if (status[1:0] !== 2'b01) begin
         $display("XSTATE STATUS reads %h after the rate change, not in lr", status);
-        unknown++;
+        errors++;
       end
       #(SETTLE_NS);
     end
@@ -255,7 +256,7 @@ module reset_xstate_tb;
       $display("XSTATE %s: ck_out period %0.3f ns", mode, period);
       if (period < expected - 0.01 || period > expected + 0.01) begin
         $display("XSTATE ck_out period %0.3f ns, not %0.3f ns", period, expected);
-        unknown++;
+        errors++;
       end
     end
 
@@ -264,7 +265,7 @@ module reset_xstate_tb;
     pulse("hresetn");
 
     $display("XSTATE %s: %0d unknown samples, resets applied together and alone", mode, unknown);
-    if (unknown == 0) begin
+    if (unknown == 0 && errors == 0) begin
       $display("XSTATE PASS");
     end else begin
       $error("XSTATE FAIL");
