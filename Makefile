@@ -8,7 +8,7 @@ all: check
 
 # CONTINUOUS INTEGRATION
 # The checks that every landing passes, in order; each runs even when an earlier one failed.
-CHECKS := model-test cases-check unit bench-signoff flow-ci eqcheck early floorplan-check
+CHECKS := model-test cases-check unit bench-signoff flow-ci eqcheck early floorplan-check checks checks-selftest
 SIGNOFF_CI := lock,design,bench
 
 check:
@@ -26,3 +26,4 @@ include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include checks/checks.mk
