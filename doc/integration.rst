@@ -146,8 +146,8 @@ port           use
 ``scan_out``   eight chain outputs
 =============  =============================================================
 
-Six chains of about 2,680 flops are in the core domain, one of 1,074 in the
-link domain and one of 352 in the fabric domain, so a load takes 2,692
+Six chains of about 3,515 flops are in the core domain, one of 1,074 in the
+link domain and one of 536 in the fabric domain, so a load takes 3,521
 ``scan_clk`` cycles. No chain crosses a domain, so the chains need no lockup
 latches. The reset synchronizers and the clock switch's own flops are not
 on the chains. Every chain flop stores its value inverted, so a bit shifted

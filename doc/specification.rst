@@ -775,9 +775,10 @@ The flow uses a core of 290.2 x 207.4 um.
 Utilization counts the macros as placed area. The core sits 2.16 um inside
 the die (a multiple of the 0.27 um rows and the 0.048 um M4 pitch), so the
 die is 294.5 x 211.7 um. The trial ran before the scheduler and the context
-store had landed. With them (1,404 um2 of macro and about 3,000 cells, some
-500 um2) the same outline starts at about 56% instead of 53%, so the
-outline is set again from the count of the complete RTL.
+store had landed. The complete RTL counts 88,899 cells (22,697 scan flops,
+15,274 um2 after the scan swap), which with all eight macros (20,955 um2)
+needs a core of 68,357 um2 at 53%, 309.4 x 221.0 um at 1.4:1. The present
+outline places it at 61.5%, so the outline is set again from this count.
 
 =================  =====================================================  ======
 macros             place                                                  orient
@@ -869,8 +870,8 @@ their own behind their test muxes.
 
 There are eight scan chains: six in the core domain, one in the link domain
 and one in the fabric domain, so no chain crosses a domain and no lockup latch
-is needed. The stitch of the first placement gives core chains of 2,677 to
-2,692 flops, a link chain of 1,074 and a fabric chain of 352, so a load takes
-2,692 ``scan_clk`` cycles (26.9 us). A synchronizer's second stage always
+is needed. The stitch of the complete RTL gives core chains of 3,511 to
+3,521 flops, a link chain of 1,074 and a fabric chain of 536, so a load takes
+3,521 ``scan_clk`` cycles (35.2 us). A synchronizer's second stage always
 follows its first on a chain. ``scan_out`` is tied low in the RTL, and the
 chains are inserted after synthesis. SLVT cells are at most 28% of all cells.
