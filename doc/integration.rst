@@ -118,7 +118,8 @@ free of signal wires and supply straps. The first band starts 4.096 um from
 the die origin, and there are 24 bands, 1,536 tracks in all. The 128 tracks
 (8.192 um) between two bands carry the block's M7 wiring and its supply
 pins. The bands are fixed to the block's origin, so the block must be
-placed where they line up with the PHY bus tracks.
+placed where they line up with the PHY bus tracks. The M7 check finds no
+block shape in a band, on the placed design and on a routed trial.
 
 Supply pins and IR drop
 -----------------------
