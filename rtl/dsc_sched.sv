@@ -224,6 +224,14 @@ module dsc_sched
     end
   end
 
+  // A slot is never given to a lane while its last slice-line or its
+  // context write-back is unfinished.
+  always_ff @(posedge clk) begin
+    if (!rst && dispatch) begin
+      assert (!slot_busy[cand_slot[pick]]);
+    end
+  end
+
   // REALIGNMENT
   // A dropped or disabled stream takes no new line. Once ingress holds
   // nothing of it, its cut line is finished, and once its slots are free

@@ -276,6 +276,12 @@ module dsc_sched_ctx
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(read_take && word_take) && !(read_take && pw_take) && !(word_take && pw_take));
+    end
+  end
+
   dsc_sram_256x128 u_sram (
     .clk   (clk),
     .ce    (port_ce),
