@@ -115,9 +115,10 @@ port             width  dir   function
 ``irq``          1      out   interrupt, high level, on ``hclk``
 ===============  =====  ====  ==============================================
 
-The slave takes 32-bit word accesses on ``haddr[11:2]``. ``hclk`` is the
-fabric clock at 200 MHz and ``hresetn`` its reset. ``irq`` is high while any
-enabled interrupt status bit is set.
+The slave takes 32-bit word accesses on ``haddr[11:2]``. ``irq`` is a
+register. It rises in the ``hclk`` cycle after a bit is set in both
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and falls in the cycle after no such bit
+is left.
 
 Registers
 ---------
@@ -286,7 +287,9 @@ Shared memories
   reads only whole chunks, and a word is written again only after the lane
   that read it has released its chunk, so the write and the reads never
   meet on one word. A flush and a release of one slot in the same cycle
-  leave the read pointer at the flush position.
+  leave the read pointer at the flush position. During a fill line the
+  lane's reads of its slot return zero words, and its release leaves the
+  slot's read pointer where it was.
 
 * Line store. Each of the five macros has its own round-robin arbiter over
   the read and the write request of every lane (six requesters with three
