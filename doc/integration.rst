@@ -3,9 +3,10 @@ Cerknica-DSC integration notes
 
 ``cerknica_dsc`` is hardened flat in ASAP7 and placed in the hub as one
 macro of 294.5 x 211.7 um, with its signal pins on M4 and M5 and its supply
-pins on M7. Ingress pins are on
-the west edge, output pins and ``ck_out`` on the east, AHB-Lite on the north,
-and clocks, resets and scan on the south. The ports, registers and their
+pins on M7. Ingress pins are on the west edge, output pins and ``ck_out`` on
+the east, AHB-Lite on the north, and clocks, resets and scan on the south.
+The outline is set again from the count of the complete RTL, so the size
+will grow. The ports, registers and their
 timing are given in the interface specification. These notes give the rules
 that the chip around the block must keep.
 
@@ -38,8 +39,8 @@ Forwarded clock
 
 ``ck_out`` leaves the east edge next to the output lanes. It is a branch of
 the core tree, so it runs at 800 MHz in ``hr`` and 400 MHz in ``lr``,
-carries ``scan_clk`` in scan shift, and stops low for up to 12 ns
-during a rate change before it resumes at the new rate. The output router
+carries ``scan_clk`` in scan shift, and stops low for up to 12 ns during a
+rate change before it resumes at the new rate. The output router
 writes its FIFOs on ``ck_out``, so its logic must take both rates and the
 missing edges of a change.
 
@@ -127,9 +128,9 @@ Supply pins and IR drop
 VDD and VSS are M7 straps between the reserved bands, one pair in each of
 the 23 gaps, 0.544 um wide, with VSS centred 10.24 um and VDD 14.336 um from
 the die origin and then every 12.288 um. The chip grid connects to them from
-M8. Static IR drop inside the block is at most
-2.5% on each rail, fed over these pins, with 3.0 mW for each of the seven
-256x256 macros and 1.5 mW for the 256x128. The block has no partition, so
+M8. Static IR drop inside the block is at most 2.5% on each rail, fed over
+these pins, with 3.0 mW for each of the seven 256x256 macros and 1.5 mW for
+the 256x128. The block has no partition, so
 it uses the whole 2.5% that the requirements give. The drop of the chip
 grid down to the M7 pins adds to it and must be budgeted at the chip level.
 
@@ -151,6 +152,7 @@ Six chains of about 3,515 flops are in the core domain, one of 1,074 in the
 link domain and one of 536 in the fabric domain, so a load takes 3,521
 ``scan_clk`` cycles. No chain crosses a domain, so the chains need no lockup
 latches. The reset synchronizers and the clock switch's own flops are not
-on the chains. Every chain flop stores its value inverted, so a bit shifted
-in comes out after N clocks inverted N times. In scan mode the three resets
+on the chains. Every chain flop inverts, so a bit at ``scan_in`` before
+edge k of ``scan_clk`` appears at ``scan_out`` after edge k + N - 1 of a
+chain of N flops, inverted when N is odd. In scan mode the three resets
 reach the logic straight from their pins.
