@@ -163,6 +163,8 @@ module dsc_sched
   logic [1:0]             pick;
   logic                   pick_found;
   logic [NUM_LANES-1:0]   lane_free;
+  logic [NUM_LANES-1:0]   lane_after;
+  logic [NUM_LANES-1:0]   lane_first;
   logic [LANE_BITS-1:0]   lane_pointer;     // last lane commanded
   logic [LANE_BITS-1:0]   lane;
   logic                   lane_found;
@@ -185,16 +187,15 @@ module dsc_sched
       end
     end
 
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_after[l] = LANE_BITS'(l) > lane_pointer;
+    end
+    lane_first = ((lane_free & lane_after) != '0) ? (lane_free & lane_after) : lane_free;
     lane       = lane_pointer;
     lane_found = 1'b0;
-    for (int k = 1; k <= NUM_LANES; k++) begin
-      int candidate;
-      candidate = int'(lane_pointer) + k;
-      if (candidate >= NUM_LANES) begin
-        candidate = candidate - NUM_LANES;
-      end
-      if (!lane_found && lane_free[candidate]) begin
-        lane       = LANE_BITS'(candidate);
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (!lane_found && lane_first[l]) begin
+        lane       = LANE_BITS'(l);
         lane_found = 1'b1;
       end
     end
@@ -208,19 +209,22 @@ module dsc_sched
       stream_pointer <= 2'd3;
       lane_pointer   <= LANE_BITS'(NUM_LANES - 1);
     end else begin
-      cmd_valid <= '0;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        cmd_valid[l] <= dispatch && lane == LANE_BITS'(l);
+      end
       if (dispatch) begin
-        cmd_valid[lane] <= 1'b1;
-        stream_pointer  <= pick;
-        lane_pointer    <= lane;
+        stream_pointer <= pick;
+        lane_pointer   <= lane;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dispatch) begin
-      cmd_slot[lane]       <= cand_slot[pick];
-      cmd_first_line[lane] <= cand_first[pick];
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (dispatch && lane == LANE_BITS'(l)) begin
+        cmd_slot[l]       <= cand_slot[pick];
+        cmd_first_line[l] <= cand_first[pick];
+      end
     end
   end
 

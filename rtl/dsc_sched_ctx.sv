@@ -120,17 +120,35 @@ module dsc_sched_ctx
   assign save_index = fetch_index;
 
   always_comb begin
+    logic [NUM_LANES-1:0] after;
+    logic [NUM_LANES-1:0] first;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      after[l] = LANE_BITS'(l) > wb_pointer;
+    end
+    first    = ((wb_request & after) != '0) ? (wb_request & after) : wb_request;
     wb_next  = wb_pointer;
     wb_found = 1'b0;
-    for (int k = 1; k <= NUM_LANES; k++) begin
-      int candidate;
-      candidate = int'(wb_pointer) + k;
-      if (candidate >= NUM_LANES) begin
-        candidate = candidate - NUM_LANES;
-      end
-      if (!wb_found && wb_request[candidate]) begin
-        wb_next  = LANE_BITS'(candidate);
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (!wb_found && first[l]) begin
+        wb_next  = LANE_BITS'(l);
         wb_found = 1'b1;
+      end
+    end
+  end
+
+  // Selections by comparison keep every index inside the lane range.
+  logic [3:0]          next_slot;
+  logic [CTX_WORD-1:0] lane_data;
+
+  always_comb begin
+    next_slot = '0;
+    lane_data = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (wb_next == LANE_BITS'(l)) begin
+        next_slot = save_slot[l];
+      end
+      if (wb_lane == LANE_BITS'(l)) begin
+        lane_data = save_data[l];
       end
     end
   end
@@ -155,9 +173,11 @@ module dsc_sched_ctx
         word_valid <= 1'b0;
       end
       if (word_take && word_index == 4'd12) begin
-        wb_active          <= 1'b0;
-        save_done[wb_lane] <= 1'b1;
-        wb_done            <= 1'b1;
+        wb_active <= 1'b0;
+        wb_done   <= 1'b1;
+        for (int l = 0; l < NUM_LANES; l++) begin
+          save_done[l] <= wb_lane == LANE_BITS'(l);
+        end
       end
     end
   end
@@ -165,14 +185,14 @@ module dsc_sched_ctx
   always_ff @(posedge clk) begin
     if (!wb_active && wb_found) begin
       wb_lane     <= wb_next;
-      wb_slot     <= save_slot[wb_next];
+      wb_slot     <= next_slot;
       fetch_index <= 4'd0;
     end else if (word_fetch) begin
       fetch_index <= fetch_index + 4'd1;
     end
     if (word_fetch) begin
       word_index <= fetch_index;
-      word_data  <= save_data[wb_lane];
+      word_data  <= lane_data;
     end
   end
 
