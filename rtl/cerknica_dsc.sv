@@ -160,7 +160,6 @@ module cerknica_dsc
   logic [NUM_SLOTS-1:0][5:0] slot_fill;
   logic                   flush_valid;
   logic [3:0]             flush_slot;
-  logic [NUM_SLOTS-1:0]   fill_slots;
 
   dsc_ingress u_ingress (
     .scan_en         (scan_en),
@@ -199,6 +198,7 @@ module cerknica_dsc
   logic [NUM_LANES-1:0]              cb_rvalid;
   logic [NUM_LANES-1:0][CB_WORD-1:0] cb_rdata;
   logic [NUM_LANES-1:0]              cb_release;
+  logic [NUM_LANES-1:0]              buffer_release;
   logic [NUM_LANES-1:0][3:0]         cb_release_slot;
   logic [NUM_LANES-1:0][5:0]         cb_release_words;
 
@@ -221,12 +221,13 @@ module cerknica_dsc
     .cb_gnt           (cb_gnt),
     .cb_rvalid        (cb_rvalid),
     .cb_rdata         (cb_rdata),
-    .cb_release       (cb_release),
+    .cb_release       (buffer_release),
     .cb_release_slot  (cb_release_slot),
     .cb_release_words (cb_release_words)
   );
 
   // SCHEDULER
+  logic [NUM_LANES-1:0]               fill_lane;
   logic [NUM_LANES-1:0]               cmd_valid;
   logic [NUM_LANES-1:0][3:0]          cmd_slot;
   logic [NUM_LANES-1:0]               cmd_first_line;
@@ -263,12 +264,12 @@ module cerknica_dsc
     .slot_fill        (slot_fill),
     .flush_valid      (flush_valid),
     .flush_slot       (flush_slot),
-    .fill_slots       (fill_slots),
     .credit_pulse     (credit_pulse),
     .line_left        (line_left),
     .line_left_stream (line_left_stream),
     .line_left_slice  (line_left_slice),
     .lane_idle        (lane_idle),
+    .fill_lane        (fill_lane),
     .cmd_valid        (cmd_valid),
     .cmd_slot         (cmd_slot),
     .cmd_first_line   (cmd_first_line),
@@ -285,6 +286,17 @@ module cerknica_dsc
     .line_done_stream (line_done_stream),
     .cb_release       (cb_release),
     .cb_release_slot  (cb_release_slot)
+  );
+
+  // Lanes on a fill line read zeros instead of their slot.
+  logic [NUM_LANES-1:0][CB_WORD-1:0] lane_cb_rdata;
+
+  dsc_sched_fill #(.NUM_LANES(NUM_LANES)) u_fill (
+    .fill_lane      (fill_lane),
+    .buffer_rdata   (cb_rdata),
+    .buffer_release (buffer_release),
+    .lane_rdata     (lane_cb_rdata),
+    .lane_release   (cb_release)
   );
 
   // SLICE LANES
@@ -326,7 +338,7 @@ module cerknica_dsc
       .cb_offset        (cb_offset[l]),
       .cb_gnt           (cb_gnt[l]),
       .cb_rvalid        (cb_rvalid[l]),
-      .cb_rdata         (cb_rdata[l]),
+      .cb_rdata         (lane_cb_rdata[l]),
       .cb_release       (cb_release[l]),
       .cb_release_slot  (cb_release_slot[l]),
       .cb_release_words (cb_release_words[l]),

@@ -26,7 +26,6 @@ module dsc_sched
   input  logic [NUM_SLOTS-1:0][5:0]          slot_fill,
   output logic                               flush_valid,
   output logic [3:0]                         flush_slot,
-  output logic [NUM_SLOTS-1:0]               fill_slots,     // lane reads of these slots return zeros
 
   // OUTPUT
   input  logic [NUM_STREAMS-1:0]             credit_pulse,
@@ -36,6 +35,7 @@ module dsc_sched
 
   // LANES
   input  logic [NUM_LANES-1:0]               lane_idle,
+  output logic [NUM_LANES-1:0]               fill_lane,      // the lane's chunk reads return zeros
   output logic [NUM_LANES-1:0]               cmd_valid,
   output logic [NUM_LANES-1:0][3:0]          cmd_slot,
   output logic [NUM_LANES-1:0]               cmd_first_line,
@@ -82,7 +82,6 @@ module dsc_sched
   logic [NUM_SLOTS-1:0]                  wait_save;
   logic [NUM_SLOTS-1:0]                  wait_left;
   logic [NUM_SLOTS-1:0]                  slot_busy;
-  logic [NUM_SLOTS-1:0]                  fill_line;
 
   // CANDIDATES
   logic [NUM_STREAMS-1:0]                cand_valid;
@@ -99,8 +98,7 @@ module dsc_sched
   logic                                  wb_done;
   logic [3:0]                            wb_slot;
 
-  assign slot_busy  = wait_done | wait_release | wait_save | wait_left;
-  assign fill_slots = fill_line;
+  assign slot_busy = wait_done | wait_release | wait_save | wait_left;
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
@@ -133,7 +131,7 @@ module dsc_sched
   // credited limit, its chunk is whole in the slot and the slot is free.
   // While a stopped stream finishes its cut line, a slice without a whole
   // chunk runs on a chunk of zeros (a fill line), so that the downstream
-  // side always receives whole lines.
+  // side always receives whole lines. The zeros come from dsc_sched_fill.
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
       logic [3:0]  slot;
@@ -206,11 +204,17 @@ module dsc_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_valid      <= '0;
+      fill_lane      <= '0;
       stream_pointer <= 2'd3;
       lane_pointer   <= LANE_BITS'(NUM_LANES - 1);
     end else begin
       for (int l = 0; l < NUM_LANES; l++) begin
         cmd_valid[l] <= dispatch && lane == LANE_BITS'(l);
+        if (dispatch && lane == LANE_BITS'(l)) begin
+          fill_lane[l] <= cand_fill[pick];
+        end else if (cb_release[l]) begin
+          fill_lane[l] <= 1'b0;
+        end
       end
       if (dispatch) begin
         stream_pointer <= pick;
@@ -380,7 +384,6 @@ module dsc_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid   <= '0;
-      fill_line    <= '0;
       wait_done    <= '0;
       wait_release <= '0;
       wait_save    <= '0;
@@ -388,7 +391,6 @@ module dsc_sched
     end else begin
       wait_done    <= wait_done & ~done_slots;
       wait_release <= wait_release & ~release_slots;
-      fill_line    <= fill_line & ~release_slots;
       wait_left    <= wait_left & ~left_slots;
       if (wb_done) begin
         wait_save[wb_slot] <= 1'b0;
@@ -399,7 +401,6 @@ module dsc_sched
         wait_release[cand_slot[pick]] <= 1'b1;
         wait_save[cand_slot[pick]]    <= 1'b1;
         wait_left[cand_slot[pick]]    <= 1'b1;
-        fill_line[cand_slot[pick]]    <= cand_fill[pick];
       end
 
       slot_valid <= slot_valid_next;

@@ -28,12 +28,12 @@ module dsc_sched_tb;
   logic [NUM_SLOTS-1:0][5:0]          slot_fill;
   logic                               flush_valid;
   logic [3:0]                         flush_slot;
-  logic [NUM_SLOTS-1:0]               fill_slots;
   logic [NUM_STREAMS-1:0]             credit_pulse;
   logic [NUM_OUT-1:0]                 line_left;
   logic [NUM_OUT-1:0][1:0]            line_left_stream;
   logic [NUM_OUT-1:0][2:0]            line_left_slice;
   logic [NUM_LANES-1:0]               lane_idle;
+  logic [NUM_LANES-1:0]               fill_lane;
   logic [NUM_LANES-1:0]               cmd_valid;
   logic [NUM_LANES-1:0][3:0]          cmd_slot;
   logic [NUM_LANES-1:0]               cmd_first_line;
@@ -263,7 +263,7 @@ module dsc_sched_tb;
       fail($sformatf("slot %0d dispatched without a whole chunk", s));
       return;
     end
-    if (lane_fill[l] != fill_slots[s]) fail($sformatf("slot %0d fill flag %0b", s, fill_slots[s]));
+
     line = lane_fill[l] ? expect_line[t] : chunk_line[s][chunk_head[s]];
     if (i != expect_slice[t] || line != expect_line[t]) begin
       fail($sformatf("stream %0d dispatched slice %0d line %0d, expected slice %0d line %0d",
@@ -319,6 +319,10 @@ module dsc_sched_tb;
         // commands and context words
         if (cmd_valid[l]) begin
           dispatch_check(l, int'(cmd_slot[l]), cmd_first_line[l]);
+          if (fill_lane[l] != lane_fill[l]) fail($sformatf("lane %0d fill flag %0b", l, fill_lane[l]));
+        end
+        if (lane_state[l] != 0 && lane_state[l] != 3 && fill_lane[l] != lane_fill[l]) begin
+          fail($sformatf("lane %0d fill flag %0b during its line", l, fill_lane[l]));
         end
         if (ctx_valid[l]) begin
           if (lane_state[l] != 1) begin
