@@ -1,0 +1,176 @@
+# BACK END
+# Clock tree, global and detailed routing, the ECO round on the routed database and the finish.
+# Each stage reads the database of the one before and is stamped like the front half.
+
+FLOW_SHIFT_SDC := constraints/environment.sdc constraints/shift.sdc
+ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl))
+export FLOW_SHIFT_SDC ECO_SCRIPTS
+
+FINAL_DEF := $(FLOW_OUT)/$(FLOW_TOP).def
+FINAL_NETLIST := $(FLOW_OUT)/$(FLOW_TOP).v
+FINAL_SPEF := $(FLOW_OUT)/$(FLOW_TOP).spef
+FINAL_GDS := $(FLOW_OUT)/$(FLOW_TOP).gds
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: cts global-route route final gds handoff backend-checks check-clock-tree check-clock-tree-selftest \
+  check-clock-tree-bad check-tree-power check-tree-power-selftest check-rate-change check-rate-change-selftest \
+  routed-picture
+
+# STAGES
+$(FLOW_OUT)/stamps/cts.sum: $(FLOW_OUT)/8_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/8_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+
+$(FLOW_OUT)/9_cts.odb: $(FLOW_OUT)/stamps/cts.sum
+	@mkdir -p $(FLOW_OUT)/reports
+	$(call run_stage,cts)
+
+$(FLOW_OUT)/stamps/global_route.sum: $(FLOW_OUT)/9_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/9_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+
+$(FLOW_OUT)/10_groute.odb: $(FLOW_OUT)/stamps/global_route.sum
+	$(call run_stage,global_route)
+
+$(FLOW_OUT)/stamps/route.sum: $(FLOW_OUT)/10_groute.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/10_groute.odb flow/route.tcl flow/corners.tcl $(FLOW_SDC)
+
+$(FLOW_OUT)/11_route.odb: $(FLOW_OUT)/stamps/route.sum
+	$(call run_stage,route)
+
+$(FLOW_OUT)/stamps/eco.sum: $(FLOW_OUT)/11_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/11_route.odb flow/eco.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(ECO_SCRIPTS)
+
+$(FLOW_OUT)/12_eco.odb: $(FLOW_OUT)/stamps/eco.sum
+	$(call run_stage,eco)
+
+$(FLOW_OUT)/stamps/finish.sum: $(FLOW_OUT)/12_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/12_eco.odb flow/finish.tcl flow/corners.tcl $(FLOW_SDC)
+
+$(FLOW_OUT)/13_final.odb: $(FLOW_OUT)/stamps/finish.sum
+	$(call run_stage,finish)
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FLOW_OUT)/13_final.odb ;
+
+# GDS
+# The fakeram macros have no layout and stay black boxes.
+GDS_TAGS := $(patsubst %VT,%,$(FLOW_VT))
+GDS_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(GDS_TAGS:%=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef) $(FLOW_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+GDS_CELLS := $(GDS_TAGS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(FLOW_PYTHON) flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEF) \
+	  --gds $(GDS_CELLS) --top $(FLOW_TOP) --out $@ > $(FLOW_OUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/gds.log; exit 1; }
+	tail -1 $(FLOW_OUT)/logs/gds.log
+
+cts: $(FLOW_OUT)/9_cts.odb
+global-route: $(FLOW_OUT)/10_groute.odb
+route: $(FLOW_OUT)/11_route.odb
+final: $(FLOW_OUT)/13_final.odb
+gds: $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own corner, because with several corners
+# loaded a view takes the slow clock-to-output at the fast corner too.
+VIEW_CORNERS := slow typical fast
+VIEWS := $(VIEW_CORNERS:%=$(HANDOFF)/$(FLOW_TOP)_%.lib) $(HANDOFF)/$(FLOW_TOP).lef \
+  $(HANDOFF)/$(FLOW_TOP).v $(HANDOFF)/$(FLOW_TOP).spef $(HANDOFF)/$(FLOW_TOP).gds \
+  $(addprefix $(HANDOFF)/$(FLOW_TOP)_,hr.sdc lr.sdc shift.sdc)
+
+$(HANDOFF)/$(FLOW_TOP)_%.lib: $(FLOW_OUT)/13_final.odb flow/views.tcl
+	@mkdir -p $(HANDOFF) $(FLOW_OUT)/logs
+	VIEW_CORNER=$* VIEW_OUT=$(HANDOFF) FINAL_SPEF=$(FINAL_SPEF) $(PNR_RUN) flow/views.tcl \
+	  > $(FLOW_OUT)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/views_$*.log; exit 1; }
+
+$(HANDOFF)/$(FLOW_TOP).lef $(addprefix $(HANDOFF)/$(FLOW_TOP)_,hr.sdc lr.sdc shift.sdc): $(HANDOFF)/$(FLOW_TOP)_typical.lib ;
+
+$(HANDOFF)/$(FLOW_TOP).%: $(FLOW_OUT)/$(FLOW_TOP).%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+handoff: $(VIEWS)
+
+# PICTURE
+routed-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_OUT)/routed_full.png \
+	  openroad -exit flow/picture.tcl > $(FLOW_OUT)/logs/routed_picture.log 2>&1
+	convert $(FLOW_OUT)/routed_full.png -resize 800x -colors 64 runs/cerknica_dsc_routed.png
+
+# OWN CHECKS OF THE LAYOUT
+BACKEND_CHECKS := $(BUILD)/checks/backend
+CLOCK_TREE_RUNS := hr-slow hr-fast lr-slow lr-fast
+
+# The four mode and corner sessions run side by side, one thread each.
+define clock_tree_check
+	@mkdir -p $(BACKEND_CHECKS)
+	@failed=0; for run in $(CLOCK_TREE_RUNS); do \
+	  CHECK_MODE=$${run%-*} CHECK_CORNER=$${run#*-} CHECK_NETLIST=$(1) CHECK_SPEF=$(FINAL_SPEF) \
+	    timeout 1800 sta -no_splash -exit checks/clock_tree.tcl > $(BACKEND_CHECKS)/$(2)_$$run.log 2>&1 & \
+	done; \
+	for run in $(CLOCK_TREE_RUNS); do wait -n || failed=1; done; \
+	grep -h -A4 "^clock_tree:" $(BACKEND_CHECKS)/$(2)_*.log | grep -v "^--"; \
+	grep -h "^FAIL\|^Error" $(BACKEND_CHECKS)/$(2)_*.log; \
+	exit $$failed
+endef
+
+check-clock-tree: $(FINAL_NETLIST) $(FINAL_SPEF)
+	$(call clock_tree_check,$(FINAL_NETLIST),clock_tree)
+
+# A copy of the netlist clocks one lane register straight from the tree root, ahead of every
+# buffer, so its clock arrives early and the skew must fail.
+check-clock-tree-selftest: $(FINAL_NETLIST) $(FINAL_SPEF)
+	@mkdir -p $(BACKEND_CHECKS)
+	awk '!moved && /^ *SDFH[^ ]* \\g_lane\[0\]\.u_lane\.u_recon\.s5_prediction\[0\]/ { inside = 1 } \
+	  inside && /\.CLK\(/ { sub(/\.CLK\([^)]*\)/, ".CLK(core_clk_root)"); inside = 0; moved = 1 } { print } \
+	  END { exit !moved }' $(FINAL_NETLIST) > $(BACKEND_CHECKS)/early_register.v
+	! $(MAKE) --no-print-directory check-clock-tree-bad > $(BACKEND_CHECKS)/clock_tree_selftest.log 2>&1
+	grep -q "^FAIL: skew .* at the core registers is over 80.0 ps (hr, slow)" $(BACKEND_CHECKS)/clock_tree_selftest.log
+	@echo "clock tree self-test: the check failed on the early register, as it must"
+
+check-clock-tree-bad:
+	$(call clock_tree_check,$(BACKEND_CHECKS)/early_register.v,clock_tree_bad)
+
+check-tree-power: $(FINAL_NETLIST) $(FINAL_SPEF)
+	@mkdir -p $(BACKEND_CHECKS)
+	$(FLOW_PYTHON) checks/tree_power.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --out $(BACKEND_CHECKS)/power
+
+# With ck_lp given the ck_hr period, the tree takes as much power in lr as in hr.
+check-tree-power-selftest: $(FINAL_NETLIST) $(FINAL_SPEF)
+	@mkdir -p $(BACKEND_CHECKS)/power_selftest
+	sed 's/-period 2500 \[get_ports ck_lp\]/-period 1250 [get_ports ck_lp]/' constraints/lr.sdc \
+	  > $(BACKEND_CHECKS)/power_selftest/lr.sdc
+	grep -q "period 1250 \[get_ports ck_lp\]" $(BACKEND_CHECKS)/power_selftest/lr.sdc
+	! $(FLOW_PYTHON) checks/tree_power.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) \
+	  --out $(BACKEND_CHECKS)/power_selftest --lr-sdc $(BACKEND_CHECKS)/power_selftest/lr.sdc \
+	  > $(BACKEND_CHECKS)/power_selftest/run.log 2>&1
+	grep -q "^FAIL: tree power in lr" $(BACKEND_CHECKS)/power_selftest/run.log
+	@echo "tree power self-test: the check failed on the fast lr clock, as it must"
+
+# The rate change is read from the testbench's own run.
+check-rate-change:
+	rm -f $(BUILD)/tb/logs/rate_change.log
+	$(MAKE) --no-print-directory bench-one TEST=rate_change > /dev/null || true
+	$(FLOW_PYTHON) checks/rate_change.py $(BUILD)/tb/logs/rate_change.log
+
+check-rate-change-selftest:
+	@mkdir -p $(BACKEND_CHECKS)
+	printf '%s\n' "FIGURE rate_change_ns 31.250" \
+	  "1000 run rate_change: 500 pixels checked, 0 mismatched, 9 AHB transfers, shortest ck_out pulse 0.580 ns" \
+	  "BENCH PASS" > $(BACKEND_CHECKS)/rate_change_bad.log
+	! $(FLOW_PYTHON) checks/rate_change.py $(BACKEND_CHECKS)/rate_change_bad.log > $(BACKEND_CHECKS)/rate_change_selftest.log
+	grep -q "^FAIL: rate change took 31.250 ns" $(BACKEND_CHECKS)/rate_change_selftest.log
+	grep -q "^FAIL: shortest ck_out pulse 0.580 ns" $(BACKEND_CHECKS)/rate_change_selftest.log
+	@echo "rate change self-test: the check failed on the slow change and the short pulse, as it must"
+
+backend-checks: check-clock-tree check-tree-power check-rate-change
+
+# SIGN-OFF
+# The whole layout is rebuilt from the checkout, then the sign-off command and every own check
+# run, each to its end, and the target fails if any of them failed.
+signoff: $(FINAL_GDS) handoff
+	@status=0; \
+	signoff run signoff/cerknica_dsc.toml || status=1; \
+	$(MAKE) --no-print-directory -k backend-checks || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_AFTER=$(FLOW_OUT)/13_final.odb CHECK_NETLIST=$(FINAL_NETLIST) \
+	  CHECK_DEF=$(FINAL_DEF) || status=1; \
+	exit $$status

@@ -1,0 +1,49 @@
+# LIBRARIES BY CORNER
+# Setup is repaired at the slow corner and hold at both. The macros have a typical view only,
+# which both corners read. Their 10% derate stands in the constraints.
+set platform $::env(PLATFORM_DIR)
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt $::env(FLOW_VT) {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      # FF has two releases of the RVT SIMPLE library. The older one matches the other groups.
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
+      read_liberty -corner $corner [lindex $files 0]
+    }
+  }
+  foreach macro $::env(FLOW_MACROS) {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+set_thread_count $::env(FLOW_THREADS)
+
+# CELLS KEPT OUT
+# The thinnest cells have poor pin access, and DFFHQx4 has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# Behind the tree the constraints propagate the clocks and take port delays from the mean
+# register arrival, so every later stage reads them with the tree flagged as built.
+proc read_stage {odb {tree_built 0}} {
+  set ::clock_tree_built $tree_built
+  read_db $odb
+  foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # The platform's clock wire is an average of the lower layers. The tree runs on M5 and M6.
+  set_wire_rc -clock -layer M5
+}
+
+# SHIFT MODE
+# Shift times scan_in against the mean arrival of all three scan trees, while the first flop of
+# a core chain sits in the latest of them, so its hold is repaired in a pass of its own. The
+# shift constraints then replace the functional ones in the session.
+proc read_shift_mode {parasitics} {
+  set ::clock_tree_built 1
+  foreach sdc $::env(FLOW_SHIFT_SDC) {
+    read_sdc -mode shift $sdc
+  }
+  uplevel #0 $parasitics
+}
