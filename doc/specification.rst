@@ -419,6 +419,10 @@ mode    three lanes                   throughput   required
 The margin is 11.6% in both modes at the 36-cycle limit. The swap alone cuts
 the 2.4 Gpix/s peak of three lanes by 7%. With the 23-cycle swap of the lane
 testbench a slice-line takes 503 cycles, which gives 2.29 and 1.15 Gpix/s.
+The testbench's ``workload`` runs (two streams of eight 480-pixel slices at
+12 bpp) measure 2,295 Mpix/s in ``hr`` and 1,147 Mpix/s in ``lr`` on the
+RTL with the scheduler, and a probe on the lanes sees 15 to 25 cycles from
+a slice-line's last pixel to the next one's first.
 
 Streams, limits and drops
 -------------------------
@@ -562,7 +566,8 @@ sees only missing edges, so no pixel is lost or repeated.
 
 The switch's unit testbench measured at most 18.1 ns (7.3 ``ck_lp`` cycles)
 in six runs of 41 changes at random clock phases, and no phase at the switch
-output shorter than 625 ps. Simulation has no metastability, so it stays
+output shorter than 625 ps. The testbench's ``rate_change`` run, under
+traffic, measured 16.6 ns. Simulation has no metastability, so it stays
 below the computed bound.
 
 Every pulse at the switch output is a whole phase of ``ck_hr`` (625 ps) or
@@ -586,9 +591,13 @@ Forwarded clock
 ``ck_out`` is a branch of the core tree, driven at the east edge. It carries
 ``ck_hr`` in ``hr``, ``ck_lp`` in ``lr`` and ``scan_clk`` in ``shift``, and
 stops low with the switch output during a rate change. The output lanes,
-``out_credit`` and ``out_credit_ready`` are timed against the ``ck_out`` pin.
-The tree builder balances the pin with the output and credit registers,
-because a pin that arrives far from their mean arrival fails output hold.
+``out_credit`` and ``out_credit_ready`` are timed against the ``ck_out`` pin,
+so the pin must arrive close to the mean arrival at the 151 port registers,
+or output hold fails. ``ck_out`` is therefore taken off the tree root before
+the tree is built and hung back on afterwards through its own driver, from
+the net just above the leaves of those registers, with the size that brings
+the pin nearest their mean. In the routed trial the pin arrived at 309.6 ps
+against a mean of 312.9 ps.
 
 Resets
 ------
@@ -864,9 +873,24 @@ Clock tree and scan
 The switch drives one tree to every core register, the eight macros and the
 ``ck_out`` port. Skew at the core registers is at most 80 ps, and insertion
 delay from ``ck_hr`` or ``ck_lp`` through the switch is at most 350 ps, in
-both modes. The tree runs on M5 and M6 with double spacing. Clock gates stop
-idle lanes and the save buffers. ``lnk_clk`` and ``hclk`` have trees of
-their own behind their test muxes.
+both modes. Clock gates stop idle lanes, the history components and the
+save buffers. ``lnk_clk`` and ``hclk`` have trees of their own behind their
+test muxes.
+
+* The switch cells (the two clock gates, the OR gate and the core test mux)
+  are moved to the centroid of the core registers before the tree is built.
+* The tree uses SLVT buffers in clusters of 24, with a skew target of 50 ps
+  and no useful skew, and the clock gates are cloned.
+* Every level above the leaves is routed with double spacing, and the trunks
+  stay on M5 and M6.
+* The macros stay in the tree. Their clock pins came out within 2 ps of the
+  latest registers in the trial.
+
+A routed trial of the RTL before the scheduler (80,900 cells) gave 20 ps of
+skew and 316 ps of insertion at the core registers at SS, with the late
+derate, and met setup (+36.9 ps) and hold (+6.7 ps) in ``hr`` after
+extraction. These figures rest on the typical-only SRAM views and are
+estimates until the complete RTL is routed.
 
 There are eight scan chains: six in the core domain, one in the link domain
 and one in the fabric domain, so no chain crosses a domain and no lockup latch
