@@ -112,8 +112,8 @@ the fixed plan added the last five rows.
        chunk.
      - high
      - A drop or reset discards the partial chunk and the half-word. The
-       slices behind the most advanced one decode fill lines (zero chunks),
-       so the cut line leaves whole. The slots are then flushed and all
+       slices behind the most advanced one complete the cut line, with a
+       fill line (a zero chunk) where their chunk is not whole. The slots are then flushed and all
        slices restart at line 0 with equal counts before the next ``in_sof``
        is taken.
      - testbench runs ``reset_link``, ``stall_drop`` and ``limits``

@@ -264,7 +264,8 @@ Streams and credits
   its first decoded slice-line is line 0 of a picture.
 * A stream disabled in mid-picture stops at its next slice-line boundary.
   Slice-lines that a lane has started leave whole, and the slices behind the
-  most advanced one then send fill lines, so the last line leaves whole.
+  most advanced one then complete the line, as fill lines where their chunk
+  is not whole, so the last line leaves whole.
   Beats that arrive after the disable are dropped, and its busy bit in
   ``STATUS`` stays high until its lanes and write-backs have finished.
 * A drop and a link reset end a picture in the same way. A fill line carries

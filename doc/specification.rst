@@ -477,8 +477,9 @@ the others.
 
 The scheduler then realigns the stream. Slice-lines that a lane has started
 finish. Every slice that is behind the most advanced slice of the stream
-then decodes a fill line, a chunk of zero words, which is a valid line of
-MMAP groups with zero residuals, so the cut line reaches the downstream
+then completes the cut line, from its chunk when the chunk is whole, or else
+as a fill line on a chunk of zero words, which is a valid line of MMAP
+groups with zero residuals. The cut line thus reaches the downstream
 whole. Once no lane owns a slice of the stream and ingress holds nothing of
 it, the scheduler flushes its slots, which discards the complete chunks of
 the cut picture, and sets every slice to line 0 with equal line counts. A
@@ -750,10 +751,10 @@ and ``hresetn``, slots that hold more than one chunk, and the cut of a
 slice-line by core reset, to stay under five minutes. Messages are taken in
 the cycle they are sent. The swap model serves the port in arrival order by
 whole bursts, whereas the RTL gives restores priority word by word, and it
-restores 16 words where the RTL restores 12. The message model decodes the
-whole chunks that are left after a drop, whereas the scheduler flushes them
-and completes the cut line with fill lines, and that combination was not
-run. Each counterexample is a protocol scenario for the testbench's
+restores 16 words where the RTL restores 12. The message model decodes all
+whole chunks that are left after a drop, whereas the scheduler decodes only
+those of the cut line, fills the rest of that line and flushes the other
+chunks, and that combination was not run. Each counterexample is a protocol scenario for the testbench's
 ``protocol`` run.
 
 Floorplan
