@@ -113,9 +113,9 @@ the fixed plan added the last five rows.
      - high
      - A drop or reset discards the partial chunk and the half-word. The
        slices behind the most advanced one complete the cut line, with a
-       fill line (a zero chunk) where their chunk is not whole. The slots are then flushed and all
-       slices restart at line 0 with equal counts before the next ``in_sof``
-       is taken.
+       fill line (a zero chunk) where their chunk is not whole. The slots
+       are then flushed and all slices restart at line 0 with equal counts
+       before the next ``in_sof`` is taken.
      - testbench runs ``reset_link``, ``stall_drop`` and ``limits``
    * - 12
      - A credit sent in the first cycles after core reset can be missed, and
