@@ -26,7 +26,8 @@ for macro in $FLOW_MACROS; do
   libraries+=("$lib_dir/$macro.lib")
 done
 
-# Scan outputs are added after synthesis, so they leave both sides.
+# Scan outputs are added after synthesis, so they leave both sides. The reference holds x where the
+# RTL reads past the end of an array, so the job takes x as any value that serves.
 gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out \
   $(for parameter in $parameters; do printf -- '-G %s ' "$parameter"; done) \
   --findings "$work/ref/findings.txt" -o "$work/ref/$top.v" "$@"
@@ -40,7 +41,7 @@ python3 flow/remove_ports.py scan_out < "$netlist" > "$work/net/$top.v"
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: dont_care"
   echo "coarse_cells: true"
   echo "clock: [ck_hr, ck_lp, lnk_clk, hclk, scan_clk]"
   echo "control_rule: off"
