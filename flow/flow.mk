@@ -24,9 +24,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(FLOW_TOP).v
 export FLOW_SDC
 
 # FLOORPLAN
-# Outline from the first synthesis count at 53% and 1.4:1 (runs/ and the specification).
-CORE_WIDTH := 290.2
-CORE_HEIGHT := 207.3
+# Outline from the first complete synthesis count at 53% and 1.4:1 (runs/03_outline.rst). The
+# height is a multiple of 2.16 um (rows and M4 pitch), so that the north macros sit flush.
+CORE_WIDTH := 308.45
+CORE_HEIGHT := 220.32
 FIFO_STRIP := 21
 CBUF_GAP := 12
 CBUF_CHANNEL := 12
