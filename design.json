@@ -23,6 +23,7 @@
     "rtl/dsc_linestore.sv",
     "rtl/dsc_outrouter.sv",
     "rtl/dsc_sched_ctx.sv",
+    "rtl/dsc_sched_fill.sv",
     "rtl/dsc_sched.sv",
     "rtl/cerknica_dsc.sv"
   ],

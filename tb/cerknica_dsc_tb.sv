@@ -21,6 +21,8 @@ module cerknica_dsc_tb;
   localparam int SLOTS = 16;
   localparam int LINE_STORE_WORDS = 1280;
   localparam int RATE_CHANGE_LP_CYCLES = 12;
+  localparam int HR_MPIX_PER_S = 2000;
+  localparam int LR_MPIX_PER_S = 1000;
   localparam int SOURCE_HR = 1;
   localparam int SOURCE_LP = 2;
   localparam int SOURCE_SCAN = 3;
@@ -565,6 +567,8 @@ module cerknica_dsc_tb;
       u_link.chunk_beats[t] = (width[t] * bpp[t] + 127) / 128;
     end
     u_link.running = 1'b0;
+    u_link.passes = 1;
+    u_down.passes = 1;
     u_link.interleave_beats = params[38][0];
     u_link.load({directory, "beats.hex"}, int'(params[32]));
     u_down.load({directory, "expect.hex"}, {directory, "index.hex"}, int'(params[33]));
@@ -788,6 +792,9 @@ module cerknica_dsc_tb;
       mpix = int'(1000.0 * real'(u_down.mark_high - u_down.mark_low) /
                   (u_down.mark_high_time - u_down.mark_low_time) * scale);
       $display("FIGURE %s %0d", low_rate ? "lr_mpix_per_s" : "hr_mpix_per_s", mpix);
+      if (mpix < (low_rate ? LR_MPIX_PER_S : HR_MPIX_PER_S))
+        fail($sformatf("%0d Mpix/s, the specification asks for %0d", mpix,
+                       low_rate ? LR_MPIX_PER_S : HR_MPIX_PER_S));
     end
     else
       fail("no steady state to measure");
@@ -981,7 +988,10 @@ module cerknica_dsc_tb;
     end
     reset_all();
     configure_case();
+    u_link.passes = 2;
+    u_down.passes = 2;
     u_down.ready_percent = 60;
+    u_down.ready_burst = 40;
     u_down.drain_percent = 30;
     u_link.gap_percent = 20;
     start_traffic();
@@ -1168,8 +1178,10 @@ module cerknica_dsc_tb;
       u_down.check_overrun[t] = case_streams[t];
     end
 
-    // stream 0 gets no credit until the full slot drops it
+    // Neither stream gets a credit until the full slot of stream 0 drops it, so whole chunks of stream 2
+    // wait in its slots while stream 0 is flushed.
     u_down.hold_credits[stall] = 1'b1;
+    u_down.hold_credits[keep] = 1'b1;
     reset_all();
     u_ahb.write(DROP_TIMEOUT, TIMEOUT_CYCLES);
     configure_case();
@@ -1186,6 +1198,7 @@ module cerknica_dsc_tb;
       fail("stream 2 dropped");
     restart_streams(4'(1 << stall));
     u_down.hold_credits[stall] = 1'b0;
+    u_down.hold_credits[keep] = 1'b0;
     u_ahb.write(IRQ_STATUS, 32'h1 << stall);
     wait_complete("drop with line 0 waiting");
 
@@ -1213,7 +1226,8 @@ module cerknica_dsc_tb;
     check_drops(4'b0, 4'(~(1 << stall) & ~(1 << keep)));
   endtask
 
-  // Two lines of room, so that a second picture that ran ahead of its credits shows as an overrun.
+  // Each case is sent twice, so that every lane wraps a slice from the last line of a picture to line 0.
+  // Two lines of room, so that a picture that ran ahead of its credits shows as an overrun.
   task automatic test_modes();
     string cases [3] = '{"modes", "small12", "small8"};
     reset_all();
@@ -1223,6 +1237,8 @@ module cerknica_dsc_tb;
         u_down.space[t] = 2;
         u_down.check_overrun[t] = case_streams[t];
       end
+      u_link.passes = 2;
+      u_down.passes = 2;
       configure_case();
       start_traffic();
       wait_complete(cases[i]);
@@ -1235,6 +1251,7 @@ module cerknica_dsc_tb;
   task automatic test_errors();
     logic [31:0] data;
     int rises;
+    int polls;
     logic [11:0] unmapped [7] = '{12'h01C, 12'h0FC, 12'h180, 12'h400, 12'h800, 12'hFFC, 12'h020};
 
     // scan clock path with only scan_clk running
@@ -1349,6 +1366,29 @@ module cerknica_dsc_tb;
     wait_complete(test);
     check_lines_decoded();
     check_drops(4'b0);
+
+    // power-up reset while the core runs on ck_lp: the switch is reset and starts again on ck_hr
+    change_rate(1'b1, 1'b0);
+    #(drive_delay);
+    core_rst_n = 1'b0;
+    lnk_rst_n = 1'b0;
+    hresetn = 1'b0;
+    u_down.reset_event(1'b1, case_streams);
+    #(40.0 * scale);
+    @(posedge hclk);
+    hresetn <= #(drive_delay) 1'b1;
+    @(posedge lnk_clk);
+    lnk_rst_n <= #(drive_delay) 1'b1;
+    #(3.3 * scale);
+    core_rst_n = 1'b1;
+    polls = 0;
+    do begin
+      read_register(STATUS, data);
+      polls++;
+    end while (data[8] && polls < 50);
+    if (data[1:0] != 2'b00 || data[8])
+      fail($sformatf("STATUS 0x%0h after a power-up reset in lr", data));
+    check_period(1.25 * scale, "after a power-up reset in lr");
   endtask
 
   // MAIN

@@ -28,12 +28,16 @@ module tb_downstream #(
   int lines_sent [4];
   int height [4];
   bit traffic [4];                        // stream has beats in the case
+  int passes = 1;                         // the link sends the case this many times
 
   // SETTINGS
   int space [4];                          // lines of buffer per stream
   bit hold_credits [4];
   bit check_overrun [4];
   int ready_percent = 100;
+  int ready_burst;                        // longest run of one out_ready value, 0 for a new draw each cycle
+  int burst_left [3];
+  bit burst_ready [3];
   int drain_percent = 100;
   bit credit_noise;
   logic [31:0] random_state = 32'h2545_F491;
@@ -156,7 +160,7 @@ module tb_downstream #(
 
   function automatic bit complete();
     for (int p = 0; p < pair_count; p++)
-      if (pair_used(p) && (resync[p] || next_line[p] < lines_sent[p / 8]))
+      if (pair_used(p) && (resync[p] || next_line[p] < passes * lines_sent[p / 8]))
         return 1'b0;
     for (int lane = 0; lane < lane_count; lane++)
       if (lane_busy[lane])
@@ -224,7 +228,7 @@ module tb_downstream #(
       end
       if (lane_unchecked[lane])
         unchecked_lines++;
-      if (next_line[pair] >= lines_sent[stream]) begin
+      if (next_line[pair] >= passes * lines_sent[stream]) begin
         fail($sformatf("stream %0d slice %0d: slice-line %0d is more than the case sends", stream, pair % 8,
                        next_line[pair]));
         return;
@@ -241,7 +245,8 @@ module tb_downstream #(
     end
 
     // compare
-    at = int'(index_mem[2 * lane_pair[lane]]) + lane_line[lane] * width[lane_pair[lane] / 8] + lane_x[lane];
+    at = int'(index_mem[2 * lane_pair[lane]]) + lane_line[lane] % lines_sent[lane_pair[lane] / 8] *
+         width[lane_pair[lane] / 8] + lane_x[lane];
     expected = expect_mem[at];
     if (lane_unchecked[lane] ? tag !== expected[43:36] : {tag, pixel} !== expected) begin
       mismatches++;
@@ -297,7 +302,16 @@ module tb_downstream #(
           take(lane);
       end
     for (int lane = 0; lane < lane_count; lane++)
-      out_ready[lane] <= #(drive_delay) ready_percent >= 100 || random_below(100) < ready_percent;
+      if (ready_burst > 0) begin
+        if (burst_left[lane] == 0) begin
+          burst_ready[lane] = random_below(100) < ready_percent;
+          burst_left[lane] = 1 + random_below(ready_burst);
+        end
+        burst_left[lane]--;
+        out_ready[lane] <= #(drive_delay) burst_ready[lane];
+      end
+      else
+        out_ready[lane] <= #(drive_delay) ready_percent >= 100 || random_below(100) < ready_percent;
   end
 
   // LINE CREDITS

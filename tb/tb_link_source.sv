@@ -31,6 +31,8 @@ module tb_link_source #(
   int gap_percent;
   bit paused;
   bit running;
+  int passes = 1;                       // the whole case is sent this many times
+  int pass;
   logic [31:0] random_state = 32'h1234_5678;
 
   // STATE
@@ -81,6 +83,7 @@ module tb_link_source #(
     end
     $readmemh(path, beat_mem);
     beats = count;
+    pass = 0;
     for (int t = 0; t < stream_count; t++) begin
       stream_beats[t] = 0;
       pictures[t] = 0;
@@ -106,7 +109,7 @@ module tb_link_source #(
   endfunction
 
   function automatic bit done();
-    bit finished = !offer_valid && junk_left == 0;
+    bit finished = !offer_valid && junk_left == 0 && pass + 1 >= passes;
     for (int t = 0; t < stream_count; t++)
       if (position[t] < stream_beats[t])
         finished = 1'b0;
@@ -148,6 +151,16 @@ module tb_link_source #(
   // BEAT CHOICE
   task automatic choose();
     int stream = -1;
+    bit spent = 1'b1;
+    for (int t = 0; t < stream_count; t++)
+      if (position[t] < stream_beats[t])
+        spent = 1'b0;
+    if (spent && pass + 1 < passes) begin
+      pass++;
+      for (int t = 0; t < stream_count; t++)
+        position[t] = 0;
+      chunk_count = 0;
+    end
     if (junk_left > 0) begin
       offer_valid = 1'b1;
       offer_junk = 1'b1;
