@@ -96,11 +96,15 @@ module dsc_regs
   // The address phase and response flops have no reset. They follow the bus
   // every cycle, so a transfer that starts right after hresetn rises is taken
   // and held with wait states until the registers have left their reset.
+  // Those wait states last two cycles at most, which covers the two edges of
+  // the reset synchronizer. An unbounded hold could keep a data phase from
+  // the power-up state alive through the reset and complete it as a write.
   logic       phase_valid;
   logic       phase_write;
   logic       phase_error;
   logic [9:0] phase_word;
   logic       error_first;
+  logic       reset_access;   // address phase taken in reset, last cycle
   logic       access;
   logic       access_bad;
   logic [9:0] access_word;
@@ -121,6 +125,10 @@ module dsc_regs
   end
 
   always_ff @(posedge hclk) begin
+    reset_access <= rst & access;
+  end
+
+  always_ff @(posedge hclk) begin
     if (access && access_bad) begin
       hreadyout   <= 1'b0;
       hresp       <= 1'b1;
@@ -129,7 +137,7 @@ module dsc_regs
       hreadyout   <= 1'b1;
       hresp       <= 1'b1;
       error_first <= 1'b0;
-    end else if (rst && (access || (phase_valid && !hreadyout))) begin
+    end else if (rst && (access || reset_access)) begin
       hreadyout   <= 1'b0;
       hresp       <= 1'b0;
       error_first <= 1'b0;
@@ -160,6 +168,20 @@ module dsc_regs
   assign write_stream_reg = write_now && phase_word[9:5] == 5'd2;
   assign write_enable     = write_stream_reg && write_field == 3'd0;
 
+  // CORE STATUS
+  // The status synchronizers carry the power-up state of core flops until
+  // the core clock has run through its reset, and after power-up that can
+  // come later than the end of the bus reset. Their outputs are therefore
+  // used only while core_in_reset is low. It crosses through two flops on
+  // hclk like them, so once it shows the core out of reset they are defined.
+  logic                   core_ready;
+  logic [NUM_STREAMS-1:0] active_seen;
+  logic [NUM_STREAMS-1:0] drop_seen;
+
+  assign core_ready  = ~core_in_reset;
+  assign active_seen = active_sync & {NUM_STREAMS{core_ready}};
+  assign drop_seen   = drop_flag_sync & {NUM_STREAMS{core_ready}};
+
   // BUSY STREAMS
   // A stream counts as busy while enabled, while the core reports it active,
   // and for seven cycles after a write changes its enable, which covers the
@@ -168,7 +190,7 @@ module dsc_regs
   logic [NUM_STREAMS-1:0]      busy;
 
   for (genvar t = 0; t < NUM_STREAMS; t++) begin : g_busy
-    assign busy[t] = enable[t] | active_sync[t] | (settle[t] != 3'd0);
+    assign busy[t] = enable[t] | active_seen[t] | (settle[t] != 3'd0);
   end
 
   assign write_timeout = write_now && phase_word == 10'd5 && busy == '0;
@@ -236,7 +258,7 @@ module dsc_regs
   logic [8:0] irq_set;
 
   always_comb begin
-    irq_set = {rate_done, 4'd0, drop_flag_sync & ~drop_ack};
+    irq_set = {rate_done, 4'd0, drop_seen & ~drop_ack};
     if (refused) irq_set[4 + write_stream] = 1'b1;
   end
 
@@ -266,7 +288,7 @@ module dsc_regs
   // DROP HANDSHAKE
   always_ff @(posedge hclk) begin
     if (rst) drop_ack <= '0;
-    else drop_ack <= drop_flag_sync;
+    else drop_ack <= drop_seen;
   end
 
   // STREAM REGISTERS
@@ -358,7 +380,7 @@ module dsc_regs
     if (rst) begin
       count_request <= 1'b0;
       lines         <= '0;
-    end else if (count_ack_sync == count_request) begin
+    end else if (core_ready && count_ack_sync == count_request) begin
       count_request <= ~count_request;
       lines         <= count_hold;
     end

@@ -38,6 +38,11 @@ TESTS_ingress := traffic ratio link_reset core_reset both_resets stall disable p
 TB_regs := dsc_regs_tb
 SOURCES_regs := $(COMMON) $(ROOT)/rtl/dsc_regs_core.sv $(ROOT)/rtl/dsc_regs.sv
 
+# The register bench starts every flop at all ones, as a gate simulation may,
+# because a zero start hides status that is unknown until the core clock runs.
+GFLAGS_regs := --x-initial unique
+RUNFLAGS_regs := +verilator+rand+reset+1
+
 TB_linestore := dsc_linestore_tb
 SOURCES_linestore := $(COMMON) $(SRAM) $(ROOT)/rtl/dsc_linestore.sv
 TB_linestore4 := dsc_linestore_tb
@@ -72,7 +77,7 @@ $(BENCHES): %: $(OUT)/%/sim
 	@for t in $(or $(TESTS_$*),default); do \
 	  for s in $(or $(SEEDS_$*),$(SEEDS)); do \
 	    log=$(OUT)/$*/$$t-$$s.log; \
-	    $(OUT)/$*/sim +test=$$t +seed=$$s $(ARGS) > $$log 2>&1; \
+	    $(OUT)/$*/sim +test=$$t +seed=$$s $(RUNFLAGS_$*) $(ARGS) > $$log 2>&1; \
 	    last=$$(grep -E "^(PASS|FAIL)" $$log | tail -n 1); \
 	    printf '%-12s %-12s seed %-3s %s\n' $* $$t $$s "$$last"; \
 	    case "$$last" in PASS*) ;; *) exit 1 ;; esac; \

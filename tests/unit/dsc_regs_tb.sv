@@ -27,7 +27,7 @@ module dsc_regs_tb;
   logic rate_in_use = 1'b0;
   logic rate_changing = 1'b0;
   logic rate_done = 1'b0;
-  logic core_in_reset = 1'b1;
+  logic core_in_reset;
 
   logic [NUM_STREAMS-1:0]       stream_enable;
   logic [NUM_STREAMS-1:0][11:0] slice_width;
@@ -54,6 +54,12 @@ module dsc_regs_tb;
   assign rst = ~bus_rst_n;
   assign hready = hreadyout;
 
+  dsc_sync u_core_in_reset (
+    .clk (hclk),
+    .d   (core_rst),
+    .q   (core_in_reset)
+  );
+
   dsc_regs #(.NUM_LANES(LANES)) dut (.*);
 
   initial begin
@@ -61,9 +67,17 @@ module dsc_regs_tb;
     forever #2.5 hclk = ~hclk;
   end
 
+  // The core clock is stopped at power-up until the switch restarts it, and
+  // the core reset is held meanwhile, so core-side flops are still unknown
+  // when the bus leaves its reset.
+  bit core_clock_on = 1'b0;
+
   initial begin
     #0.1;
-    forever #0.625 core_clk = ~core_clk;
+    forever begin
+      #0.625;
+      if (core_clock_on || core_clk) core_clk = ~core_clk;
+    end
   end
 
   int seed;
@@ -238,6 +252,19 @@ module dsc_regs_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
+    // POWER-UP STATE OF THE FRONT END
+    // A data phase left in the unreset front-end flops, with hreadyout low,
+    // must not survive the reset as a write.
+    @(posedge hclk);
+    #0.1;
+    dut.phase_valid = 1'b1;
+    dut.phase_write = 1'b1;
+    dut.phase_error = 1'b0;
+    dut.phase_word = DROP_TIMEOUT[11:2];
+    dut.hreadyout = 1'b0;
+    dut.hresp = 1'b0;
+    dut.error_first = 1'b0;
+
     // FIRST ACCESS AFTER RESET
     #20;
     @(posedge hclk);
@@ -280,6 +307,7 @@ module dsc_regs_tb;
     expect_read(CTRL, 0, "CTRL after refused writes");
 
     // ACCESSES DURING CORE RESET
+    // The core clock is still stopped, so no stream may read as busy.
     write(CTRL, 1);
     if (rate_request !== 1'b1) fail("rate_request not set");
     expect_read(CTRL, 1, "CTRL written in core reset");
@@ -287,17 +315,21 @@ module dsc_regs_tb;
     write(IRQ_ENABLE, 32'h1FF);
     program_stream(0, 480, 8, 12, 10, 0, 0);
     expect_enabled(0, "stream 0 during core reset");
+    expect_read(IRQ_STATUS, 0, "IRQ_STATUS before the core clock starts");
+    if (irq !== 1'b0) fail("irq not low before the core clock starts");
+    core_clock_on = 1'b1;
     repeat (4) @(posedge core_clk);
     if (stream_enable[0]) fail("stream enabled in core reset");
     @(negedge core_clk);
     core_rst = 1'b0;
-    core_in_reset = 1'b0;
     repeat (6) @(posedge core_clk);
     #0.1;
     if (!stream_enable[0]) fail("stream 0 not enabled after core reset");
     if (slice_width[0] != 480 || slices[0] != 8 || bpp[0] != 12 || height[0] != 10) fail("core copy of stream 0 wrong");
     if (chunk_beats[0] != 45 || chunk_words[0] != 23) fail($sformatf("chunk of %0d beats, %0d words", chunk_beats[0], chunk_words[0]));
     expect_read(STATUS, 32'h010, "STATUS with stream 0 enabled");
+    expect_read(IRQ_STATUS, 0, "IRQ_STATUS after the core left reset");
+    expect_read(sreg(0, 7), 0, "S_LINES after the core left reset");
 
     // PARAMETERS OF AN ENABLED STREAM
     write(sreg(0, 1), 300);
@@ -439,12 +471,10 @@ module dsc_regs_tb;
     // CORE RESET ALONE
     @(negedge core_clk);
     core_rst = 1'b1;
-    core_in_reset = 1'b1;
     repeat (8) @(posedge core_clk);
     expect_read(STATUS, 32'h101, "STATUS in core reset");
     @(negedge core_clk);
     core_rst = 1'b0;
-    core_in_reset = 1'b0;
     repeat (16) @(posedge hclk);
     expect_read(sreg(1, 7), 0, "S_LINES after core reset");
 
