@@ -424,7 +424,87 @@ def test_case_files_decode_to_expect(case):
         assert starts == list(range(0, params.beats * params.slices * params.lines, per_picture))
     if values[38] == 1 and len(beats) > 1:
         streams_in_order = [(word >> 128) & 3 for word in beats]
-        assert all(a != b for a, b in zip(streams_in_order, streams_in_order[1:]))
+        remaining = {t: streams_in_order.count(t) for t in set(streams_in_order)}
+        round_robin = []
+        while any(remaining.values()):
+            for t in sorted(remaining):
+                if remaining[t]:
+                    round_robin.append(t)
+                    remaining[t] -= 1
+        assert streams_in_order == round_robin
+
+
+def case_named(name):
+    return next(case for case in gen_cases.CASES if case.name == name)
+
+
+def test_enable_causes():
+    taken = [model.StreamParams(1, 480, 8, 12, 10, 0, 0, 0)]
+    wide = model.StreamParams(1, 642, 2, 12, 4, 8, 640, 0)
+    assert gen_cases.refusal_cause(wide, taken) == 0
+    assert gen_cases.refusal_cause(model.StreamParams(1, 640, 2, 12, 4, 8, 640, 0), taken) == 1
+    assert gen_cases.refusal_cause(model.StreamParams(1, 642, 2, 12, 0, 8, 640, 0), taken) == 1
+    assert gen_cases.refusal_cause(model.StreamParams(1, 642, 9, 12, 4, 8, 640, 0), taken) == 2
+    assert gen_cases.refusal_cause(model.StreamParams(1, 684, 2, 12, 4, 8, 640, 0), taken) == 3
+    assert gen_cases.refusal_cause(model.StreamParams(1, 642, 2, 12, 4, 7, 640, 0), taken) == 4
+    assert gen_cases.refusal_cause(model.StreamParams(1, 642, 2, 12, 4, 15, 640, 0), taken) == 4
+    assert gen_cases.refusal_cause(model.StreamParams(1, 642, 2, 12, 4, 8, 639, 0), taken) == 5
+    assert gen_cases.refusal_cause(model.StreamParams(1, 642, 2, 12, 4, 8, 1100, 0), taken) == 5
+
+
+def test_every_case_stream_meets_the_enable_checks():
+    for case in gen_cases.CASES:
+        taken = []
+        for t, params in enumerate(case.streams):
+            if not params.enable:
+                continue
+            cause = gen_cases.refusal_cause(params, taken)
+            assert (cause == 0) == bool(case.accepted[t]), (case.name, t, cause)
+            if cause == 0:
+                taken.append(params)
+
+
+def test_linestore_case_limit():
+    streams, values = model.read_case_params(os.path.join(CASES, "linestore"))
+    words = [p.slices * model.line_store_words(p.slice_width) for p in streams[:2]]
+    assert [p.slice_width % 3 for p in streams[:2]] == [0, 0]
+    assert words == [856, 428] and sum(words) == 1284
+    assert values[34:38] == [1, 0, 0, 0]
+    assert gen_cases.refusal_cause(streams[0], []) == 0
+    assert gen_cases.refusal_cause(streams[1], [streams[0]]) == 5
+    assert streams[0].words <= model.SLOT_WORDS
+
+
+def test_pictures_case_has_two_pictures_per_stream():
+    directory = os.path.join(CASES, "pictures")
+    streams, values = model.read_case_params(directory)
+    beats = model.read_hex(os.path.join(directory, "beats.hex"))
+    assert values[38] == 1
+    for t in (0, 1):
+        params = streams[t]
+        assert params.lines == 2 * params.height
+        sof = [word for word in beats if (word >> 128) & 3 == t and (word >> 130) & 1]
+        assert len(sof) == 2
+    assert [streams[0].bpp, streams[1].bpp] == [12, 8]
+
+
+def test_pictures_case_second_picture_starts_from_reset():
+    params, chunks = model.read_case_chunks(os.path.join(CASES, "pictures"), 1)
+    whole = model.decode_stream(params, chunks)
+    second = model.StreamParams(*params.values())
+    second.lines = params.height
+    alone = model.decode_stream(second, chunks[params.height:])
+    assert [lines[params.height:] for lines in whole] == alone
+
+
+def test_oneslice_case():
+    streams, values = model.read_case_params(os.path.join(CASES, "oneslice"))
+    used = [t for t in range(4) if streams[t].enable]
+    assert used == [1]
+    assert streams[1].slices == 1 and streams[1].lines > 1
+    index = model.read_hex(os.path.join(CASES, "oneslice", "index.hex"))
+    assert index[2 * 8 + 1] == streams[1].slice_width * streams[1].lines
+    assert index[2 * 9 + 1] == 0
 
 
 def test_trace_runs(capsys):
