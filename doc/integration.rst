@@ -2,11 +2,9 @@ Cerknica-DSC integration notes
 ==============================
 
 ``cerknica_dsc`` is hardened flat in ASAP7 and placed in the hub as one
-macro of 294.5 x 211.7 um, with its signal pins on M4 and M5 and its supply
+macro of 312.8 x 224.6 um, with its signal pins on M4 and M5 and its supply
 pins on M7. Ingress pins are on the west edge, output pins and ``ck_out`` on
-the east, AHB-Lite on the north, and clocks, resets and scan on the south.
-The outline is set again from the count of the complete RTL, so the size
-will grow. The ports, registers and their
+the east, AHB-Lite on the north, and clocks, resets and scan on the south. The ports, registers and their
 timing are given in the interface specification. These notes give the rules
 that the chip around the block must keep.
 
@@ -116,17 +114,19 @@ A third of the M7 tracks belongs to the upstream PHY buses that cross the
 block at the top level. M7 runs vertically at a 64 nm pitch, and the block
 leaves vertical bands of 64 tracks (4.096 um) every 192 tracks (12.288 um)
 free of signal wires and supply straps. The first band starts 4.096 um from
-the die origin, and there are 24 bands, 1,536 tracks in all. The 128 tracks
+the die origin, and there are 25 bands and a last one of 23 tracks that the
+east edge cuts, 1,623 tracks in all. The 128 tracks
 (8.192 um) between two bands carry the block's M7 wiring and its supply
 pins. The bands are fixed to the block's origin, so the block must be
-placed where they line up with the PHY bus tracks. The M7 check finds no
-block shape in a band, on the placed design and on a routed trial.
+placed where they line up with the PHY bus tracks. The M7 check found no
+block shape in a band on the placed design of the earlier outline and on a
+routed trial.
 
 Supply pins and IR drop
 -----------------------
 
 VDD and VSS are M7 straps between the reserved bands, one pair in each of
-the 23 gaps, 0.544 um wide, with VSS centred 10.24 um and VDD 14.336 um from
+the 25 gaps, 0.544 um wide, with VSS centred 10.24 um and VDD 14.336 um from
 the die origin and then every 12.288 um. The chip grid connects to them from
 M8. Static IR drop inside the block is at most 2.5% on each rail, fed over
 these pins, with 3.0 mW for each of the seven 256x256 macros and 1.5 mW for
@@ -149,7 +149,7 @@ port           use
 =============  =============================================================
 
 Six chains of about 3,515 flops are in the core domain, one of 1,074 in the
-link domain and one of 536 in the fabric domain, so a load takes 3,521
+link domain and one of 537 in the fabric domain, so a load takes 3,522
 ``scan_clk`` cycles. No chain crosses a domain, so the chains need no lockup
 latches. The reset synchronizers and the clock switch's own flops are not
 on the chains. Every chain flop inverts, so a bit at ``scan_in`` before

@@ -760,35 +760,34 @@ chunks, and that combination was not run. Each counterexample is a protocol scen
 Floorplan
 ---------
 
-The plan derived the outline from its cell estimate. The trial synthesis
-of the integrated RTL then counted 71,320 cells with three lanes and 93,722
-with four, so ``NUM_LANES`` stays at 3, and its count sets the outline:
+The plan derived the outline from its cell estimate. Synthesis of the
+complete RTL then counted 89,272 cells with three lanes and 113,244 with
+four, so ``NUM_LANES`` stays at 3, and the three-lane count sets the
+outline:
 
 ==============================  ======================  ===================
-item                            plan                    trial synthesis
+item                            plan                    complete RTL
 ==============================  ======================  ===================
-standard cells                  53,000                  71,320
-flops                           14,000                  17,832
-standard-cell area after the    14,000 x 0.35 +         12,013 um2
+cells                           53,000                  89,272
+flops                           14,000                  22,739
+standard-cell area after the    14,000 x 0.35 +         15,266 um2
 scan swap                       39,000 x 0.125 =
                                 9,800 um2
-256x256 macros                  7 x 33.25 x 84.0 um     19,551 um2
-                                = 19,551 um2
-256x128 macro                   16.72 x 84.0 um         not yet in the
-                                = 1,404 um2             netlist
-core at 53%                     58,000 um2              59,555 um2
-core at 1.4:1                   285 x 204 um            288.8 x 206.3 um
+macros                          7 x 33.25 x 84.0 +      20,955 um2
+                                16.72 x 84.0 =
+                                20,955 um2
+core at 53%                     58,000 um2              68,343 um2
+core at 1.4:1                   285 x 204 um            309.3 x 220.9 um
 ==============================  ======================  ===================
 
-The flow uses a core of 290.2 x 207.4 um.
-
-Utilization counts the macros as placed area. The core sits 2.16 um inside
-the die (a multiple of the 0.27 um rows and the 0.048 um M4 pitch), so the
-die is 294.5 x 211.7 um. The trial ran before the scheduler and the context
-store had landed. The complete RTL counts 88,899 cells (22,697 scan flops,
-15,274 um2 after the scan swap), which with all eight macros (20,955 um2)
-needs a core of 68,357 um2 at 53%, 309.4 x 221.0 um at 1.4:1. The present
-outline places it at 61.5%, so the outline is set again from this count.
+The count is 1.8 times the plan's, because a lane takes about 20,000 cells
+and the scheduler about 18,000 more than estimated. Utilization counts the
+macros as placed area. The core height is set to 220.32 um (816 rows), a
+multiple of 2.16 um, the common step of the 0.27 um rows and the 0.048 um
+M4 pitch, so that the north macros sit flush and keep their M4 pins on
+track. The width is 1.4 times that, 308.45 um on the 0.054 um site grid.
+The core sits 2.16 um inside the die, so the die is 312.8 x 224.6 um. The
+placed design reaches 54.5% utilization.
 
 =================  =====================================================  ======
 macros             place                                                  orient
@@ -796,7 +795,7 @@ macros             place                                                  orient
 compressed buffer  a column 21 um east of the west core edge, from the    MY
                    north edge down, 12 um between the two macros
 line store         a row on the south edge from x = 66.25 um, each macro  MY
-                   followed by an 11.25 um channel to its east
+                   followed by a 15.1 um channel to its east
 context store      on the north edge, its east side 20 um west of the     MY
                    centre line
 =================  =====================================================  ======
@@ -823,8 +822,8 @@ ingress on the west edge, output on the east, AHB-Lite on the north, and
 clocks and test on the south edge between the line-store macros.
 
 A line-store macro connects 467 of its 523 pins (228 read bits, 228 write
-bits, address, enables and clock) on one 84 um edge. An 11.25 um channel
-holds 312 M3 and 234 M5 tracks, and the macros block only M1 to M4, so the
+bits, address, enables and clock) on one 84 um edge. A 15.1 um channel
+holds 419 M3 and 314 M5 tracks, and the macros block only M1 to M4, so the
 buses can also leave over the macro on M5 to M7.
 
 Signal routing uses M2 to M7. A third of the M7 tracks is reserved for the
@@ -838,14 +837,15 @@ M7 pitch (vertical)        technology LEF              64 nm
 reserved band              64 tracks                   4.096 um
 period                     192 tracks                  12.288 um
 free between bands         128 tracks                  8.192 um
-tracks across the die      294.5 / 0.064               4,602
-bands                      from 4.096 um, every        24
-                           12.288 um
-reserved tracks            24 x 64                     1,536 (33.4%)
+tracks across the die      312.8 / 0.064               4,887
+bands                      from 4.096 um, every        25, and a
+                           12.288 um                   part band
+reserved tracks            25 x 64 + 23                1,623 (33.2%)
 =========================  ==========================  =============
 
 The bands are M7 routing blockages that neither signal wires nor supply
-straps may use.
+straps may use. The last band is cut by the east edge of the die and is 23
+tracks wide.
 
 Power grid
 ----------
@@ -859,7 +859,7 @@ M5       0.12 um straps at a 5.4 um pitch over the core and macros
 M6       0.288 um straps at a 5.4 um pitch over the core and macros
 M7       one VSS and one VDD strap, 0.544 um wide, in each gap between
          two bands, centred 10.24 um and 14.336 um from the die origin
-         and then every 12.288 um (23 pairs), 2.048 um from the nearest
+         and then every 12.288 um (25 pairs), 2.048 um from the nearest
          band; these are the pins
 =======  ==========================================================
 
@@ -895,8 +895,8 @@ estimates until the complete RTL is routed.
 
 There are eight scan chains: six in the core domain, one in the link domain
 and one in the fabric domain, so no chain crosses a domain and no lockup latch
-is needed. The stitch of the complete RTL gives core chains of 3,511 to
-3,521 flops, a link chain of 1,074 and a fabric chain of 536, so a load takes
-3,521 ``scan_clk`` cycles (35.2 us). A synchronizer's second stage always
+is needed. The stitch of the complete RTL gives core chains of 3,513 to
+3,522 flops, a link chain of 1,074 and a fabric chain of 537, so a load takes
+3,522 ``scan_clk`` cycles (35.2 us). A synchronizer's second stage always
 follows its first on a chain. ``scan_out`` is tied low in the RTL, and the
 chains are inserted after synthesis. SLVT cells are at most 28% of all cells.
