@@ -176,29 +176,31 @@ Register access
 ~~~~~~~~~~~~~~~
 
 A word access (``hsize`` 2) to a listed address completes with OKAY and
-without wait states, except just after ``hresetn``. Writes to RO registers are
-ignored, and reads of unused bits return 0. A byte or halfword access, an
-unaligned address or an address outside ``0x000`` to ``0x018`` and ``0x100``
-to ``0x17C`` completes with the two-cycle ERROR response and changes nothing.
-The registers leave reset on the second ``hclk`` edge after ``hresetn`` rises.
-A transfer whose data phase falls before that gets wait states (``hreadyout``
-low, OKAY) until the registers are out of reset and then completes, so a
-transfer in the first cycle after ``hresetn`` is taken like any other and a
-write in it takes effect.
+without wait states, except just after ``hresetn``. Writes to RO registers
+are ignored, and reads of unused bits return 0. A byte or halfword access,
+an unaligned address or an address outside ``0x000`` to ``0x018`` and
+``0x100`` to ``0x17C`` completes with the two-cycle ERROR response and
+changes nothing. The registers leave reset on the second ``hclk`` edge after
+``hresetn`` rises. A transfer whose data phase falls before that gets at
+most two wait states (``hreadyout`` low, OKAY) until the registers are out
+of reset and then completes, so a transfer in the first cycle after
+``hresetn`` is taken like any other and a write in it takes effect.
 
-A stream is busy while it is enabled, while the core still holds state of it
-(a lane owns one of its slices, a context write-back is pending, or ingress
-holds state of it), and for seven ``hclk`` cycles after its enable changes,
-which covers the round trip through the synchronizers. ``hresetn`` clears
-the seven-cycle count but not the core's activity, and the slots and
+A stream is busy, and its bit in ``STATUS[7:4]`` is high, while it is
+enabled, while the core still holds state of it (a lane owns one of its
+slices, a context write-back is pending, or ingress holds state of it), and
+for seven ``hclk`` cycles after its enable changes, which covers the round
+trip through the synchronizers. The core's activity and its drop reports
+are used only while ``STATUS[8]`` shows the core out of reset. ``hresetn``
+clears the seven-cycle count but not the core's activity, and the slots and
 line-store words of every accepted enable stay reserved while the stream is
 busy, also across ``hresetn``.
-``STATUS[7:4]`` shows it. While a stream is busy, writes to its ``S_WIDTH``
-to ``S_LSBASE`` are ignored, and while any stream is busy, writes to
-``DROP_TIMEOUT`` are ignored. ``CTRL.RATE`` may be written at any time.
-``S_LINES`` is a snapshot of a core counter and lags it by about four
-``hclk`` and three core cycles. ``ENABLE`` written during core reset
-reaches the core after it.
+
+While a stream is busy, writes to its ``S_WIDTH`` to ``S_LSBASE`` are
+ignored, and while any stream is busy, writes to ``DROP_TIMEOUT`` are
+ignored. ``CTRL.RATE`` may be written at any time. ``S_LINES`` is a snapshot
+of a core counter and lags it by about four ``hclk`` and three core cycles.
+``ENABLE`` written during core reset reaches the core after it.
 
 Writing 1 to ``ENABLE`` of a disabled stream checks its parameters. When a
 check fails the enable is refused, ``ENABLE`` stays 0, ``IRQ_STATUS[4 + t]``
