@@ -249,6 +249,7 @@ module cerknica_dsc
   dsc_sched #(.NUM_LANES(NUM_LANES)) u_sched (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .stream_enable    (stream_enable),
     .slice_width      (slice_width),
     .slices           (slices),
@@ -378,6 +379,7 @@ module cerknica_dsc
   dsc_outrouter #(.NUM_LANES(NUM_LANES)) u_outrouter (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .pix_valid        (pix_valid),
     .pix_ready        (pix_ready),
     .pix_data         (pix_data),

@@ -6,6 +6,7 @@ module dsc_outrouter
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
 
   // DECODER LANES
   input  logic [NUM_LANES-1:0]                 pix_valid,
@@ -51,11 +52,24 @@ module dsc_outrouter
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < NUM_LANES; l++) begin
-      if (push[l]) begin
-        entry[l][wr_ptr[l]] <= {pix_tag[l], pix_data[l]};
+  // Each entry sits behind its own clock gate, opened by the write to it.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic entry_clk;
+      logic [ENTRY_BITS-1:0] held;
+
+      dsc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push[l] && wr_ptr[l] == PTR_BITS'(e)),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        held <= {pix_tag[l], pix_data[l]};
       end
+
+      assign entry[l][e] = held;
     end
   end
 

@@ -7,6 +7,7 @@ module dsc_sched
 ) (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en,
 
   // STREAMS
   input  logic [NUM_STREAMS-1:0]             stream_enable,
@@ -419,6 +420,7 @@ module dsc_sched
   dsc_sched_ctx #(.NUM_LANES(NUM_LANES)) u_ctx (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .restore_start (dispatch),
     .restore_lane  (lane),
     .restore_slot  (cand_slot[pick]),

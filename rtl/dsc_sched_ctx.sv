@@ -7,6 +7,7 @@ module dsc_sched_ctx
 ) (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en,
 
   // RESTORE
   input  logic                               restore_start,   // lane is commanded this cycle
@@ -192,8 +193,21 @@ module dsc_sched_ctx
     end
     if (word_fetch) begin
       word_index <= fetch_index;
-      word_data  <= lane_data;
     end
+  end
+
+  // The two 128-bit data registers load behind clock gates.
+  logic word_clk;
+
+  dsc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_fetch),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= lane_data;
   end
 
   // PARAMETER WORDS
@@ -288,12 +302,23 @@ module dsc_sched_ctx
     if (read_take) begin
       port_addr <= {read_slot, read_word};
     end else if (word_take) begin
-      port_addr  <= {wb_slot, word_index};
-      port_wdata <= word_data;
+      port_addr <= {wb_slot, word_index};
     end else if (pw_take) begin
-      port_addr  <= {pw_slot, 4'd13 + {2'd0, pw_word}};
-      port_wdata <= pw_data;
+      port_addr <= {pw_slot, 4'd13 + {2'd0, pw_word}};
     end
+  end
+
+  logic wdata_clk;
+
+  dsc_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (word_take || pw_take),
+    .test_enable (scan_en),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    port_wdata <= word_take ? word_data : pw_data;
   end
 
   always_ff @(posedge clk) begin

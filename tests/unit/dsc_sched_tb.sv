@@ -9,6 +9,7 @@ module dsc_sched_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic scan_en = 1'b0;
 
   always #1 clk = ~clk;
 
