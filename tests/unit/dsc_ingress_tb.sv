@@ -309,9 +309,12 @@ module dsc_ingress_tb;
     end
   end
 
-  // Realignment: flush each slot of a dropped stream once no lane owns it
+  // Realignment: flush each slot of a dropped stream once no lane owns it.
+  // Pulses in core reset are ignored, as they hold the power-up state until
+  // the first edge.
   always @(posedge clk) begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
+      if (rst) continue;
       if (stream_drop[t]) begin
         drops[t]++;
         realigning[t] = 1'b1;
