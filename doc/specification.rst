@@ -8,7 +8,7 @@ stream. A lane changes context at each slice-line boundary, so the decoder is
 time-shared and keeps the state of every slice in SRAM between slice-lines.
 
 The block is hardened flat in ASAP7 as one level, ``cerknica_dsc``, with eight
-SRAM macros and, by the trial synthesis, about 71,000 cells. There is no
+SRAM macros and about 89,000 cells. There is no
 partition, so every budget of the requirements belongs to this level, the
 static IR-drop limit included.
 
@@ -47,9 +47,9 @@ and 3 share output lane 2 by whole slice-lines.
 Unit synthesis of one lane at 1,250 ps (RVT, SS) gives about 20,700 cells,
 5,100 of them flops, against the estimate of 12,000. The contexts, the word
 buffers and the previous-line words set the flop count, and ASAP7 flops
-have only an inverted output, which adds about 2,600 inverters. The trial
-synthesis of the whole block counted 71,320 cells with three lanes and
-93,722 with four, so ``NUM_LANES`` stays at 3.
+have only an inverted output, which adds about 2,600 inverters. Synthesis
+of the whole block counts 89,272 cells with three lanes and 113,244 with
+four, so ``NUM_LANES`` stays at 3 (see the floorplan).
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper
 (``dsc_sram_256x256``, ``dsc_sram_256x128``, ``dsc_clock_gate``,
