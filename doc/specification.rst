@@ -47,9 +47,9 @@ and 3 share output lane 2 by whole slice-lines.
 Unit synthesis of one lane at 1,250 ps (RVT, SS) gives about 20,700 cells,
 5,100 of them flops, against the estimate of 12,000. The contexts, the word
 buffers and the previous-line words set the flop count, and ASAP7 flops
-have only an inverted output, which adds about 2,600 inverters. Synthesis
-of the whole block counts 89,272 cells with three lanes and 113,244 with
-four, so ``NUM_LANES`` stays at 3 (see the floorplan).
+have only an inverted output, which adds about 2,600 inverters. The count
+of the whole block keeps ``NUM_LANES`` at 3, as the floorplan section
+shows.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper
 (``dsc_sram_256x256``, ``dsc_sram_256x128``, ``dsc_clock_gate``,
