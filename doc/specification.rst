@@ -642,9 +642,10 @@ edges after ``core_rst_n`` rises.
   synchronized into the link domain. ``in_ready`` stays low until both sides
   are out of reset, and every stream is dropped until its next ``in_sof``.
 * The registers keep their values, so enabled streams stay enabled and
-  restart with their next picture. AHB accesses to core-side state during
-  core reset complete with the response given in the interface
-  specification, and ``STATUS[8]`` reads 1.
+  restart with their next picture. AHB accesses complete as usual, because
+  every register is in the ``hclk`` domain. ``STATUS[8]`` reads 1, the busy
+  bits leave out the core's activity, an ``ENABLE`` written then reaches the
+  core after the reset, and ``S_LINES`` counts from 0 again.
 
 Link reset alone
 ~~~~~~~~~~~~~~~~
