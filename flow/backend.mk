@@ -2,6 +2,8 @@
 # Clock tree, global and detailed routing, the ECO round on the routed database and the finish.
 # Each stage reads the database of the one before and is stamped like the front half.
 
+-include tools/backend.mk
+
 FLOW_SHIFT_SDC := constraints/environment.sdc constraints/shift.sdc
 ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl))
 export FLOW_SHIFT_SDC ECO_SCRIPTS
@@ -18,7 +20,8 @@ HANDOFF := $(BUILD)/handoff
 
 # STAGES
 $(FLOW_OUT)/stamps/cts.sum: $(FLOW_OUT)/8_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/8_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+	@$(STAMP) $@ $(FLOW_OUT)/8_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+	  -- $(CTS_TOOL_ARGS)
 
 $(FLOW_OUT)/9_cts.odb: $(FLOW_OUT)/stamps/cts.sum
 	@mkdir -p $(FLOW_OUT)/reports
@@ -43,7 +46,7 @@ $(FLOW_OUT)/12_eco.odb: $(FLOW_OUT)/stamps/eco.sum
 	$(call run_stage,eco)
 
 $(FLOW_OUT)/stamps/finish.sum: $(FLOW_OUT)/12_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/12_eco.odb flow/finish.tcl flow/corners.tcl $(FLOW_SDC)
+	@$(STAMP) $@ $(FLOW_OUT)/12_eco.odb flow/finish.tcl flow/corners.tcl $(FINISH_TOOL_CHECKS) $(FLOW_SDC)
 
 $(FLOW_OUT)/13_final.odb: $(FLOW_OUT)/stamps/finish.sum
 	$(call run_stage,finish)
@@ -93,7 +96,7 @@ handoff: $(VIEWS)
 # PICTURE
 routed-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_OUT)/routed_full.png \
-	  openroad -exit flow/picture.tcl > $(FLOW_OUT)/logs/routed_picture.log 2>&1
+	  openroad -exit flow/routed_picture.tcl > $(FLOW_OUT)/logs/routed_picture.log 2>&1
 	convert $(FLOW_OUT)/routed_full.png -resize 800x -colors 64 runs/cerknica_dsc_routed.png
 
 # OWN CHECKS OF THE LAYOUT
@@ -108,7 +111,7 @@ define clock_tree_check
 	    timeout 1800 sta -no_splash -exit checks/clock_tree.tcl > $(BACKEND_CHECKS)/$(2)_$$run.log 2>&1 & \
 	done; \
 	for run in $(CLOCK_TREE_RUNS); do wait -n || failed=1; done; \
-	grep -h -A4 "^clock_tree:" $(BACKEND_CHECKS)/$(2)_*.log | grep -v "^--"; \
+	grep -h -A3 "^clock_tree:" $(BACKEND_CHECKS)/$(2)_*.log | grep -v "^--"; \
 	grep -h "^FAIL\|^Error" $(BACKEND_CHECKS)/$(2)_*.log; \
 	exit $$failed
 endef

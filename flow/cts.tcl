@@ -50,10 +50,14 @@ puts "cts: $registers core registers, centre at [format {%.1f %.1f} $centre_x $c
 
 # SWITCH AT THE CENTRE
 # The two clock gates, the joining gate and the test mux move together to the register
-# centre, so that every branch of the tree starts from the middle of its sinks.
+# centre, so that every branch of the tree starts from the middle of its sinks. They leave the
+# floorplan's box for the switch, which was set before the registers were placed.
 set index 0
 foreach name {u_switch.u_gate_hr.u_icg u_switch.u_gate_lp.u_icg u_switch.u_output u_core_mux} {
   set inst [$block findInst $clock_reset.$name]
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
   $inst setLocation [expr {round(($centre_x + 1.0 * $index) * $dbu)}] [expr {round($centre_y * $dbu)}]
   $inst setPlacementStatus PLACED
   incr index
@@ -69,12 +73,66 @@ $port disconnect
 $core_net rename core_clk_root
 
 # TREE
-# Trunks go on M5 and M6 at double spacing. Cloned clock gates sit with their registers and
-# save the buffer that a single gate needs to drive a whole lane's history.
+# Trunks go on M5 and M6 at double spacing. CTS_TOOL_ARGS adds the tree builder's own options:
+# a skew bound, no useful skew, and clock gates cloned to sit with their registers, which saves
+# the buffer that one gate needs to drive a whole lane's history.
 set_routing_layers -signal M2-M7 -clock M5-M6
-clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -root_buf BUFx24_ASAP7_75t_SL -max_skew 50 -useful_skew 0 -sink_clustering_size 24 -clone_clock_gates \
-  -apply_ndr full
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 16 -apply_ndr full {*}$::env(CTS_TOOL_ARGS)
+
+# CK_LP FEED
+# The tree is built in hr, where the ck_lp side of the switch ends at a gate input held low, so
+# the builder sizes the ck_lp feed for the few switch flops alone. The ck_lp gate gets a copy of
+# the ck_hr feed instead, cell for cell and beside it, and the size and place of the ck_hr gate,
+# so that both rates reach the switch alike. The ck_lp flops of the switch move behind the
+# first copy, as the ck_hr ones sit behind the first buffer of their feed.
+set feed {}
+set iterm [[$block findInst $clock_reset.u_switch.u_gate_hr.u_icg] findITerm CLK]
+while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
+  set feed [linsert $feed 0 [$driver getInst]]
+  set iterm [[$driver getInst] findITerm A]
+}
+set port_net [[$block findBTerm ck_lp] getNet]
+set others [$port_net getITerms]
+set net $port_net
+set index 0
+foreach buffer $feed {
+  set copy [odb::dbInst_create $block [$buffer getMaster] ck_lp_feed_$index]
+  lassign [$buffer getLocation] x y
+  $copy setLocation $x [expr {$y + round(0.27 * $dbu)}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $net
+  set net [odb::dbNet_create $block ck_lp_feed_$index]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  set rule [[[$buffer findITerm Y] getNet] getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  if {$index == 0} {
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  incr index
+}
+set gate_hr [$block findInst $clock_reset.u_switch.u_gate_hr.u_icg]
+set gate_lp [$block findInst $clock_reset.u_switch.u_gate_lp.u_icg]
+$gate_lp swapMaster [$gate_hr getMaster]
+lassign [$gate_hr getLocation] x y
+$gate_lp setLocation $x [expr {$y + round(0.27 * $dbu)}]
+set gate [$gate_lp findITerm CLK]
+set old_net [$gate getNet]
+$gate disconnect
+$gate connect $net
+if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+  odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
+  odb::dbNet_destroy $old_net
+}
+global_connect
+detailed_placement
+puts "cts: ck_lp feed copies [llength $feed] buffers of the ck_hr feed"
 
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {

@@ -13,18 +13,12 @@ global_connect
 check_placement -verbose -report_file_name $out/reports/final_placement.rpt
 
 # FINAL CHECKS
-set markers [detailed_route -check_only -output_drc $out/reports/final_drc.rpt]
-if {$markers ne "" && $markers > 0} {
-  lappend failures "$markers router markers"
-}
-set opens [check_wiring]
-if {$opens > 0} {
-  lappend failures "$opens wiring faults"
-}
+# FINISH_TOOL_CHECKS adds the router's own rule and wiring checks to the failures.
 set antennas [check_antennas -report_file $out/reports/final_antenna.rpt]
 if {$antennas > 0} {
   lappend failures "$antennas antenna violations"
 }
+source $::env(FINISH_TOOL_CHECKS)
 
 # RESULTS
 # The database and DEF are written before extraction, which drops the router's patches from
