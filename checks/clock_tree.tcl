@@ -1,0 +1,73 @@
+set skew_limit 80.0
+set insertion_limit 350.0
+
+set mode $::env(CHECK_MODE)
+set source [dict get {hr ck_hr lr ck_lp} $mode]
+
+# LIBRARIES AND LAYOUT
+# One corner a session, as sign-off times them.
+set corner $::env(CHECK_CORNER)
+set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt $::env(FLOW_VT) {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    set files [lsort [glob $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
+    read_liberty [lindex $files 0]
+  }
+}
+foreach macro $::env(FLOW_MACROS) {
+  read_liberty $library_dir/$macro.lib
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design $::env(FLOW_TOP)
+read_spef $::env(CHECK_SPEF)
+
+set ::clock_tree_built 1
+read_sdc constraints/environment.sdc
+read_sdc constraints/$mode.sdc
+report_worst_slack -max
+
+# CLOCK ARRIVAL AT THE CORE REGISTERS
+# Arrivals are the late ones, from the PLL port through the switch, so skew is the spread of
+# the tree alone and insertion carries the late derate.
+set registers 0
+set earliest ""
+set latest ""
+set macro_late 0.0
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set macro_late [expr {max($macro_late, $arrival)}]
+    continue
+  }
+  incr registers
+  if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+    set earliest [list $arrival [get_full_name $pin]]
+  }
+  if {$latest eq "" || $arrival > [lindex $latest 0]} {
+    set latest [list $arrival [get_full_name $pin]]
+  }
+}
+if {$registers < 1000} {
+  puts "FAIL: only $registers core registers found"
+  exit 1
+}
+
+set early [lindex $earliest 0]
+set late [lindex $latest 0]
+set skew [expr {$late - $early}]
+puts "clock_tree: mode $mode, corner $corner, $registers core registers on core_clk from $source"
+puts "  earliest [format %.1f $early] ps at [lindex $earliest 1]"
+puts "  latest [format %.1f $late] ps at [lindex $latest 1]"
+puts "  skew [format %.1f $skew] ps, latest macro clock pin [format %.1f $macro_late] ps"
+
+set failed 0
+if {$skew > $skew_limit} {
+  puts "FAIL: skew [format %.1f $skew] ps at the core registers is over $skew_limit ps ($mode, $corner)"
+  set failed 1
+}
+if {$late > $insertion_limit} {
+  puts "FAIL: insertion delay [format %.1f $late] ps from $source is over $insertion_limit ps ($mode, $corner)"
+  set failed 1
+}
+exit $failed
