@@ -160,8 +160,8 @@ for {set start [expr {[$die xMin] + $band}]} {$start < [$die xMax]} {incr start 
 }
 
 # PINS
-# Ingress west, output east, AHB-Lite north, clocks and test on the middle of the south edge
-# between the line-store macros. Pins stay on M4 and M5, off the reserved M7.
+# Ingress west, output east, AHB-Lite north, clocks and test on the stretch of the south edge
+# under the line store, whose macros leave M5 free. Pins stay on M4 and M5, off the reserved M7.
 set_io_pin_constraint -region left:* -pin_names [get_ports {lnk_clk lnk_rst_n in_*}]
 set_io_pin_constraint -region right:* -pin_names [get_ports {ck_out out_*}]
 set_io_pin_constraint -region top:* -pin_names [get_ports {hclk hresetn h* irq}]

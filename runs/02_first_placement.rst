@@ -8,12 +8,6 @@ legalization, then timing repair and detailed placement. Timing is at SS
 (0.63 V, 100 C) in mode ``hr`` with 5% OCV, 40 ps setup uncertainty, ideal
 clocks and wires estimated from placement.
 
-.. image:: cerknica_dsc_place.png
-
-The picture (``make picture``, from ``flow/picture.tcl``) shows the
-compressed buffer column at the north-west, the line store along the south
-edge with its channels, and the reserved M7 bands.
-
 Results
 -------
 

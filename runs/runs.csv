@@ -2,3 +2,6 @@ run,rtl,num_lanes,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 trial-3-lanes,86287e9,3,synthesis,71320,,,,,,29979,01_trial_count.rst
 trial-4-lanes,86287e9,4,synthesis,93722,,,,,,32966,01_trial_count.rst
 first-placement,86287e9,3,placement,77688,87.2,0.0,not timed,0.099,not routed,32087,02_first_placement.rst
+trial-3-lanes-complete,250f9c7,3,synthesis,89272,,,,,,34250,03_outline.rst
+trial-4-lanes-complete,250f9c7,4,synthesis,113244,,,,,,37935,03_outline.rst
+full-placement,250f9c7,3,placement,98314,56.2,0.0,not timed,0.081,not routed,36983,04_full_placement.rst
