@@ -880,9 +880,13 @@ save buffers. ``lnk_clk`` and ``hclk`` have trees of their own behind their
 test muxes.
 
 * The switch cells (the two clock gates, the OR gate and the core test mux)
-  are moved to the centroid of the core registers before the tree is built.
-* The tree uses SLVT buffers in clusters of 24, with a skew target of 50 ps
-  and no useful skew, and the clock gates are cloned.
+  are moved to the measured centre of the core registers before the tree is
+  built.
+* The tree uses SLVT buffers (BUFx12f to BUFx24) in clusters of 16, with a
+  skew target of 50 ps and no useful skew, and the clock gates are cloned.
+* The tree is built in ``hr``, so the ``ck_lp`` feed of the switch is then
+  made a copy of the ``ck_hr`` feed, cell for cell, so that both rates reach
+  the switch alike.
 * Every level above the leaves is routed with double spacing, and the trunks
   stay on M5 and M6.
 * The macros stay in the tree. Their clock pins came out within 2 ps of the
