@@ -1,9 +1,20 @@
 source flow/load.tcl
 read_stage $::env(FLOW_OUT)/6_stitch.odb
 
-# BUFFERS AND LEGAL PLACES
-# scan_en sits under case analysis in functional modes, so its tree needs -case_ports.
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. buffer_ports leaves out the inputs that
+# case analysis holds in the functional modes, so the chain inputs, which shift toggles, get
+# theirs by insert_buffer.
 set_routing_layers -signal M2-M7
+buffer_ports -inputs -outputs
+foreach port [get_ports scan_in*] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_in_buffer \
+    -net_name scan_in_buffered
+}
+
+# REPAIR AND LEGAL PLACES
+# scan_en sits under case analysis in functional modes, so its tree needs -case_ports.
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -13,6 +13,9 @@ foreach macro $::env(FLOW_MACROS) {
 
 set_thread_count $::env(FLOW_THREADS)
 
+# The platform bars the thinnest cells for routing, and DFFHQx4 has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
 proc read_stage {odb} {
   read_db $odb
   foreach sdc $::env(FLOW_SDC) {
