@@ -33,11 +33,45 @@ file delete $out/environment_${corner}.sdc
 write_timing_model -library_name ${top}_${corner} $out/${top}_${corner}.lib
 
 # LAYOUT VIEW AND CONSTRAINTS
-# Written once, from the typical session. The abstract keeps its shapes, so the reserved M7
-# bands stay open to the buses above. Each mode's constraints are written as the timer
-# read them, with every port delay resolved against this layout's clock arrivals.
+# Written once, from the typical session. The reserved M7 bands are routing blockages inside
+# the block, and an abstract would turn them into obstructions that close the bands to the
+# buses above. They are taken out of the session before the abstract is written, and the
+# abstract is then read back to see that no M7 obstruction enters a band. Each mode's
+# constraints are written as the timer read them, with every port delay resolved against this
+# layout's clock arrivals.
+proc write_abstract_lef_open {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+      lappend bands [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef $file
+
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set layer ""
+  set inside 0
+  foreach line [split [string range $text [string first "\n  OBS" $text] end] "\n"] {
+    if {[regexp {^\s*LAYER (\S+)} $line -> layer]} continue
+    if {$layer ne "M7" || ![regexp {^\s*RECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)} $line -> x0 x1]} continue
+    foreach band $bands {
+      lassign $band left right
+      if {$x0 < $right && $x1 > $left} {
+        error "views: an M7 obstruction of the abstract ($x0 to $x1 um) enters the band $left to $right um"
+      }
+    }
+  }
+  puts "views: [llength $bands] M7 bands left open in the abstract"
+}
+
 if {$corner eq "typical"} {
-  write_abstract_lef $out/$top.lef
+  write_abstract_lef_open $out/$top.lef
   foreach mode {hr lr shift} {
     read_sdc -mode $mode constraints/environment.sdc
     read_sdc -mode $mode constraints/$mode.sdc
