@@ -1,6 +1,16 @@
 include = "signoff/cerknica_dsc.limits.toml"
 design = "design.json"
 
+# The layout is the finished database unless a run names another, for example
+# -D layout=build/flow/cerknica_dsc_place.def while the back end is at work.
+[vars]
+layout = "build/flow/cerknica_dsc.def"
+
+[files]
+synth = "build/flow/synth/cerknica_dsc.v"
+def = "$layout"
+gds = "build/flow/cerknica_dsc.gds"
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
@@ -66,3 +76,16 @@ name = ["scan_out*", "in_ready", "out_valid*", "out_pixel*", "out_tag*", "out_cr
         "hresp", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and scan_out is tied low in the RTL"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "the register slave takes single word accesses and needs no burst, protection or lock information"
