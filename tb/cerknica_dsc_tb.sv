@@ -30,7 +30,6 @@ module cerknica_dsc_tb;
   // Loop bounds are variables so that the simulator's compiler keeps the loops rolled. Unrolled and
   // inlined into every caller, they made the bench take minutes to compile.
   int stream_count = 4;
-  int slice_limit = 8;
   int register_count = 8;
   int core_resets = 3;
 
@@ -530,6 +529,7 @@ module cerknica_dsc_tb;
   initial forever begin
     string directory;
     wait (load_request);
+    u_down.close_case();
     directory = {"tests/cases/", load_name, "/"};
     if (case_name != "")
       directory = {"tests/cases/", case_name, "/"};
@@ -758,8 +758,8 @@ module cerknica_dsc_tb;
     int lines;
     for (int t = 0; t < stream_count; t++)
       if (case_streams[t]) begin
-        lines = 0;
-        for (int s = 0; s < slice_limit; s++)
+        lines = u_down.slice_line_base[t];
+        for (int s = 0; s < slices[t]; s++)
           lines += u_down.completed[8 * t + s];
         read_register(stream_register(t, S_LINES), data);
         if (data != 32'(lines % 65536))
@@ -842,7 +842,7 @@ module cerknica_dsc_tb;
     real phases [3] = '{0.05, 0.33, 0.0};
     real holds [3] = '{31.0, 47.0, 64.0};
     logic [31:0] status;
-    load_case("credits");
+    load_case("pictures");
     for (int t = 0; t < stream_count; t++) begin
       u_down.space[t] = 1;
       u_down.check_overrun[t] = case_streams[t];
@@ -1229,7 +1229,7 @@ module cerknica_dsc_tb;
   // Each case is sent twice, so that every lane wraps a slice from the last line of a picture to line 0.
   // Two lines of room, so that a picture that ran ahead of its credits shows as an overrun.
   task automatic test_modes();
-    string cases [3] = '{"modes", "small12", "small8"};
+    string cases [5] = '{"modes", "pictures", "oneslice", "small12", "small8"};
     reset_all();
     foreach (cases[i]) begin
       load_case(cases[i]);
@@ -1251,7 +1251,6 @@ module cerknica_dsc_tb;
   task automatic test_errors();
     logic [31:0] data;
     int rises;
-    int polls;
     logic [11:0] unmapped [7] = '{12'h01C, 12'h0FC, 12'h180, 12'h400, 12'h800, 12'hFFC, 12'h020};
 
     // scan clock path with only scan_clk running
@@ -1367,8 +1366,19 @@ module cerknica_dsc_tb;
     check_lines_decoded();
     check_drops(4'b0);
 
-    // power-up reset while the core runs on ck_lp: the switch is reset and starts again on ck_hr
+    // power-up reset while the core runs on ck_lp, and again in the middle of a change to ck_lp: the
+    // switch is reset each time and starts again on ck_hr
     change_rate(1'b1, 1'b0);
+    power_up_reset();
+    u_ahb.write(CTRL, 32'h1);
+    u_ahb.sync();
+    #(5.0 * scale);
+    power_up_reset();
+  endtask
+
+  task automatic power_up_reset();
+    logic [31:0] data;
+    int polls;
     #(drive_delay);
     core_rst_n = 1'b0;
     lnk_rst_n = 1'b0;
@@ -1387,8 +1397,8 @@ module cerknica_dsc_tb;
       polls++;
     end while (data[8] && polls < 50);
     if (data[1:0] != 2'b00 || data[8])
-      fail($sformatf("STATUS 0x%0h after a power-up reset in lr", data));
-    check_period(1.25 * scale, "after a power-up reset in lr");
+      fail($sformatf("STATUS 0x%0h after a power-up reset", data));
+    check_period(1.25 * scale, "after a power-up reset");
   endtask
 
   // MAIN

@@ -38,6 +38,7 @@ module tb_downstream #(
   int ready_burst;                        // longest run of one out_ready value, 0 for a new draw each cycle
   int burst_left [3];
   bit burst_ready [3];
+  logic [2:0] next_ready;
   int drain_percent = 100;
   bit credit_noise;
   logic [31:0] random_state = 32'h2545_F491;
@@ -50,8 +51,10 @@ module tb_downstream #(
   bit old_top [32];                       // the pair had not begun its picture when it was cut
   bit second_top [32];                    // a second line 0 may still follow
   int unchecked_lines;
-  int started [32];                       // slice-lines begun since the credit state was reset
+  int started [32];                       // slice-lines of this case begun since the credit state was reset
   int completed [32];
+  int line_base [4];                      // whole lines of earlier cases since core reset
+  int slice_line_base [4];                // slice-lines of earlier cases since core reset
 
   // OUTPUT SAMPLES
   logic [2:0]   valid_sample;
@@ -109,6 +112,15 @@ module tb_downstream #(
   endtask
 
   // LOADING
+  // Credits and S_LINES count from core reset, across the cases that a run loads one after another.
+  task automatic close_case();
+    for (int t = 0; t < stream_count; t++) begin
+      line_base[t] = stream_lines_complete(t);
+      for (int s = 0; s < slices[t]; s++)
+        slice_line_base[t] += completed[8 * t + s];
+    end
+  endtask
+
   task automatic load(input string expect_path, input string index_path, input int count);
     if (count > MAX_PIXELS) begin
       fail($sformatf("%0d pixels, the bench holds %0d", count, MAX_PIXELS));
@@ -155,7 +167,7 @@ module tb_downstream #(
     for (int s = 1; s < slices[stream]; s++)
       if (completed[8 * stream + s] < lines)
         lines = completed[8 * stream + s];
-    return lines;
+    return line_base[stream] + lines;
   endfunction
 
   function automatic bit complete();
@@ -239,9 +251,9 @@ module tb_downstream #(
       lane_x[lane] = 0;
       next_line[pair]++;
       started[pair]++;
-      if (check_overrun[stream] && started[pair] > credits_issued[stream])
-        fail($sformatf("stream %0d slice %0d: slice-line %0d begins with %0d line credits given", stream,
-                       pair % 8, started[pair] - 1, credits_issued[stream]));
+      if (check_overrun[stream] && line_base[stream] + started[pair] > credits_issued[stream])
+        fail($sformatf("stream %0d slice %0d: line %0d begins with %0d line credits given", stream,
+                       pair % 8, line_base[stream] + started[pair] - 1, credits_issued[stream]));
     end
 
     // compare
@@ -301,6 +313,8 @@ module tb_downstream #(
         else
           take(lane);
       end
+    // The new value is built whole, since a delayed assignment to one element of a vector took the index
+    // at its end in Verilator, so only the last lane saw back-pressure.
     for (int lane = 0; lane < lane_count; lane++)
       if (ready_burst > 0) begin
         if (burst_left[lane] == 0) begin
@@ -308,10 +322,11 @@ module tb_downstream #(
           burst_left[lane] = 1 + random_below(ready_burst);
         end
         burst_left[lane]--;
-        out_ready[lane] <= #(drive_delay) burst_ready[lane];
+        next_ready[lane] = burst_ready[lane];
       end
       else
-        out_ready[lane] <= #(drive_delay) ready_percent >= 100 || random_below(100) < ready_percent;
+        next_ready[lane] = ready_percent >= 100 || random_below(100) < ready_percent;
+    out_ready <= #(drive_delay) next_ready;
   end
 
   // LINE CREDITS
@@ -326,6 +341,8 @@ module tb_downstream #(
       for (int t = 0; t < stream_count; t++) begin
         credits_issued[t] = 0;
         lines_drained[t] = 0;
+        line_base[t] = 0;
+        slice_line_base[t] = 0;
       end
       for (int p = 0; p < pair_count; p++) begin
         started[p] = 0;

@@ -196,6 +196,7 @@ module tb_link_source #(
     ready_sample = in_ready;
 
   always @(posedge lnk_clk) begin
+    logic [131:0] beat;
     if (in_valid && ready_sample === 1'b1 && offer_valid) begin
       if (offer_junk) begin
         junk_left--;
@@ -212,9 +213,10 @@ module tb_link_source #(
       in_sof    <= #(drive_delay) junk_first;
     end
     else if (offer_valid) begin
-      in_data   <= #(drive_delay) beat_mem[stream_index[offer_stream][offer_position]][127:0];
-      in_stream <= #(drive_delay) beat_mem[stream_index[offer_stream][offer_position]][129:128];
-      in_sof    <= #(drive_delay) beat_mem[stream_index[offer_stream][offer_position]][130];
+      beat = beat_mem[stream_index[offer_stream][offer_position]];
+      in_data   <= #(drive_delay) beat[127:0];
+      in_stream <= #(drive_delay) beat[129:128];
+      in_sof    <= #(drive_delay) beat[130];
     end
   end
 
