@@ -118,9 +118,10 @@ the die origin, and there are 25 bands and a last one of 23 tracks that the
 east edge cuts, 1,623 tracks in all. The 128 tracks
 (8.192 um) between two bands carry the block's M7 wiring and its supply
 pins. The bands are fixed to the block's origin, so the block must be
-placed where they line up with the PHY bus tracks. The M7 check found no
-block shape in a band on the placed design of the earlier outline and on a
-routed trial.
+placed where they line up with the PHY bus tracks. The LEF abstract leaves
+the bands open on M7, with no obstruction over them, and the flow reads the
+abstract back to confirm it. The M7 check found no block shape in a band on
+the placed design of the earlier outline and on a routed trial.
 
 Supply pins and IR drop
 -----------------------
