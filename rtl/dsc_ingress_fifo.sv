@@ -29,6 +29,7 @@ module dsc_ingress_fifo #(
   logic [3:0] rgray_w;
   logic       w_req;
   logic       w_ack;
+  logic       read_running_w;   // read side out of reset, seen on wclk
   logic       r_req_w;
   logic       r_ack_w;
   logic       w_clear;
@@ -63,15 +64,26 @@ module dsc_ingress_fifo #(
     .q   ({wgray_r, w_req_r, w_ack_r})
   );
 
+  // The read reset also reaches the write side through a reset synchronizer.
+  // A power-up reset stops the read clock as it asserts the read reset, so
+  // the read side's request never starts, while the link may stay out of
+  // reset. The write side then raises its own request, which only the read
+  // side can acknowledge once it runs out of reset.
+  dsc_reset_sync u_read_reset (
+    .clk       (wclk),
+    .rst_n_in  (~rrst),
+    .rst_n_out (read_running_w)
+  );
+
   // WRITE SIDE
-  assign w_clear = wrst | w_req | r_req_w;
+  assign w_clear = wrst | ~read_running_w | w_req | r_req_w;
   assign w_push = w_valid & w_ready & ~w_clear;
   assign wptr_next = wptr + {3'd0, w_push};
   assign wgray_next = wptr_next ^ (wptr_next >> 1);
   assign w_full_next = (wgray_next == {~rgray_w[3:2], rgray_w[1:0]});
 
   always_ff @(posedge wclk) begin
-    if (wrst) begin
+    if (wrst || !read_running_w) begin
       w_req <= 1'b1;
       w_ack <= 1'b0;
     end else begin

@@ -49,9 +49,15 @@ module dsc_fifo_tb;
     forever #(w_half) wclk = ~wclk;
   end
 
+  // The read clock can be stopped low, as the core clock is in a power-up reset
+  bit read_clock_on = 1'b1;
+
   initial begin
     #0.41;
-    forever #(r_half) rclk = ~rclk;
+    forever begin
+      #(r_half);
+      if (read_clock_on || rclk) rclk = ~rclk;
+    end
   end
 
   task automatic fail(input string text);
@@ -153,6 +159,22 @@ module dsc_fifo_tb;
         default: ;
       endcase
     end
+
+    // READ CLOCK STOPPED IN RESET
+    // A power-up reset stops the core clock as the core reset rises, while the
+    // link side may stay out of reset with its port open.
+    valid_percent = 0;
+    #200;
+    @(negedge rclk);
+    read_clock_on = 1'b0;
+    rrst = 1'b1;
+    #(20 * w_half);
+    if (w_ready) fail("w_ready high with the read side in reset and its clock stopped");
+    read_clock_on = 1'b1;
+    repeat (2) @(negedge rclk);
+    rrst = 1'b0;
+    valid_percent = 60;
+    #400;
 
     pop_percent = 100;
     valid_percent = 0;
