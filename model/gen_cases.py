@@ -106,6 +106,65 @@ def picture(kind, rnd, width, lines, seed):
     return rows
 
 
+# Entries of the history at the end of the previous slice-line (0 its last pixel) that the first
+# three groups of a line take, pixel by pixel. Entries 29 to 31 exist only in the first group.
+HISTORY_PICKS = (31, 16, 2, 28, 7, 0, 20, 11, 5)
+
+
+def history_picture(rnd, params):
+    # Each slice-line is a gradient with the slope of its slice, which MMAP codes at qp 0, so the
+    # history holds distinct exact entries. Every line but the first of a picture opens
+    # with pixels reconstructed at the end of its previous line, so that only an ICH group from the
+    # restored history codes them exactly.
+    width = params.slice_width
+    rows = []
+    slopes = [[rnd.choice((-1, 1)) * rnd.randrange(3, 7) for c in range(3)] for i in range(params.slices)]
+    for n in range(params.lines):
+        if not model.is_first_line(params, n):
+            done = model.StreamParams(*params.values())
+            done.lines = n
+            recon = model.encode_stream(done, rows)[1]
+        row = []
+        for i in range(params.slices):
+            start = [rnd.randrange(1024, 3072) for c in range(3)]
+            line = [tuple(start[c] + slopes[i][c] * x for c in range(3)) for x in range(width)]
+            if not model.is_first_line(params, n):
+                line[:len(HISTORY_PICKS)] = history_pixels(recon[i][n - 1])
+            row += line
+        rows.append(row)
+    return rows
+
+
+def history_pixels(previous):
+    # An entry whose RGB form is clamped would not come back exactly, so a nearby one stands in.
+    pixels = []
+    used = set()
+    for pick in HISTORY_PICKS:
+        for entry in [pick - k for k in range(pick + 1)] + list(range(pick + 1, 32)):
+            value = previous[len(previous) - 1 - entry]
+            rgb = model.ycocg_to_rgb(value)
+            if entry not in used and model.rgb_to_ycocg(rgb) == value:
+                used.add(entry)
+                pixels.append(rgb)
+                break
+        else:
+            raise SystemExit("no history entry survives the RGB round trip")
+    return pixels
+
+
+def history_opens_lines(params, records):
+    # Every line but a picture's first must start with three ICH groups, the first reaching entry 29 or over.
+    for slice_records in records:
+        for sequence, line_records in enumerate(slice_records):
+            if model.is_first_line(params, sequence):
+                continue
+            if any(record["mode"] != model.ICH for record in line_records[:3]):
+                return False
+            if max(line_records[0]["indices"]) < 29:
+                return False
+    return True
+
+
 def stripe_colour(x, n):
     pairs = (((4095, 4095, 4095), (0, 0, 0)), ((0, 4095, 0), (4095, 0, 4095)), ((4095, 0, 0), (0, 0, 4095)))
     pair = pairs[(x // 24) % 3]
@@ -175,6 +234,12 @@ CASES = [
          [model.StreamParams(),
           stream(slice_width=96, slices=1, bpp=8, height=8, slot=5, line_store_base=300, lines=8)],
          content={1: "segments"}),
+    Case("history", "Stream 2, six 96-pixel slices at 16 bpp, one picture of eight lines. Every line but the "
+         "first opens with three ICH groups that take pixels of the slice's previous line from the history, "
+         "entries 29 to 31 included, so a history that is not restored shows.",
+         [model.StreamParams(), model.StreamParams(),
+          stream(slice_width=96, slices=6, bpp=16, height=8, slot=8, line_store_base=400, lines=8)],
+         content={2: "history"}),
 ]
 
 
@@ -227,7 +292,10 @@ def build(case, rnd):
         if not params.enable or not params.lines:
             continue
         width = params.slice_width * params.slices
-        lines = picture(case.content[t], rnd, width, params.lines, seed=t + 1)
+        if case.content[t] == "history":
+            lines = history_picture(rnd, params)
+        else:
+            lines = picture(case.content[t], rnd, width, params.lines, seed=t + 1)
         chunks[t], recon[t] = model.encode_stream(params, lines)
 
         # ROUND TRIP
@@ -235,6 +303,8 @@ def build(case, rnd):
         decoded = model.decode_stream(params, chunks[t], records)
         if decoded != recon[t]:
             raise SystemExit("%s stream %d: decoder and encoder disagree" % (case.name, t))
+        if case.content[t] == "history" and not history_opens_lines(params, records):
+            raise SystemExit("%s stream %d: a line does not open with ICH groups from its history" % (case.name, t))
         if case.coverage:
             missing = coverage_points() - covered(records)
             if missing:

@@ -507,6 +507,25 @@ def test_oneslice_case():
     assert index[2 * 9 + 1] == 0
 
 
+def test_history_case_opens_lines_from_the_restored_history():
+    params, chunks = model.read_case_chunks(os.path.join(CASES, "history"), 2)
+    records = []
+    model.decode_stream(params, chunks, records)
+    assert params.slices >= 4 and params.lines > 2
+    assert gen_cases.history_opens_lines(params, records)
+
+    # The opening pixels come from the slice's own previous line, and from no other slice's line and
+    # no reset entry, so a lane that keeps another history or the reset one decodes them wrongly.
+    recon = model.decode_stream(params, chunks)
+    for i in range(params.slices):
+        for sequence in range(1, params.lines):
+            opening = recon[i][sequence][:9]
+            assert all(pixel in recon[i][sequence - 1][-32:] for pixel in opening)
+            others = {pixel for j in range(params.slices) if j != i for line in recon[j] for pixel in line[-32:]}
+            assert model.MIDPOINT not in opening
+            assert any(pixel not in others for pixel in opening)
+
+
 def test_trace_runs(capsys):
     model.trace(os.path.join(CASES, "modes"), 1, 2, 7)
     text = capsys.readouterr().out
