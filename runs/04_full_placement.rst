@@ -55,3 +55,12 @@ Checks
   took 19 minutes on a loaded machine, against 9 for the smaller design.
 * Hold, the clock tree, routing and IR drop were not checked here; they come
   after placement.
+
+Port buffers
+------------
+
+The sign-off's electrical check wants a buffer at every switching port. The
+legalization step now runs ``buffer_ports`` on inputs and outputs (177 and
+172 buffers) and puts a buffer on each ``scan_in``, which case analysis hides
+from it. Placed at commit 853fe9b, the design met ``hr`` at +64.0 ps with
+93,329 cells, so the buffers cost no slack.
