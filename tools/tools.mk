@@ -1,7 +1,7 @@
 # TOOL COMMANDS
 # flow/flow.mk calls only these variables, so another tool set changes this file alone.
 
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export PLATFORM_DIR
 
 # SYNTHESIS
