@@ -5,8 +5,6 @@ import sys
 
 SLVT_LIMIT = 0.28
 
-# Counts cells of a mapped netlist by threshold flavour, and fails on SLVT above the
-# specification's share or on a flop that has no scan twin.
 netlist = open(sys.argv[1]).read()
 masters = re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", netlist, re.MULTILINE)
 if not masters:
@@ -19,6 +17,7 @@ flops = sum(1 for master in masters if master.startswith(("DFF", "SDF")))
 print(f"cells {total}, flops {flops}, LVT {flavours['L']}, RVT {flavours['R']}, "
       f"SLVT {flavours['SL']} ({100 * slvt:.1f}%)")
 
+# SLVT SHARE AND SCAN-READY FLOPS
 failed = False
 if slvt > SLVT_LIMIT:
     print(f"FAIL: SLVT share {100 * slvt:.1f}% is over {100 * SLVT_LIMIT:.0f}%")

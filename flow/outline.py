@@ -5,8 +5,6 @@ import math
 import os
 import re
 
-# Derives the core outline from a synthesized netlist: cell area after the scan swap plus the
-# macros, at the starting utilization and aspect ratio of the specification.
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--utilization", type=float, default=0.53)

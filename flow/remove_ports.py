@@ -2,7 +2,6 @@
 import re
 import sys
 
-# Turns the named output ports of a flat netlist into inner wires.
 names = sys.argv[1:]
 text = sys.stdin.read()
 head_end = text.index(";")
