@@ -80,59 +80,67 @@ set_routing_layers -signal M2-M7 -clock M5-M6
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 16 -apply_ndr full {*}$::env(CTS_TOOL_ARGS)
 
-# CK_LP FEED
-# The tree is built in hr, where the ck_lp side of the switch ends at a gate input held low, so
-# the builder sizes the ck_lp feed for the few switch flops alone. The ck_lp gate gets a copy of
-# the ck_hr feed instead, cell for cell and beside it, and the size and place of the ck_hr gate,
-# so that both rates reach the switch alike. The ck_lp flops of the switch move behind the
-# first copy, as the ck_hr ones sit behind the first buffer of their feed.
+# PLL FEEDS
+# The builder sizes the ck_hr feed to balance the switch's own flops against the core, so the
+# way to the ck_hr gate carries their branches. In hr the ck_lp side ends at a gate input held
+# low, so its feed is sized for its few flops alone. Each gate therefore gets a chain of its own,
+# a copy of the builder's ck_hr buffers cell for cell and beside them, and both gates take the
+# size and place of the ck_hr one. The switch flops stay on the builder's buffers, behind the
+# first cell of the chain.
+set gate_hr [$block findInst $clock_reset.u_switch.u_gate_hr.u_icg]
+set gate_lp [$block findInst $clock_reset.u_switch.u_gate_lp.u_icg]
 set feed {}
-set iterm [[$block findInst $clock_reset.u_switch.u_gate_hr.u_icg] findITerm CLK]
+set iterm [$gate_hr findITerm CLK]
 while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
   set feed [linsert $feed 0 [$driver getInst]]
   set iterm [[$driver getInst] findITerm A]
 }
-set port_net [[$block findBTerm ck_lp] getNet]
-set others [$port_net getITerms]
-set net $port_net
-set index 0
-foreach buffer $feed {
-  set copy [odb::dbInst_create $block [$buffer getMaster] ck_lp_feed_$index]
-  lassign [$buffer getLocation] x y
-  $copy setLocation $x [expr {$y + round(0.27 * $dbu)}]
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect $net
-  set net [odb::dbNet_create $block ck_lp_feed_$index]
-  $net setSigType CLOCK
-  [$copy findITerm Y] connect $net
-  set rule [[[$buffer findITerm Y] getNet] getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    $net setNonDefaultRule $rule
-  }
-  if {$index == 0} {
-    foreach iterm $others {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  incr index
-}
-set gate_hr [$block findInst $clock_reset.u_switch.u_gate_hr.u_icg]
-set gate_lp [$block findInst $clock_reset.u_switch.u_gate_lp.u_icg]
 $gate_lp swapMaster [$gate_hr getMaster]
 lassign [$gate_hr getLocation] x y
 $gate_lp setLocation $x [expr {$y + round(0.27 * $dbu)}]
-set gate [$gate_lp findITerm CLK]
-set old_net [$gate getNet]
-$gate disconnect
-$gate connect $net
-if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-  odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
-  odb::dbNet_destroy $old_net
+
+foreach {clock gate row} [list ck_hr $gate_hr -1 ck_lp $gate_lp 1] {
+  set port_net [[$block findBTerm $clock] getNet]
+  set others [$port_net getITerms]
+  set net $port_net
+  set index 0
+  foreach buffer $feed {
+    set copy [odb::dbInst_create $block [$buffer getMaster] ${clock}_feed_buffer_$index]
+    lassign [$buffer getLocation] x y
+    $copy setLocation $x [expr {$y + $row * round(0.27 * $dbu)}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $net
+    set net [odb::dbNet_create $block ${clock}_feed_$index]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    set rule [[[$buffer findITerm Y] getNet] getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    if {$index == 0} {
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    incr index
+  }
+
+  # The gate leaves its old branch, and buffers left driving nothing go with it.
+  set old_net [[$gate findITerm CLK] getNet]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $net
+  while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[$old_net getFirstOutput] getInst]
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input
+  }
 }
 global_connect
 detailed_placement
-puts "cts: ck_lp feed copies [llength $feed] buffers of the ck_hr feed"
+puts "cts: each switch gate fed by a copy of the [llength $feed] ck_hr feed buffers"
 
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
