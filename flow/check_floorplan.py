@@ -292,7 +292,7 @@ def reaches(net, source):
         if source in nets[net]:
             return True
         repeaters = [inst for inst, pin in nets[net] if pin == "Y" and inst in components and
-                     re.match(r"(BUF|INV|HB)", components[inst]["master"])]
+                     re.match(r"(BUF|INV|CKINV|HB)", components[inst]["master"])]
         if len(repeaters) != 1:
             return False
         net = net_of.get((repeaters[0], "A"))
@@ -323,7 +323,7 @@ while tree:
     for inst, pin in loads:
         if pin == "SE":
             enables += 1
-        elif pin == "A" and re.match(r"(BUF|INV|HB)", components.get(inst, {}).get("master", "")):
+        elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", components.get(inst, {}).get("master", "")):
             tree.append(net_of.get((inst, "Y")))
 (passed if widest <= SCAN_ENABLE_FANOUT else fail)(
     f"scan_en tree of {len(seen)} nets reaches {enables} SE pins, widest net {widest} loads")

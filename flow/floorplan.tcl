@@ -167,7 +167,20 @@ set_io_pin_constraint -region right:* -pin_names [get_ports {ck_out out_*}]
 set_io_pin_constraint -region top:* -pin_names [get_ports {hclk hresetn h* irq}]
 set south_start [expr {$margin + $row_start}]
 set_io_pin_constraint -region bottom:[format %.3f $south_start]-[format %.3f [expr {$margin + $width}]] \
-  -pin_names [get_ports {ck_hr ck_lp scan_* core_rst_n}]
+  -pin_names [get_ports {scan_mode scan_en scan_in* scan_out* core_rst_n}]
+
+# The clock pins enter through the line-store channel nearest the clock switch, not under a macro.
+set nearest 0
+for {set index 1} {$index < 5} {incr index} {
+  set middle [expr {$core_x + $row_start + $index * ($macro_width + $channel) + $macro_width + 0.5 * $channel}]
+  set best [expr {$core_x + $row_start + $nearest * ($macro_width + $channel) + $macro_width + 0.5 * $channel}]
+  if {abs($middle - $centre_x) < abs($best - $centre_x)} {
+    set nearest $index
+  }
+}
+set channel_start [expr {$core_x + $row_start + $nearest * ($macro_width + $channel) + $macro_width + $halo}]
+set_io_pin_constraint -region bottom:[format %.3f $channel_start]-[format %.3f [expr {$channel_start + $channel - 2 * $halo}]] \
+  -pin_names [get_ports {ck_hr ck_lp scan_clk}]
 place_pins -hor_layers M4 -ver_layers M5
 
 write_db $::env(FLOW_OUT)/2_floorplan.odb
