@@ -79,6 +79,26 @@ foreach name $context_macros {
   put $name [expr {0.5 * $width - $context_width - $::env(CONTEXT_OFFSET)}] [expr {$height - $macro_height}] MY
 }
 
+# Every macro must lie inside the core, turned N or MY, clear of the others.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "[$inst getName] is turned [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  foreach other $macro_boxes {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      error "[$inst getName] overlaps another macro"
+    }
+  }
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # CLOCK SWITCH
 # The switch, the core test mux and the core reset synchronizers are the root of the core tree.
 # They are held in a 20 um box in the middle of the register area above the line store, so that

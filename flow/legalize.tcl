@@ -22,6 +22,7 @@ check_placement -verbose
 
 # The chains are stitched now, so the scan ports must be constrained too.
 check_constraints
+check_supplies
 
 write_db $::env(FLOW_OUT)/7_legal.odb
 write_def $::env(FLOW_OUT)/cerknica_dsc_legal.def

@@ -42,3 +42,21 @@ proc check_constraints {} {
   }
   puts "constraints: [llength [split [string trim $report] \n]] lines from check_setup, $open endpoints unconstrained"
 }
+
+# Every supply pin must sit on the net of its kind, including cells that repairs have added.
+proc check_supplies {} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        puts "FLOW FAIL supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+        incr open
+      }
+    }
+  }
+  puts "supplies: $open supply pins off their nets"
+}

@@ -8,6 +8,7 @@ repair_design -case_ports
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
+check_supplies
 
 # REPORTS
 estimate_parasitics -placement
