@@ -16,8 +16,9 @@ supply pin off its net     the global connection rules cleared and     ``FLOW FA
                            one cell's VDD pin disconnected             _086679_/VDD is not on a POWER net``
 illegal macro              the placed DEF with the first macro turned  ``make floorplan-check`` runs this
                            to E (flow/rotate_macro.py)                 one on every call and wants it to fail
-SLVT share, scan flops     none yet                                    flow/cell_share.py has not been seen
-                                                                       to fail
+SLVT share, scan flops     the synthesized netlist with every RVT      ``FAIL: SLVT share 94.5% is over
+                           cell renamed SLVT and the LVT DFFHQNx1      28%`` and ``FAIL: flops without a
+                           renamed DFFHQx4                             scan twin``, exit 1
 =========================  ==========================================  =====================================
 
 The floorplan stage also stops on a macro outside the core, turned other
