@@ -30,8 +30,13 @@ module dsc_clock_reset (
   logic switch_clk;
   logic core_rst_sync_n;
   logic core_started_n;
+  logic core_rst_n_functional;
+  logic core_rst_n_selected;
+  logic [1:0] core_reset_on_bus;
   logic link_rst_sync_n;
+  logic link_rst_n_selected;
   logic bus_rst_sync_n;
+  logic bus_rst_n_selected;
 
   assign scan_mode_n = ~scan_mode;
 
@@ -93,13 +98,31 @@ module dsc_clock_reset (
     .rst_n_out (core_started_n)
   );
 
-  assign core_rst = scan_mode ? ~core_rst_n : ~(core_rst_sync_n & core_started_n);
+  assign core_rst_n_functional = core_rst_sync_n & core_started_n;
 
-  dsc_sync u_core_in_reset (
-    .clk (bus_clk),
-    .d   (core_rst),
-    .q   (core_in_reset)
+  // RESET TEST MUXES
+  // In scan_mode each reset comes straight from its pin. The bypasses are
+  // cells like the clock test muxes, because synthesis built the core one with
+  // a consensus term that kept core_rst_n live when scan_mode is held at 0.
+  AO22x2_ASAP7_75t_R u_core_rst_mux (
+    .A1 (core_rst_n),
+    .A2 (scan_mode),
+    .B1 (core_rst_n_functional),
+    .B2 (scan_mode_n),
+    .Y  (core_rst_n_selected)
   );
+
+  assign core_rst = ~core_rst_n_selected;
+
+  // Both core reset flops cross on their own, so that each first stage has
+  // a single source.
+  dsc_sync #(.WIDTH(2)) u_core_in_reset (
+    .clk (bus_clk),
+    .d   ({core_rst_sync_n, core_started_n}),
+    .q   (core_reset_on_bus)
+  );
+
+  assign core_in_reset = ~(core_reset_on_bus[1] & core_reset_on_bus[0]);
 
   // LINK AND BUS RESETS
   dsc_reset_sync u_link_rst_sync (
@@ -108,7 +131,15 @@ module dsc_clock_reset (
     .rst_n_out (link_rst_sync_n)
   );
 
-  assign link_rst = scan_mode ? ~lnk_rst_n : ~link_rst_sync_n;
+  AO22x2_ASAP7_75t_R u_link_rst_mux (
+    .A1 (lnk_rst_n),
+    .A2 (scan_mode),
+    .B1 (link_rst_sync_n),
+    .B2 (scan_mode_n),
+    .Y  (link_rst_n_selected)
+  );
+
+  assign link_rst = ~link_rst_n_selected;
 
   dsc_reset_sync u_bus_rst_sync (
     .clk       (bus_clk),
@@ -116,6 +147,14 @@ module dsc_clock_reset (
     .rst_n_out (bus_rst_sync_n)
   );
 
-  assign bus_rst = scan_mode ? ~hresetn : ~bus_rst_sync_n;
+  AO22x2_ASAP7_75t_R u_bus_rst_mux (
+    .A1 (hresetn),
+    .A2 (scan_mode),
+    .B1 (bus_rst_sync_n),
+    .B2 (scan_mode_n),
+    .Y  (bus_rst_n_selected)
+  );
+
+  assign bus_rst = ~bus_rst_n_selected;
 
 endmodule
