@@ -7,3 +7,4 @@ trial-4-lanes-complete,250f9c7,4,synthesis,113244,,,,,,37935,03_outline.rst
 full-placement,250f9c7,3,placement,98314,56.2,0.0,not timed,0.081,not routed,36983,04_full_placement.rst
 equivalence-x-free,96c63f6,3,placement,,,,,,,,05_equivalence.rst
 port-buffers,853fe9b,3,placement,93329,64.0,0.0,not timed,,not routed,36971,04_full_placement.rst
+crossings,5f46f40,3,placement,,,,,,,,06_crossings.rst
