@@ -679,6 +679,10 @@ module cerknica_dsc_tb;
     if (check_irq) begin
       u_ahb.expect_value(IRQ_STATUS, 32'h100, 32'h100, "rate change done");
       u_ahb.sync();
+
+      // irq follows IRQ_STATUS one register later
+      repeat (2)
+        @(posedge hclk);
       if (irq !== 1'b1)
         fail("irq low with rate change done enabled");
     end
@@ -1148,6 +1152,8 @@ module cerknica_dsc_tb;
       $display("%t stream %0d dropped", $realtime, stall);
     if (data[keep])
       fail("stream 2 dropped");
+    repeat (2)
+      @(posedge hclk);
     if (irq !== 1'b1)
       fail("irq low with the drop enabled");
 
@@ -1351,6 +1357,8 @@ module cerknica_dsc_tb;
       read_register(IRQ_STATUS, data);
     if (!data[1])
       fail("beats of disabled stream 1 set no drop bit");
+    repeat (2)
+      @(posedge hclk);
     if (irq !== 1'b1)
       fail("irq low with stream 1 dropped and enabled");
     u_ahb.write(IRQ_STATUS, 32'h0);
