@@ -20,7 +20,7 @@ unit:
 	$(MAKE) -C tests/lane regress
 
 bench-signoff:
-	signoff run signoff/cerknica_dsc.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci -j 4
+	signoff run signoff/cerknica_dsc.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci -j 8
 
 include tools/tools.mk
 include model/model.mk
