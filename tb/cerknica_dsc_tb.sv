@@ -311,9 +311,9 @@ module cerknica_dsc_tb;
   task automatic finish_run();
     int total;
     total = total_errors();
-    $display("%t run %s: %0d pixels checked, %0d mismatched, %0d old-picture lines by tag only, %0d left in core reset, %0d AHB transfers, shortest ck_out pulse %0.3f ns",
-             $realtime, test, u_down.pixels, u_down.mismatches, u_down.unchecked_lines, u_down.ignored_in_reset,
-             u_ahb.transfers, u_monitor.shortest_pulse);
+    $display("%t run %s: %0d pixels checked, %0d mismatched, %0d old-picture lines by tag only (%0d fill lines), %0d left in core reset, %0d AHB transfers, shortest ck_out pulse %0.3f ns",
+             $realtime, test, u_down.pixels, u_down.mismatches, u_down.unchecked_lines, u_down.fill_lines,
+             u_down.ignored_in_reset, u_ahb.transfers, u_monitor.shortest_pulse);
     for (int t = 0; t < stream_count; t++)
       if (case_streams[t])
         $display("%t stream %0d: %0d of %0d beats offered, next slice-line of slice 0 is %0d of %0d, %0d credits%s",
@@ -895,13 +895,21 @@ module cerknica_dsc_tb;
       fail($sformatf("%0d beats taken during reset", u_monitor.beats_in_reset));
   endtask
 
+  // The workload case has eight slices of 23-word chunks, so the reset cuts a line whose later chunks are
+  // missing, and those slices come out as fill lines.
   task automatic test_reset_link();
-    load_case("credits");
+    realtime limit;
+    load_case("workload");
     reset_all();
     configure_case();
     u_down.ready_percent = 90;
     start_traffic();
     wait_progress(case_streams, 2, "link reset");
+    limit = $realtime + 20000.0 * scale;
+    while (!u_down.stream_cut(0, 2) && $realtime < limit)
+      #(1.0 * scale);
+    if (!u_down.stream_cut(0, 2))
+      fail("stream 0 never had line 2 begun on some slices only");
     for (int t = 0; t < stream_count; t++)
       if (case_streams[t] && !link_behind(t))
         fail($sformatf("link is already in the next picture of stream %0d", t));
@@ -1235,7 +1243,7 @@ module cerknica_dsc_tb;
   // Each case is sent twice, so that every lane wraps a slice from the last line of a picture to line 0.
   // Two lines of room, so that a picture that ran ahead of its credits shows as an overrun.
   task automatic test_modes();
-    string cases [5] = '{"modes", "pictures", "oneslice", "small12", "small8"};
+    string cases [6] = '{"modes", "pictures", "oneslice", "history", "small12", "small8"};
     reset_all();
     foreach (cases[i]) begin
       load_case(cases[i]);
@@ -1377,19 +1385,20 @@ module cerknica_dsc_tb;
     // power-up reset while the core runs on ck_lp, and again in the middle of a change to ck_lp: the
     // switch is reset each time and starts again on ck_hr
     change_rate(1'b1, 1'b0);
-    power_up_reset();
+    power_up_reset(1'b0);
     u_ahb.write(CTRL, 32'h1);
     u_ahb.sync();
     #(5.0 * scale);
-    power_up_reset();
+    power_up_reset(1'b1);
   endtask
 
-  task automatic power_up_reset();
+  // The link may stay out of reset, and in_ready must still stay low while the core clock is stopped.
+  task automatic power_up_reset(input bit with_link);
     logic [31:0] data;
     int polls;
     #(drive_delay);
     core_rst_n = 1'b0;
-    lnk_rst_n = 1'b0;
+    lnk_rst_n = !with_link;
     hresetn = 1'b0;
     u_down.reset_event(1'b1, case_streams);
     #(40.0 * scale);

@@ -51,6 +51,7 @@ module tb_downstream #(
   bit old_top [32];                       // the pair had not begun its picture when it was cut
   bit second_top [32];                    // a second line 0 may still follow
   int unchecked_lines;
+  int fill_lines;                         // of those, lines whose pixels differ from the picture
   int started [32];                       // slice-lines of this case begun since the credit state was reset
   int completed [32];
   int line_base [4];                      // whole lines of earlier cases since core reset
@@ -64,6 +65,7 @@ module tb_downstream #(
   // LANE STATE
   bit lane_busy [3];
   bit lane_unchecked [3];                 // old-picture line, tags compared only
+  bit lane_fill [3];
   int lane_pair [3];
   int lane_line [3];
   int lane_x [3];
@@ -190,6 +192,22 @@ module tb_downstream #(
     return 1'b1;
   endfunction
 
+  // Some slices of the stream have begun line `lines` of their picture and others have not.
+  function automatic bit stream_cut(input int stream, input int lines);
+    bit ahead = 1'b0;
+    bit behind = 1'b0;
+    for (int s = 0; s < slices[stream]; s++) begin
+      int pair = 8 * stream + s;
+      if (resync[pair])
+        return 1'b0;
+      if (next_line[pair] - restart_line[stream] > lines)
+        ahead = 1'b1;
+      else
+        behind = 1'b1;
+    end
+    return ahead && behind;
+  endfunction
+
   // PIXEL CHECK
   task automatic take(input int lane);
     logic [35:0] pixel;
@@ -240,6 +258,7 @@ module tb_downstream #(
       end
       if (lane_unchecked[lane])
         unchecked_lines++;
+      lane_fill[lane] = 1'b0;
       if (next_line[pair] >= passes * lines_sent[stream]) begin
         fail($sformatf("stream %0d slice %0d: slice-line %0d is more than the case sends", stream, pair % 8,
                        next_line[pair]));
@@ -260,6 +279,10 @@ module tb_downstream #(
     at = int'(index_mem[2 * lane_pair[lane]]) + lane_line[lane] % lines_sent[lane_pair[lane] / 8] *
          width[lane_pair[lane] / 8] + lane_x[lane];
     expected = expect_mem[at];
+    if (lane_unchecked[lane] && pixel !== expected[35:0] && !lane_fill[lane]) begin
+      lane_fill[lane] = 1'b1;
+      fill_lines++;
+    end
     if (lane_unchecked[lane] ? tag !== expected[43:36] : {tag, pixel} !== expected) begin
       mismatches++;
       fail($sformatf("lane %0d stream %0d slice %0d line %0d x %0d: got tag 0x%02h RGB %03h %03h %03h, expected tag 0x%02h RGB %03h %03h %03h",
