@@ -65,12 +65,27 @@ foreach name {u_switch.u_gate_hr.u_icg u_switch.u_gate_lp.u_icg u_switch.u_outpu
 detailed_placement
 
 # FORWARDED CLOCK
-# The ck_out port comes off the tree root. It is taken off before the tree is built, because the
-# builder would balance it as a single sink at the root, and it is hung back on afterwards at
-# the level of the output registers.
+# The ck_out port hangs on the tree root, straight or through its port buffer. It is taken off
+# before the tree is built, because the builder would balance it as a single sink at the root,
+# and it is hung back on afterwards at the level of the output registers. Without a port buffer
+# it gets one at the port.
 set port [$block findBTerm ck_out]
-$port disconnect
+set port_net [$port getNet]
 $core_net rename core_clk_root
+if {$port_net eq $core_net} {
+  $port disconnect
+  lassign [$port getFirstPinLocation] placed port_x port_y
+  set core [$block getCoreArea]
+  set port_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] ck_out_driver]
+  set port_net [odb::dbNet_create $block ck_out]
+  [$port_driver findITerm Y] connect $port_net
+  $port connect $port_net
+  $port_driver setLocation [expr {min($port_x, [$core xMax] - 2 * $dbu)}] $port_y
+  $port_driver setPlacementStatus PLACED
+} else {
+  set port_driver [[$port_net getFirstOutput] getInst]
+  [$port_driver findITerm A] disconnect
+}
 
 # TREE
 # Trunks go on M5 and M6 at double spacing. CTS_TOOL_ARGS adds the tree builder's own options:
@@ -179,31 +194,22 @@ foreach name $port_registers {
 set parent [lindex [lsort -integer -decreasing -stride 2 -index 1 $parents] 0]
 set parent_net [$block findNet $parent]
 
-lassign [$port getFirstPinLocation] placed port_x port_y
-set core [$block getCoreArea]
-set port_x [expr {min($port_x, [$core xMax] - 2 * $dbu)}]
-set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] ck_out_driver]
-set port_net [odb::dbNet_create $block ck_out]
-[$driver findITerm A] connect $parent_net
-[$driver findITerm Y] connect $port_net
-$port connect $port_net
-$driver setLocation $port_x $port_y
-$driver setPlacementStatus PLACED
+[$port_driver findITerm A] connect $parent_net
 global_connect
 detailed_placement
 
 set best ""
 foreach size {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
-  replace_cell ck_out_driver $size
+  replace_cell [$port_driver getName] $size
   estimate_parasitics -placement
   set error [expr {abs([get_property [get_ports ck_out] arrival_max_rise] - [mean_arrival $port_registers])}]
   if {$best eq "" || $error < [lindex $best 1]} {
     set best [list $size $error]
   }
 }
-replace_cell ck_out_driver [lindex $best 0]
+replace_cell [$port_driver getName] [lindex $best 0]
 estimate_parasitics -placement
-puts "cts: ck_out from $parent by [lindex $best 0], pin at [format %.1f [get_property [get_ports ck_out] arrival_max_rise]] ps,\
+puts "cts: ck_out from $parent by [$port_driver getName], [lindex $best 0], pin at [format %.1f [get_property [get_ports ck_out] arrival_max_rise]] ps,\
  [llength $port_registers] port registers at a mean of [format %.1f [mean_arrival $port_registers]] ps"
 
 report_clock_latency -corner slow
