@@ -6,7 +6,8 @@ define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
   foreach vt $::env(FLOW_VT) {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
-      # FF has two releases of the RVT SIMPLE library. The older one matches the other groups.
+      # The FF RVT SIMPLE library comes in two releases. The first by name is read, as for
+      # every other group.
       set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
       read_liberty -corner $corner [lindex $files 0]
     }
