@@ -8,7 +8,7 @@ create_clock -name hclk -period 5000 [get_ports hclk]
 # The ck_hr side of the switch still runs and is timed on ck_hr.
 set_case_analysis 0 [get_pins u_clock_reset.u_switch.u_output/A]
 
-# Functional use ties the test inputs low (integration notes, scan).
+# The test inputs are held low in functional use.
 set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
 
 create_generated_clock -name core_clk -combinational -source [get_ports ck_lp] \
@@ -66,10 +66,6 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 # to the registers is timed.
 set_max_delay 2500 -from [get_ports {core_rst_n lnk_rst_n hresetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n hresetn}] -comment "held by the bound above"
-
-# lnk_rst_n also drops in_ready at once through the FIFO's reset gate. That path has its own
-# bound of one link cycle, which includes the output delay of in_ready.
-set_max_delay 3200 -from [get_ports lnk_rst_n] -to [get_ports in_ready]
 
 # CROSSINGS
 # Into the core: ingress FIFO pointers and register-block enables through two-flop

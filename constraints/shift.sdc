@@ -39,8 +39,8 @@ set_output_delay {*}$tester -min 0 [get_ports {scan_out* in_ready out_valid* out
 set_max_delay 5000 -from [get_ports {core_rst_n lnk_rst_n hresetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n hresetn}] -comment "held by the bound above"
 
-# lnk_rst_n also drops in_ready at once through the FIFO's reset gate. That path has its own
-# bound of one link cycle (one scan cycle here), which includes the output delay of in_ready.
+# Through the bypass, lnk_rst_n also drops in_ready at once at the FIFO's reset gate. That path
+# has its own bound of one scan cycle, which includes the output delay of in_ready.
 set_max_delay 10000 -from [get_ports lnk_rst_n] -to [get_ports in_ready]
 
 # CROSSINGS
