@@ -76,10 +76,19 @@ module dsc_regs_core
 
   // DROP FLAGS
   // A flag stays set until the bus side has seen it, so a one-cycle drop is
-  // never lost. Drops that come while a flag is set are merged into it.
+  // never lost. Drops that come while a flag is set are merged into it. A
+  // drop during the acknowledge waits until it has fallen, because a flag
+  // raised then would last one cycle and could pass unseen on hclk.
+  logic [NUM_STREAMS-1:0] drop_pending;
+
   always_ff @(posedge clk) begin
-    if (rst) drop_flag <= '0;
-    else drop_flag <= stream_overflow | (drop_flag & ~drop_ack);
+    if (rst) begin
+      drop_flag    <= '0;
+      drop_pending <= '0;
+    end else begin
+      drop_flag    <= (drop_flag | stream_overflow | drop_pending) & ~drop_ack;
+      drop_pending <= (drop_pending | stream_overflow) & drop_ack;
+    end
   end
 
   // LINE COUNTS

@@ -413,6 +413,23 @@ module dsc_regs_tb;
     expect_read(IRQ_STATUS, 32'h002, "drop of stream 1");
     write(IRQ_STATUS, 32'h002);
     expect_read(IRQ_STATUS, 32'h000, "drop cleared");
+
+    // A second drop while the core still sees the first one's acknowledge
+    // must set the bit again after software has cleared it.
+    fork
+      overflow(2);
+      begin
+        wait (dut.u_core.drop_ack[2]);
+        overflow(2);
+      end
+      begin
+        wait (dut.irq_status[2]);
+        write(IRQ_STATUS, 32'h004);
+      end
+    join
+    repeat (16) @(posedge hclk);
+    expect_read(IRQ_STATUS, 32'h004, "drop of stream 2 during the acknowledge");
+    write(IRQ_STATUS, 32'h004);
     @(negedge hclk);
     rate_done = 1'b1;
     rate_in_use = 1'b1;
