@@ -82,8 +82,10 @@ module dsc_ingress
     else if (fifo_pop) head_valid <= fifo_valid;
   end
 
+  // The head takes a word only when the synchronized write pointer shows
+  // it written, and never samples an entry of an empty FIFO under write.
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
+    if (fifo_pop && fifo_valid) begin
       head_sof    <= fifo_data[130];
       head_stream <= fifo_data[129:128];
       head_data   <= fifo_data[127:0];
