@@ -39,11 +39,11 @@ module cerknica_dsc_tb;
   int      seed = 1;
   real     period_ns = 1.25;
   real     scale = 1.0;
-  bit      setup_done;
+  bit setup_done = 0;
   realtime time_limit = 300000.0;
   realtime stall_limit = 20000.0;
-  bit      traffic_running;
-  int      errors;
+  bit traffic_running = 0;
+  int errors = 0;
 
   // Inputs change a little after the clock edge, so that no register sees an input change at its own
   // edge, whatever order a simulator gives to the events of one time.
@@ -96,26 +96,26 @@ module cerknica_dsc_tb;
   logic         irq;
 
   // CASE
-  logic [31:0] params [40];
-  bit [3:0] case_streams;                // streams with beats
-  int width [4];
-  int slices [4];
-  int bpp [4];
-  int height [4];
-  int first_slot [4];
-  int ls_base [4];
-  int lines_sent [4];
-  bit accept [4];
+  logic [31:0] params [40] = '{default: 0};
+  bit [3:0] case_streams = 0;               // streams with beats
+  int width [4] = '{default: 0};
+  int slices [4] = '{default: 0};
+  int bpp [4] = '{default: 0};
+  int height [4] = '{default: 0};
+  int first_slot [4] = '{default: 0};
+  int ls_base [4] = '{default: 0};
+  int lines_sent [4] = '{default: 0};
+  bit accept [4] = '{default: 0};
 
   // CK_OUT EDGES
-  int      rise_count;
-  realtime rise_time [16];
-  int      watch_source;
+  int rise_count = 0;
+  realtime rise_time [16] = '{default: 0};
+  int watch_source = 0;
   realtime watch_from = 1.0e12;
   realtime first_new_edge = -1.0;
-  int      scan_edges;
-  int      foreign_edges;
-  realtime worst_rate_change;
+  int scan_edges = 0;
+  int foreign_edges = 0;
+  realtime worst_rate_change = 0.0;
 
   cerknica_dsc dut (
     .ck_hr            (ck_hr),
@@ -291,7 +291,7 @@ module cerknica_dsc_tb;
              $realtime == scan_rise ? SOURCE_SCAN : 0;
     if (source == SOURCE_SCAN)
       scan_edges++;
-    if (source == 0)
+    if (source == 0 && u_monitor.armed)
       foreign_edges++;
     if (source == watch_source && $realtime > watch_from && first_new_edge < 0.0)
       first_new_edge = $realtime;
@@ -356,13 +356,13 @@ module cerknica_dsc_tb;
   end
 
   // STREAM PROGRAMMING
-  int cfg_width [4];
-  int cfg_slices [4];
-  int cfg_bpp [4];
-  int cfg_height [4];
-  int cfg_slot [4];
-  int cfg_base [4];
-  bit [3:0] occupied;                    // enabled by the bench and not yet seen idle
+  int cfg_width [4] = '{default: 0};
+  int cfg_slices [4] = '{default: 0};
+  int cfg_bpp [4] = '{default: 0};
+  int cfg_height [4] = '{default: 0};
+  int cfg_slot [4] = '{default: 0};
+  int cfg_base [4] = '{default: 0};
+  bit [3:0] occupied = 0;                   // enabled by the bench and not yet seen idle
 
   function automatic logic [11:0] stream_register(input int stream, input logic [11:0] offset);
     return 12'h100 + 12'(32 * stream) + offset;
@@ -373,8 +373,8 @@ module cerknica_dsc_tb;
   endfunction
 
   // One process writes the parameters for every call.
-  bit program_request;
-  int program_stream_index;
+  bit program_request = 0;
+  int program_stream_index = 0;
 
   task automatic program_stream(input int stream, input int slice_width, input int slice_count,
                                 input int bits_per_pixel, input int lines, input int slot, input int base);
@@ -436,9 +436,9 @@ module cerknica_dsc_tb;
   // ENABLES
   // The register block checks an enable in the write itself, so the outcome is read back at once.
   // One process serves every call, which keeps the code of each call small.
-  bit    enable_request;
-  int    enable_stream;
-  int    enable_cause;
+  bit enable_request = 0;
+  int enable_stream = 0;
+  int enable_cause = 0;
   string enable_what;
 
   task automatic try_enable(input int stream, input int cause, input string what);
@@ -517,7 +517,7 @@ module cerknica_dsc_tb;
     return 1'b1;
   endfunction
 
-  bit    load_request;
+  bit load_request = 0;
   string load_name;
 
   task automatic load_case(input string name);
@@ -618,7 +618,10 @@ module cerknica_dsc_tb;
     end while (status[8] && polls < 50);
     if (status[8])
       fail("the core stays in reset");
+    if (status[7:4] != 4'b0)
+      fail($sformatf("streams %b busy after the power-up reset", status[7:4]));
     u_monitor.armed = 1'b1;
+    u_down.armed = 1'b1;
   endtask
 
   // CK_OUT PERIOD

@@ -20,7 +20,7 @@ module tb_ahb_master (
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam int WAIT_LIMIT = 64;
 
-  realtime drive_delay = 0.1;             // after the edge, set by the top
+  realtime drive_delay = 0.1;               // after the edge, set by the top
 
   // OPERATIONS
   localparam int WRITE          = 0;
@@ -66,23 +66,23 @@ module tb_ahb_master (
   } operation_t;
 
   operation_queue queue = new;
-  int      posted;
-  int      finished;
-  int      errors;
-  int      transfers;
-  realtime data_phase_end;        // edge that ended the last data phase
-  logic [31:0] read_data;
-  bit      error_response;
-  bit      error_first_cycle;
+  int posted = 0;
+  int finished = 0;
+  int errors = 0;
+  int transfers = 0;
+  realtime data_phase_end = 0.0;            // edge that ended the last data phase
+  logic [31:0] read_data = '0;
+  bit error_response = 0;
+  bit error_first_cycle = 0;
 
   // One slave on the bus, so its own ready is the bus ready.
   assign hready = hreadyout;
 
   // Slave outputs are sampled at the falling edge, where they hold the values of the next rising edge.
   // Read at the rising edge itself, a two-state simulator can already show the values after it.
-  logic        ready_sample;
-  logic        resp_sample;
-  logic [31:0] rdata_sample;
+  logic ready_sample = 0;
+  logic resp_sample = 0;
+  logic [31:0] rdata_sample = '0;
 
   always @(negedge hclk) begin
     ready_sample = hreadyout;

@@ -17,77 +17,78 @@ module tb_downstream #(
   int pair_count = 32;
   int lane_count = 3;
 
-  realtime drive_delay = 0.1;             // after the edge, set by the top
+  realtime drive_delay = 0.1;               // after the edge, set by the top
 
   // EXPECTED PIXELS
-  logic [43:0] expect_mem [MAX_PIXELS];   // {tag, R, G, B}
+  logic [43:0] expect_mem [MAX_PIXELS];     // {tag, R, G, B}
   logic [31:0] index_mem [64];
-  int expected_pixels;
-  int width [4];
-  int slices [4];
-  int lines_sent [4];
-  int height [4];
-  bit traffic [4];                        // stream has beats in the case
-  int passes = 1;                         // the link sends the case this many times
+  int expected_pixels = 0;
+  int width [4] = '{default: 0};
+  int slices [4] = '{default: 0};
+  int lines_sent [4] = '{default: 0};
+  int height [4] = '{default: 0};
+  bit traffic [4] = '{default: 0};          // stream has beats in the case
+  int passes = 1;                           // the link sends the case this many times
 
   // SETTINGS
-  int space [4];                          // lines of buffer per stream
-  bit hold_credits [4];
-  bit check_overrun [4];
+  bit armed = 0;                            // reset has acted, pixels are judged
+  int space [4] = '{default: 0};            // lines of buffer per stream
+  bit hold_credits [4] = '{default: 0};
+  bit check_overrun [4] = '{default: 0};
   int ready_percent = 100;
-  int ready_burst;                        // longest run of one out_ready value, 0 for a new draw each cycle
-  int burst_left [3];
-  bit burst_ready [3];
-  logic [2:0] next_ready;
+  int ready_burst = 0;                      // longest run of one out_ready value, 0 for a new draw each cycle
+  int burst_left [3] = '{default: 0};
+  bit burst_ready [3] = '{default: 0};
+  logic [2:0] next_ready = '0;
   int drain_percent = 100;
-  bit credit_noise;
+  bit credit_noise = 0;
   logic [31:0] random_state = 32'h2545_F491;
 
   // PAIR STATE, INDEX 8 * STREAM + SLICE
-  int next_line [32];
-  bit resync [32];
-  bit resync_strict [32];
-  int restart_line [4];
-  bit old_top [32];                       // the pair had not begun its picture when it was cut
-  bit second_top [32];                    // a second line 0 may still follow
-  int unchecked_lines;
-  int fill_lines;                         // of those, lines whose pixels differ from the picture
-  int started [32];                       // slice-lines of this case begun since the credit state was reset
-  int completed [32];
-  int line_base [4];                      // whole lines of earlier cases since core reset
-  int slice_line_base [4];                // slice-lines of earlier cases since core reset
+  int next_line [32] = '{default: 0};
+  bit resync [32] = '{default: 0};
+  bit resync_strict [32] = '{default: 0};
+  int restart_line [4] = '{default: 0};
+  bit old_top [32] = '{default: 0};         // the pair had not begun its picture when it was cut
+  bit second_top [32] = '{default: 0};      // a second line 0 may still follow
+  int unchecked_lines = 0;
+  int fill_lines = 0;                       // of those, lines whose pixels differ from the picture
+  int started [32] = '{default: 0};         // slice-lines of this case begun since the credit state was reset
+  int completed [32] = '{default: 0};
+  int line_base [4] = '{default: 0};        // whole lines of earlier cases since core reset
+  int slice_line_base [4] = '{default: 0};   // slice-lines of earlier cases since core reset
 
   // OUTPUT SAMPLES
-  logic [2:0]   valid_sample;
-  logic [107:0] pixel_sample;
-  logic [23:0]  tag_sample;
+  logic [2:0] valid_sample = '0;
+  logic [107:0] pixel_sample = '0;
+  logic [23:0] tag_sample = '0;
 
   // LANE STATE
-  bit lane_busy [3];
-  bit lane_unchecked [3];                 // old-picture line, tags compared only
-  bit lane_fill [3];
-  int lane_pair [3];
-  int lane_line [3];
-  int lane_x [3];
+  bit lane_busy [3] = '{default: 0};
+  bit lane_unchecked [3] = '{default: 0};   // old-picture line, tags compared only
+  bit lane_fill [3] = '{default: 0};
+  int lane_pair [3] = '{default: 0};
+  int lane_line [3] = '{default: 0};
+  int lane_x [3] = '{default: 0};
 
   // CREDITS
-  int credits_issued [4];
-  int lines_drained [4];
-  bit credit_ready_seen;
+  int credits_issued [4] = '{default: 0};
+  int lines_drained [4] = '{default: 0};
+  bit credit_ready_seen = 0;
 
   // MEASUREMENT
-  int pixels;
-  int ignored_in_reset;
-  bit gap_watch [4];
-  realtime stream_last_time [4];
-  realtime stream_max_gap [4];
-  realtime last_pixel_time;
+  int pixels = 0;
+  int ignored_in_reset = 0;
+  bit gap_watch [4] = '{default: 0};
+  realtime stream_last_time [4] = '{default: 0};
+  realtime stream_max_gap [4] = '{default: 0};
+  realtime last_pixel_time = 0.0;
   int mark_low = -1;
   int mark_high = -1;
-  realtime mark_low_time;
-  realtime mark_high_time;
-  int errors;
-  int mismatches;
+  realtime mark_low_time = 0.0;
+  realtime mark_high_time = 0.0;
+  int errors = 0;
+  int mismatches = 0;
 
   initial begin
     out_ready  = 3'b111;
@@ -317,8 +318,8 @@ module tb_downstream #(
   end
 
   // A pixel offered and not taken must stay as it is.
-  bit          offer_held [3];
-  logic [43:0] offer_value [3];
+  bit offer_held [3] = '{default: 0};
+  logic [43:0] offer_value [3] = '{default: 0};
 
   always @(posedge ck_out) begin
     for (int lane = 0; lane < lane_count; lane++) begin
@@ -331,7 +332,7 @@ module tb_downstream #(
     for (int lane = 0; lane < lane_count; lane++)
       if (valid_sample[lane] === 1'b1 && out_ready[lane]) begin
         // Pixels that leave while core_rst_n is low belong to no picture.
-        if (!core_rst_n)
+        if (!core_rst_n || !armed)
           ignored_in_reset++;
         else
           take(lane);

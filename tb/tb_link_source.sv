@@ -11,42 +11,42 @@ module tb_link_source #(
 
   localparam int MAX_PICTURES = 16;
 
-  realtime drive_delay = 0.1;             // after the edge, set by the top
+  realtime drive_delay = 0.1;               // after the edge, set by the top
 
   // Loop bounds are variables so that the simulator's compiler keeps the loops rolled. Unrolled and
   // inlined into every caller, they made the bench take minutes to compile.
   int stream_count = 4;
 
   // CASE BEATS
-  logic [131:0] beat_mem [MAX_BEATS];   // {0, sof, stream, data} in link order
-  int beats;
-  int stream_beats [4];
-  int stream_index [4][MAX_BEATS];      // beat_mem entry of each beat of a stream
-  int pictures [4];
-  int picture_start [4][MAX_PICTURES];  // stream position of each in_sof
+  logic [131:0] beat_mem [MAX_BEATS];       // {0, sof, stream, data} in link order
+  int beats = 0;
+  int stream_beats [4] = '{default: 0};
+  int stream_index [4][MAX_BEATS];          // beat_mem entry of each beat
+  int pictures [4] = '{default: 0};
+  int picture_start [4][MAX_PICTURES];      // stream position of each in_sof
 
   // SETTINGS
-  bit interleave_beats;
-  int chunk_beats [4];
-  int gap_percent;
-  bit paused;
-  bit running;
-  int passes = 1;                       // the whole case is sent this many times
-  int pass;
+  bit interleave_beats = 0;
+  int chunk_beats [4] = '{default: 0};
+  int gap_percent = 0;
+  bit paused = 0;
+  bit running = 0;
+  int passes = 1;                           // the whole case is sent this many times
+  int pass = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
   // STATE
-  int position [4];                     // next beat of each stream to offer
-  bit offer_valid;
-  bit offer_junk;
-  int offer_stream;
-  int offer_position;
-  int current_stream;
-  int chunk_count;
-  int junk_stream;
-  int junk_left;
-  bit junk_first;
-  int errors;
+  int position [4] = '{default: 0};         // next beat of each stream to offer
+  bit offer_valid = 0;
+  bit offer_junk = 0;
+  int offer_stream = 0;
+  int offer_position = 0;
+  int current_stream = 0;
+  int chunk_count = 0;
+  int junk_stream = 0;
+  int junk_left = 0;
+  bit junk_first = 0;
+  int errors = 0;
 
   initial begin
     in_valid  = 1'b0;
@@ -190,7 +190,7 @@ module tb_link_source #(
 
   // DRIVE
   // in_ready is sampled at the falling edge, where it holds the value of the next rising edge.
-  logic ready_sample;
+  logic ready_sample = 0;
 
   always @(negedge lnk_clk)
     ready_sample = in_ready;

@@ -19,23 +19,23 @@ module tb_port_monitor (
   localparam int LINK_GRACE = 3;
   localparam int CORE_TO_LINK_GRACE = 6;
 
-  bit      armed;                 // reset has acted, outputs are judged
-  bit      pulse_check;
+  bit armed = 0;                            // reset has acted, outputs are judged
+  bit pulse_check = 0;
   realtime min_pulse = 0.6;
   realtime last_change = -1.0;
   realtime last_rise = -1.0;
   realtime shortest_pulse = 1.0e9;
-  int      ck_out_rises;
-  int      errors;
+  int ck_out_rises = 0;
+  int errors = 0;
 
-  int core_low_edges;             // ck_out rises with core_rst_n low
-  int core_low_link_edges;        // lnk_clk rises with core_rst_n low
-  int link_low_edges;
-  int since_core_release;
-  bit waiting_credit_ready;
-  bit link_first_edge;
-  bit core_first_link_edge;
-  int beats_in_reset;
+  int core_low_edges = 0;                   // ck_out rises with core_rst_n low
+  int core_low_link_edges = 0;              // lnk_clk rises with core_rst_n low
+  int link_low_edges = 0;
+  int since_core_release = 0;
+  bit waiting_credit_ready = 0;
+  bit link_first_edge = 0;
+  bit core_first_link_edge = 0;
+  int beats_in_reset = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -73,7 +73,7 @@ module tb_port_monitor (
 
   // OUT_VALID ONLY AT CK_OUT RISING EDGES
   // The edge and the change are compared a picosecond later, once every event of that time has run.
-  realtime valid_change;
+  realtime valid_change = 0.0;
 
   always @(out_valid) begin
     valid_change = $realtime;
@@ -85,11 +85,11 @@ module tb_port_monitor (
   // SAMPLES
   // Outputs are sampled at the falling edge of their clock, where they hold the values of the next
   // rising edge.
-  logic [2:0] valid_sample;
-  logic       credit_ready_sample;
-  logic       in_ready_sample;
-  logic       in_valid_sample;
-  logic [2:0] bus_sample;
+  logic [2:0] valid_sample = '0;
+  logic credit_ready_sample = 0;
+  logic in_ready_sample = 0;
+  logic in_valid_sample = 0;
+  logic [2:0] bus_sample = '0;
 
   always @(negedge ck_out) begin
     valid_sample = out_valid;
