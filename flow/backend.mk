@@ -16,7 +16,7 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: cts global-route route final gds handoff backend-checks check-clock-tree check-clock-tree-selftest \
   check-clock-tree-bad check-tree-power check-tree-power-selftest check-rate-change check-rate-change-selftest \
-  routed-picture
+  routed-picture signoff
 
 # STAGES
 $(FLOW_OUT)/stamps/cts.sum: $(FLOW_OUT)/8_place.odb FORCE
@@ -169,11 +169,14 @@ backend-checks: check-clock-tree check-tree-power check-rate-change
 
 # SIGN-OFF
 # The whole layout is rebuilt from the checkout, then the sign-off command and every own check
-# run, each to its end, and the target fails if any of them failed.
+# run, each to its end, and the target fails if any of them failed. The command has a line of
+# its own, so that make -n prints it and runs nothing.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 signoff: $(FINAL_GDS) handoff
-	@status=0; \
-	signoff run signoff/cerknica_dsc.toml || status=1; \
-	$(MAKE) --no-print-directory -k backend-checks || status=1; \
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/cerknica_dsc.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k backend-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k checks CHECK_AFTER=$(FLOW_OUT)/13_final.odb CHECK_NETLIST=$(FINAL_NETLIST) \
-	  CHECK_DEF=$(FINAL_DEF) || status=1; \
-	exit $$status
+	  CHECK_DEF=$(FINAL_DEF) || touch $(SIGNOFF_FAILED)
+	@test ! -e $(SIGNOFF_FAILED)
