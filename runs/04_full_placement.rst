@@ -64,3 +64,11 @@ legalization step now runs ``buffer_ports`` on inputs and outputs (177 and
 172 buffers) and puts a buffer on each ``scan_in``, which case analysis hides
 from it. Placed at commit 853fe9b, the design met ``hr`` at +64.0 ps with
 93,329 cells, so the buffers cost no slack.
+
+Clock pins
+----------
+
+``ck_hr``, ``ck_lp`` and ``scan_clk`` moved from under line-store macro 2 into
+the channel between macros 2 and 3, nearest the clock switch. Placed again
+at commit 31b5862 (93,085 cells), the design met ``hr`` at +47.5 ps. Part of
+the change from +64.0 ps comes from the RTL, which moved between the runs.
