@@ -9,5 +9,5 @@ equivalence-x-free,96c63f6,3,placement,,,,,,,,05_equivalence.rst
 port-buffers,853fe9b,3,placement,93329,64.0,0.0,not timed,,not routed,36971,04_full_placement.rst
 crossings,5f46f40,3,placement,,,,,,,,06_crossings.rst
 first-route,250f9c7,3,route,107380,45.6,0.0,11.5,0,0,38019,08_clock_tree_and_route.rst
-reset-bound,d0b06d9,3,placement,,,,,,,,08_reset_bound.rst
+reset-bound,d0b06d9,3,placement,,,,,,,,09_reset_bound.rst
 clock-pins,31b5862,3,placement,93085,47.5,0.0,not timed,,not routed,,04_full_placement.rst
