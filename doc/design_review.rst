@@ -132,7 +132,8 @@ the fixed plan added the last five rows.
      - ``scan_mode`` selects ``scan_clk`` at a static test mux after the
        ``ck_hr`` and ``ck_lp`` switch.
      - testbench run ``errors``, clock and reset unit testbench (scan mode
-       with ``ck_hr`` and ``ck_lp`` stopped)
+       with ``ck_hr`` and ``ck_lp`` stopped), scan shift check through all
+       eight chains with only ``scan_clk`` running
    * - 14
      - A new stream can be given slots or line-store words that a lane of a
        just disabled stream still reads or writes.
