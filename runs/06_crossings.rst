@@ -68,6 +68,16 @@ synchronizers and 24 are resets into reset synchronizers. The top-level
 testbench passed all twelve runs with the change, and the clock and reset
 unit testbench passed its six seeds.
 
+The review of the listed crossings found two faults that the command does
+not judge, and both were fixed in the RTL. The ingress head register loaded
+on every pop, also from an empty FIFO whose entry the link side might be
+writing, and now loads only a word that the synchronized write pointer shows
+written. A drop that came during the acknowledge of the previous one made a
+one-cycle flag that ``hclk`` could miss, and now waits until the acknowledge
+has fallen. The register unit testbench has a case for it, which failed
+before the fix. A rerun at commit 74defb4 passed both checks with the same
+1,436 crossings.
+
 Not checked
 -----------
 
