@@ -48,3 +48,14 @@ proc read_shift_mode {parasitics} {
   }
   uplevel #0 $parasitics
 }
+
+# STATIC TEST INPUTS
+# Case analysis holds scan_mode, scan_en and scan_in, which hides their nets from the repair,
+# while sign-off still limits their slew. These nets cross the die to the test muxes, the
+# moved switch and the SE pins of cloned clock gates, so they are repaired with the case
+# analysis lifted. The caller reads the constraints again before timing.
+proc repair_static_inputs {parasitics} {
+  unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
+  uplevel #0 $parasitics
+  repair_design
+}

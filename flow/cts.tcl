@@ -230,6 +230,7 @@ report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+repair_static_inputs {estimate_parasitics -placement}
 read_shift_mode {estimate_parasitics -placement}
 repair_timing -hold -hold_margin 15
 report_worst_slack -min

@@ -25,6 +25,7 @@ report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+repair_static_inputs {estimate_parasitics -global_routing}
 read_shift_mode {estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin 10
 report_worst_slack -min
