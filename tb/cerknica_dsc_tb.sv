@@ -595,6 +595,13 @@ module cerknica_dsc_tb;
   task automatic reset_all();
     logic [31:0] status;
     int polls;
+
+    // A two-state start has no edge at time 0, so the resets rise first and then fall. The
+    // asynchronous clears of the reset synchronizers then act whatever the random start.
+    core_rst_n = 1'b1;
+    lnk_rst_n = 1'b1;
+    hresetn = 1'b1;
+    #(0.5 * scale);
     core_rst_n = 1'b0;
     lnk_rst_n = 1'b0;
     hresetn = 1'b0;

@@ -354,10 +354,11 @@ module tb_downstream #(
   end
 
   // LINE CREDITS
-  // The credit state follows core_rst_n. Credits are decided at the falling edge from the value that
-  // out_credit_ready holds at the next rising edge, so the first credit meets the first cycle in which
-  // it is high. Pulses in cycles where it is low must be ignored by the decoder.
-  always @(negedge ck_out) begin
+  // The credit state follows core_rst_n, also while ck_out stands still in a power-up reset. Credits are
+  // decided at the falling edge from the value that out_credit_ready holds at the next rising edge, so
+  // the first credit meets the first cycle in which it is high. Pulses in cycles where it is low must be
+  // ignored by the decoder.
+  always @(negedge ck_out or negedge core_rst_n) begin
     logic [3:0] pulse;
     pulse = 4'b0;
     if (!core_rst_n) begin
