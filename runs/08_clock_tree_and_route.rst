@@ -11,9 +11,9 @@ its own. Clock figures are from our own check on the extracted layout
 
 .. image:: cerknica_dsc_routed.png
 
-The picture (``make routed-picture``) shows the signal and clock wiring
-without the supply mesh. The vertical stripes are the reserved M7 bands,
-which no wire enters.
+The picture (``make routed-picture``, of the second layout below) shows the
+signal and clock wiring without the supply mesh. The vertical stripes are
+the reserved M7 bands, which no wire enters.
 
 Results
 -------
@@ -46,6 +46,31 @@ Arrivals are the late ones from the PLL port through the switch, with the
 over its 158 port registers, and the macro clock pins within 9 ps of the
 latest register.
 
+Second layout
+-------------
+
+The flow then took the placement with the clock pins in the line-store
+channel nearest the switch and the port buffers (RTL 4255778) to GDS in
+``build/flow``, together with the hand-off views. The nets of
+``scan_mode``, ``scan_en`` and ``scan_in`` were now repaired with their
+case analysis lifted (52 buffers), since sign-off had found seven of their
+pins over the 320 ps slew limit.
+
+=========================  ============  ============  =======================
+figure                     first         second
+=========================  ============  ============  =======================
+cells                      107,380       102,725
+setup WNS, extracted       +45.6 ps      +48.8 ps
+hold WNS, extracted        +11.5 ps      +8.3 ps
+shift hold WNS             +11.5 ps      +8.3 ps
+overflow, router markers   0, 0          0, 0
+core skew (SS)             32.6 ps       38.2 ps
+insertion, hr / lr (SS)    367 / 365 ps  383 / 383 ps
+=========================  ============  ============  =======================
+
+The pins moved, but the feed to the switch gate still took about 110 ps,
+and the tree builder chose LVT for some clock gates on the latest branch.
+
 Causes and fixes
 ----------------
 
@@ -76,16 +101,20 @@ shift hold in a second pass after the tree and after global routing.
 Open
 ----
 
-* Insertion is 367 ps against 350 ps. The PLL pins sat 145 um south of the
-  register centre, below the line store, and the feed alone took 111 ps. A
-  switch placed straight above the pins and wider settings of the tree
-  builder (clusters, sizes, inverters, slew, spacing) did no better. The
-  next placement has the clock pins in the channel nearest the switch.
+* Insertion is 367 ps (first layout) and 383 ps (second) against 350 ps.
+  The PLL pins sat 145 um south of the register centre, below the line
+  store, and the feed alone took 111 ps. A
+  switch placed straight above the pins, wider settings of the tree
+  builder (clusters, sizes, inverters, slew, spacing) and the clock pins in
+  the channel nearest the switch did no better.
 * The core tree takes 12.32 mW in ``hr`` and 6.31 mW in ``lr`` at the
   typical corner (``make check-tree-power``, 1,500 cells), 0.512 against
   the limit of 0.5. Dynamic power halves, and the leakage of the SLVT tree,
   about 0.15 mW, does not.
-* ``signoff run --only slack,electrical,clocks`` has run on the trial
-  layout only: setup passed in every mode, the shift hold miss above has
-  since been repaired, and ``port_buffers`` failed, which the placement now
-  handles. DRC, LVS, IR drop and power were not run.
+* ``signoff run --only slack,electrical,clocks`` on the first layout
+  passed slack, 72 of 72 items (setup and hold in ``hr``, ``lr`` and
+  ``shift`` at SS, TT and FF). Electrical failed on the slew of the static
+  test nets, repaired in the second layout, and on 41 ports without a
+  buffer, which the second placement buffers. Its clocks check, and the
+  same run on the second layout, had not finished when this was written.
+  DRC, LVS, IR drop and power were not run.
