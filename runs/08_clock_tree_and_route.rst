@@ -50,7 +50,7 @@ Second layout
 -------------
 
 The flow then took the placement with the clock pins in the line-store
-channel nearest the switch and the port buffers (RTL 4255778) to GDS in
+channel nearest the switch and the port buffers (commit 74defb4) to GDS in
 ``build/flow``, together with the hand-off views. The nets of
 ``scan_mode``, ``scan_en`` and ``scan_in`` were now repaired with their
 case analysis lifted (52 buffers), since sign-off had found seven of their

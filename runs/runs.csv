@@ -11,4 +11,4 @@ crossings,5f46f40,3,placement,,,,,,,,06_crossings.rst
 first-route,250f9c7,3,route,107380,45.6,0.0,11.5,0,0,38019,08_clock_tree_and_route.rst
 reset-bound,d0b06d9,3,placement,,,,,,,,09_reset_bound.rst
 clock-pins,31b5862,3,placement,93085,47.5,0.0,not timed,,not routed,,04_full_placement.rst
-second-route,4255778,3,route,102725,48.8,0.0,8.3,0,0,37992,08_clock_tree_and_route.rst
+second-route,74defb4,3,route,102725,48.8,0.0,8.3,0,0,37992,08_clock_tree_and_route.rst
