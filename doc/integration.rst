@@ -113,9 +113,8 @@ M7 reservation
 A third of the M7 tracks belongs to the upstream PHY buses that cross the
 block at the top level. M7 runs vertically at a 64 nm pitch, and the block
 leaves vertical bands of 64 tracks (4.096 um) every 192 tracks (12.288 um)
-free of signal wires and supply straps. The first band starts 4.096 um from
-the die origin, and there are 25 bands and a last one of 23 tracks that the
-east edge cuts, 1,623 tracks in all. The 128 tracks
+free of signal wires and supply straps. The first band starts at the die
+origin, and there are 26 whole bands, 1,664 tracks in all. The 128 tracks
 (8.192 um) between two bands carry the block's M7 wiring and its supply
 pins. The bands are fixed to the block's origin, so the block must be
 placed where they line up with the PHY bus tracks. The LEF abstract leaves
@@ -127,7 +126,7 @@ Supply pins and IR drop
 -----------------------
 
 VDD and VSS are M7 straps between the reserved bands, one pair in each of
-the 25 gaps, 0.544 um wide, with VSS centred 10.24 um and VDD 14.336 um from
+the 25 gaps, 0.544 um wide, with VSS centred 6.144 um and VDD 10.24 um from
 the die origin and then every 12.288 um. The chip grid connects to them from
 M8. Static IR drop inside the block is at most 2.5% on each rail, fed over
 these pins, with 3.0 mW for each of the seven 256x256 macros and 1.5 mW for

@@ -828,8 +828,8 @@ holds 419 M3 and 314 M5 tracks, and the macros block only M1 to M4, so the
 buses can also leave over the macro on M5 to M7.
 
 Signal routing uses M2 to M7. A third of the M7 tracks is reserved for the
-upstream PHY buses that cross the block at the top level. The bands start
-4.096 um from the die origin:
+upstream PHY buses that cross the block at the top level. The first band
+starts at the die origin:
 
 =========================  ==========================  =============
 item                       derivation                  size
@@ -839,14 +839,16 @@ reserved band              64 tracks                   4.096 um
 period                     192 tracks                  12.288 um
 free between bands         128 tracks                  8.192 um
 tracks across the die      312.8 / 0.064               4,887
-bands                      from 4.096 um, every        25, and a
-                           12.288 um                   part band
-reserved tracks            25 x 64 + 23                1,623 (33.2%)
+bands                      from 0 um, every            26
+                           12.288 um
+reserved tracks            26 x 64                     1,664 (34.0%)
 =========================  ==========================  =============
 
 The bands are M7 routing blockages that neither signal wires nor supply
-straps may use. The last band is cut by the east edge of the die and is 23
-tracks wide.
+straps may use. Every band is whole, since the last one ends 1.5 um inside
+the east edge of the die. An earlier layout started the bands 4.096 um from
+the origin, so the east edge cut the last band to 23 tracks and only 33.2%
+of the tracks were reserved.
 
 Power grid
 ----------
@@ -859,7 +861,7 @@ M4       the macros' own supply stripes, tied to M5 over the macros
 M5       0.12 um straps at a 5.4 um pitch over the core and macros
 M6       0.288 um straps at a 5.4 um pitch over the core and macros
 M7       one VSS and one VDD strap, 0.544 um wide, in each gap between
-         two bands, centred 10.24 um and 14.336 um from the die origin
+         two bands, centred 6.144 um and 10.24 um from the die origin
          and then every 12.288 um (25 pairs), 2.048 um from the nearest
          band; these are the pins
 =======  ==========================================================

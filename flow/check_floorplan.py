@@ -13,7 +13,7 @@ SOFT_BELOW_UM = 20.0
 LINE_CHANNEL_UM = 10.0
 ORIENTATIONS = {"N", "FN"}          # DEF's FN is MY
 MACROS = {"fakeram7_256x256": 7, "fakeram_256x128": 1}
-BAND_START_UM = 4.096
+BAND_START_UM = 0.0
 BAND_WIDTH_UM = 4.096
 BAND_PERIOD_UM = 12.288
 M7_PITCH_UM = 0.064
@@ -230,7 +230,7 @@ missing = [band for band in bands if not any(abs(b[0] - band[0]) < 1e-3 and abs(
 tracks = int((die[2] - die[0] - 0.016) / M7_PITCH_UM) + 1
 reserved = sum(1 for i in range(tracks) if any(b[0] <= die[0] + 0.016 + i * M7_PITCH_UM <= b[2] for b in bands))
 share = reserved / tracks
-(passed if 0.32 <= share <= 0.35 else fail)(f"{reserved} of {tracks} M7 tracks reserved ({100 * share:.1f}%)")
+(passed if 1 / 3 <= share <= 0.35 else fail)(f"{reserved} of {tracks} M7 tracks reserved ({100 * share:.1f}%)")
 
 shapes = []
 for found in re.finditer(r"(?:ROUTED|NEW) M7 (\d+) (?:\+ SHAPE \S+ )?\( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", text):

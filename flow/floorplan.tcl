@@ -169,13 +169,14 @@ foreach box [lsort -unique $channels] {
 }
 
 # M7 RESERVATION
-# Bands of 64 tracks every 192 tracks, from the die's origin, are routing blockages on M7 for
-# the PHY buses above. Signal routes and supply straps stay out of them.
+# Bands of 64 tracks every 192 tracks, the first at the die's origin, are routing blockages on M7
+# for the PHY buses above. Signal routes and supply straps stay out of them. Starting at the origin
+# keeps the last band whole, so that at least a third of the tracks are reserved.
 set m7 [[$block getTech] findLayer M7]
 set die [$block getDieArea]
 set period [expr {round(12.288 * $dbu)}]
 set band [expr {round(4.096 * $dbu)}]
-for {set start [expr {[$die xMin] + $band}]} {$start < [$die xMax]} {incr start $period} {
+for {set start [$die xMin]} {$start < [$die xMax]} {incr start $period} {
   odb::dbObstruction_create $block $m7 $start [$die yMin] [expr {min($start + $band, [$die xMax])}] [$die yMax]
 }
 

@@ -17,11 +17,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps are the block's supply pins. One pair sits in each 8.192 um gap between the
-# reserved bands, centred 2.048 um from either band (10.24 um past the die origin, then every
+# reserved bands, 2.048 um from the band before it (6.144 um past the die origin, then every
 # 12.288 um), so that no strap reaches into a band.
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.552 -pitch 12.288 \
-  -offset [expr {10.24 - $core_x}]
+  -offset [expr {6.144 - $core_x}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
