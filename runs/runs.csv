@@ -12,3 +12,5 @@ first-route,250f9c7,3,route,107380,45.6,0.0,11.5,0,0,38019,08_clock_tree_and_rou
 reset-bound,d0b06d9,3,placement,,,,,,,,09_reset_bound.rst
 clock-pins,31b5862,3,placement,93085,47.5,0.0,not timed,,not routed,,04_full_placement.rst
 second-route,74defb4,3,route,102725,48.8,0.0,8.3,0,0,37992,08_clock_tree_and_route.rst
+signoff-whole,3b9b62c,3,signoff,102725,64.7,0.0,6.6,0,0,37992,10_signoff.rst
+m7-band-phase,df8a0ea,3,route,,,,8.2,,0,,10_signoff.rst

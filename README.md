@@ -14,8 +14,9 @@ clock with eight SRAM macros, and is signed off in the modes `hr`, `lr` and
 
 The figures below come from commit `3b9b62c` unless a row names
 another run. The layout is the second routed layout of `runs/`, rebuilt by
-`make signoff` from that commit. **The design is not signed off**: a whole
-sign-off run on this layout was started and has no verdict yet, and the open items stand in
+`make signoff` from that commit. **The design is not signed off**: the whole
+sign-off run on this layout (`runs/10_signoff.rst`) had passed every
+check that had finished when this was written, and the open items stand in
 `signoff/pending` with their figures and causes.
 
 | target | limit | measured | from |
@@ -23,21 +24,24 @@ sign-off run on this layout was started and has no verdict yet, and the open ite
 | throughput in `hr` | at least 2,000 Mpix/s | 2,295 Mpix/s | testbench run `workload` |
 | throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr` |
 | rate change under traffic | 12 `ck_lp` cycles (30 ns) | 16.6 ns (6.6 cycles), no pixel lost or repeated | testbench run `rate_change` |
-| shortest pulse at the switch | 600 ps | 625 ps in simulation; not yet signed off | testbench, sign-off pulse width |
-| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +48.8 ps in `hr` (extracted, the flow's own report) | sign-off `slack` |
-| hold, SS and FF | 8 ps uncertainty | +8.3 ps (extracted, the flow's own report) | sign-off `slack` |
-| port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | not yet signed off | sign-off `sdc`, `slack`, `clocks` |
+| shortest pulse at the switch | 600 ps | 625 ps in simulation | testbench, sign-off pulse width |
+| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +64.7 ps in `hr`, +565.5 ps in `lr`, +657.2 ps in `shift` | sign-off timing reports |
+| hold, SS and FF | 8 ps uncertainty | +6.6 ps at FF, +29.0 ps at SS | sign-off timing reports |
+| port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | constraints pass the early check; `ck_out` within 1.3 ps of its registers' mean | `make early`, `runs/08_clock_tree_and_route.rst` |
 | core clock skew | 80 ps | 38.2 ps (SS), 32.2 ps (FF) | `make check-clock-tree` |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical` |
 | insertion through the switch | 350 ps | **383 ps** (SS, late derate); best layout 367 ps | `make check-clock-tree`, `runs/08_clock_tree_and_route.rst` |
-| tree power in `lr` | half of `hr` | **0.512** of `hr` (TT) | `make check-tree-power` |
+| tree power in `lr` | half of `hr` | **0.511** of `hr` (TT) | `make check-tree-power` |
 | outline | 1.4:1 at 53% starting utilization | 308.45 x 220.32 um core (1.400:1), 54.5% after legalization | `runs/03_outline.rst`, `make floorplan-check` |
 | pin sides | ingress west, output east, AHB-Lite north | as required | `make floorplan-check` |
-| M7 reservation | a third of the tracks | no shape in a band; 33.2% of the tracks reserved | `make check-m7` |
+| M7 reservation | a third of the tracks | **33.2%** on the signed-off layout; 34.0% from commit `df8a0ea`, no shape in a band | `make check-m7`, `runs/10_signoff.rst` |
 | SLVT share | at most 28% of cells | 3.6% | `make check-slvt` |
-| static IR drop | 2.5% per rail | not yet run | sign-off `ir` |
-| DRC and LVS | no class of error beyond a stock block's | not yet run | sign-off `drc`, `lvs` |
+| static IR drop | 2.5% per rail | not finished when this was written | sign-off `ir` |
+| DRC and LVS | no class of error beyond a stock block's | DRC 3 of 3 and LVS 7 of 7 items pass (fakerams as black boxes) | sign-off `drc`, `lvs` |
 | scan shift | eight chains, one domain each | 8 of 8 chains shift with only `scan_clk` running | `make check-scan` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off `coverage` |
+| gate simulation | every run on both netlists, random and all-ones starts | 24 of 24 | sign-off `gatesim` |
+| equivalence | final netlist against synthesis and RTL | pass | sign-off `equiv`, `rtl`; `make eqcheck` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` |
 
 The plan estimated about 50,000 instances. One lane synthesizes to about
