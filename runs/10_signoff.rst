@@ -45,6 +45,8 @@ run printed them:
    PASS  drc          3 of 3 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   19 of 19 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  corners      14 of 14 items passed
    N/A   antenna      the kit has no antenna rules
 
 Worst slack in the run's own timing reports, in ps:
@@ -81,8 +83,8 @@ Worst slack in the run's own timing reports, in ps:
      - +22.3
      - +6.6
 
-The slack, clocks, sdc, constrained, exceptions, corners, routing, ir,
-goals and record checks had not finished when the work stopped, so they
+The clocks, sdc, constrained, exceptions, routing, ir, goals and record
+checks had not finished when the work stopped, so they
 have no verdict here, and the run as a whole has none. Paths through the
 SRAM macros rest on their typical-only view and are estimates.
 
