@@ -24,7 +24,7 @@ check that had finished when this was written, and the open items stand in
 | throughput in `hr` | at least 2,000 Mpix/s | 2,295 Mpix/s | testbench run `workload` |
 | throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr` |
 | rate change under traffic | 12 `ck_lp` cycles (30 ns) | 16.6 ns (6.6 cycles), no pixel lost or repeated | testbench run `rate_change` |
-| shortest pulse at the switch | 600 ps | 625 ps in simulation | testbench, sign-off pulse width |
+| shortest pulse at the switch | 600 ps | 625 ps in simulation; pulse-width slack passes | testbench, sign-off `slack` |
 | setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +64.7 ps in `hr`, +565.5 ps in `lr`, +657.2 ps in `shift` | sign-off `slack` (72 of 72 items) |
 | hold, SS and FF | 8 ps uncertainty | +6.6 ps at FF, +29.0 ps at SS | sign-off `slack` |
 | port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | constraints pass the early check; `ck_out` within 1.3 ps of its registers' mean | `make early`, `runs/08_clock_tree_and_route.rst` |
