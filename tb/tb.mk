@@ -5,7 +5,7 @@ TB_SIM      := $(TB_DIR)/obj/V$(TB_TOP)
 TB_DESIGN   := python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
 TB_FILES     = $(shell $(TB_DESIGN) '" ".join(d["files"] + d["bench"]["files"])')
 TB_PERIOD    = $(shell $(TB_DESIGN) 'd["clocks"][0]["period_ns"]')
-TB_KIT_RAMS := $(FLOW_HOME)/platforms/asap7/verilog
+TB_KIT_RAMS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog
 TB_RAMS     := $(TB_DIR)/rams/fakeram7_256x256.v $(TB_DIR)/rams/fakeram_256x128.v
 TB_CELLS    := tests/unit/models/asap7_cells.sv
 

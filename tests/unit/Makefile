@@ -2,7 +2,7 @@
 ROOT := $(abspath ../..)
 OUT ?= $(ROOT)/build/unit
 SEEDS ?= 1 2 3
-KIT_RAMS := $(FLOW_HOME)/platforms/asap7/verilog
+KIT_RAMS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog
 RAMS := $(OUT)/rams/fakeram7_256x256.v $(OUT)/rams/fakeram_256x128.v
 VERILATOR := verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 
