@@ -11,9 +11,10 @@ its own. Clock figures are from our own check on the extracted layout
 
 .. image:: cerknica_dsc_routed.png
 
-The picture (``make routed-picture``, of the second layout below) shows the
-signal and clock wiring without the supply mesh. The vertical stripes are
-the reserved M7 bands, which no wire enters.
+The picture (``make routed-picture``) is now of the third layout
+(``runs/11_signoff_third_layout.rst``). It shows the signal and clock
+wiring without the supply mesh. The vertical stripes are the reserved M7
+bands, which no wire enters.
 
 Results
 -------
@@ -110,7 +111,7 @@ Open
 * The core tree takes 12.32 mW in ``hr`` and 6.31 mW in ``lr`` at the
   typical corner (``make check-tree-power``, 1,500 cells), 0.512 against
   the limit of 0.5. Dynamic power halves, and the leakage of the SLVT tree,
-  about 0.15 mW, does not.
+  about 0.3 mW (twice the ``lr`` power less the ``hr`` power), does not.
 * ``signoff run --only slack,electrical,clocks`` on the first layout
   passed slack, 72 of 72 items (setup and hold in ``hr``, ``lr`` and
   ``shift`` at SS, TT and FF). Electrical failed on the slew of the static

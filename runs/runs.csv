@@ -14,3 +14,4 @@ clock-pins,31b5862,3,placement,93085,47.5,0.0,not timed,,not routed,,04_full_pla
 second-route,74defb4,3,route,102725,48.8,0.0,8.3,0,0,37992,08_clock_tree_and_route.rst
 signoff-whole,3b9b62c,3,signoff,102725,64.7,0.0,6.6,0,0,37992,10_signoff.rst
 m7-band-phase,df8a0ea,3,route,,,,8.2,,0,,10_signoff.rst
+signoff-whole-third,aa947e6,3,signoff,102722,156.4,0.0,7.7,0,0,38048,11_signoff_third_layout.rst

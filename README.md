@@ -12,12 +12,15 @@ clock with eight SRAM macros, and is signed off in the modes `hr`, `lr` and
 
 ## Status
 
-The figures below come from commit `3b9b62c` unless a row names
-another run. The layout is the second routed layout of `runs/`, rebuilt by
-`make signoff` from that commit. **The design is not signed off**: the whole
-sign-off run on this layout (`runs/10_signoff.rst`) had passed every
-check that had finished when this was written, and the open items stand in
-`signoff/pending` with their figures and causes.
+The figures below come from the third routed layout of `runs/`, built by
+`make gds handoff` at commit `aa947e6` unless a row names another run, and
+from the whole sign-off run on it (`runs/11_signoff_third_layout.rst`).
+**The design is not signed off yet**: the whole
+sign-off run had passed all 23 checks that had finished when this was
+written (antenna, frozen and rebuilt have nothing to judge), and clocks,
+sdc, constrained, exceptions, levels, goals, faults and record were still
+running. The open items stand in `signoff/pending` with their figures and
+causes.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -25,18 +28,18 @@ check that had finished when this was written, and the open items stand in
 | throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr` |
 | rate change under traffic | 12 `ck_lp` cycles (30 ns) | 16.6 ns (6.6 cycles), no pixel lost or repeated | testbench run `rate_change` |
 | shortest pulse at the switch | 600 ps | 625 ps in simulation; pulse-width slack passes | testbench, sign-off `slack` |
-| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +64.7 ps in `hr`, +565.5 ps in `lr`, +657.2 ps in `shift` | sign-off `slack` (72 of 72 items) |
-| hold, SS and FF | 8 ps uncertainty | +6.6 ps at FF, +29.0 ps at SS | sign-off `slack` |
-| port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | constraints pass the early check; `ck_out` within 1.3 ps of its registers' mean | `make early`, `runs/08_clock_tree_and_route.rst` |
-| core clock skew | 80 ps | 38.2 ps (SS), 32.2 ps (FF) | `make check-clock-tree` |
+| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +156.4 ps in `hr`, +627.5 ps in `lr`, +713.1 ps in `shift` | sign-off `slack` (72 of 72 items) |
+| hold, SS and FF | 8 ps uncertainty | +7.7 ps at FF (into a macro, estimate), +15.9 ps at SS | sign-off `slack` |
+| port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | pass; `ck_out` pin 0.7 ps ahead of its 158 registers' mean at the tree step | sign-off `slack`, `make early`, `runs/11_signoff_third_layout.rst` |
+| core clock skew | 80 ps | 36.7 ps (SS), 27.4 ps (FF) | `make check-clock-tree` |
 | slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical` |
-| insertion through the switch | 350 ps | **383 ps** (SS, late derate); best layout 367 ps | `make check-clock-tree`, `runs/08_clock_tree_and_route.rst` |
-| tree power in `lr` | half of `hr` | **0.511** of `hr` (TT) | `make check-tree-power` |
+| insertion through the switch | 350 ps | **374.7 ps** (SS, late derate); best layout 367 ps | `make check-clock-tree`, `runs/11_signoff_third_layout.rst` |
+| tree power in `lr` | half of `hr` | **0.510** of `hr` (TT) | `make check-tree-power` |
 | outline | 1.4:1 at 53% starting utilization | 308.45 x 220.32 um core (1.400:1), 54.5% after legalization | `runs/03_outline.rst`, `make floorplan-check` |
 | pin sides | ingress west, output east, AHB-Lite north | as required | `make floorplan-check` |
-| M7 reservation | a third of the tracks | **33.2%** on the signed-off layout; 34.0% from commit `df8a0ea`, no shape in a band | `make check-m7`, `runs/10_signoff.rst` |
-| SLVT share | at most 28% of cells | 3.6% | `make check-slvt` |
-| static IR drop | 2.5% per rail | not finished when this was written | sign-off `ir` |
+| M7 reservation | a third of the tracks | 34.0% (1,664 of 4,887 tracks), no shape in a band | `make check-m7` |
+| SLVT share | at most 28% of cells | 4.8% | `make check-slvt` |
+| static IR drop | 2.5% per rail | 0.60% on VDD, 0.66% on VSS | sign-off `ir` |
 | DRC and LVS | no class of error beyond a stock block's | DRC 3 of 3 and LVS 7 of 7 items pass (fakerams as black boxes) | sign-off `drc`, `lvs` |
 | scan shift | eight chains, one domain each | 8 of 8 chains shift with only `scan_clk` running | `make check-scan` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off `coverage` |
@@ -47,7 +50,7 @@ check that had finished when this was written, and the open items stand in
 The plan estimated about 50,000 instances. One lane synthesizes to about
 20,000 cells against the estimate of 12,000, so three lanes (the count
 nearest 50,000, `runs/01_trial_count.rst` and `runs/03_outline.rst`) give
-89,272 cells after synthesis and 102,725 in the routed layout, with 20,955
+89,272 cells after synthesis and 102,722 in the routed layout, with 20,955
 um2 of macros. Figures of paths through the SRAM macros rest on their
 typical-only timing view and are estimates.
 
