@@ -7,9 +7,10 @@ aa947e6 (flow, constraints and RTL as in df8a0ea, RTL of the freeze), and
 nothing else wrote to that folder during the run. We then ran
 ``signoff run signoff/cerknica_dsc.toml -j 6 --record`` on it, in modes
 ``hr``, ``lr`` and ``shift`` at SS, TT and FF. The run started at 23:31 and
-had passed every check that had finished when this record was written.
-The clocks, sdc, constrained, exceptions, levels, goals, faults and record
-checks were still running, so the run has no verdict here.
+ended at 03:08 with SIGNOFF PASS: 28 checks passed, and frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge. With
+``--record`` the run wrote its 16 main figures to ``runs/signoff.csv``,
+which later whole runs are compared with.
 
 .. image:: cerknica_dsc_routed.png
 
@@ -61,6 +62,28 @@ The checks in the order the run printed them:
    PASS  parasitics   3 of 3 items passed
    PASS  slack        72 of 72 items passed
    PASS  corners      14 of 14 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  sdc          33 of 33 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cerknica_dsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run's notes say what it left out or estimated:
+
+* DRC ran on 148 of the die's 736 windows, and 81,690 markers in 16 rules
+  that stock blocks also break were not judged.
+* LVS traced metal and vias to the cells' pins with no device extraction,
+  and took the SRAM macros as black boxes with their LEF pins.
+* Equivalence was compared with ``scan_en`` at 0 and without the scan
+  outputs, and 3 of 70,490 compare points (register-block word counts) rest
+  on 20,000 random cycles rather than a proof.
+* Macro power and timing come from typical-only views, so IR drop, power
+  and paths through the macros are estimates. IR drop is static with ideal
+  supplies on the 25 M7 pin shapes of each rail.
 
 Worst slack in the run's own timing reports (``timing/MODE/CORNER``), in ps:
 
@@ -139,6 +162,25 @@ Own checks on the same layout
 The M7 share now meets its target, so that item of the previous record is
 closed. Insertion and tree power stay open with the causes given in
 ``signoff/pending``.
+
+Surviving mutants
+-----------------
+
+The mutants check passed (26 of 30 in all, 19 of 20 in control, against
+85% and 70%), but five mutants of its draw survive the testbench. None has a
+better test yet, so each stands here as a known gap of the bench:
+
+* ``dsc_regs``, line count snapshot: ``count_request`` stuck at 0.
+* ``dsc_lane``, lane 2: bit 6 of ``line + 1`` stuck at 1 in ``line_next``.
+* ``dsc_reset_sync`` of the switch's ``ck_lp`` side: the first stage stuck
+  at 1.
+* ``dsc_lane_ich``, lane 2: the restore word compare inverted in
+  ``restore_mask``.
+* ``dsc_lane_ich``, lane 1 (control): ``restore`` stuck at 0 as the
+  condition that holds unselected history bits during a restore.
+
+Their causes have not been traced. The last two point at the history
+restore of a context switch, whose result the bench may not observe.
 
 Insertion path
 --------------

@@ -15,12 +15,13 @@ clock with eight SRAM macros, and is signed off in the modes `hr`, `lr` and
 The figures below come from the third routed layout of `runs/`, built by
 `make gds handoff` at commit `aa947e6` unless a row names another run, and
 from the whole sign-off run on it (`runs/11_signoff_third_layout.rst`).
-**The design is not signed off yet**: the whole
-sign-off run had passed all 23 checks that had finished when this was
-written (antenna, frozen and rebuilt have nothing to judge), and clocks,
-sdc, constrained, exceptions, levels, goals, faults and record were still
-running. The open items stand in `signoff/pending` with their figures and
-causes.
+The whole sign-off run on this layout ended with **SIGNOFF PASS** (28
+checks passed; frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge), and its figures are recorded in `runs/signoff.csv`. Two
+targets that the sign-off command does not measure are still missed
+(insertion delay and tree power, in bold below), and five mutants survive
+the testbench (`runs/11_signoff_third_layout.rst`). The open items stand
+in `signoff/pending` with their figures and causes.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -45,13 +46,13 @@ causes.
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off `coverage` |
 | gate simulation | every run on both netlists, random and all-ones starts | 24 of 24 | sign-off `gatesim` |
 | equivalence | final netlist against synthesis and RTL | pass | sign-off `equiv`, `rtl`; `make eqcheck` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` |
+| mutants | 85% of all, 70% in control | 26 of 30, 19 of 20; five survivors without a better test yet | sign-off `mutants` |
 
 The plan estimated about 50,000 instances. One lane synthesizes to about
 20,000 cells against the estimate of 12,000, so three lanes (the count
 nearest 50,000, `runs/01_trial_count.rst` and `runs/03_outline.rst`) give
-89,272 cells after synthesis and 102,722 in the routed layout, with 20,955
-um2 of macros. Figures of paths through the SRAM macros rest on their
+84,616 cells after synthesis (89,272 in the trial count) and 102,722 in
+the routed layout, with 20,955 um2 of macros. Figures of paths through the SRAM macros rest on their
 typical-only timing view and are estimates.
 
 What is closed and open, by area:
@@ -64,8 +65,12 @@ What is closed and open, by area:
 * RTL freeze: the RTL is frozen at commit `4255778`. A later RTL change
   needs a reason from a report, a review or a failing test, given in its
   commit message.
-* Open: the items of `signoff/pending`. Flat timing across a hierarchy does
-  not apply, since the block is one level.
+* Signed off: the whole sign-off run on the third layout passed
+  (`runs/11_signoff_third_layout.rst`, figures in `runs/signoff.csv`).
+* Open: the items of `signoff/pending` (insertion delay, tree power) and
+  better tests for the five surviving mutants listed in the run record.
+  Flat timing across a hierarchy does not apply, since the block is one
+  level.
 
 ## Building and testing
 
