@@ -900,6 +900,12 @@ derate, and met setup (+36.9 ps) and hold (+6.7 ps) in ``hr`` after
 extraction. These figures rest on the typical-only SRAM views and are
 estimates until the complete RTL is routed.
 
+The complete RTL, routed (run record "Whole sign-off of the third layout"),
+gives 36.7 ps of skew and 374.7 ps of insertion at SS, so the insertion
+target is missed by 25 ps. About 100 ps of it is the feed from the south-edge
+clock pins to the switch at the register centre, 65 ps the switch and test
+mux, and 210 ps the six tree levels with the lanes' clock gates.
+
 There are eight scan chains: six in the core domain, one in the link domain
 and one in the fabric domain, so no chain crosses a domain and no lockup latch
 is needed. The stitch of the complete RTL gives core chains of 3,513 to
