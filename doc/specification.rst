@@ -787,8 +787,12 @@ macros as placed area. The core height is set to 220.32 um (816 rows), a
 multiple of 2.16 um, the common step of the 0.27 um rows and the 0.048 um
 M4 pitch, so that the north macros sit flush and keep their M4 pins on
 track. The width is 1.4 times that, 308.45 um on the 0.054 um site grid.
-The core sits 2.16 um inside the die, so the die is 312.8 x 224.6 um. The
-placed design reaches 54.5% utilization.
+The core sits 2.16 um inside the die, so the die is 312.77 x 224.64 um, or
+70,261 um2. The outline is frozen with the RTL, and the specification's
+goal holds it: the die area stays at or under 70,300 um2 (``die_area_um2``
+in the locked limits), so that a later layout can change the floorplan
+inside the outline but not grow it. The placed design reaches 54.5%
+utilization.
 
 =================  =====================================================  ======
 macros             place                                                  orient

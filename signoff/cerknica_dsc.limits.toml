@@ -94,3 +94,10 @@ min = 2000
 [[goal]]
 figure = "bench_lr_mpix_per_s"
 min = 1000
+
+# OUTLINE
+# Frozen at RTL freeze: a 1.4:1 core of 308.45 x 220.32 um at 53% starting utilization,
+# with a 2.16 um margin, gives a die of 312.77 x 224.64 um.
+[[goal]]
+figure = "die_area_um2"
+max = 70300
