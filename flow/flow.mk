@@ -43,7 +43,7 @@ FLOOR_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(FIFO_STRIP) $(CBUF_GAP) $(CBUF_C
   $(FLOW_CBUF) $(FLOW_LINESTORE) $(FLOW_SCHED)
 PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_SEED)
 
-.PHONY: synth floorplan flow-ci place eqcheck early floorplan-check picture FORCE
+.PHONY: synth floorplan flow-ci place equivalence early floorplan-check picture FORCE
 FORCE:
 
 define run_stage
@@ -125,8 +125,8 @@ place: $(FLOW_OUT)/8_place.odb
 PLACED_DEF := $(FLOW_OUT)/cerknica_dsc_legal.def
 PLACED_NETLIST := $(FLOW_OUT)/cerknica_dsc_legal.v
 
-eqcheck: $(FLOW_OUT)/7_legal.odb
-	$(EQUIV_RUN) $(FLOW_OUT)/eqcheck $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(FLOW_TOP) "NUM_LANES=$(NUM_LANES)" \
+equivalence: $(FLOW_OUT)/7_legal.odb
+	$(EQUIV_RUN) $(FLOW_OUT)/equivalence $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(FLOW_TOP) "NUM_LANES=$(NUM_LANES)" \
 	  $(RTL_FILES)
 
 early: $(FLOW_OUT)/7_legal.odb

@@ -37,7 +37,7 @@ bins at 1.07 of their target.
 Checks
 ------
 
-* ``make eqcheck`` proved the legalized netlist (scan chains stitched)
+* the equivalence target (``make equivalence``) proved the legalized netlist (scan chains stitched)
   equal to the RTL, with ``scan_en`` held at 0.
 * ``make floorplan-check`` passed every item but the count of the 256x128
   macro, which the RTL does not have yet. Its self-test, a copy with one

@@ -49,7 +49,7 @@ Checks
 
 * ``make floorplan-check`` passed every item, and failed on its turned-macro
   copy as it must.
-* ``make eqcheck`` proved the legalized netlist equal to the RTL in 41 s.
+* the equivalence target (``make equivalence``) proved the legalized netlist equal to the RTL in 41 s.
 * ``make early`` (``signoff run --early`` on the legalized DEF) passed lock,
   placement (taps), constrained, exceptions and sdc in all three modes. It
   took 19 minutes on a loaded machine, against 9 for the smaller design.

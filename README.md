@@ -45,7 +45,7 @@ in `signoff/pending` with their figures and causes.
 | scan shift | eight chains, one domain each | 8 of 8 chains shift with only `scan_clk` running | `make check-scan` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off `coverage` |
 | gate simulation | every run on both netlists, random and all-ones starts | 24 of 24 | sign-off `gatesim` |
-| equivalence | final netlist against synthesis and RTL | pass | sign-off `equiv`, `rtl`; `make eqcheck` |
+| equivalence | final netlist against synthesis and RTL | pass | sign-off `equiv`, `rtl`; `make equivalence` |
 | mutants | 85% of all, 70% in control | 26 of 30, 19 of 20; five survivors without a better test yet | sign-off `mutants` |
 
 The plan estimated about 50,000 instances. One lane synthesizes to about
