@@ -165,6 +165,49 @@ def history_opens_lines(params, records):
     return True
 
 
+# A line that opens with a copy of the last pixels of its slice's previous line codes them as ICH
+# groups of indices 31, 30 and 29, so group g reads restored entries 31 - 3g to 29 - 3g.
+RESTORED_ENTRIES = 32
+RESTORE_READS = 8
+
+
+def restore_picture(rnd, params):
+    # Random colours vary every bit of the history. Every line but a picture's first opens with a copy of
+    # the last 32 reconstructed pixels of its slice's previous line, the oldest first.
+    width = params.slice_width
+    rows = []
+    for n in range(params.lines):
+        if not model.is_first_line(params, n):
+            done = model.StreamParams(*params.values())
+            done.lines = n
+            recon = model.encode_stream(done, rows)[1]
+        row = []
+        for i in range(params.slices):
+            line = [random_colour(rnd) for x in range(width)]
+            if not model.is_first_line(params, n):
+                copy = [model.ycocg_to_rgb(p) for p in recon[i][n - 1][-RESTORED_ENTRIES:]]
+                line[:RESTORED_ENTRIES + 1] = copy + copy[:1]
+            row += line
+        rows.append(row)
+    return rows
+
+
+def restored_entries_read(params, records):
+    # Lines on which an opening ICH group reads each restored entry.
+    reads = [0] * RESTORED_ENTRIES
+    for slice_records in records:
+        for sequence, line_records in enumerate(slice_records):
+            if model.is_first_line(params, sequence):
+                continue
+            entries = set()
+            for group, record in enumerate(line_records[:RESTORED_ENTRIES // 3 + 1]):
+                if record["mode"] == model.ICH:
+                    entries |= {index - 3 * group for index in record["indices"] if index >= 3 * group}
+            for entry in entries:
+                reads[entry] += 1
+    return reads
+
+
 def stripe_colour(x, n):
     pairs = (((4095, 4095, 4095), (0, 0, 0)), ((0, 4095, 0), (4095, 0, 4095)), ((4095, 0, 0), (0, 0, 4095)))
     pair = pairs[(x // 24) % 3]
@@ -240,6 +283,12 @@ CASES = [
          [model.StreamParams(), model.StreamParams(),
           stream(slice_width=96, slices=6, bpp=16, height=8, slot=8, line_store_base=400, lines=8)],
          content={2: "history"}),
+    Case("restore", "Stream 0, six 96-pixel slices of random colours at 16 bpp, one picture of eight lines. "
+         "Every line but the first opens with a copy of the last 32 pixels of its slice's previous line, "
+         "which ICH groups take from the restored history, so that every restored entry is read on eight "
+         "lines or more and a wrong bit of any entry shows.",
+         [stream(slice_width=96, slices=6, bpp=16, height=8, slot=0, line_store_base=0, lines=8)],
+         content={0: "restore"}),
 ]
 
 
@@ -294,6 +343,8 @@ def build(case, rnd):
         width = params.slice_width * params.slices
         if case.content[t] == "history":
             lines = history_picture(rnd, params)
+        elif case.content[t] == "restore":
+            lines = restore_picture(rnd, params)
         else:
             lines = picture(case.content[t], rnd, width, params.lines, seed=t + 1)
         chunks[t], recon[t] = model.encode_stream(params, lines)
@@ -305,6 +356,9 @@ def build(case, rnd):
             raise SystemExit("%s stream %d: decoder and encoder disagree" % (case.name, t))
         if case.content[t] == "history" and not history_opens_lines(params, records):
             raise SystemExit("%s stream %d: a line does not open with ICH groups from its history" % (case.name, t))
+        if case.content[t] == "restore" and min(restored_entries_read(params, records)) < RESTORE_READS:
+            raise SystemExit("%s stream %d: restored entries read %s" % (case.name, t,
+                                                                       restored_entries_read(params, records)))
         if case.coverage:
             missing = coverage_points() - covered(records)
             if missing:
