@@ -56,6 +56,7 @@ module cerknica_dsc_tb;
   logic hclk;
   logic scan_clk;
   bit   core_clocks_on = 1'b1;
+  bit   lp_clock_on = 1'b1;
   realtime hr_rise = -1.0;
   realtime lp_rise = -1.0;
   realtime scan_rise = -1.0;
@@ -116,6 +117,8 @@ module cerknica_dsc_tb;
   int scan_edges = 0;
   int foreign_edges = 0;
   realtime worst_rate_change = 0.0;
+  bit hr_steady = 0;                        // ck_out must run on ck_hr alone
+  realtime steady_rise = -1.0;
 
   cerknica_dsc dut (
     .ck_hr            (ck_hr),
@@ -235,7 +238,7 @@ module cerknica_dsc_tb;
     wait (setup_done);
     #(0.53 * scale);
     forever begin
-      if (core_clocks_on) begin
+      if (core_clocks_on && lp_clock_on) begin
         lp_rise = $realtime;
         ck_lp = 1'b1;
       end
@@ -295,7 +298,16 @@ module cerknica_dsc_tb;
       foreign_edges++;
     if (source == watch_source && $realtime > watch_from && first_new_edge < 0.0)
       first_new_edge = $realtime;
+    if (hr_steady && source != SOURCE_HR)
+      fail("ck_out rise from another clock than ck_hr with CTRL.RATE at 0");
+    if (hr_steady && steady_rise >= 0.0 && $realtime - steady_rise > 1.2505 * scale)
+      fail($sformatf("ck_out period of %0.3f ns with CTRL.RATE at 0", $realtime - steady_rise));
+    steady_rise = $realtime;
   end
+
+  always @(negedge ck_out)
+    if (hr_steady && steady_rise >= 0.0 && $realtime - steady_rise > 0.6255 * scale)
+      fail($sformatf("ck_out high for %0.3f ns with CTRL.RATE at 0", $realtime - steady_rise));
 
   // RESULT
   task automatic fail(input string message);
@@ -1253,7 +1265,7 @@ module cerknica_dsc_tb;
   // Each case is sent twice, so that every lane wraps a slice from the last line of a picture to line 0.
   // Two lines of room, so that a picture that ran ahead of its credits shows as an overrun.
   task automatic test_modes();
-    string cases [6] = '{"modes", "pictures", "oneslice", "history", "small12", "small8"};
+    string cases [7] = '{"modes", "pictures", "oneslice", "history", "restore", "small12", "small8"};
     reset_all();
     foreach (cases[i]) begin
       load_case(cases[i]);
@@ -1400,6 +1412,21 @@ module cerknica_dsc_tb;
     u_ahb.sync();
     #(5.0 * scale);
     power_up_reset(1'b1);
+
+    // power-up reset while ck_lp is stopped
+    // The low-power PLL may still be starting when a power-up reset ends. ck_lp stops while it runs the
+    // core, so the switch's ck_lp synchronizers keep the old select, and starts again after the release.
+    change_rate(1'b1, 1'b0);
+    lp_clock_on = 1'b0;
+    power_up_reset(1'b0);
+    steady_rise = -1.0;
+    hr_steady = 1'b1;
+    #(20.0 * scale);
+    lp_clock_on = 1'b1;
+    #(60.0 * scale);
+    hr_steady = 1'b0;
+    u_ahb.expect_value(STATUS, 32'h3, 32'h0, "STATUS once ck_lp runs again");
+    check_period(1.25 * scale, "after ck_lp started again");
   endtask
 
   // The link may stay out of reset, and in_ready must still stay low while the core clock is stopped.
