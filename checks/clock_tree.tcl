@@ -61,6 +61,21 @@ puts "  earliest [format %.1f $early] ps at [lindex $earliest 1]"
 puts "  latest [format %.1f $late] ps at [lindex $latest 1]"
 puts "  skew [format %.1f $skew] ps, latest macro clock pin [format %.1f $macro_late] ps"
 
+# FEED, SWITCH AND TREE
+# The late arrival at the switch gate's clock pin is the feed, the test mux output closes the
+# switch, and the rest is the tree below it.
+set gate [dict get {hr u_gate_hr lr u_gate_lp} $mode]
+set gate_pin [get_pins -quiet u_clock_reset.u_switch.$gate.u_icg/CLK]
+set mux_pin [get_pins -quiet u_clock_reset.u_core_mux/Y]
+if {[llength $gate_pin] != 1 || [llength $mux_pin] != 1} {
+  puts "FAIL: the switch gate or the core test mux is missing from the netlist"
+  exit 1
+}
+set feed [get_property $gate_pin arrival_max_rise]
+set switched [get_property $mux_pin arrival_max_rise]
+puts "  feed [format %.1f $feed] ps to $gate, switch and test mux [format %.1f [expr {$switched - $feed}]] ps,\
+ tree [format %.1f [expr {$late - $switched}]] ps"
+
 set failed 0
 if {$skew > $skew_limit} {
   puts "FAIL: skew [format %.1f $skew] ps at the core registers is over $skew_limit ps ($mode, $corner)"

@@ -35,10 +35,10 @@ def tree_power(mode, sdc):
                                     stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         return mode, None, f"timed out after {args.timeout} s, see {log}"
-    found = re.findall(rf"^TREE_POWER {mode} (\d+) ([\d.]+)$", log.read_text(), re.MULTILINE)
+    found = re.findall(rf"^TREE_POWER {mode} (\d+) ([\d.]+) ([\d.]+)$", log.read_text(), re.MULTILINE)
     if result.returncode != 0 or len(found) != 1:
         return mode, None, f"no tree power (exit {result.returncode}), see {log}"
-    return mode, (int(found[0][0]), float(found[0][1])), ""
+    return mode, (int(found[0][0]), float(found[0][1]), float(found[0][2])), ""
 
 
 with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
@@ -51,7 +51,8 @@ for mode, (value, error) in results.items():
         print(f"FAIL: tree power in {mode}: {error}")
         failed = True
     else:
-        print(f"tree power in {mode}: {value[1]:.3f} mW over {value[0]} cells")
+        print(f"tree power in {mode}: {value[1]:.3f} mW over {value[0]} cells, "
+              f"dynamic {value[1] - value[2]:.3f} mW, leakage {value[2]:.3f} mW")
 if failed:
     sys.exit(1)
 

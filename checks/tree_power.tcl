@@ -54,11 +54,13 @@ sta::redirect_string_begin
 report_power -instances $tree -digits 6
 set text [sta::redirect_string_end]
 set total 0.0
+set leakage_total 0.0
 set cells 0
 foreach line [split $text "\n"] {
   if {[regexp {^\s*([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+(\S+)\s*$} $line -> \
         internal switching leakage power name]} {
     set total [expr {$total + $power}]
+    set leakage_total [expr {$leakage_total + $leakage}]
     incr cells
   }
 }
@@ -66,4 +68,4 @@ if {$cells != [llength $tree]} {
   puts "FAIL: read the power of $cells of [llength $tree] tree cells\n$text"
   exit 1
 }
-puts "TREE_POWER $mode $cells [format %.6f [expr {$total * 1e3}]]"
+puts "TREE_POWER $mode $cells [format %.6f [expr {$total * 1e3}]] [format %.6f [expr {$leakage_total * 1e3}]]"

@@ -111,7 +111,7 @@ define clock_tree_check
 	    timeout 1800 sta -no_splash -exit checks/clock_tree.tcl > $(BACKEND_CHECKS)/$(2)_$$run.log 2>&1 & \
 	done; \
 	for run in $(CLOCK_TREE_RUNS); do wait -n || failed=1; done; \
-	grep -h -A3 "^clock_tree:" $(BACKEND_CHECKS)/$(2)_*.log | grep -v "^--"; \
+	grep -h -A4 "^clock_tree:" $(BACKEND_CHECKS)/$(2)_*.log | grep -v "^--"; \
 	grep -h "^FAIL\|^Error" $(BACKEND_CHECKS)/$(2)_*.log; \
 	exit $$failed
 endef
