@@ -793,6 +793,78 @@ module cerknica_dsc_tb;
       end
   endtask
 
+  // S_LINES lags the core count by about four hclk and three core cycles. It is judged against the port
+  // with wide margins: a slice-line must not show within one hclk cycle after its last pixel has left,
+  // and must show within twice the nominal lag. A read shows the count as it stood at the edge that
+  // ended the address phase. Needs out_ready high, so that a last pixel leaves as soon as it is decoded.
+  bit lines_watch = 0;
+  bit lines_watch_done = 1;
+  int lines_watch_stream = 0;
+  int lines_watch_reads = 0;
+  int lines_left = 0;
+  realtime lines_closest = 0.0;
+  realtime line_left_time [int];
+
+  always @(negedge ck_out) begin
+    int done;
+    if (lines_watch) begin
+      done = 0;
+      for (int s = 0; s < slices[lines_watch_stream]; s++)
+        done += u_down.completed[8 * lines_watch_stream + s];
+      while (lines_left < done) begin
+        lines_left++;
+        line_left_time[lines_left] = rise_time[(rise_count - 1) % 16];
+      end
+    end
+  end
+
+  task automatic watch_lines(input int stream, input real core_period);
+    logic [31:0] data;
+    realtime sampled;
+    realtime late = 2.0 * (4.0 * 5.0 * scale + 3.0 * core_period);
+    int overdue;
+    lines_watch_stream = stream;
+    lines_left = 0;
+    line_left_time.delete();
+    lines_watch_reads = 0;
+    lines_closest = 1.0e9;
+    lines_watch_done = 1'b0;
+    lines_watch = 1'b1;
+    fork
+      begin
+        while (lines_watch) begin
+          read_register(stream_register(stream, S_LINES), data);
+          sampled = u_ahb.data_phase_end - 5.0 * scale;
+          lines_watch_reads++;
+          if (data > 0 && int'(data) <= lines_left && sampled - line_left_time[int'(data)] < lines_closest)
+            lines_closest = sampled - line_left_time[int'(data)];
+          if (int'(data) > lines_left)
+            fail($sformatf("S_LINES of stream %0d is %0d with %0d slice-lines out", stream, data, lines_left));
+          else if (data > 0 && sampled - line_left_time[int'(data)] < 5.0 * scale)
+            fail($sformatf("slice-line %0d of stream %0d in S_LINES %0.3f ns after it left", data, stream,
+                           sampled - line_left_time[int'(data)]));
+          overdue = 0;
+          for (int k = int'(data) + 1; k <= lines_left; k++)
+            if (sampled - line_left_time[k] > late)
+              overdue = k;
+          if (overdue > 0)
+            fail($sformatf("slice-line %0d of stream %0d left %0.3f ns ago and S_LINES is %0d", overdue, stream,
+                           sampled - line_left_time[overdue], data));
+        end
+        lines_watch_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic stop_watch_lines();
+    lines_watch = 1'b0;
+    wait (lines_watch_done);
+    $display("%t S_LINES of stream %0d read %0d times against %0d slice-lines, closest %0.3f ns after a line left",
+             $realtime, lines_watch_stream, lines_watch_reads, lines_left, lines_closest);
+    if (lines_left == 0 || lines_watch_reads < lines_left)
+      fail("too few slice-lines or S_LINES reads to judge the lag");
+  endtask
+
   task automatic check_drops(input logic [3:0] expected, input logic [3:0] mask = 4'hF);
     logic [31:0] data;
     read_register(IRQ_STATUS, data);
@@ -813,7 +885,9 @@ module cerknica_dsc_tb;
     u_down.mark_low = u_down.expected_pixels / 4;
     u_down.mark_high = 3 * u_down.expected_pixels / 4;
     start_traffic();
+    watch_lines(0, low_rate ? 2.5 * scale : 1.25 * scale);
     wait_complete(test);
+    stop_watch_lines();
     if (u_down.mark_high_time > u_down.mark_low_time && u_down.mark_low_time > 0.0) begin
       mpix = int'(1000.0 * real'(u_down.mark_high - u_down.mark_low) /
                   (u_down.mark_high_time - u_down.mark_low_time) * scale);
