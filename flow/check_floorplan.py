@@ -23,8 +23,8 @@ SCAN_ENABLE_FANOUT = 64            # largest net of the scan_en tree
 SIDES = {
     "west": r"lnk_clk|lnk_rst_n|in_.*",
     "east": r"ck_out|out_.*",
-    "north": r"hclk|hresetn|h.*|irq",
-    "south": r"ck_hr|ck_lp|core_rst_n|scan_.*",
+    "north": r"ck_hr|ck_lp|scan_clk|hclk|hresetn|h.*|irq",
+    "south": r"core_rst_n|scan_.*",
 }
 
 parser = argparse.ArgumentParser()
@@ -207,6 +207,33 @@ for name, (layers, x, y) in sorted(pins.items()):
     if any(not re.fullmatch(r"M[2-7]", layer) for layer in layers):
         fail(f"pin {name} is on {layers}, outside {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}")
 passed(f"{len(pins)} pins checked for side and layer")
+
+# CORE CLOCK PINS
+# On the north edge in one gap between M7 bands, within a band period of the switch box's
+# centre, and with no AHB-Lite pin between them.
+region = re.search(r"- clock_switch \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+clock_pins = [name for name in ("ck_hr", "ck_lp", "scan_clk") if name in pins]
+if not region or len(clock_pins) != 3:
+    fail("the clock switch box or a core clock pin is missing")
+else:
+    switch_x = (float(region.group(1)) + float(region.group(3))) / 2 / units
+    xs = [pins[name][1] for name in clock_pins]
+    gaps = {int((x - BAND_START_UM) // BAND_PERIOD_UM) for x in xs}
+    in_band = [name for name in clock_pins
+               if (pins[name][1] - BAND_START_UM) % BAND_PERIOD_UM < BAND_WIDTH_UM]
+    far = [name for name in clock_pins if abs(pins[name][1] - switch_x) > BAND_PERIOD_UM]
+    between = [name for name, (layers, x, y) in pins.items()
+               if re.fullmatch(SIDES["north"], re.sub(r"\[\d+\]$", "", name)) and name not in clock_pins
+               and min(xs) - 1.0 <= x <= max(xs) + 1.0]
+    problems = []
+    if len(gaps) != 1 or in_band:
+        problems.append(f"not in one M7 gap ({', '.join(in_band) or 'different gaps'})")
+    if far:
+        problems.append(f"{', '.join(far)} over {BAND_PERIOD_UM} um from the switch box at x = {switch_x:.1f} um")
+    if between:
+        problems.append(f"AHB-Lite pins among them: {', '.join(sorted(between)[:5])}")
+    (fail if problems else passed)(f"core clock pins at x = {', '.join(f'{x:.2f}' for x in xs)} um, "
+                                   f"switch box at {switch_x:.1f} um{': ' + '; '.join(problems) if problems else ''}")
 
 # ROUTING LAYERS
 scripts = "".join(open(os.path.join(arguments.flow, name)).read() for name in os.listdir(arguments.flow)

@@ -95,56 +95,69 @@ set_routing_layers -signal M2-M7 -clock M5-M6
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 16 -apply_ndr full {*}$::env(CTS_TOOL_ARGS)
 
-# PLL FEEDS
-# The builder sizes the ck_hr feed to balance the switch's own flops against the core, so the
-# way to the ck_hr gate carries their branches. In hr the ck_lp side ends at a gate input held
-# low, so its feed is sized for its few flops alone. Each gate therefore gets a chain of its own,
-# a copy of the builder's ck_hr buffers cell for cell and beside them, and both gates take the
-# size and place of the ck_hr one. The switch flops stay on the builder's buffers, behind the
-# first cell of the chain.
+# CLOCK FEEDS
+# Each switch gate is fed by one large buffer at its clock pin, which drives the 70 um down from
+# the north edge on the trunk layers at the tree's double spacing. A chain of buffers costs about
+# 30 ps a stage however short its wire, and the builder sizes the ck_lp side for its few flops in
+# hr, so both gates get equal feeds of their own. The switch flops stay on the builder's
+# buffers. The scan clock reaches the core test mux the same way.
 set gate_hr [$block findInst $clock_reset.u_switch.u_gate_hr.u_icg]
 set gate_lp [$block findInst $clock_reset.u_switch.u_gate_lp.u_icg]
-set feed {}
-set iterm [$gate_hr findITerm CLK]
-while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
-  set feed [linsert $feed 0 [$driver getInst]]
-  set iterm [[$driver getInst] findITerm A]
-}
 $gate_lp swapMaster [$gate_hr getMaster]
 lassign [$gate_hr getLocation] x y
 $gate_lp setLocation $x [expr {$y + round(0.27 * $dbu)}]
 
-foreach {clock gate row} [list ck_hr $gate_hr -1 ck_lp $gate_lp 1] {
-  set port_net [[$block findBTerm $clock] getNet]
-  set others [$port_net getITerms]
-  set net $port_net
-  set index 0
-  foreach buffer $feed {
-    set copy [odb::dbInst_create $block [$buffer getMaster] ${clock}_feed_buffer_$index]
-    lassign [$buffer getLocation] x y
-    $copy setLocation $x [expr {$y + $row * round(0.27 * $dbu)}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $net
-    set net [odb::dbNet_create $block ${clock}_feed_$index]
-    $net setSigType CLOCK
-    [$copy findITerm Y] connect $net
-    set rule [[[$buffer findITerm Y] getNet] getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      $net setNonDefaultRule $rule
+proc port_behind {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return ""
     }
-    if {$index == 0} {
-      foreach iterm $others {
-        $iterm disconnect
-        $iterm connect $net
-      }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set scan_input ""
+foreach iterm [$core_mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [port_behind [$iterm getNet]] eq "scan_clk"} {
+    set scan_input $iterm
+  }
+}
+if {$scan_input eq ""} {
+  error "no scan_clk input found on the core test mux"
+}
+
+set rule [$core_net getNonDefaultRule]
+set core [$block getCoreArea]
+set feeds {}
+foreach {clock sink} [list ck_hr [$gate_hr findITerm CLK] ck_lp [$gate_lp findITerm CLK] scan_clk $scan_input] {
+  set port [$block findBTerm $clock]
+  lassign [$port getFirstPinLocation] placed port_x port_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] ${clock}_feed_buffer]
+  $buffer setLocation $port_x [expr {[$core yMax] - round(0.54 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$port getNet]
+  set net [odb::dbNet_create $block ${clock}_feed]
+  $net setSigType CLOCK
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  [$buffer findITerm Y] connect $net
+
+  # The buffer is the port's only load, so that both PLL ports see the same small net. The
+  # builder's branch to the switch flops moves behind it.
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $net
     }
-    incr index
   }
 
-  # The gate leaves its old branch, and buffers left driving nothing go with it.
-  set old_net [[$gate findITerm CLK] getNet]
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $net
+  # The sink leaves its old branch, and buffers left driving nothing go with it.
+  set old_net [$sink getNet]
+  $sink disconnect
+  $sink connect $net
   while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
     set driver [[$old_net getFirstOutput] getInst]
     set input [[$driver findITerm A] getNet]
@@ -152,10 +165,16 @@ foreach {clock gate row} [list ck_hr $gate_hr -1 ck_lp $gate_lp 1] {
     odb::dbNet_destroy $old_net
     set old_net $input
   }
+  lappend feeds $clock $sink
 }
+
+# The test mux drives the tree's root buffer. A single-strength mux gave it a 35 ps edge, and
+# timing repair sizes a swapped cell back unless it is held.
+$core_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 global_connect
 detailed_placement
-puts "cts: each switch gate fed by a copy of the [llength $feed] ck_hr feed buffers"
+set_dont_touch [get_cells [list [$core_mux getName] ck_hr_feed_buffer ck_lp_feed_buffer scan_clk_feed_buffer]]
+puts "cts: ck_hr, ck_lp and scan_clk each feed the switch by one buffer at the pin"
 
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
@@ -212,6 +231,10 @@ estimate_parasitics -placement
 puts "cts: ck_out from $parent by [$port_driver getName], [lindex $best 0], pin at [format %.1f [get_property [get_ports ck_out] arrival_max_rise]] ps,\
  [llength $port_registers] port registers at a mean of [format %.1f [mean_arrival $port_registers]] ps"
 
+foreach {clock sink} $feeds {
+  set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+  puts "cts: feed $clock to [get_full_name $pin] [format %.1f [get_property $pin arrival_max_rise]] ps"
+}
 report_clock_latency -corner slow
 report_worst_slack -max
 report_worst_slack -min

@@ -174,34 +174,35 @@ foreach box [lsort -unique $channels] {
 # keeps the last band whole, so that at least a third of the tracks are reserved.
 set m7 [[$block getTech] findLayer M7]
 set die [$block getDieArea]
-set period [expr {round(12.288 * $dbu)}]
-set band [expr {round(4.096 * $dbu)}]
-for {set start [$die xMin]} {$start < [$die xMax]} {incr start $period} {
+set period 12.288
+set band_width 4.096
+set period_dbu [expr {round($period * $dbu)}]
+set band [expr {round($band_width * $dbu)}]
+for {set start [$die xMin]} {$start < [$die xMax]} {incr start $period_dbu} {
   odb::dbObstruction_create $block $m7 $start [$die yMin] [expr {min($start + $band, [$die xMax])}] [$die yMax]
 }
 
 # PINS
-# Ingress west, output east, AHB-Lite north, clocks and test on the stretch of the south edge
-# under the line store, whose macros leave M5 free. Pins stay on M4 and M5, off the reserved M7.
+# Ingress west, output east, AHB-Lite north and test south. The core clock pins enter on the
+# north edge straight above the clock switch, whose box is 70 um below that edge and 150 um
+# above the south one, so that a single buffer drives each feed. They take the gap between two
+# M7 bands nearest the switch, and the AHB-Lite pins keep to the stretch east of that gap.
 set_io_pin_constraint -region left:* -pin_names [get_ports {lnk_clk lnk_rst_n in_*}]
 set_io_pin_constraint -region right:* -pin_names [get_ports {ck_out out_*}]
-set_io_pin_constraint -region top:* -pin_names [get_ports {hclk hresetn h* irq}]
 set south_start [expr {$margin + $row_start}]
 set_io_pin_constraint -region bottom:[format %.3f $south_start]-[format %.3f [expr {$margin + $width}]] \
   -pin_names [get_ports {scan_mode scan_en scan_in* scan_out* core_rst_n}]
 
-# The clock pins enter through the line-store channel nearest the clock switch, not under a macro.
-set nearest 0
-for {set index 1} {$index < 5} {incr index} {
-  set middle [expr {$core_x + $row_start + $index * ($macro_width + $channel) + $macro_width + 0.5 * $channel}]
-  set best [expr {$core_x + $row_start + $nearest * ($macro_width + $channel) + $macro_width + 0.5 * $channel}]
-  if {abs($middle - $centre_x) < abs($best - $centre_x)} {
-    set nearest $index
-  }
+set gap_start [expr {$band_width + $period * floor(($centre_x - $band_width) / $period)}]
+set gap_end [expr {$gap_start + $period - $band_width}]
+if {$centre_x > $gap_end + 0.5 * $band_width} {
+  set gap_start [expr {$gap_start + $period}]
+  set gap_end [expr {$gap_end + $period}]
 }
-set channel_start [expr {$core_x + $row_start + $nearest * ($macro_width + $channel) + $macro_width + $halo}]
-set_io_pin_constraint -region bottom:[format %.3f $channel_start]-[format %.3f [expr {$channel_start + $channel - 2 * $halo}]] \
+set_io_pin_constraint -region top:[format %.3f [expr {$gap_start + 1.0}]]-[format %.3f [expr {$gap_end - 1.0}]] \
   -pin_names [get_ports {ck_hr ck_lp scan_clk}]
+set_io_pin_constraint -region top:[format %.3f [expr {$gap_end + 1.0}]]-[format %.3f [expr {$margin + $width}]] \
+  -pin_names [get_ports {hclk hresetn h* irq}]
 place_pins -hor_layers M4 -ver_layers M5
 
 write_db $::env(FLOW_OUT)/2_floorplan.odb
