@@ -73,25 +73,126 @@ final: $(FLOW_OUT)/13_final.odb
 gds: $(FINAL_GDS)
 
 # HAND-OFF VIEWS
-# Each Liberty view is written in a session of its own corner, because with several corners
-# loaded a view takes the slow clock-to-output at the fast corner too.
-VIEW_CORNERS := slow typical fast
-VIEWS := $(VIEW_CORNERS:%=$(HANDOFF)/$(FLOW_TOP)_%.lib) $(HANDOFF)/$(FLOW_TOP).lef \
-  $(HANDOFF)/$(FLOW_TOP).v $(HANDOFF)/$(FLOW_TOP).spef $(HANDOFF)/$(FLOW_TOP).gds \
-  $(addprefix $(HANDOFF)/$(FLOW_TOP)_,hr.sdc lr.sdc shift.sdc)
+# One timing model for each functional mode and corner, each in a session of its own. The
+# constraints of each mode are written by the timer that signs them off, and the SPEF of each
+# corner is the finish stage's one extraction, because the kit has a single set of extraction
+# rules.
+include tools/handoff.mk
 
-$(HANDOFF)/$(FLOW_TOP)_%.lib: $(FLOW_OUT)/13_final.odb flow/views.tcl
+.PHONY: handoff-readback handoff-readback-selftest handoff-readback-bad rate-change rate-change-selftest
+
+VIEW_MODES := hr lr
+VIEW_CORNERS := ss tt ff
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(HANDOFF)/$(FLOW_TOP)_$(mode)_%.lib))
+VIEW_SDC := $(addprefix $(HANDOFF)/$(FLOW_TOP)_,hr.sdc lr.sdc shift.sdc)
+VIEW_SPEF := $(VIEW_CORNERS:%=$(HANDOFF)/$(FLOW_TOP)_%.spef)
+VIEWS := $(VIEW_MODELS) $(VIEW_SDC) $(VIEW_SPEF) $(addprefix $(HANDOFF)/$(FLOW_TOP).,lef v gds)
+
+$(VIEW_MODELS): $(HANDOFF)/$(FLOW_TOP)_%.lib: $(FLOW_OUT)/13_final.odb $(FINAL_SPEF) flow/views.tcl \
+  constraints/environment.sdc constraints/hr.sdc constraints/lr.sdc
 	@mkdir -p $(HANDOFF) $(FLOW_OUT)/logs
-	VIEW_CORNER=$* VIEW_OUT=$(HANDOFF) FINAL_SPEF=$(FINAL_SPEF) $(PNR_RUN) flow/views.tcl \
-	  > $(FLOW_OUT)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/views_$*.log; exit 1; }
+	VIEW_KIND=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUT=$(HANDOFF) \
+	  FINAL_SPEF=$(FINAL_SPEF) $(PNR_RUN) flow/views.tcl > $(FLOW_OUT)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/views_$*.log; exit 1; }
 
-$(HANDOFF)/$(FLOW_TOP).lef $(addprefix $(HANDOFF)/$(FLOW_TOP)_,hr.sdc lr.sdc shift.sdc): $(HANDOFF)/$(FLOW_TOP)_typical.lib ;
+$(HANDOFF)/$(FLOW_TOP).lef: $(FLOW_OUT)/13_final.odb flow/views.tcl
+	@mkdir -p $(HANDOFF) $(FLOW_OUT)/logs
+	VIEW_KIND=abstract VIEW_OUT=$(HANDOFF) $(PNR_RUN) flow/views.tcl > $(FLOW_OUT)/logs/views_abstract.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/views_abstract.log; exit 1; }
+	grep "^views:" $(FLOW_OUT)/logs/views_abstract.log
+
+$(VIEW_SDC): $(HANDOFF)/$(FLOW_TOP)_%.sdc: $(FINAL_NETLIST) $(FINAL_SPEF) flow/views_sdc.tcl constraints/environment.sdc \
+  constraints/%.sdc
+	@mkdir -p $(HANDOFF) $(FLOW_OUT)/logs
+	VIEW_MODE=$* VIEW_CORNER=ss VIEW_OUT=$(HANDOFF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) \
+	  timeout 3600 sta -no_splash -exit flow/views_sdc.tcl > $(FLOW_OUT)/logs/views_$*_sdc.log 2>&1 \
+	  || { grep -v "^Warning 1212" $(FLOW_OUT)/logs/views_$*_sdc.log | tail -20; rm -f $@; exit 1; }
+
+$(VIEW_SPEF): $(FINAL_SPEF)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
 $(HANDOFF)/$(FLOW_TOP).%: $(FLOW_OUT)/$(FLOW_TOP).%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+# Views of earlier layouts under other names are removed, so the folder holds one set.
 handoff: $(VIEWS)
+	@stale="$(filter-out $(VIEWS),$(wildcard $(HANDOFF)/*))"; \
+	if [ -n "$$stale" ]; then echo "removed from $(HANDOFF): $$stale"; rm -f $$stale; fi
+
+# HAND-OFF READ-BACK
+# Every view is read back as the chip reads it: the abstract in a fresh layout session, the GDS
+# in KLayout, each timing model in the timer under a wrapper that holds the block, and each
+# mode's constraints on the hand-off netlist without the helper they were written with. The
+# target builds nothing and fails on a missing view or any failed step.
+READBACK_OUT := $(BUILD)/readback
+READBACK_BANDS := 0 4.096 12.288
+READBACK_MACROS := 8
+READBACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_TOP=$(FLOW_TOP) READBACK_DIR=$(1)
+
+# The bands are those of the integration notes (first band at the origin, width, period).
+define readback
+	@rm -rf $(2); mkdir -p $(2)
+	@failed=0; \
+	for view in $(VIEWS:$(HANDOFF)/%=%); do \
+	  [ -s $(1)/$$view ] || { echo "FAIL: view $(1)/$$view is missing"; failed=1; }; \
+	done; \
+	$(call READBACK_ENV,$(1)) READBACK_BANDS="$(READBACK_BANDS)" timeout 600 $(PNR_RUN) flow/readback.tcl \
+	  > $(2)/abstract.log 2>&1 || failed=1; \
+	grep -h "^readback\|^  \|^FAIL" $(2)/abstract.log; \
+	timeout 900 $(FLOW_PYTHON) flow/readback_gds.py --gds $(1)/$(FLOW_TOP).gds --lef $(1)/$(FLOW_TOP).lef \
+	  --top $(FLOW_TOP) --bands $(READBACK_BANDS) --macros $(READBACK_MACROS) > $(2)/gds.log 2>&1 || failed=1; \
+	grep -h "^readback\|^FAIL\|Error" $(2)/gds.log; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(call READBACK_ENV,$(1)) READBACK_MODE=$$mode READBACK_CORNER=$$corner \
+	    READBACK_MODEL=$(1)/$(FLOW_TOP)_$${mode}_$$corner.lib READBACK_NETLIST=$(1)/$(FLOW_TOP).v READBACK_WORK=$(2) \
+	    timeout 600 sta -no_splash -exit flow/readback_timing.tcl > $(2)/timing_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -h "^readback\|^  \|^FAIL\|^Error" $(2)/timing_$${mode}_$$corner.log; \
+	done; done; \
+	for source in handoff constraints; do \
+	  for mode in hr lr shift; do \
+	    $(call READBACK_ENV,$(1)) FLOW_VT="$(FLOW_VT)" FLOW_MACROS="$(FLOW_MACROS)" READBACK_MODE=$$mode \
+	      READBACK_SOURCE=$$source timeout 1800 sta -no_splash -exit flow/readback_sdc.tcl \
+	      > $(2)/sdc_$${mode}_$$source.log 2>&1 & \
+	  done; \
+	  for mode in hr lr shift; do wait -n || failed=1; done; \
+	done; \
+	for mode in hr lr shift; do \
+	  grep -h "^readback\|^FAIL\|^Error\|not found" $(2)/sdc_$${mode}_handoff.log $(2)/sdc_$${mode}_constraints.log; \
+	  grep -q "^Error\|not found" $(2)/sdc_$${mode}_handoff.log && { echo "FAIL: sdc $$mode: the hand-off file names what the timer can't find"; failed=1; }; \
+	  handoff=$$(sed -n "s/^readback sdc $$mode handoff: \(clocks .*\)/\1/p" $(2)/sdc_$${mode}_handoff.log); \
+	  source=$$(sed -n "s/^readback sdc $$mode constraints: \(clocks .*\)/\1/p" $(2)/sdc_$${mode}_constraints.log); \
+	  [ -n "$$handoff" ] && [ "$$handoff" = "$$source" ] \
+	    || { echo "FAIL: sdc $$mode: the hand-off file and the block's constraints are timed differently"; failed=1; }; \
+	done; \
+	echo "HANDOFF READBACK $$([ $$failed = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$failed
+endef
+
+handoff-readback:
+	$(call readback,$(HANDOFF),$(READBACK_OUT))
+
+# A copy of the views in which the lr model at SS has lost every arc from ck_lp and the shift
+# constraints are missing. The read-back must fail on both.
+READBACK_BAD := $(READBACK_OUT)-selftest/views
+
+handoff-readback-selftest:
+	@rm -rf $(READBACK_BAD); mkdir -p $(READBACK_BAD)
+	for view in $(filter-out %_lr_ss.lib %_shift.sdc,$(VIEWS:$(HANDOFF)/%=%)); do \
+	  ln -s $(abspath $(HANDOFF))/$$view $(READBACK_BAD)/$$view; done
+	awk '/^ *timing\(\) *\{/ && !depth { depth = 1; group = $$0 "\n"; drop = 0; next } \
+	  depth { group = group $$0 "\n"; if ($$0 ~ /related_pin : "ck_lp"/) drop = 1; \
+	    depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) { if (drop) removed++; else printf "%s", group } next } \
+	  { print } END { exit !removed }' $(HANDOFF)/$(FLOW_TOP)_lr_ss.lib > $(READBACK_BAD)/$(FLOW_TOP)_lr_ss.lib
+	! $(MAKE) --no-print-directory handoff-readback-bad > $(READBACK_OUT)-selftest/readback.log 2>&1
+	grep -q "^FAIL: view .*_shift.sdc is missing" $(READBACK_OUT)-selftest/readback.log
+	grep -q "^FAIL: lr ss: out_pixel\[0\] has no timing arc in the model" $(READBACK_OUT)-selftest/readback.log
+	grep -q "^HANDOFF READBACK FAIL" $(READBACK_OUT)-selftest/readback.log
+	@echo "hand-off read-back self-test: it failed on the lr model without ck_lp arcs and the missing shift constraints, as it must"
+
+handoff-readback-bad:
+	$(call readback,$(READBACK_BAD),$(READBACK_OUT)-selftest/run)
 
 # PICTURE
 routed-picture: $(FINAL_DEF)

@@ -1,0 +1,249 @@
+set top $::env(FLOW_TOP)
+set mode $::env(READBACK_MODE)
+set corner $::env(READBACK_CORNER)
+set model $::env(READBACK_MODEL)
+set work $::env(READBACK_WORK)
+set label "$mode $corner"
+set failures 0
+
+proc fail {text} {
+  global failures label
+  puts "FAIL: $label: $text"
+  incr failures
+}
+
+proc finish {} {
+  global failures label
+  puts "readback timing $label: [expr {$failures ? "FAIL" : "PASS"}]"
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# BUDGETS OF THE MODE
+# Periods, uncertainties and port delays come from the block's own constraints. A delay given
+# with a helper's reference pin counts from the mean clock arrival at the registers.
+set handle [open constraints/$mode.sdc]
+set text [regsub -all {\\\n\s*} [read $handle] { }]
+close $handle
+set periods [dict create]
+set references [dict create]
+set delays {}
+set setup_uncertainty ""
+set hold_uncertainty ""
+set core_port ""
+foreach line [split $text "\n"] {
+  if {[regexp {^create_clock -name (\S+) -period ([\d.]+)} $line -> name period]} {
+    dict set periods $name $period
+  }
+  if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]} $line -> variable name]} {
+    dict set references $variable $name
+  }
+  regexp {^set_clock_uncertainty -setup ([\d.]+)} $line -> setup_uncertainty
+  regexp {^set_clock_uncertainty -hold ([\d.]+)} $line -> hold_uncertainty
+  regexp {^create_generated_clock -name core_clk .*-source \[get_ports (\w+)\]} $line -> core_port
+  if {![regexp {^(set_input_delay|set_output_delay) (.*)$} $line -> command rest]} continue
+  if {![regexp -- {-(max|min) ([\d.]+)} $rest -> side value]} continue
+  if {![regexp {\[get_ports \{([^\}]*)\}\]} $rest -> ports] && ![regexp {\[get_ports (\S+)\]} $rest -> ports]} {
+    fail "constraints/$mode.sdc: no ports read from '$line'"
+    continue
+  }
+  if {[regexp -- {-clock (\S+)} $rest -> clock]} {
+    set origin pin
+  } elseif {[regexp {\{\*\}\$(\w+)} $rest -> variable] && [dict exists $references $variable]} {
+    set clock [dict get $references $variable]
+    set origin mean
+  } else {
+    fail "constraints/$mode.sdc: no clock read from '$line'"
+    continue
+  }
+  lappend delays [list $command $side $value $clock $origin $ports]
+}
+if {$setup_uncertainty eq "" || $hold_uncertainty eq "" || $core_port eq "" || ![llength $delays]} {
+  fail "constraints/$mode.sdc: no uncertainty, core clock source or port delays read"
+  finish
+}
+
+proc budget {port direction side} {
+  global delays
+  foreach delay $delays {
+    lassign $delay command delay_side value clock origin ports
+    if {$delay_side ne $side || $command ne "set_${direction}_delay"} continue
+    foreach pattern $ports {
+      if {[string match $pattern $port]} {
+        return [list $value $clock $origin]
+      }
+    }
+  }
+  return {}
+}
+
+# WRAPPER
+# A top with the hand-off netlist's ports that holds the block as one instance of the model.
+set handle [open $::env(READBACK_NETLIST)]
+set header [read $handle 20000]
+close $handle
+set ports {}
+set declarations {}
+foreach {match direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\w+);} $header] {
+  lappend ports $name
+  lappend declarations "  $direction $range $name;"
+}
+if {![llength $ports]} {
+  fail "no port declarations in $::env(READBACK_NETLIST)"
+  finish
+}
+set wrapper $work/wrapper_${mode}_$corner.v
+set handle [open $wrapper w]
+puts $handle "module ${top}_wrapper ([join $ports {, }]);"
+puts $handle [join $declarations "\n"]
+puts $handle "  $top u_block ([join [lmap port $ports {format ".%s(%s)" $port $port}] {, }]);"
+puts $handle "endmodule"
+close $handle
+
+# MODEL
+if {[catch {read_liberty $model} message]} {
+  fail "$model is not readable: $message"
+  finish
+}
+set library [get_full_name [get_libs *]]
+if {$library ne "${top}_${mode}_$corner"} {
+  fail "library name $library, expected ${top}_${mode}_$corner"
+}
+if {[catch {read_verilog $wrapper; link_design ${top}_wrapper} message]} {
+  fail "the wrapper does not link to the model: $message"
+  finish
+}
+set model_pins [llength [get_pins u_block/*]]
+set netlist_pins [llength [get_ports *]]
+if {$model_pins != $netlist_pins} {
+  fail "the model has $model_pins pins and the netlist $netlist_pins ports"
+}
+
+# CLOCKS
+# The mode's clocks at the wrapper's ports, and ck_out generated from the core clock's source
+# through the model's own arc. The model's internal latency stands for the tree.
+dict for {clock period} $periods {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
+create_generated_clock -name ck_out -source [get_ports $core_port] -divide_by 1 [get_ports ck_out]
+set_propagated_clock [all_clocks]
+
+set model_clocks {}
+foreach pin [get_lib_pins $library/$top/*] {
+  if {[get_property $pin is_clock]} {
+    lappend model_clocks [get_name $pin]
+  }
+}
+puts "readback timing $label: model $library, $model_pins pins, clock pins [join [lsort $model_clocks] {, }]"
+
+# Only the other PLL clock may lack an insertion, since in a mode it clocks no more than the
+# switch's own flops and no budget counts from it.
+set core_clock [dict get {ck_hr ck_hr ck_lp ck_lp} $core_port]
+set needed [list $core_clock]
+foreach delay $delays {
+  lassign $delay command side value clock origin
+  if {$origin eq "mean" && $clock ni $needed} {
+    lappend needed $clock
+  }
+}
+set insertion [dict create]
+dict for {clock period} $periods {
+  if {$clock ni $model_clocks} {
+    fail "$clock is no clock pin of the model"
+    continue
+  }
+  with_output_to_variable report [list report_clock_latency -include_internal_latency -clock $clock]
+  if {![regexp {\n\s*(-?[\d.]+)\s+(-?[\d.]+) internal clock latency} $report -> early late]} {
+    if {$clock in $needed} {
+      fail "the model gives $clock no internal latency"
+    } else {
+      puts [format "  clock %-8s period %7.1f ps, no internal latency reported, none needed" $clock $period]
+    }
+    continue
+  }
+  dict set insertion $clock [list $early $late]
+  puts [format "  clock %-8s period %7.1f ps, insertion %6.1f to %6.1f ps" $clock $period $early $late]
+}
+puts [format "  clock %-8s generated at the ck_out pin from %s" ck_out $core_port]
+
+# PORTS AGAINST THE BUDGETS
+# Each port is timed alone with no port delay and no uncertainty, which gives the model's own
+# arc: setup and hold at an input, the settling window at an output. The budget is then laid
+# on it, with the earliest or latest insertion where the budget counts from the registers.
+proc worst_slack {port side direction} {
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set ends [find_timing_paths $option [get_ports $port] -path_delay $side]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set clock [get_property $end [expr {$direction eq "input" ? "endpoint_clock" : "startpoint_clock"}]]
+  return [list [get_property $end slack] [get_name $clock]]
+}
+
+foreach {port direction launch} [list in_data\[0\] input lnk_clk hwdata\[0\] input hclk \
+  hrdata\[0\] output hclk out_pixel\[0\] output $core_clock] {
+  set late [budget $port $direction max]
+  set early [budget $port $direction min]
+  if {![llength $late] || ![llength $early]} {
+    fail "constraints/$mode.sdc gives $port no max and min delay"
+    continue
+  }
+  lassign $late late_value clock origin
+  lassign $early early_value
+  if {$direction eq "input"} {
+    set_input_delay -clock $clock 0 [get_ports $port]
+  } else {
+    set_output_delay -clock $clock 0 [get_ports $port]
+  }
+  set max [worst_slack $port max $direction]
+  set min [worst_slack $port min $direction]
+  if {![llength $max] || ![llength $min]} {
+    fail "$port has no timing arc in the model"
+    continue
+  }
+  lassign $max max_slack max_clock
+  lassign $min min_slack min_clock
+  if {$max_clock ne $launch || $min_clock ne $launch} {
+    fail "$port is timed from $max_clock and $min_clock, not $launch"
+  }
+  set period [dict get $periods [expr {$clock eq "ck_out" ? $core_clock : $clock}]]
+  if {$origin eq "mean"} {
+    if {![dict exists $insertion $clock]} {
+      fail "$port counts from $clock, whose insertion the model does not give"
+      continue
+    }
+    lassign [dict get $insertion $clock] first last
+  } else {
+    set first 0.0
+    set last 0.0
+  }
+
+  if {$direction eq "input"} {
+    set setup [expr {$period - $max_slack}]
+    set hold [expr {-$min_slack}]
+    set setup_margin [expr {$max_slack - $last - $late_value - $setup_uncertainty}]
+    set hold_margin [expr {$min_slack + $first + $early_value - $hold_uncertainty}]
+    set arc [format "setup %6.1f, hold %6.1f ps at %s" $setup $hold $clock]
+  } elseif {$origin eq "mean"} {
+    set settle [expr {$period - $max_slack}]
+    set change $min_slack
+    set setup_margin [expr {$max_slack + $first - $late_value - $setup_uncertainty}]
+    set hold_margin [expr {$min_slack - $last + $early_value - $hold_uncertainty}]
+    set arc [format "changes %6.1f, settles %6.1f ps after %s" $change $settle $clock]
+  } else {
+    set settle [expr {$period - $max_slack}]
+    set change $min_slack
+    set setup_margin [expr {$max_slack - $late_value - $setup_uncertainty}]
+    set hold_margin [expr {$min_slack + $early_value - $hold_uncertainty}]
+    set arc [format "changes %6.1f, settles %6.1f ps after the ck_out pin" $change $settle]
+  }
+  set from [expr {$origin eq "mean" ? "the registers' clock" : "the $clock pin"}]
+  puts [format "  %-13s %-6s %s; budget %s %.0f / %.0f ps from %s; margin setup %7.1f, hold %7.1f ps" \
+    $port $direction $arc [expr {$direction eq "input" ? "arrival" : "required"}] $late_value $early_value \
+    $from $setup_margin $hold_margin]
+  if {$setup_margin < 0 || $hold_margin < 0} {
+    fail "$port misses its budget in the model (setup [format %.1f $setup_margin], hold [format %.1f $hold_margin] ps)"
+  }
+}
+
+finish
