@@ -6,7 +6,8 @@ it against the requirements: areas and pin counts against the floorplan,
 budgets across clocks and corners, the clock and power plans, and the
 design's own hazards. Every fault below was shown with a failing case, and
 the plan was fixed as stated before the RTL was written. A second review of
-the fixed plan added the last five rows.
+the fixed plan added rows 11 to 15, and a review of the move of the core
+clock pins to the north edge added rows 16 and 17.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +152,26 @@ the fixed plan added the last five rows.
        constraints time it from ``ck_out``.
      - ``out_valid`` edge monitor in every testbench run, clock and reset unit
        testbench
+   * - 16
+     - A chain of two large buffers on the north feed takes about 71 ps at
+       SS with the late derate (31 to 33 ps a stage and about 11 ps of
+       wire), against a feed share of 50 ps, which leaves about 7 ps under
+       350 ps.
+     - medium
+     - Each feed is a single BUFx24 at its pin driving the wire to the
+       switch. The insertion budget is written by stage, and the tree step
+       and the clock tree check report the feed of each clock apart.
+     - clock tree check on the routed layout, per mode and corner (run
+       record "North clock pins")
+   * - 17
+     - The plan put the register centre 68 um below the north edge and
+       147 um above the south edge, which does not add up to the 220.32 um
+       core, and scaled the feed by distance.
+     - low
+     - The distances are taken from the layout (switch box 152 um above the
+       core's south edge, register centre about 143 um), and the feed budget
+       comes from the stage count.
+     - same run as row 16
 
 The first review also checked, and found sound, the throughput (2.23 Gpix/s
 in ``hr`` and 1.12 in ``lr``), the swap schedule (about 28 to 30 cycles

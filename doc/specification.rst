@@ -823,8 +823,19 @@ edge, and the lanes and the scheduler lie east of them.
 Each macro has a 2 um halo, and every gap under 20 um between two macros,
 or between a macro and the core edge, gets a soft blockage, so that global
 placement leaves it to the buses and their buffers. Pins are on M4 and M5:
-ingress on the west edge, output on the east, AHB-Lite on the north, and
-clocks and test on the south edge between the line-store macros.
+ingress on the west edge, output on the east, and reset and test on the
+south edge between the line-store macros. The north edge takes the AHB-Lite
+pins and the core clock pins (``ck_hr``, ``ck_lp`` and ``scan_clk``). The
+clock pins lie in the gap between two M7 bands nearest the centre of the
+clock switch box (x = 188.4 to 196.6 um), and the AHB-Lite pins keep to the
+stretch east of that gap.
+
+The switch box is centred 152 um above the core's south edge and 68 um below
+its north edge. The core registers centre about 143 um above the south edge
+(run record "North clock pins"), where the tree step places the switch, so a
+clock pin on the north edge is about 80 um from the switch in y, against
+about 143 um from the south edge where the earlier layouts had their clock
+pins.
 
 A line-store macro connects 467 of its 523 pins (228 read bits, 228 write
 bits, address, enables and clock) on one 84 um edge. A 15.1 um channel
@@ -890,9 +901,14 @@ test muxes.
   built.
 * The tree uses SLVT buffers (BUFx12f to BUFx24) in clusters of 16, with a
   skew target of 50 ps and no useful skew, and the clock gates are cloned.
-* The tree is built in ``hr``, so the ``ck_lp`` feed of the switch is then
-  made a copy of the ``ck_hr`` feed, cell for cell, so that both rates reach
-  the switch alike.
+* Each of ``ck_hr``, ``ck_lp`` and ``scan_clk`` reaches the switch through
+  one BUFx24 at its pin, the port's only load, which drives the 95 um wire
+  to the switch gate (or the test mux) on M5 and M6 with the tree's double
+  spacing. A chain of buffers costs about 30 ps a stage at SS with the late
+  derate however short its wire, so the feed takes one stage. The tree is
+  built in ``hr``, and the equal feeds keep both rates alike.
+* The core test mux is an AO22x2, held at that size, because it drives the
+  tree's root buffer.
 * Every level above the leaves is routed with double spacing, and the trunks
   stay on M5 and M6.
 * The macros stay in the tree. Their clock pins came out within 2 ps of the
@@ -904,11 +920,23 @@ derate, and met setup (+36.9 ps) and hold (+6.7 ps) in ``hr`` after
 extraction. These figures rest on the typical-only SRAM views and are
 estimates until the complete RTL is routed.
 
-The complete RTL, routed (run record "Whole sign-off of the third layout"),
-gives 36.7 ps of skew and 374.7 ps of insertion at SS, so the insertion
-target is missed by 25 ps. About 100 ps of it is the feed from the south-edge
-clock pins to the switch at the register centre, 65 ps the switch and test
-mux, and 210 ps the six tree levels with the lanes' clock gates.
+The insertion delay is budgeted by stage at SS with the late derate:
+
+=====================================  ======  ==========================
+part                                   budget  north pins, routed
+=====================================  ======  ==========================
+feed, one buffer and the wire          50 ps   41.8 ps (``hr``), 42.4 ps
+                                               (``lr``)
+switch gate, OR gate and test mux      65 ps   57.6 ps, 57.2 ps
+tree and the lanes' clock gates        210 ps  232.6 ps
+total                                  325 ps  332.1 ps, 332.2 ps
+=====================================  ======  ==========================
+
+The figures are those of the layout with the clock pins on the north edge
+(run record "North clock pins"), where skew is 28.4 ps. The tree is deeper
+than its share, so the total keeps 18 ps under the 350 ps limit. The third
+layout, with the clock pins on the south edge, took 101 ps in the feed and
+gave 374.7 ps (run record "Whole sign-off of the third layout").
 
 There are eight scan chains: six in the core domain, one in the link domain
 and one in the fabric domain, so no chain crosses a domain and no lockup latch
