@@ -250,21 +250,56 @@ check-tree-power-selftest: $(FINAL_NETLIST) $(FINAL_SPEF)
 	grep -q "^FAIL: tree power in lr" $(BACKEND_CHECKS)/power_selftest/run.log
 	@echo "tree power self-test: the check failed on the fast lr clock, as it must"
 
-# The rate change is read from the testbench's own run.
-check-rate-change:
-	rm -f $(BUILD)/tb/logs/rate_change.log
-	$(MAKE) --no-print-directory bench-one TEST=rate_change > /dev/null || true
-	$(FLOW_PYTHON) checks/rate_change.py $(BUILD)/tb/logs/rate_change.log
+# RATE CHANGE
+# The testbench's rate_change run under traffic, on the RTL in the testbench's own build and on
+# the final netlist with cell models from the kit's Liberty. The netlist run takes about three
+# minutes.
+RATE_OUT := $(BUILD)/rate_change
+RATE_NETLIST = $(FINAL_NETLIST)
+RATE_BENCH := $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+RATE_RAMS = $(TB_RAMS)
+
+define rate_change_netlist
+	@mkdir -p $(2)/models
+	$(FLOW_PYTHON) checks/scan_shift.py --netlist $(1) --out $(2)/models --models-only
+	printf '%s\n' $(RATE_RAMS) $(2)/models/cells.v $(2)/models/clock_gates.v $(1) $(RATE_BENCH) > $(2)/netlist.f
+	timeout 1800 $(RATE_SIM) -f $(2)/netlist.f +test=rate_change +period_ns=1.25 > $(2)/netlist.log 2>&1 || true
+endef
+
+rate-change: $(TB_SIM) $(RATE_RAMS) $(RATE_NETLIST)
+	@mkdir -p $(RATE_OUT)
+	timeout 900 $(TB_SIM) +test=rate_change +period_ns=1.25 > $(RATE_OUT)/rtl.log 2>&1 || true
+	$(call rate_change_netlist,$(RATE_NETLIST),$(RATE_OUT))
+	$(FLOW_PYTHON) checks/rate_change.py $(RATE_OUT)/rtl.log $(RATE_OUT)/netlist.log
+
+check-rate-change: rate-change
+
+# A copy of the netlist whose ck_hr gate in the switch has its test enable tied high, so ck_hr
+# keeps reaching the switch output after a change to lr.
+rate-change-selftest: $(RATE_RAMS) $(RATE_NETLIST)
+	@mkdir -p $(RATE_OUT)/selftest
+	awk '!tied && index($$0, "\\u_clock_reset.u_switch.u_gate_hr.u_icg ") { inside = 1 } \
+	  inside && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b1)"); inside = 0; tied = 1 } { print } \
+	  END { exit !tied }' $(RATE_NETLIST) > $(RATE_OUT)/selftest/gate_open.v
+	$(call rate_change_netlist,$(RATE_OUT)/selftest/gate_open.v,$(RATE_OUT)/selftest)
+	! $(FLOW_PYTHON) checks/rate_change.py $(RATE_OUT)/selftest/netlist.log > $(RATE_OUT)/selftest/check.log
+	cat $(RATE_OUT)/selftest/check.log
+	grep -q "^FAIL: netlist: the testbench did not pass" $(RATE_OUT)/selftest/check.log
+	@echo "rate change self-test: the check failed on the netlist with the ck_hr gate held open, as it must"
 
 check-rate-change-selftest:
 	@mkdir -p $(BACKEND_CHECKS)
-	printf '%s\n' "FIGURE rate_change_ns 31.250" \
-	  "1000 run rate_change: 500 pixels checked, 0 mismatched, 9 AHB transfers, shortest ck_out pulse 0.580 ns" \
+	printf '%s\n' "0.000 ns case tests/cases/workload/: streams 0011, 2880 beats, 30720 pixels" \
+	  "900.000 ns rate change to lr: 31.250 ns, 12.50 ck_lp cycles" \
+	  "950.000 ns rate change to hr: 16.000 ns, 6.40 ck_lp cycles" \
+	  "FIGURE rate_change_ns 31.250" \
+	  "1000 run rate_change: 30719 pixels checked, 0 mismatched, 9 AHB transfers, shortest ck_out pulse 0.580 ns" \
 	  "BENCH PASS" > $(BACKEND_CHECKS)/rate_change_bad.log
 	! $(FLOW_PYTHON) checks/rate_change.py $(BACKEND_CHECKS)/rate_change_bad.log > $(BACKEND_CHECKS)/rate_change_selftest.log
-	grep -q "^FAIL: rate change took 31.250 ns" $(BACKEND_CHECKS)/rate_change_selftest.log
-	grep -q "^FAIL: shortest ck_out pulse 0.580 ns" $(BACKEND_CHECKS)/rate_change_selftest.log
-	@echo "rate change self-test: the check failed on the slow change and the short pulse, as it must"
+	grep -q "^FAIL: rate_change_bad: rate change took 31.250 ns" $(BACKEND_CHECKS)/rate_change_selftest.log
+	grep -q "^FAIL: rate_change_bad: shortest ck_out pulse 0.580 ns" $(BACKEND_CHECKS)/rate_change_selftest.log
+	grep -q "^FAIL: rate_change_bad: 1 pixels lost, repeated or changed" $(BACKEND_CHECKS)/rate_change_selftest.log
+	@echo "rate change self-test: the check failed on the slow change, the short pulse and the lost pixel, as it must"
 
 backend-checks: check-clock-tree check-tree-power check-rate-change
 
