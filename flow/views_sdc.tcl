@@ -35,8 +35,8 @@ write_sdc -no_timestamp $sdc_file
 set handle [open $sdc_file]
 set text [regsub -all -line {^#.*$} [read $handle] {}]
 close $handle
-foreach pattern {{^\s*source\s} {at_mean_arrival} {mean_clock_arrival} {::clock_tree_built} {/opt/} {/work/}} {
-  if {[regexp -line -- $pattern $text line]} {
+foreach pattern {{^[ \t]*source[ \t]} {at_mean_arrival} {mean_clock_arrival} {::clock_tree_built} {/opt/} {/work/}} {
+  if {[regexp -line -- "^.*(?:$pattern).*$" $text line]} {
     error "views: $sdc_file does not stand alone: $line"
   }
 }
