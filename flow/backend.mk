@@ -124,7 +124,7 @@ handoff: $(VIEWS)
 # HAND-OFF READ-BACK
 # Every view is read back as the chip reads it: the abstract in a fresh layout session, the GDS
 # in KLayout, each timing model in the timer under a wrapper that holds the block, and each
-# mode's constraints on the hand-off netlist without the helper they were written with. The
+# mode's constraints on the hand-off netlist without the sign-off installation. The
 # target builds nothing and fails on a missing view or any failed step.
 READBACK_OUT := $(BUILD)/readback
 READBACK_BANDS := 0 4.096 12.288

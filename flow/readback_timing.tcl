@@ -20,7 +20,7 @@ proc finish {} {
 
 # BUDGETS OF THE MODE
 # Periods, uncertainties and port delays come from the block's own constraints. A delay given
-# with a helper's reference pin counts from the mean clock arrival at the registers.
+# through at_mean_arrival counts from the mean clock arrival at the registers.
 set handle [open constraints/$mode.sdc]
 set text [regsub -all {\\\n\s*} [read $handle] { }]
 close $handle

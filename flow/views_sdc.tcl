@@ -31,7 +31,7 @@ read_sdc constraints/$mode.sdc
 write_sdc -no_timestamp $sdc_file
 
 # STANDING ALONE
-# The written file must name no other file, and no helper procedure of the constraints.
+# The written file must name no other file and no procedure of the sign-off installation.
 set handle [open $sdc_file]
 set text [regsub -all -line {^#.*$} [read $handle] {}]
 close $handle
