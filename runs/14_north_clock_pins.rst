@@ -100,6 +100,23 @@ which 0.093 mW is dynamic and 0.040 mW leakage. Earlier records put the
 leakage at 0.15 to 0.3 mW, inferred from the ratio, which the report's
 column does not bear out.
 
+With 18 ps of insertion to spare we tried lower-leakage leaf buffers as a
+what-if in the timer on the routed layout and its parasitics, since LVT and
+SLVT cells share their footprints. Every SLVT leaf buffer whose registers
+all arrive 15 ps or more before the latest one was swapped to LVT (511 at
+TT, 548 at SS):
+
+==================  ========  ========  =====  ============  ========
+case                hr (mW)   lr (mW)   ratio  latest (SS)   skew (SS)
+==================  ========  ========  =====  ============  ========
+as routed           12.278    6.272     0.511  332.1 ps      28.4 ps
+LVT leaf buffers    11.285    5.764     0.511  332.1 ps      24.4 ps
+==================  ========  ========  =====  ============  ========
+
+Leakage fell from 0.079 to 0.060 mW and the tree's power by about 8% in
+both modes, but the ratio stayed at 0.511. The swap was not put into the
+layout, because the whole sign-off of this layout was already running.
+
 Not checked here
 ----------------
 
