@@ -127,16 +127,19 @@ handoff: $(VIEWS)
 # mode's constraints on the hand-off netlist without the sign-off installation. The
 # target builds nothing and fails on a missing view or any failed step.
 READBACK_OUT := $(BUILD)/readback
-READBACK_BANDS := 0 4.096 12.288
+READBACK_BANDS := 0 4.096 12.288 # first band, width and period, as the integration notes give them
 READBACK_MACROS := 8
 READBACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_TOP=$(FLOW_TOP) READBACK_DIR=$(1)
 
-# The bands are those of the integration notes (first band at the origin, width, period).
 define readback
 	@rm -rf $(2); mkdir -p $(2)
 	@failed=0; \
 	for view in $(VIEWS:$(HANDOFF)/%=%); do \
 	  [ -s $(1)/$$view ] || { echo "FAIL: view $(1)/$$view is missing"; failed=1; }; \
+	done; \
+	for corner in $(filter-out ss,$(VIEW_CORNERS)); do \
+	  cmp -s $(1)/$(FLOW_TOP)_ss.spef $(1)/$(FLOW_TOP)_$$corner.spef \
+	    || { echo "FAIL: the $$corner SPEF is not the extraction that the SS timing read"; failed=1; }; \
 	done; \
 	$(call READBACK_ENV,$(1)) READBACK_BANDS="$(READBACK_BANDS)" timeout 600 $(PNR_RUN) flow/readback.tcl \
 	  > $(2)/abstract.log 2>&1 || failed=1; \

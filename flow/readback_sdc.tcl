@@ -17,8 +17,9 @@ foreach macro $::env(FLOW_MACROS) {
 }
 read_verilog $::env(READBACK_DIR)/$top.v
 link_design $top
-if {$source eq "handoff"} {
-  read_spef $::env(READBACK_DIR)/${top}_ss.spef
+if {$source eq "handoff" && [catch {read_spef $::env(READBACK_DIR)/${top}_ss.spef} message]} {
+  puts "FAIL: sdc $mode: the SS parasitics are not readable: $message"
+  exit 1
 }
 
 # CONSTRAINTS
