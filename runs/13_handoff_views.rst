@@ -158,6 +158,39 @@ The limit is 12 ``ck_lp`` cycles and a 600 ps pulse. The netlist run took
 about three minutes in the four-state simulator, the RTL run one second in
 the testbench's Verilator build.
 
+Fourth layout
+-------------
+
+The layout with the clock pins on the north edge (the north clock pins
+record, commit 1cb47e8) was finished in ``build/flow`` during this work. We
+copied it as well and ran ``make handoff``, ``make handoff-readback`` and
+``make rate-change`` on the copy with the scripts of commit f522dfb, whose
+read-back also compares the TT and FF SPEF with the SS one. Every step
+passed, and the self-test of the read-back failed on its bad copy of these
+views as it must:
+
+.. code-block:: text
+
+     north  100 pins: ck_hr ck_lp haddr[12] hburst[3] hclk hmastlock hprot[4] hrdata[32] hready hreadyout hresetn hresp hsel hsize[3] htrans[2] hwdata[32] hwrite irq scan_clk
+     south   19 pins: core_rst_n scan_en scan_in[8] scan_mode scan_out[8]
+   readback abstract: 26 M7 bands of 4.096 um every 12.288 um from x = 0.000 um; 2458 M7 obstructions and 50 M7 supply straps, 0 of them in a band
+   readback gds: 398 signal pins, west 135, east 144, north 100, south 19, none 0
+   readback gds: 26 M7 bands, 30683 M7 shapes, 0 of them in a band
+   HANDOFF READBACK PASS
+
+========================================  ==============  ==============
+figure                                    third layout    fourth layout
+========================================  ==============  ==============
+``ck_hr`` insertion in the SS model (ps)  288.4-340.6     265.0-341.8
+``out_pixel[0]`` margin, hr SS (ps)       489.3 / 104.4   494.5 / 102.6
+``out_pixel[0]`` margin, lr SS (ps)       1143.7 / 103.8  1148.3 / 101.4
+smallest margin: ``hwdata`` hold, FF      21.3            17.3
+hand-off SDC, hr at SS (ps)               +148.8 / +34.1  +127.4 / +34.7
+hand-off SDC, lr at SS (ps)               +624.4 / +34.1  +642.2 / +34.7
+hand-off SDC, shift at SS (ps)            +709.0 / +22.9  +642.2 / +36.2
+slowest rate change, netlist              6.66 cycles     6.66 cycles
+========================================  ==============  ==============
+
 Self-tests
 ----------
 
@@ -176,9 +209,9 @@ Self-tests
 Not checked
 -----------
 
-* The views are those of the third layout. The layout with the clock pins on
-  the north edge was being built during this run, and its views come from
-  ``make handoff`` on that layout.
+* Both layouts were read from copies. ``build/handoff`` still holds the views
+  of the third layout under the old names until ``make handoff`` runs on the
+  fourth layout in ``build/flow``.
 * The three SPEF files hold the same extraction, since the kit has one set of
   extraction rules.
 * The models leave out path exceptions with ``-through`` or ``-to`` (the
