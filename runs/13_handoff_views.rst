@@ -214,9 +214,9 @@ Not checked
   fourth layout in ``build/flow``.
 * The three SPEF files hold the same extraction, since the kit has one set of
   extraction rules.
-* The models leave out path exceptions with ``-through`` or ``-to`` (the
-  router warns of it), so they can only be tighter than the block's
-  sign-off. No model is written for ``shift``.
+* The models leave out path exceptions with ``-through`` or ``-to``, and the
+  router warns that this can make a model too tight. No model is written for
+  ``shift``.
 * The read-back times one bit of each port. The netlist simulation has no
   cell delays, so its pulse widths are the clocks' own phases, and the
   switch's duty-cycle distortion is left to the sign-off's pulse-width check.
