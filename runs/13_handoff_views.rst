@@ -105,7 +105,8 @@ The clocks of every model are ``ck_hr``, ``ck_lp``, ``ck_out``, ``hclk`` and
 ``lnk_clk``. ``out_pixel[0]`` is launched by ``ck_hr`` in the ``hr`` models and
 by ``ck_lp`` in the ``lr`` models, and the other PLL clock reaches only the
 switch's own flops (no insertion reported). In ``lr`` the earliest ``ck_lp``
-insertion is that of the switch's flops. At SS in ``hr`` the pixel outputs
+insertion at SS, 111.2 ps, equals that of the ``ck_lp`` side of the switch in
+the ``hr`` model. At SS in ``hr`` the pixel outputs
 change 112.4 ps and settle 160.7 ps after the ``ck_out`` pin, against the 690
 ps that the 560 ps budget leaves. The smallest margin is the hold of
 ``hwdata`` at FF, 21.3 ps, counted from the earliest ``hclk`` insertion.
