@@ -96,7 +96,9 @@ lr     6.272     6.192     0.079
 All in mW over 1,563 tree cells. The ratio is 0.511 against 0.5, and the
 dynamic part alone gives 0.508, so no choice of tree cells can bring it to
 one half by leakage. The excess over half the ``hr`` power is 0.133 mW, of
-which 0.093 mW is dynamic and 0.040 mW leakage. Earlier records put the
+which 0.093 mW is dynamic and 0.040 mW leakage. The dynamic excess lies in
+the 1,391 buffers (0.074 mW) and the 171 clock gates (0.021 mW), spread over
+the tree rather than in one branch. Earlier records put the
 leakage at 0.15 to 0.3 mW, inferred from the ratio, which the report's
 column does not bear out.
 
