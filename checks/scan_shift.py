@@ -16,6 +16,11 @@ DOMAIN_MUXES = {
     "u_clock_reset.u_link_mux": "link",
     "u_clock_reset.u_bus_mux": "bus",
 }
+DOMAIN_CLOCKS = {
+    "core": "u_clock_reset.u_switch.u_output",
+    "link": "port lnk_clk",
+    "bus": "port hclk",
+}
 DOMAIN_NAMES = {"core": "core", "link": "link", "bus": "bus", "fabric": "bus"}
 CHAINS_PER_DOMAIN = {"core": 6, "link": 1, "bus": 1}
 CLOCK_REPEATERS = re.compile(r"(BUF|INV|CKINV|HB)")
@@ -159,6 +164,24 @@ def clock_root(net):
     return "a loop"
 
 
+# The tree builder may copy a test mux next to its registers. A copy counts for its domain only
+# if it is the same mux function on the domain's clock and scan_clk.
+def mux_domain(name):
+    if name in DOMAIN_MUXES:
+        return DOMAIN_MUXES[name]
+    found = re.fullmatch(r"clone_\d+_(.+)", name)
+    if not found or name not in instances:
+        return "other"
+    for mux, domain in DOMAIN_MUXES.items():
+        if found.group(1) != mux.replace(".", "_"):
+            continue
+        master, pins = instances[name]
+        inputs = {clock_root(net) for pin, net in pins.items() if pin != "Y"}
+        if master.startswith("AO22") and {DOMAIN_CLOCKS[domain], "port scan_clk"} <= inputs:
+            return domain
+    return "other"
+
+
 # A flop fed straight from a flop of another clock, through repeaters at most, is a
 # synchronizer's first stage whatever its name.
 def data_source(net):
@@ -287,7 +310,7 @@ for index, chain in enumerate(chains):
     roots = collections.Counter()
     for flop in chain["flops"]:
         if flop in instances:
-            roots[DOMAIN_MUXES.get(clock_root(instances[flop][1].get("CLK")), "other")] += 1
+            roots[mux_domain(clock_root(instances[flop][1].get("CLK")))] += 1
     if len(roots) != 1 or chain["domain"] not in roots:
         fail(f"chain {index} ({chain['domain']}) has flops clocked from {dict(roots)}")
     else:
