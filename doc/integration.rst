@@ -4,9 +4,41 @@ Cerknica-DSC integration notes
 ``cerknica_dsc`` is hardened flat in ASAP7 and placed in the hub as one
 macro of 312.8 x 224.6 um, with its signal pins on M4 and M5 and its supply
 pins on M7. Ingress pins are on the west edge, output pins and ``ck_out`` on
-the east, AHB-Lite on the north, and clocks, resets and scan on the south. The ports, registers and their
-timing are given in the interface specification. These notes give the rules
-that the chip around the block must keep.
+the east, AHB-Lite and the core clocks on the north, and ``core_rst_n`` and
+scan on the south. The ports, registers and their timing are given in the
+interface specification. These notes give the rules that the chip around
+the block must keep.
+
+Pins
+----
+
+Positions are along the edge from the die origin, in um, on the layout of
+the run record "Whole sign-off of the north-pin layout".
+
+======================================  =====  =====  =====  ==============
+pins                                    count  edge   layer  position
+======================================  =====  =====  =====  ==============
+``in_data``, ``in_stream``, ``in_sof``  133    west   M4     112.7 to 187.5
+``in_valid``, ``in_ready``
+``lnk_clk``, ``lnk_rst_n``              2      west   M4     192.4 to 192.5
+``out_pixel``, ``out_tag``,             138    east   M4     106.9 to 196.1
+``out_valid``, ``out_ready``
+``out_credit``, ``out_credit_ready``    5      east   M4     206.6 to 215.5
+``ck_out``                              1      east   M4     133.5
+``scan_clk``, ``ck_lp``, ``ck_hr``      3      north  M5     189.4, 192.5,
+                                                             194.2
+AHB-Lite, ``hclk``, ``hresetn``,        97     north  M5     197.7 to 310.6
+``irq``
+``core_rst_n``, ``scan_mode``,          19     south  M5     68.5 to 310.6
+``scan_en``, ``scan_in``, ``scan_out``
+VDD, VSS                                2      top    M7     25 straps each
+======================================  =====  =====  =====  ==============
+
+The three core clock pins lie above the clock switch, in the gap between
+two M7 bands (188.4 to 196.6 um), 80 um from the switch. Each drives one
+BUFx24 input (2.5 fF at TT) next to the pin, so the chip's clock driver sees
+a small, equal load on ``ck_hr`` and ``ck_lp``. The block's constraints
+drive every clock pin from a BUFx4.
 
 Clocks
 ------
@@ -150,11 +182,73 @@ port           use
 ``scan_out``   eight chain outputs
 =============  =============================================================
 
-Six chains of about 3,515 flops are in the core domain, one of 1,074 in the
-link domain and one of 537 in the fabric domain, so a load takes 3,522
-``scan_clk`` cycles. No chain crosses a domain, so the chains need no lockup
+Six chains of 3,512 to 3,523 flops are in the core domain, one of 1,074 in
+the link domain and one of 537 in the fabric domain, so a load takes 3,523
+``scan_clk`` cycles. ``scan_mode`` is static. It is tied low in functional
+use and held high for the whole test, because a change of ``scan_mode``
+reaches the clock and the reset of the output lane registers by two paths
+and can give a pulse. No chain crosses a domain, so the chains need no lockup
 latches. The reset synchronizers and the clock switch's own flops are not
 on the chains. Every chain flop inverts, so a bit at ``scan_in`` before
 edge k of ``scan_clk`` appears at ``scan_out`` after edge k + N - 1 of a
 chain of N flops, inverted when N is odd. In scan mode the three resets
 reach the logic straight from their pins.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the routed
+layout, and ``make handoff-readback`` reads each one back.
+
+================================  ===========================================
+file                              content
+================================  ===========================================
+``cerknica_dsc.gds``              layout, with the SRAM macros as black boxes
+``cerknica_dsc.lef``              abstract, 312.768 x 224.64 um, pins on their
+                                  edges, no M7 obstruction over a band
+``cerknica_dsc.v``                final netlist without taps and fillers
+``cerknica_dsc_ss.spef``,         parasitics of the routed layout, one file a
+``_tt.spef``, ``_ff.spef``        corner
+``cerknica_dsc_hr_ss.lib`` to     timing models of ``hr`` and ``lr`` at SS, TT
+``cerknica_dsc_lr_ff.lib``        and FF, six files
+``cerknica_dsc_hr.sdc``,          constraints of each mode as the timer read
+``_lr.sdc``, ``_shift.sdc``       them, for timing the block alone
+================================  ===========================================
+
+* A timing model holds one mode. In ``hr`` the core is clocked from
+  ``ck_hr`` and ``ck_lp`` reaches only the switch's own flops, and in
+  ``lr`` the reverse. The chip loads the model of the mode it times. There
+  is no model of scan shift.
+* Each model was written in a session of its own, from constraints without
+  a driving cell, so the chip's own driver delay adds to every arc. Path
+  exceptions with ``-through`` are left out of the models, so a model can
+  be tighter than the block's sign-off but never looser.
+* ``ck_out`` is a clock output. The chip defines it as a generated clock
+  at the block's ``ck_out`` pin, from ``ck_hr`` in ``hr`` and ``ck_lp`` in
+  ``lr``, divided by one, and times the output lanes against it.
+* The kit has one set of extraction rules, so the three SPEF files hold the
+  same extraction under each corner's name.
+* The SDC files name no other file. They need the kit's libraries and the
+  hand-off netlist, because port delays count from a named register clock
+  pin near the mean arrival of the tree.
+
+Rate-change test
+----------------
+
+``make rate-change`` runs the testbench's ``rate_change`` run on the RTL
+and on the final netlist (zero delay, cell models from the kit's Liberty).
+It changes ``CTRL.RATE`` under traffic three times and prints, for each
+netlist, the completion time of each change in ``ck_lp`` cycles, the
+shortest pulse at ``ck_out`` and the pixels lost, repeated or changed. A
+change must complete within 12 ``ck_lp`` cycles with no pulse under 600 ps
+and no pixel lost or repeated.
+
+Estimates
+---------
+
+The SRAM macros have a typical timing view only, which every corner reads
+with a 10% derate. Setup and hold of paths into and out of the macros, the
+macros' clock pin arrival and the hold slack at FF, whose worst path ends
+at a macro, are estimates until views of the macros at SS and FF are
+available. The IR drop takes the macros' power from the figures above, not
+from a power view.

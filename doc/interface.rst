@@ -7,8 +7,8 @@ and the outcome wherever two requests meet on one address or resource.
 Ports
 -----
 
-Clocks and test (south edge)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clocks and test (core clocks north, reset and test south)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==============  =====  ====  ===============================================
 port            width  dir   function

@@ -76,6 +76,12 @@ the upper levels in twos, and the latest path runs through eight buffers
 and a copied clock gate of the line store's return registers. Two of those
 buffers drive a single buffer each. We did not change the tree.
 
+The three clock pins are on M5. At SS, with the BUFx4 driver of the block's
+constraints, each port's edge takes 19.7 ps at its feed buffer, 5.8 ps after
+the pin, and the feed arrives at the switch gate with a 37 ps (``ck_hr``)
+and 39 ps (``ck_lp``) edge. The AO22x2 test mux gives the root buffer a
+21.9 ps edge, against 35 ps from the AO22x1.
+
 The ``ck_out`` pin came out at 334.0 ps at the tree step against a mean of
 328.2 ps for its 158 port registers, the nearest of the four port buffer
 sizes.
