@@ -210,9 +210,14 @@ Self-tests
 Not checked
 -----------
 
-* Both layouts were read from copies. ``build/handoff`` still holds the views
-  of the third layout under the old names until ``make handoff`` runs on the
-  fourth layout in ``build/flow``.
+* Both layouts above were read from copies. ``make handoff`` then ran on the
+  fourth layout in ``build/flow`` with the scripts of commit f522dfb, and
+  ``make handoff-readback`` passed on ``build/handoff`` with the figures of
+  the copy. The first read-back there failed with ``FAIL: gds: 3 pins sit
+  on another edge than in the abstract: ['ck_hr', 'ck_lp', 'scan_clk']``,
+  because ``make`` had been told to take the layout's GDS as old and left
+  the third layout's GDS in ``build/handoff``. The GDS was copied again and
+  the read-back passed.
 * The three SPEF files hold the same extraction, since the kit has one set of
   extraction rules.
 * The models leave out path exceptions with ``-through`` or ``-to``, and the
