@@ -151,7 +151,7 @@ origin, and there are 26 whole bands, 1,664 tracks in all. The 128 tracks
 pins. The bands are fixed to the block's origin, so the block must be
 placed where they line up with the PHY bus tracks. The LEF abstract leaves
 the bands open on M7, with no obstruction over them, and the flow reads the
-abstract back to confirm it. On the signed-off layout the M7 check found no
+abstract back to confirm it. On the north-pin layout the M7 check found no
 block shape in a band, with 1,664 of 4,887 tracks (34.0%) reserved.
 
 Supply pins and IR drop
@@ -162,11 +162,13 @@ the 25 gaps, 0.544 um wide, with VSS centred 6.144 um and VDD 10.24 um from
 the die origin and then every 12.288 um. The chip grid connects to them from
 M8. Static IR drop inside the block is at most 2.5% on each rail, fed over
 these pins, with 3.0 mW for each of the seven 256x256 macros and 1.5 mW for
-the 256x128. The block has no partition, so
-it uses the whole 2.5% that the requirements give. The drop of the chip
-grid down to the M7 pins adds to it and must be budgeted at the chip level.
-The sign-off run of the signed-off layout read 0.60% on VDD and 0.66% on VSS,
-with ideal supplies at the pins and macro power from the figures above.
+the 256x128. The block has no partition, so its limit is the whole 2.5%
+that the requirements give. The whole sign-off run of the north-pin layout
+read 0.64% on VDD (4.5 mV) and 0.60% on VSS (4.2 mV), with ideal supplies
+at the pins and macro power from the figures above. The drop of the chip
+grid down to the M7 pins adds to it, so if the chip holds the same 2.5%
+from its bumps to the cells, 1.86% on VDD and 1.90% on VSS are left to the
+levels above the block.
 
 Scan
 ----

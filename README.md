@@ -12,65 +12,78 @@ clock with eight SRAM macros, and is signed off in the modes `hr`, `lr` and
 
 ## Status
 
-The figures below come from the third routed layout of `runs/`, built by
-`make gds handoff` at commit `aa947e6` unless a row names another run, and
-from the whole sign-off run on it (`runs/11_signoff_third_layout.rst`).
-The whole sign-off run on this layout ended with **SIGNOFF PASS** (28
-checks passed; frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge), and its figures are recorded in `runs/signoff.csv`. Two
-targets that the sign-off command does not measure are still missed
-(insertion delay and tree power, in bold below), and five mutants survive
-the testbench (`runs/11_signoff_third_layout.rst`). The open items stand
-in `signoff/pending` with their figures and causes.
+The figures below come from the north-pin layout, built by the back-end
+stages of commit `1cb47e8`, and from the whole sign-off run on it at commit
+`3f6e9fd`, whose layout scripts, constraints and RTL are those of `1cb47e8`
+(`runs/15_signoff_north_pins.rst`, figures in `runs/signoff.csv`), unless a
+row names another run. That run ended with **SIGNOFF PASS** in `hr`, `lr`
+and `shift`, with the die-area goal met (28 checks passed, and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge). One
+target that the sign-off command does not measure is still missed (tree
+power, in bold below) and stands in `signoff/pending` with its figures and
+cause. Release 1.0 has not been made (see Release).
 
-| target | limit | measured | from |
+| target | limit | measured | run |
 |---|---|---|---|
-| throughput in `hr` | at least 2,000 Mpix/s | 2,295 Mpix/s | testbench run `workload` |
-| throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr` |
-| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 16.6 ns (6.6 cycles), no pixel lost or repeated | testbench run `rate_change` |
-| shortest pulse at the switch | 600 ps | 625 ps in simulation; pulse-width slack passes | testbench, sign-off `slack` |
-| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +156.4 ps in `hr`, +627.5 ps in `lr`, +713.1 ps in `shift` | sign-off `slack` (72 of 72 items) |
-| hold, SS and FF | 8 ps uncertainty | +7.7 ps at FF (into a macro, estimate), +15.9 ps at SS | sign-off `slack` |
-| port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | pass; `ck_out` pin 0.7 ps ahead of its 158 registers' mean at the tree step | sign-off `slack`, `make early`, `runs/11_signoff_third_layout.rst` |
-| core clock skew | 80 ps | 36.7 ps (SS), 27.4 ps (FF) | `make check-clock-tree` |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical` |
-| insertion through the switch | 350 ps | **374.7 ps** (SS, late derate); best layout 367 ps | `make check-clock-tree`, `runs/11_signoff_third_layout.rst` |
-| tree power in `lr` | half of `hr` | **0.510** of `hr` (TT) | `make check-tree-power` |
-| outline | 1.4:1 at 53% starting utilization | 308.45 x 220.32 um core (1.400:1), 54.5% after legalization | `runs/03_outline.rst`, `make floorplan-check` |
-| pin sides | ingress west, output east, AHB-Lite north | as required | `make floorplan-check` |
+| throughput in `hr` | at least 2,000 Mpix/s | 2,295 Mpix/s | testbench run `workload`, sign-off `bench` |
+| throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr`, sign-off `bench` |
+| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 6.62 cycles on RTL, 6.66 on the final netlist, no pixel lost or repeated | `make rate-change` (`runs/13_handoff_views.rst`) |
+| shortest pulse at the switch | 600 ps | 625 ps in simulation on RTL and netlist; pulse-width slack passes in every mode and corner, at least 531.5 ps at SS | `make rate-change`, sign-off `slack` |
+| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +136.5 ps in `hr`, +646.3 ps in `lr` and `shift` | sign-off `slack` |
+| hold, SS and FF | 8 ps uncertainty | +11.7 ps at FF (into a macro, estimate), +35.0 ps at SS | sign-off `slack` |
+| port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | pass; in the models of both modes one bit each of `in_data`, `hwdata`, `hrdata` and `out_pixel` meets its budget at SS, TT and FF | sign-off `slack`, `make handoff-readback` |
+| core clock skew | 80 ps | 28.4 ps (SS), 28.5 ps (FF) | `make check-clock-tree` (`runs/14_north_clock_pins.rst`) |
+| insertion through the switch | 350 ps | 332.1 ps (`hr`), 332.2 ps (`lr`) at SS with the late derate | `make check-clock-tree` (`runs/14_north_clock_pins.rst`) |
+| slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off `electrical` |
+| tree power in `lr` | half of `hr` | **0.511** of `hr` at TT (6.272 against 12.278 mW) | `make check-tree-power` (`runs/14_north_clock_pins.rst`) |
+| outline | 1.4:1 at 53% starting utilization, die at most 70,300 um2 | 308.45 x 220.32 um core (1.400:1), die 70,260 um2 | `runs/03_outline.rst`, sign-off `goals` |
+| pin sides | ingress west, output east, AHB-Lite north | as required, core clocks on the north edge | `make floorplan-check`, `make handoff-readback` |
 | M7 reservation | a third of the tracks | 34.0% (1,664 of 4,887 tracks), no shape in a band | `make check-m7` |
 | SLVT share | at most 28% of cells | 4.8% | `make check-slvt` |
-| static IR drop | 2.5% per rail | 0.60% on VDD, 0.66% on VSS | sign-off `ir` |
-| DRC and LVS | no class of error beyond a stock block's | DRC 3 of 3 and LVS 7 of 7 items pass (fakerams as black boxes) | sign-off `drc`, `lvs` |
+| static IR drop | 2.5% per rail | 0.64% on VDD, 0.60% on VSS | sign-off `ir` |
+| DRC and LVS | no class of error beyond a stock block's | DRC 3 of 3 and LVS 7 of 7 items pass (SRAM macros as black boxes) | sign-off `drc`, `lvs` |
 | scan shift | eight chains, one domain each | 8 of 8 chains shift with only `scan_clk` running | `make check-scan` |
+| four-state reset | no unknown control output | none, RTL and netlist, three modes | `make check-xstate` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off `coverage` |
 | gate simulation | every run on both netlists, random and all-ones starts | 24 of 24 | sign-off `gatesim` |
 | equivalence | final netlist against synthesis and RTL | pass | sign-off `equiv`, `rtl`; `make equivalence` |
-| mutants | 85% of all, 70% in control | 26 of 30, 19 of 20; five survivors without a better test yet | sign-off `mutants` |
+| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor reaches no port | sign-off `mutants`, `runs/12_mutant_tests.rst` |
 
 The plan estimated about 50,000 instances. One lane synthesizes to about
 20,000 cells against the estimate of 12,000, so three lanes (the count
 nearest 50,000, `runs/01_trial_count.rst` and `runs/03_outline.rst`) give
-84,616 cells after synthesis (89,272 in the trial count) and 102,722 in
-the routed layout, with 20,955 um2 of macros. Figures of paths through the SRAM macros rest on their
-typical-only timing view and are estimates.
+84,616 cells after synthesis and 105,034 in the routed layout, with
+20,955 um2 of macros.
 
-What is closed and open, by area:
+What is signed off, open and left out:
 
-* Closed: specification, interface, integration notes and design review
-  (`doc/`); reference model and generated cases; both Murphi models (`make
-  model`, not in CI); full RTL; testbench with twelve runs passing from
-  zeros, ones and random starts; flow to GDS with hand-off views; the
-  project's own checks, each seen to fail on a bad input.
+* Signed off: the whole sign-off run on the north-pin layout passed in `hr`,
+  `lr` and `shift` with the die-area goal (`runs/15_signoff_north_pins.rst`,
+  figures in `runs/signoff.csv`), and every own check of that layout passes
+  but tree power. Insertion delay through the switch, open in the third
+  layout, now meets its limit (`runs/14_north_clock_pins.rst`).
+* Open: tree power (`signoff/pending`, 0.511 of `hr` against half). The
+  dynamic part alone gives 0.508, spread over the tree's buffers and clock
+  gates, so lower-leakage cells cannot close it (`runs/14_north_clock_pins.rst`).
+  One mutant of the sign-off draw survives, the line field of a lane's saved
+  context, which reaches no port (`runs/12_mutant_tests.rst`).
+* Left out or estimated by the sign-off run: DRC runs on a share of the
+  die's windows and does not judge rule classes that stock blocks break,
+  LVS has no device extraction and takes the SRAM macros as black boxes,
+  equivalence holds `scan_en` at 0, and paths, power and IR drop through
+  the SRAM macros rest on their typical-only views and are estimates
+  (`runs/15_signoff_north_pins.rst`).
 * RTL freeze: the RTL is frozen at commit `4255778`. A later RTL change
   needs a reason from a report, a review or a failing test, given in its
-  commit message.
-* Signed off: the whole sign-off run on the third layout passed
-  (`runs/11_signoff_third_layout.rst`, figures in `runs/signoff.csv`).
-* Open: the items of `signoff/pending` (insertion delay, tree power) and
-  better tests for the five surviving mutants listed in the run record.
-  Flat timing across a hierarchy does not apply, since the block is one
-  level.
+  commit message. Flat timing across a hierarchy does not apply, since the
+  block is one level.
+
+## Release
+
+Release 1.0 has not been made. It needs a run of `make signoff` from a
+clean checkout with an empty build folder and a run of `signoff run
+signoff/cerknica_dsc.toml --release`, both on the layout that carries the
+recorded whole sign-off, before the tag `v1.0` is set.
 
 ## Building and testing
 
@@ -93,6 +106,11 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the two Murphi protocol models (outside CI, needs the `rumur` package) |
 | `make place` | the flow through timing repair and detailed placement |
+| `make gds handoff` | the layout to GDS and the hand-off views in `build/handoff` |
+| `make handoff-readback` | reads every hand-off view back and checks pins, M7 bands, models and constraints |
+| `make rate-change` | the rate change under traffic on the RTL and on the final netlist |
+| `make check-clock-tree`, `make check-tree-power` | skew and insertion, and tree power in `lr` against `hr`, on the routed layout |
+| `make equivalence` | proves the placed netlist equal to the RTL |
 | `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the sign-off command and the project's own checks |
 
 Results go to `build/`, which must be a link to a folder outside the
