@@ -307,14 +307,18 @@ check-rate-change-selftest:
 backend-checks: check-clock-tree check-tree-power check-rate-change
 
 # SIGN-OFF
-# The whole layout is rebuilt from the checkout, then the sign-off command and every own check
-# run, each to its end, and the target fails if any of them failed. The command has a line of
-# its own, so that make -n prints it and runs nothing.
+# The whole layout is rebuilt from the checkout, then the sign-off command, the read-back of the
+# hand-off views and every own check run, each to its end, and the target fails if any of them
+# failed. The command has a line of its own, so that make -n prints it and runs nothing. A
+# release passes SIGNOFF_FLAGS=--release, under which the command runs every check and applies
+# its release bars, where an open item fails.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_GDS) handoff
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/cerknica_dsc.toml || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cerknica_dsc.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k handoff-readback || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k backend-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k checks CHECK_AFTER=$(FLOW_OUT)/13_final.odb CHECK_NETLIST=$(FINAL_NETLIST) \
 	  CHECK_DEF=$(FINAL_DEF) || touch $(SIGNOFF_FAILED)

@@ -111,7 +111,7 @@ Other targets:
 | `make rate-change` | the rate change under traffic on the RTL and on the final netlist |
 | `make check-clock-tree`, `make check-tree-power` | skew and insertion, and tree power in `lr` against `hr`, on the routed layout |
 | `make equivalence` | proves the placed netlist equal to the RTL |
-| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the sign-off command and the project's own checks |
+| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the sign-off command, the read-back of the views and the project's own checks; `SIGNOFF_FLAGS=--release` adds the command's release bars |
 
 Results go to `build/`, which must be a link to a folder outside the
 checkout (for example `ln -s /var/cache/cerknica build`).
