@@ -28,7 +28,8 @@ clock pins to the north edge added rows 16 and 17.
        pulse advances, and a count of the lines it has started. A slice-line
        runs while fewer lines have been started than the limit, and every
        slice of a line runs on the credit of that line.
-     - testbench run ``credits``
+     - testbench run ``credits``, protocol model ``messages`` (one line of
+       room, two slices of one stream)
    * - 2
      - A 960-pixel slice at 12 bpp needs 11,520 bits against an 8,192-bit
        slot. The chunk never becomes whole, the slice never runs, and the
@@ -36,7 +37,9 @@ clock pins to the north edge added rows 16 and 17.
      - high
      - The enable is refused unless ``ceil(width * bpp / 256)`` is at most
        32 words, with an error status.
-     - testbench run ``limits``, register block unit testbench
+     - testbench runs ``limits`` (refusal) and ``errors`` (beats of a stream
+       that is not enabled are dropped while the others run), register block
+       unit testbench
    * - 3
      - A stream without credits, or disabled in mid-picture, fills its slot
        and holds ``in_ready`` low, so every other stream underruns.
@@ -72,11 +75,13 @@ clock pins to the north edge added rows 16 and 17.
      - Credit counts restart at zero and pulses during core reset are
        ignored. The downstream resets its credit state with ``core_rst_n``
        and issues its credits again (row 12).
-     - testbench run ``reset_core``, output router unit testbench
+     - testbench run ``reset_core``, output router unit testbench, protocol
+       model ``messages`` (core reset scenario)
    * - 7
-     - Twelve word-aligned 642-pixel slices (eight in one stream, four in
-       another) need 1,284 line-store words against 1,280, and the row
-       address wraps onto the previous line of slice 0.
+     - Twelve 640-pixel slices (eight in one stream, four in another) hold
+       7,680 pixels but need 1,284 line-store words against 1,280, because
+       the last word of each slice is partly used, and the row address
+       wraps onto the previous line of slice 0.
      - high
      - The enable is refused unless the sum of ``ceil(width / 6)`` over all
        slices in use is at most 1,280 words.
@@ -103,8 +108,9 @@ clock pins to the north edge added rows 16 and 17.
      - medium
      - A 600 ps minimum pulse width is constrained at the switch output,
        and the switch uses cells with balanced rise and fall.
-     - pulse monitor on ``ck_out`` in every testbench run, clock and reset
-       unit testbench
+     - pulse-width check at sign-off (600 ps at the switch output in ``hr``
+       and ``lr``), pulse monitor on ``ck_out`` in every testbench run, clock
+       and reset unit testbench
    * - 11
      - A link reset after 20 beats of slice 4, line 500 leaves 10 stale
        words in slot 4, slices 0 to 3 at line 501 and slices 4 to 7 at line
@@ -181,3 +187,14 @@ the line store and the compressed buffer, the memory maps, the rate change
 slack, the pins per edge, the M7 reservation and the routing capacity across
 the line-store row. Static IR drop was not checked, because the plan gives
 no grid resistances.
+
+The review of the north clock pins found no fault in the ``ck_out`` port
+budgets, the M7 bands, the room for pins on the north edge or scan shift. It
+did not check the ``ck_lp`` and ``scan_clk`` feeds with the tree built in
+``hr``, the pulse width at the switch with the derate, the layer of the
+north pins or the slew of the port driver at the top level. The run record
+"North clock pins" gives the ``ck_lp`` feed, the pin layer (M5) and the edge
+at each clock pin with the driver of the block's constraints. The whole
+sign-off of that layout passed its pulse-width items in every mode and
+corner. No check reports the ``scan_clk`` feed, and the tree step prints
+only an estimate of it from placement.

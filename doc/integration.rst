@@ -177,7 +177,8 @@ Scan
 port           use
 =============  =============================================================
 ``scan_mode``  held high for the whole test, selects ``scan_clk`` for
-               every register of the three domains
+               every register of the three domains but the clock switch's
+               flops on ``ck_hr`` and ``ck_lp``
 ``scan_en``    high to shift, low to capture
 ``scan_clk``   100 MHz shift clock, the only clock the test needs
 ``scan_in``    eight chain inputs

@@ -17,11 +17,13 @@ port            width  dir   function
 ``ck_lp``       1      in    low-power PLL, 400 MHz, core clock in mode
                              ``lr``
 ``scan_clk``    1      in    tester clock, 100 MHz, every register in
-                             ``shift``
+                             ``shift`` except the clock switch's flops on
+                             ``ck_hr`` and ``ck_lp``
 ``core_rst_n``  1      in    core reset, active low, may change at any time
                              and is synchronized to the core clock inside
 ``scan_mode``   1      in    static, 1 selects ``scan_clk`` for every
-                             register
+                             register but the clock switch's flops on
+                             ``ck_hr`` and ``ck_lp``
 ``scan_en``     1      in    scan shift enable, 0 in ``hr`` and ``lr``
 ``scan_in``     8      in    chain inputs, one a chain
 ``scan_out``    8      out   chain outputs, low until the chains are
@@ -148,6 +150,10 @@ offset      name              access  reset       fields
                                                   its stream
 ==========  ================  ======  ==========  ============================
 
+``STATUS`` reads 0 once the core is out of reset and the clock switch has
+settled on ``ck_hr`` after a power-up reset. Until then ``STATUS[8]`` and
+``STATUS[1]`` may read 1.
+
 Stream registers
 ~~~~~~~~~~~~~~~~
 
@@ -168,8 +174,10 @@ offset      name             access  reset  fields
                                             since core reset, modulo 2^16
 ==========  ===============  ======  =====  ================================
 
-``IRQ_STATUS[3:0]`` is set by a drop of its stream for any cause but core
-reset, as the specification lists them under streams, limits and drops.
+``IRQ_STATUS[3:0]`` is set by a drop of its stream for any cause but a core
+reset or the disable itself, as the specification lists them under streams,
+limits and drops. Every beat that arrives for a stream that is not enabled
+sets it again.
 ``IRQ_STATUS[8]`` is set when a rate change completes.
 
 Register access
@@ -216,8 +224,8 @@ cause  name      refused when
 3      chunk     ``S_BPP`` is 0, or ``ceil(width * bpp / 256)`` is over 32 words
 4      slots     the slots run past slot 15 or overlap a busy stream's
 5      lines     the line-store words run past word 1,279 or overlap a busy
-                 stream's, or all busy streams and this one need more than
-                 1,280 words
+                 stream's, which also keeps all streams within the 1,280
+                 words
 6      busy      the stream itself is still busy
 =====  ========  ==============================================================
 
@@ -348,9 +356,13 @@ block's registers. Minimum delays are 0 on every port, for hold.
 * ``core_rst_n``, ``lnk_rst_n`` and ``hresetn`` are asynchronous and have
   no input delay. Their paths to the registers are bounded by a maximum
   delay of 1.25 ns in ``hr``, 2.5 ns in ``lr`` and 5 ns in ``shift``.
-* ``lnk_rst_n`` also clears ``in_ready`` directly. That path is bounded to
-  one link cycle (3.2 ns), the output delay of ``in_ready`` included, and to
-  10 ns in ``shift``.
+* In ``shift``, ``lnk_rst_n`` reaches ``in_ready`` through the reset
+  bypass. That path is bounded to 10 ns, the output delay of ``in_ready``
+  included.
+* In ``hr`` and ``lr``, ``lnk_rst_n`` reaches ``in_ready`` through the link
+  reset synchronizer, whose flops it clears asynchronously. The bound in the
+  first item covers the path from the pin to the synchronizer, and the
+  constraints set no bound from the pin to ``in_ready``.
 * ``scan_mode`` is static and set by case analysis in each mode.
 * Inputs are driven by ``BUFx2_ASAP7_75t_R``, clock inputs by
   ``BUFx4_ASAP7_75t_R``, and every output drives 3 fF.

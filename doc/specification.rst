@@ -30,8 +30,8 @@ unit                   function                                              est
                        YCoCg-R to RGB
 ``dsc_linestore``      five 256x256 macros interleaved by word, per-macro    3,000
                        arbitration, read and write crossbar to the lanes
-``dsc_outrouter``      lane FIFOs, three tagged output lanes, credit         2,000
-                       capture
+``dsc_outrouter``      a 4-entry FIFO per decoder lane, three tagged output  2,000
+                       lanes, credit capture
 ``dsc_regs``           AHB-Lite slave, stream parameters, control and        3,000
                        status, synchronizers to the core
 ``dsc_clock_reset``    clock switch, scan clock muxes, reset                 200
@@ -432,15 +432,17 @@ enable, keeps the stream disabled and reports the cause, unless:
 
 * every chunk fits its slot, so ``ceil(SLICE_WIDTH * BPP / 256)`` is at most
   32 words (8,192 bits)
-* the line store holds every slice, so the sum of ``ceil(SLICE_WIDTH / 6)``
-  over all slices of all enabled and busy streams is at most 1,280 words
+* its line-store words, ``ceil(SLICE_WIDTH / 6)`` a slice from
+  ``LS_BASE``, end at or below word 1,279
 * its slots and line-store words overlap none of an enabled or busy stream
 
-The line store keeps 7,680 pixels when slice widths are multiples of six, as
-with eight 480-pixel slices on a 3840-pixel line. With other widths the last
-word of each slice is partly used. Twelve 642-pixel slices, eight in one
-stream and four in another, need 1,284 words, so the second stream is
-refused.
+The last two rules keep the sum of ``ceil(SLICE_WIDTH / 6)`` over all slices
+of all enabled and busy streams within the 1,280 words of the line store, so
+the sum is not checked on its own. The line store keeps 7,680 pixels when
+slice widths are multiples of six, as with eight 480-pixel slices on a
+3840-pixel line. With other widths the last word of each slice is partly
+used. Twelve 640-pixel slices, eight in one stream and four in another, hold
+7,680 pixels but need 1,284 words, so the second stream is refused.
 
 The core takes a copy of the stream's parameters when the enable reaches
 it, and works from the copy until the stream is enabled again. A stream
@@ -511,7 +513,9 @@ clock          source         period   drives
 ``ck_lp``      low-power PLL  2.5 ns   the core in mode ``lr``
 ``lnk_clk``    link layer     3.2 ns   the link side of ingress
 ``hclk``       fabric         5.0 ns   the AHB-Lite slave and the registers
-``scan_clk``   tester         10 ns    every register in mode ``shift``
+``scan_clk``   tester         10 ns    every register in mode ``shift`` but
+                                       the switch's flops on ``ck_hr`` and
+                                       ``ck_lp``
 =============  =============  =======  =========================================
 
 The five clocks are asynchronous to each other. We sign off three modes,
@@ -593,12 +597,13 @@ Forwarded clock
 ``ck_hr`` in ``hr``, ``ck_lp`` in ``lr`` and ``scan_clk`` in ``shift``, and
 stops low with the switch output during a rate change. The output lanes,
 ``out_credit`` and ``out_credit_ready`` are timed against the ``ck_out`` pin,
-so the pin must arrive close to the mean arrival at the 151 port registers,
+so the pin must arrive close to the mean arrival at the 158 port registers,
 or output hold fails. ``ck_out`` is therefore taken off the tree root before
 the tree is built and hung back on afterwards through its own driver, from
 the net just above the leaves of those registers, with the size that brings
-the pin nearest their mean. In the routed trial the pin arrived at 309.6 ps
-against a mean of 312.9 ps.
+the pin nearest their mean. On the layout with the clock pins on the north
+edge the pin arrived at 334.0 ps against a mean of 328.2 ps, the nearest of
+the four port buffer sizes (run record "North clock pins").
 
 Resets
 ------
@@ -917,8 +922,9 @@ test muxes.
 A routed trial of the RTL before the scheduler (80,900 cells) gave 20 ps of
 skew and 316 ps of insertion at the core registers at SS, with the late
 derate, and met setup (+36.9 ps) and hold (+6.7 ps) in ``hr`` after
-extraction. These figures rest on the typical-only SRAM views and are
-estimates until the complete RTL is routed.
+extraction. The table below gives the routed layout of the complete RTL.
+Timing through the macros rests on their typical-only views and is an
+estimate.
 
 The insertion delay is budgeted by stage at SS with the late derate:
 
@@ -940,8 +946,8 @@ gave 374.7 ps (run record "Whole sign-off of the third layout").
 
 There are eight scan chains: six in the core domain, one in the link domain
 and one in the fabric domain, so no chain crosses a domain and no lockup latch
-is needed. The stitch of the complete RTL gives core chains of 3,513 to
-3,522 flops, a link chain of 1,074 and a fabric chain of 537, so a load takes
-3,522 ``scan_clk`` cycles (35.2 us). A synchronizer's second stage always
+is needed. The stitch of the north-pin layout gives core chains of 3,512 to
+3,523 flops, a link chain of 1,074 and a fabric chain of 537, so a load takes
+3,523 ``scan_clk`` cycles (35.2 us). A synchronizer's second stage always
 follows its first on a chain. ``scan_out`` is tied low in the RTL, and the
 chains are inserted after synthesis. SLVT cells are at most 28% of all cells.
