@@ -315,9 +315,13 @@ backend-checks: check-clock-tree check-tree-power check-rate-change
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_FLAGS ?=
 
+# Six cores, as in every recorded whole run of this layout, so that the parallel checks stay
+# within the machine's memory.
+SIGNOFF_CORES := 6
+
 signoff: $(FINAL_GDS) handoff
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/cerknica_dsc.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cerknica_dsc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k handoff-readback || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k backend-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k checks CHECK_AFTER=$(FLOW_OUT)/13_final.odb CHECK_NETLIST=$(FINAL_NETLIST) \
