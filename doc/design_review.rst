@@ -84,7 +84,9 @@ clock pins to the north edge added rows 16 and 17.
        wraps onto the previous line of slice 0.
      - high
      - The enable is refused unless the sum of ``ceil(width / 6)`` over all
-       slices in use is at most 1,280 words.
+       slices in use is at most 1,280 words. A slice width must also be a
+       multiple of 3, so the test takes twelve 639-pixel slices (7,668
+       pixels in 1,284 words).
      - testbench run ``limits``, register block unit testbench
    * - 8
      - A 45-beat chunk ends in half a 256-bit word. A shared packer either

@@ -441,8 +441,8 @@ of all enabled and busy streams within the 1,280 words of the line store, so
 the sum is not checked on its own. The line store keeps 7,680 pixels when
 slice widths are multiples of six, as with eight 480-pixel slices on a
 3840-pixel line. With other widths the last word of each slice is partly
-used. Twelve 640-pixel slices, eight in one stream and four in another, hold
-7,680 pixels but need 1,284 words, so the second stream is refused.
+used. Twelve 639-pixel slices, eight in one stream and four in another, hold
+7,668 pixels but need 1,284 words, so the second stream is refused.
 
 The core takes a copy of the stream's parameters when the enable reaches
 it, and works from the copy until the stream is enabled again. A stream

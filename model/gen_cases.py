@@ -255,10 +255,11 @@ CASES = [
          [stream(slice_width=960, slices=1, bpp=12, height=4, slot=0, line_store_base=0, lines=0),
           stream(slice_width=48, slices=2, bpp=10, height=4, slot=8, line_store_base=400, lines=4)],
          content={1: "segments"}, accepted=[0, 1, 0, 0]),
-    Case("linestore", "Stream 0 takes eight 642-pixel slices (107 line-store words each, 856 in all). Stream 1 "
-         "asks for four more (428 words, 1,284 in all) and must be refused. No data.",
-         [stream(slice_width=642, slices=8, bpp=12, height=4, slot=0, line_store_base=0, lines=0),
-          stream(slice_width=642, slices=4, bpp=12, height=4, slot=8, line_store_base=856, lines=0)],
+    Case("linestore", "Stream 0 takes eight 639-pixel slices (107 line-store words each, 856 in all). Stream 1 "
+         "asks for four more. The twelve slices hold 7,668 pixels but need 1,284 words, so stream 1 must be "
+         "refused. No data.",
+         [stream(slice_width=639, slices=8, bpp=12, height=4, slot=0, line_store_base=0, lines=0),
+          stream(slice_width=639, slices=4, bpp=12, height=4, slot=8, line_store_base=856, lines=0)],
          accepted=[1, 0, 0, 0]),
     Case("credits", "Streams 0 and 2, two 96-pixel slices each, twelve lines, chunks interleaved. The bench "
          "withholds the credits of one stream, whose slots then fill (six chunks of stream 0 or ten of "
