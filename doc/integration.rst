@@ -13,7 +13,8 @@ Pins
 ----
 
 Positions are along the edge from the die origin, in um, on the layout of
-the run record "Whole sign-off of the north-pin layout".
+release 1.0 (run record "Release 1.0"), rebuilt from a clean checkout with
+the figures of the run record "Whole sign-off of the north-pin layout".
 
 ======================================  =====  =====  =====  ==============
 pins                                    count  edge   layer  position

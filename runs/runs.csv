@@ -18,3 +18,4 @@ signoff-whole-third,aa947e6,3,signoff,102722,156.4,0.0,7.7,0,0,38048,11_signoff_
 north-clock-pins,1cb47e8,3,route,105034,127.3,0.0,11.8,0,0,38217,14_north_clock_pins.rst
 signoff-whole-north,3f6e9fd,3,signoff,105034,136.5,0.0,11.7,0,0,38217,15_signoff_north_pins.rst
 tree-power-workload,6823597,3,power,105034,,,,,,,16_tree_power_activity.rst
+release-1.0,6823597,3,signoff,105034,136.5,0.0,11.7,0,0,38217,17_release.rst

@@ -12,30 +12,32 @@ clock with eight SRAM macros, and is signed off in the modes `hr`, `lr` and
 
 ## Status
 
-The figures below come from the north-pin layout, built by the back-end
-stages of commit `1cb47e8`, and from the whole sign-off run on it at commit
-`3f6e9fd`, whose layout scripts, constraints and RTL are those of `1cb47e8`
-(`runs/15_signoff_north_pins.rst`, figures in `runs/signoff.csv`), unless a
-row names another run. That run ended with **SIGNOFF PASS** in `hr`, `lr`
-and `shift`, with the die-area goal met (28 checks passed, and frozen,
-antenna, rebuilt, levels, faults and record had nothing to judge). One
-target that the sign-off command does not measure is still missed (tree
-power, in bold below) and stands in `signoff/pending` with its figures and
-cause. Release 1.0 has not been made (see Release).
+The figures below come from release 1.0, the run of `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `6823597` with an
+empty build folder (`runs/17_release.rst`), unless a row names another run.
+That run rebuilt the north-pin layout, and every figure that the sign-off
+command records equals that of the whole sign-off of the same layout
+(`runs/15_signoff_north_pins.rst`, figures in `runs/signoff.csv`). The
+command ended with **SIGNOFF PASS** under its release bars in `hr`, `lr`
+and `shift`, with the die-area goal met (29 checks passed, and frozen,
+antenna, rebuilt, levels and faults had nothing to judge). One target that
+the command does not measure is still missed (tree power, in bold below),
+so the design is not signed off. It stands in `signoff/pending` with its
+figures and cause, and release 1.0 is handed over with it open.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput in `hr` | at least 2,000 Mpix/s | 2,295 Mpix/s | testbench run `workload`, sign-off `bench` |
 | throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr`, sign-off `bench` |
-| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 6.62 cycles on RTL, 6.66 on the final netlist, no pixel lost or repeated | `make rate-change` (`runs/13_handoff_views.rst`) |
+| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 6.62 cycles on RTL, 6.66 on the final netlist, no pixel lost or repeated | `make rate-change` (`runs/17_release.rst`) |
 | shortest pulse at the switch | 600 ps | 625 ps in simulation on RTL and netlist; pulse-width slack passes in every mode and corner, at least 531.5 ps at SS | `make rate-change`, sign-off `slack` |
 | setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +136.5 ps in `hr`, +646.3 ps in `lr` and `shift` | sign-off `slack` |
 | hold, SS and FF | 8 ps uncertainty | +11.7 ps at FF (into a macro, estimate), +35.0 ps at SS | sign-off `slack` |
 | port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | pass; in the models of both modes one bit each of `in_data`, `hwdata`, `hrdata` and `out_pixel` meets its budget at SS, TT and FF | sign-off `slack`, `make handoff-readback` |
-| core clock skew | 80 ps | 28.4 ps (SS), 28.5 ps (FF) | `make check-clock-tree` (`runs/14_north_clock_pins.rst`) |
-| insertion through the switch | 350 ps | 332.1 ps (`hr`), 332.2 ps (`lr`) at SS with the late derate | `make check-clock-tree` (`runs/14_north_clock_pins.rst`) |
+| core clock skew | 80 ps | 28.4 ps (SS), 28.5 ps (FF) | `make check-clock-tree` (`runs/17_release.rst`) |
+| insertion through the switch | 350 ps | 332.1 ps (`hr`), 332.2 ps (`lr`) at SS with the late derate | `make check-clock-tree` (`runs/17_release.rst`) |
 | slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off `electrical` |
-| tree power in `lr` | half of `hr` | **0.511** of `hr` at TT (6.272 against 12.278 mW) | `make check-tree-power` (`runs/14_north_clock_pins.rst`) |
+| tree power in `lr` | half of `hr` | **0.511** of `hr` at TT (6.272 against 12.278 mW); 0.506 with the `workload` runs' enable activity | `make check-tree-power` (`runs/17_release.rst`), probe (`runs/16_tree_power_activity.rst`) |
 | outline | 1.4:1 at 53% starting utilization, die at most 70,300 um2 | 308.45 x 220.32 um core (1.400:1), die 70,260 um2 | `runs/03_outline.rst`, sign-off `goals` |
 | pin sides | ingress west, output east, AHB-Lite north | as required, core clocks on the north edge | `make floorplan-check`, `make handoff-readback` |
 | M7 reservation | a third of the tracks | 34.0% (1,664 of 4,887 tracks), no shape in a band | `make check-m7` |
@@ -57,14 +59,16 @@ nearest 50,000, `runs/01_trial_count.rst` and `runs/03_outline.rst`) give
 
 What is signed off, open and left out:
 
-* Signed off: the whole sign-off run on the north-pin layout passed in `hr`,
-  `lr` and `shift` with the die-area goal (`runs/15_signoff_north_pins.rst`,
-  figures in `runs/signoff.csv`), and every own check of that layout passes
-  but tree power. Insertion delay through the switch, open in the third
-  layout, now meets its limit (`runs/14_north_clock_pins.rst`).
-* Open: tree power (`signoff/pending`, 0.511 of `hr` against half). The
-  dynamic part alone gives 0.508, spread over the tree's buffers and clock
-  gates, so lower-leakage cells cannot close it (`runs/14_north_clock_pins.rst`).
+* Passed: the sign-off command under its release bars on release 1.0 in
+  `hr`, `lr` and `shift` with the die-area goal, the read-back of every
+  hand-off view and every own check but tree power (`runs/17_release.rst`).
+* Not signed off: the design as a whole, while tree power is open.
+* Open: tree power (`signoff/pending`), 0.511 of `hr` against half with the
+  power engine's propagated activity, and 0.506 with the enable activity of
+  the `workload` runs (`runs/16_tree_power_activity.rst`). Leakage does not
+  halve with the clock, which sets a floor of 0.503 for equal work per
+  cycle, and lower-leakage leaf buffers left the ratio at 0.511
+  (`runs/14_north_clock_pins.rst`).
   One mutant of the sign-off draw survives, the line field of a lane's saved
   context, which reaches no port (`runs/12_mutant_tests.rst`).
 * Left out or estimated by the sign-off run: DRC runs on a share of the
@@ -72,7 +76,7 @@ What is signed off, open and left out:
   LVS has no device extraction and takes the SRAM macros as black boxes,
   equivalence holds `scan_en` at 0, and paths, power and IR drop through
   the SRAM macros rest on their typical-only views and are estimates
-  (`runs/15_signoff_north_pins.rst`).
+  (`runs/17_release.rst`).
 * RTL freeze: the RTL is frozen at commit `4255778`. A later RTL change
   needs a reason from a report, a review or a failing test, given in its
   commit message. Flat timing across a hierarchy does not apply, since the
@@ -80,10 +84,13 @@ What is signed off, open and left out:
 
 ## Release
 
-Release 1.0 has not been made. It needs a run of `make signoff` from a
-clean checkout with an empty build folder and a run of `signoff run
-signoff/cerknica_dsc.toml --release`, both on the layout that carries the
-recorded whole sign-off, before the tag `v1.0` is set.
+Release 1.0 is commit `6823597`, marked by the annotated tag `v1.0`. It
+holds the RTL, constraints and layout scripts of the north-pin layout, and
+its release run of `make signoff` from a clean checkout rebuilt that layout
+with the same figures (`runs/17_release.rst`). `make handoff` builds its
+views for chip integration (`doc/integration.rst`). The commits after the
+tag add run records, documents and the text of the open item in
+`signoff/pending` only.
 
 ## Building and testing
 
