@@ -74,7 +74,8 @@ What is signed off, open and left out:
 * Left out or estimated by the sign-off run: DRC runs on a share of the
   die's windows and does not judge rule classes that stock blocks break,
   LVS has no device extraction and takes the SRAM macros as black boxes,
-  equivalence holds `scan_en` at 0, and paths, power and IR drop through
+  equivalence holds `scan_en` at 0 and rests on random cycles for one of
+  its 70,490 compare points, and paths, power and IR drop through
   the SRAM macros rest on their typical-only views and are estimates
   (`runs/17_release.rst`).
 * RTL freeze: the RTL is frozen at commit `4255778`. A later RTL change
