@@ -96,10 +96,10 @@ clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 16 -apply_ndr full {*}$::env(CTS_TOOL_ARGS)
 
 # CLOCK FEEDS
-# Each switch gate is fed by one large buffer at its clock pin, which drives the 70 um down from
-# the north edge on the trunk layers at the tree's double spacing. A chain of buffers costs about
-# 30 ps a stage however short its wire, and the builder sizes the ck_lp side for its few flops in
-# hr, so both gates get equal feeds of their own. The switch flops stay on the builder's
+# Each switch gate is fed by one large buffer at its clock pin, which drives the 68 um down from
+# the north edge to the switch's centre on the trunk layers at the tree's double spacing. A chain
+# of buffers costs about 30 ps a stage however short its wire, and the builder sizes the ck_lp
+# side for its few flops in hr, so both gates get equal feeds of their own. The switch flops stay on the builder's
 # buffers. The scan clock reaches the core test mux the same way.
 set gate_hr [$block findInst $clock_reset.u_switch.u_gate_hr.u_icg]
 set gate_lp [$block findInst $clock_reset.u_switch.u_gate_lp.u_icg]

@@ -184,9 +184,9 @@ for {set start [$die xMin]} {$start < [$die xMax]} {incr start $period_dbu} {
 
 # PINS
 # Ingress west, output east, AHB-Lite north and test south. The core clock pins enter on the
-# north edge straight above the clock switch, whose box is 70 um below that edge and 150 um
-# above the south one, so that a single buffer drives each feed. They take the gap between two
-# M7 bands nearest the switch, and the AHB-Lite pins keep to the stretch east of that gap.
+# north edge straight above the clock switch, whose box is centred 68 um below that edge and
+# 152 um above the south one, so that a single buffer drives each feed. They take the gap between
+# two M7 bands nearest the switch, and the AHB-Lite pins keep to the stretch east of that gap.
 set_io_pin_constraint -region left:* -pin_names [get_ports {lnk_clk lnk_rst_n in_*}]
 set_io_pin_constraint -region right:* -pin_names [get_ports {ck_out out_*}]
 set south_start [expr {$margin + $row_start}]
