@@ -255,6 +255,15 @@ field         bits    meaning
 At line 0 of a picture the lane starts from the reset context: every history
 entry is ``{2048, 0, 0}``, ``fullness`` is 0 and every ``sp`` is 0.
 
+The ``line`` field is logic with no effect at any port. The lane's ``line``
+and ``height`` registers and the 12 context bits feed only each other:
+``line`` is loaded from a restored context, the next line is computed from
+``line`` and ``height`` into the save buffer, and the save buffer writes it
+back into the context. The scheduler's command, not this field, sets the
+line that a lane decodes. A change to this logic can therefore not be seen
+by any test at the ports, and one mutant of the sign-off's draw in it
+survives (run record "Tests for the surviving mutants").
+
 Context store layout
 ~~~~~~~~~~~~~~~~~~~~
 

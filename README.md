@@ -69,8 +69,11 @@ What is signed off, open and left out:
   halve with the clock, which sets a floor of 0.503 for equal work per
   cycle, and lower-leakage leaf buffers left the ratio at 0.511
   (`runs/14_north_clock_pins.rst`).
-  One mutant of the sign-off draw survives, the line field of a lane's saved
-  context, which reaches no port (`runs/12_mutant_tests.rst`).
+  One mutant of the sign-off draw survives, in the line field of a lane's
+  saved context. The lane's `line` and `height` registers and the field's 12
+  context bits feed only each other, so this is logic with no effect at any
+  port, and no test at the ports can catch the mutant
+  (`runs/12_mutant_tests.rst`, specification section "Slice context").
 * Left out or estimated by the sign-off run: DRC runs on a share of the
   die's windows and does not judge rule classes that stock blocks break,
   LVS has no device extraction and takes the SRAM macros as black boxes,
@@ -85,12 +88,12 @@ What is signed off, open and left out:
 
 ## Release
 
-Release 1.0 is commit `6823597`, marked by the annotated tag `v1.0`. It
-holds the RTL, constraints and layout scripts of the north-pin layout, and
-its release run of `make signoff` from a clean checkout rebuilt that layout
-with the same figures (`runs/17_release.rst`). `make handoff` builds its
-views for chip integration (`doc/integration.rst`). The commits after the
-tag add run records, documents and the text of the open item in
+Release 1.0 is commit `6823597`. It holds the RTL, constraints and layout
+scripts of the north-pin layout, and its release run of `make signoff` from
+a clean checkout rebuilt that layout with the same figures
+(`runs/17_release.rst`). `make handoff` builds its views for chip
+integration (`doc/integration.rst`). The commits after it up to `b826c1f`
+add run records, documents and the text of the open item in
 `signoff/pending` only.
 
 ## Building and testing
