@@ -9,11 +9,11 @@ their value in most cycles. Before any RTL change we split the 1.0 power
 by unit and by class, measured the load duty of each candidate group and
 estimated what a gate in front of each group saves.
 
-Every figure here is read from the release 1.0 sign-off run
-(runs/17_release.rst): its instance power report at TT with the
-``workload`` activity, its ``power_mw`` and ``macro_power_mw`` figures, and
-the routed netlist and SPEF of that build. The duties come from an RTL
-simulation of commit 6823597.
+Every figure here is read from the release 1.0 sign-off run (run record
+"Release 1.0"): its instance power report at TT with the ``workload``
+activity, its ``power_mw`` and ``macro_power_mw`` figures, and the routed
+netlist and SPEF of that build. The duties come from an RTL simulation of
+commit 6823597.
 
 How it was measured
 -------------------
