@@ -205,6 +205,7 @@ module cerknica_dsc
   dsc_cbuf #(.NUM_LANES(NUM_LANES)) u_cbuf (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .wr_valid         (cb_wr_valid),
     .wr_rewind        (cb_wr_rewind),
     .wr_slot          (cb_wr_slot),

@@ -6,6 +6,7 @@ module dsc_cbuf
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
 
   // WRITE PORT
   input  logic                                 wr_valid,
@@ -122,12 +123,13 @@ module dsc_cbuf
     end
 
     dsc_sram_256x256 u_sram (
-      .clk   (clk),
-      .ce    (macro_ce[m]),
-      .we    (macro_we[m]),
-      .addr  (macro_addr[m]),
-      .wdata (wr_data),
-      .rdata (macro_rdata[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce[m]),
+      .we      (macro_we[m]),
+      .addr    (macro_addr[m]),
+      .wdata   (wr_data),
+      .rdata   (macro_rdata[m])
     );
   end
 

@@ -150,12 +150,13 @@ module dsc_linestore
 
   for (genvar m = 0; m < LS_MACROS; m++) begin : g_macro
     dsc_sram_256x256 u_sram (
-      .clk   (clk),
-      .ce    (mem_ce[m]),
-      .we    (mem_we[m]),
-      .addr  (mem_addr[m]),
-      .wdata (mem_wdata[m]),
-      .rdata (mem_rdata[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (mem_ce[m]),
+      .we      (mem_we[m]),
+      .addr    (mem_addr[m]),
+      .wdata   (mem_wdata[m]),
+      .rdata   (mem_rdata[m])
     );
   end
 

@@ -328,12 +328,13 @@ module dsc_sched_ctx
   end
 
   dsc_sram_256x128 u_sram (
-    .clk   (clk),
-    .ce    (port_ce),
-    .we    (port_we),
-    .addr  (port_addr),
-    .wdata (port_wdata),
-    .rdata (port_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (port_ce),
+    .we      (port_we),
+    .addr    (port_addr),
+    .wdata   (port_wdata),
+    .rdata   (port_rdata)
   );
 
   // RESTORE DATA

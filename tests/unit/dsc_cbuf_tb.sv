@@ -7,6 +7,7 @@ module dsc_cbuf_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic scan_en = 1'b0;
 
   logic               wr_valid = 1'b0;
   logic               wr_rewind = 1'b0;

@@ -68,21 +68,23 @@ module dsc_wrappers_tb;
   logic [127:0] rdata_narrow;
 
   dsc_sram_256x256 u_wide (
-    .clk   (clk),
-    .ce    (ce_wide),
-    .we    (we_wide),
-    .addr  (addr_wide),
-    .wdata (wdata_wide),
-    .rdata (rdata_wide)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (ce_wide),
+    .we      (we_wide),
+    .addr    (addr_wide),
+    .wdata   (wdata_wide),
+    .rdata   (rdata_wide)
   );
 
   dsc_sram_256x128 u_narrow (
-    .clk   (clk),
-    .ce    (ce_narrow),
-    .we    (we_narrow),
-    .addr  (addr_narrow),
-    .wdata (wdata_narrow),
-    .rdata (rdata_narrow)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (ce_narrow),
+    .we      (we_narrow),
+    .addr    (addr_narrow),
+    .wdata   (wdata_narrow),
+    .rdata   (rdata_narrow)
   );
 
   function automatic logic [255:0] pattern(int a);
