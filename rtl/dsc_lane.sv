@@ -345,6 +345,7 @@ module dsc_lane
   dsc_lane_linebuf u_linebuf (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .advance      (advance),
     .start        (start),
     .first_line   (first_line),

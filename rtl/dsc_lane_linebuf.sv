@@ -4,6 +4,7 @@ module dsc_lane_linebuf
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    advance,
 
   // LINE CONTROL
@@ -113,13 +114,38 @@ module dsc_lane_linebuf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ls_rvalid) begin
-      word_buffer[write_pointer] <= ls_rdata;
+  // WORD BUFFER
+  // Each entry and the left pixel load in a few cycles of a line only, so
+  // each has its own clock gate in place of a hold mux.
+  logic [1:0] entry_clk;
+  logic       left_clk;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic [LS_WORD-1:0] word;
+
+    dsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ls_rvalid && write_pointer == e[0]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      word <= ls_rdata;
     end
-    if (pop) begin
-      left_pixel <= word_buffer[read_pointer][5*PIX_BITS +: PIX_BITS];
-    end
+
+    assign word_buffer[e] = word;
+  end
+
+  dsc_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gclk        (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    left_pixel <= word_buffer[read_pointer][5*PIX_BITS +: PIX_BITS];
   end
 
   assign read_busy = (outstanding != 2'd0);
@@ -166,14 +192,43 @@ module dsc_lane_linebuf
     end
   end
 
+  // Each half of the write word has its own clock gate.
+  logic low_clk;
+  logic high_clk;
+
+  dsc_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (store_low),
+    .test_enable (scan_en),
+    .gclk        (low_clk)
+  );
+
+  dsc_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (store_high),
+    .test_enable (scan_en),
+    .gclk        (high_clk)
+  );
+
+  logic [2:0][PIX_BITS-1:0] write_low;
+  logic [2:0][PIX_BITS-1:0] write_high;
+
+  always_ff @(posedge low_clk) begin
+    write_low <= store_pixel;
+    ls_wr_addr <= store_first ? base : next_write_addr;
+  end
+
+  always_ff @(posedge high_clk) begin
+    write_high <= store_pixel;
+  end
+
+  assign ls_wr_data = {write_high, write_low};
+
   always_ff @(posedge clk) begin
     if (store_low) begin
-      ls_wr_data[0 +: 3*PIX_BITS] <= store_pixel;
-      ls_wr_addr <= store_first ? base : next_write_addr;
       write_last <= store_last;
     end
     if (store_high) begin
-      ls_wr_data[3*PIX_BITS +: 3*PIX_BITS] <= store_pixel;
       write_last <= store_last;
     end
     if (ls_wr_req && ls_wr_gnt) begin
