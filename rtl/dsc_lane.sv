@@ -225,6 +225,7 @@ module dsc_lane
   dsc_lane_parse u_parse (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (start),
     .slot          (start ? cmd_slot : slot),
     .params_valid  (params_valid),

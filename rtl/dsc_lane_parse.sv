@@ -4,6 +4,7 @@ module dsc_lane_parse
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // LINE CONTROL
   input  logic               start,          // clears the fetch and parse state
@@ -145,10 +146,25 @@ module dsc_lane_parse
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cb_rvalid) begin
-      word_buffer[write_pointer] <= cb_rdata;
+  // Each prefetch entry loads once in many cycles, so it has its own clock
+  // gate in place of a hold mux.
+  logic [1:0] entry_clk;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic [255:0] word;
+
+    dsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cb_rvalid && write_pointer == e[0]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      word <= cb_rdata;
     end
+
+    assign word_buffer[e] = word;
   end
 
   assign cb_slot = slot;
