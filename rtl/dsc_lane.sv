@@ -394,6 +394,7 @@ module dsc_lane
   dsc_lane_output u_output (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .load       (group_fire),
     .load_pixel (newest),
     .load_tag   (group_tag),

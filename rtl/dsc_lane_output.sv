@@ -4,6 +4,7 @@ module dsc_lane_output
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   // GROUP IN
   input  logic                     load,
@@ -67,11 +68,28 @@ module dsc_lane_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      hold_pixel[write_slot] <= load_pixel;
-      hold_tag[write_slot] <= load_tag;
+  // Each hold slot loads once in six cycles at most, so it has its own
+  // clock gate in place of a hold mux.
+  logic [1:0] slot_clk;
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic [2:0][PIX_BITS-1:0] pixel;
+    logic [TAG_BITS-1:0]      tag;
+
+    dsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load && write_slot == s[0]),
+      .test_enable (scan_en),
+      .gclk        (slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      pixel <= load_pixel;
+      tag <= load_tag;
     end
+
+    assign hold_pixel[s] = pixel;
+    assign hold_tag[s] = tag;
   end
 
   // FIRST STAGE: t = Y - (Cg >>> 1)
