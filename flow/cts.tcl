@@ -64,6 +64,17 @@ foreach name {u_switch.u_gate_hr.u_icg u_switch.u_gate_lp.u_icg u_switch.u_outpu
 }
 detailed_placement
 
+# The tree builder moves the switch cells towards the sinks of one branch unless they are fixed,
+# which took the root 25 um off the centre and cost 27 ps of insertion. Left to synthesis and
+# repair they are RVT, which cost another 20 ps.
+foreach {name master} {u_switch.u_gate_hr.u_icg ICGx1_ASAP7_75t_SL u_switch.u_gate_lp.u_icg ICGx1_ASAP7_75t_SL
+                       u_switch.u_output OR2x2_ASAP7_75t_SL} {
+  [$block findInst $clock_reset.$name] swapMaster [[ord::get_db] findMaster $master]
+}
+foreach name {u_switch.u_gate_hr.u_icg u_switch.u_gate_lp.u_icg u_switch.u_output u_core_mux} {
+  [$block findInst $clock_reset.$name] setPlacementStatus FIRM
+}
+
 # FORWARDED CLOCK
 # The ck_out port hangs on the tree root, straight or through its port buffer. It is taken off
 # before the tree is built, because the builder would balance it as a single sink at the root,
@@ -95,16 +106,27 @@ set_routing_layers -signal M2-M7 -clock M5-M6
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 16 -apply_ndr full {*}$::env(CTS_TOOL_ARGS)
 
+# The builder puts the root buffer between its first branches, which left the test mux driving
+# 28 um of wire to it. The buffer moves beside the mux and drives that wire itself.
+lassign [$core_mux getLocation] mux_x mux_y
+foreach iterm [$core_net getITerms] {
+  if {[$iterm getInst] ne $core_mux && [$iterm isInputSignal]} {
+    [$iterm getInst] setLocation [expr {$mux_x + round(1.5 * $dbu)}] $mux_y
+    puts "cts: root buffer [[$iterm getInst] getName] moved beside the test mux"
+  }
+}
+
 # CLOCK FEEDS
 # Each switch gate is fed by one large buffer at its clock pin, which drives the 68 um down from
 # the north edge to the switch's centre on the trunk layers at the tree's double spacing. A chain
 # of buffers costs about 30 ps a stage however short its wire, and the builder sizes the ck_lp
-# side for its few flops in hr, so both gates get equal feeds of their own. The switch flops stay on the builder's
-# buffers. The scan clock reaches the core test mux the same way.
+# side for its few flops in hr, so both gates get equal feeds of their own. The switch flops stay
+# on the builder's buffers. The scan clock reaches the core test mux the same way.
 set gate_hr [$block findInst $clock_reset.u_switch.u_gate_hr.u_icg]
 set gate_lp [$block findInst $clock_reset.u_switch.u_gate_lp.u_icg]
 $gate_lp swapMaster [$gate_hr getMaster]
 lassign [$gate_hr getLocation] x y
+$gate_lp setPlacementStatus PLACED
 $gate_lp setLocation $x [expr {$y + round(0.27 * $dbu)}]
 
 proc port_behind {net} {
@@ -169,11 +191,14 @@ foreach {clock sink} [list ck_hr [$gate_hr findITerm CLK] ck_lp [$gate_lp findIT
 }
 
 # The test mux drives the tree's root buffer. A single-strength mux gave it a 35 ps edge, and
-# timing repair sizes a swapped cell back unless it is held.
+# timing repair sizes a swapped cell back unless it is held. Repair also took the ck_lp gate back
+# to RVT, which cost 27 ps in lr, so the switch cells are held too.
 $core_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 global_connect
 detailed_placement
-set_dont_touch [get_cells [list [$core_mux getName] ck_hr_feed_buffer ck_lp_feed_buffer scan_clk_feed_buffer]]
+$gate_lp setPlacementStatus FIRM
+set_dont_touch [get_cells [list [$core_mux getName] [$gate_hr getName] [$gate_lp getName] $clock_reset.u_switch.u_output \
+  ck_hr_feed_buffer ck_lp_feed_buffer scan_clk_feed_buffer]]
 puts "cts: ck_hr, ck_lp and scan_clk each feed the switch by one buffer at the pin"
 
 set ::clock_tree_built 1
