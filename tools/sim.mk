@@ -34,3 +34,12 @@ sim-one: $(SIM_DIR)/files.f
 	  --seed $(SIM_SEED) +test=$(TEST) $(ARGS) +period_ns=$$($(SIM_DESIGN) 'd["clocks"][0]["period_ns"]') \
 	  $(if $(VCD),-vcd $(SIM_DIR)/$(TEST).vcd) > $(SIM_DIR)/logs/$(TEST).log 2>&1; \
 	  grep -v '^- ' $(SIM_DIR)/logs/$(TEST).log | tail -n 20
+
+# WORKLOAD ACTIVITY
+# The workload runs for the tree power check (make check-tree-power), on the RTL to find the
+# start of the window and on the routed netlist to write its activity. One simulation thread and
+# one build thread each, yet a netlist run that writes activity keeps about two cores busy. The
+# start of the activity is in ticks of the 1 ps precision.
+POWER_SIM = $(POPPY) sim --top cerknica_dsc_tb --top tree_power_window --timescale 1ns/1ps --threads 1 \
+  --build-threads 1 --seed 1 -nospecify
+POWER_SIM_DUMP = --activity {dump} --activity-scope cerknica_dsc_tb.dut --activity-from {start_ps}
