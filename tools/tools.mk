@@ -16,6 +16,7 @@ PNR_RUN = $(PNR) -exit
 # EQUIVALENCE
 EQUIV := eqcheck
 EQUIV_RUN = tools/equiv.sh
+EQUIV_RELEASE = tools/equiv_release.sh
 
 # SIMULATION
 -include tools/sim.mk
