@@ -130,6 +130,7 @@ module cerknica_dsc
     .core_in_reset    (core_in_reset),
     .core_clk         (core_clk),
     .core_rst         (core_rst),
+    .scan_en          (scan_en),
     .stream_enable    (stream_enable),
     .slice_width      (slice_width),
     .slices           (slices),

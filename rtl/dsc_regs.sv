@@ -29,6 +29,7 @@ module dsc_regs
   // CORE SIDE
   input  logic                         core_clk,
   input  logic                         core_rst,
+  input  logic                         scan_en,
   output logic [NUM_STREAMS-1:0]       stream_enable,
   output logic [NUM_STREAMS-1:0][11:0] slice_width,
   output logic [NUM_STREAMS-1:0][3:0]  slices,
@@ -350,6 +351,7 @@ module dsc_regs
   dsc_regs_core #(.NUM_LANES(NUM_LANES), .PARAM_BITS(PARAM_BITS)) u_core (
     .clk               (core_clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .enable_bus        (enable),
     .params_bus        (params_bus),
     .timeout_bus       (timeout_reg),

@@ -7,6 +7,7 @@ module dsc_regs_core
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
 
   input  logic [NUM_STREAMS-1:0]       enable_bus,      // ENABLE bits, bus clock
   input  logic [NUM_STREAMS-1:0][PARAM_BITS-1:0] params_bus,
@@ -51,11 +52,37 @@ module dsc_regs_core
     else stream_enable <= enable_sync;
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < NUM_STREAMS; t++) begin
-      if (enable_sync[t] && !stream_enable[t]) params[t] <= params_bus[t];
+  // Each stream's copy and the timeout load in a few cycles of a picture, so
+  // each has its own clock gate in place of a hold mux.
+  logic [NUM_STREAMS-1:0] params_clk;
+  logic                   timeout_clk;
+
+  for (genvar t = 0; t < NUM_STREAMS; t++) begin : g_params
+    logic [PARAM_BITS-1:0] copy;
+
+    dsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable_sync[t] && !stream_enable[t]),
+      .test_enable (scan_en),
+      .gclk        (params_clk[t])
+    );
+
+    always_ff @(posedge params_clk[t]) begin
+      copy <= params_bus[t];
     end
-    if (enable_sync == '0) drop_timeout <= timeout_bus;
+
+    assign params[t] = copy;
+  end
+
+  dsc_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (enable_sync == '0),
+    .test_enable (scan_en),
+    .gclk        (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
+    drop_timeout <= timeout_bus;
   end
 
   dsc_sync #(.WIDTH(NUM_STREAMS)) u_drop_ack_sync (
@@ -103,7 +130,18 @@ module dsc_regs_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The counts change only at a line end or in reset, so they share one
+  // clock gate.
+  logic line_clk;
+
+  dsc_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (rst || line_done != '0),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
       if (rst) line_count[t] <= 16'd0;
       else line_count[t] <= line_count[t] + {13'd0, line_increment[t]};
@@ -113,12 +151,27 @@ module dsc_regs_core
   // COUNT SNAPSHOT
   // The bus side toggles the request. The counts are held together with the
   // answering toggle, and stay stable until the next request.
+  logic hold_clk;
+
+  dsc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (rst || count_request != count_ack),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_ack  <= 1'b0;
-      count_hold <= '0;
+      count_ack <= 1'b0;
     end else if (count_request != count_ack) begin
-      count_ack  <= count_request;
+      count_ack <= count_request;
+    end
+  end
+
+  always_ff @(posedge hold_clk) begin
+    if (rst) begin
+      count_hold <= '0;
+    end else begin
       count_hold <= line_count;
     end
   end

@@ -185,9 +185,9 @@ reason = "a FIFO entry is read only once the synchronized write pointer has pass
 scheme = "qualified"
 from = ["u_regs.width_reg", "u_regs.slices_reg", "u_regs.bpp_reg", "u_regs.height_reg", "u_regs.slot_reg",
         "u_regs.ls_base_reg", "u_regs.used_chunk_beats", "u_regs.used_chunk_words"]
-to = ["u_regs.u_core.params"]
+to = ["u_regs.u_core.g_params[*].copy"]
 gated_by = ["u_regs.u_core.u_enable_sync.stage2"]
-reason = "the core copies a stream's parameters when its synchronized enable rises, and the bus side ignores parameter writes while the stream is busy"
+reason = "the core copies a stream's parameters when its synchronized enable rises, through the copy's clock gate, and the bus side ignores parameter writes while the stream is busy"
 
 [[crossing]]
 scheme = "qualified"

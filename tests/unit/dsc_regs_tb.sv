@@ -8,6 +8,7 @@ module dsc_regs_tb;
   logic        hclk = 1'b0;
   logic        core_clk = 1'b0;
   logic        hresetn = 1'b0;
+  logic        scan_en = 1'b0;
   logic        bus_rst_n;
   logic        rst;
   logic        core_rst = 1'b1;
