@@ -35,6 +35,13 @@ sdc = ["constraints/environment.sdc", "constraints/shift.sdc"]
 [power]
 workload = "test=workload"
 
+# The logic's power on the sign-off workload at TT, the macros apart, whose figure rests on their
+# typical-only views. 28.6 mW equals a power_mw of 70.0 mW with the macros as in release 1.0.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.6
+
 # PORT BUDGETS BEYOND THE LIMITS
 [[timing.port]]
 name = ["in_valid", "in_data*", "in_stream*", "in_sof", "out_ready*", "out_credit[*]", "hsel", "haddr*", "htrans*",
