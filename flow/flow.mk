@@ -147,5 +147,74 @@ picture: $(FLOW_OUT)/8_place.odb
 	  openroad -exit flow/picture.tcl > $(FLOW_OUT)/logs/picture.log 2>&1
 	convert $(FLOW_OUT)/place_full.png -resize 800x -colors 64 runs/cerknica_dsc_place.png
 
+# RELEASE EQUIVALENCE
+# The RTL of the tree against release 1.0, with clock gates taken as enables. The equivalence
+# checker finds no relation between 1.0's SRAM read registers, which load on every edge, and
+# those that now load only after a read. So it compares a copy whose read registers are clocked
+# by clk again, and the read path check proves that no consumer samples them in other cycles.
+RELEASE_BASE := 6823597
+RELEASE_OUT := $(FLOW_OUT)/release
+RELEASE_THREADS := 4
+READ_WRAPPERS := rtl/dsc_sram_256x256.sv rtl/dsc_sram_256x128.sv
+READ_PATH_CELLS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)
+
+.PHONY: release-sources equivalence-release equivalence-release-selftest
+
+# Copy of the tree's RTL in $(1) with the read registers on clk.
+define ungated_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(RELEASE_OUT)/tree/rtl $(1)/
+	for wrapper in $(READ_WRAPPERS); do \
+	  test "$$(grep -c '^  always_ff @(posedge read_clk) begin$$' $(1)/$$wrapper)" = 1 \
+	    || { echo "$$wrapper: no single read register on read_clk"; exit 1; }; \
+	  sed -i 's/^  always_ff @(posedge read_clk) begin$$/  always_ff @(posedge clk) begin/' $(1)/$$wrapper; \
+	done
+endef
+
+READ_PATH = READ_PATH_CELLS=$(READ_PATH_CELLS) READ_PATH_FILES=$(RELEASE_OUT)/rtl.f sby -f -j 3 flow/read_path.sby
+
+release-sources:
+	@git cat-file -e $(RELEASE_BASE)^{commit} 2> /dev/null \
+	  || { echo "release 1.0 ($(RELEASE_BASE)) is not in this clone"; exit 1; }
+	rm -rf $(RELEASE_OUT)/base
+	mkdir -p $(RELEASE_OUT)/base
+	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(RELEASE_OUT)/base
+	rm -rf $(RELEASE_OUT)/tree
+	mkdir -p $(RELEASE_OUT)/tree
+	cp -r rtl $(RELEASE_OUT)/tree/
+	echo $(RTL_FILES) | tr ' ' '\n' > $(RELEASE_OUT)/rtl.f
+
+equivalence-release: release-sources
+	$(call ungated_copy,$(RELEASE_OUT)/candidate)
+	FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/check $(RELEASE_OUT)/base $(RELEASE_OUT)/candidate $(FLOW_TOP) \
+	  "NUM_LANES=$(NUM_LANES)" $(RTL_FILES)
+	READ_PATH_RTL=$(RELEASE_OUT)/tree/rtl $(READ_PATH) --prefix $(RELEASE_OUT)/read_path > $(RELEASE_OUT)/read_path.log 2>&1 \
+	  || { grep "summary\|DONE" $(RELEASE_OUT)/read_path.log; exit 1; }
+	grep -c "DONE (PASS, rc=0)" $(RELEASE_OUT)/read_path.log | grep -qx 3
+
+# A lane output slot gated on the other slot's load must not pass the comparison, and a read gate
+# open in the cycle of the read, one cycle early, must fail the read path check. The comparison of
+# the wrong slot is cut at four minutes, so a difference or no answer satisfies this test, while a
+# pass, a refusal or a crash of the checker fails it.
+equivalence-release-selftest: release-sources
+	$(call ungated_copy,$(RELEASE_OUT)/wrong_slot)
+	test "$$(grep -c 'write_slot == s\[0\]' $(RELEASE_OUT)/wrong_slot/rtl/dsc_lane_output.sv)" = 1
+	sed -i 's/write_slot == s\[0\]/write_slot != s[0]/' $(RELEASE_OUT)/wrong_slot/rtl/dsc_lane_output.sv
+	! FLOW_THREADS=$(RELEASE_THREADS) EQUIV_BUDGET=240 $(EQUIV_RELEASE) $(RELEASE_OUT)/wrong_slot_check \
+	  $(RELEASE_OUT)/base $(RELEASE_OUT)/wrong_slot $(FLOW_TOP) "NUM_LANES=$(NUM_LANES)" $(RTL_FILES) \
+	  > $(RELEASE_OUT)/wrong_slot.log 2>&1
+	grep -E "^release equivalence: (NOT.EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))$$" $(RELEASE_OUT)/wrong_slot.log
+	rm -rf $(RELEASE_OUT)/early_read
+	mkdir -p $(RELEASE_OUT)/early_read
+	cp -r $(RELEASE_OUT)/tree/rtl $(RELEASE_OUT)/early_read/
+	for wrapper in $(READ_WRAPPERS); do \
+	  test "$$(grep -c '^    \.enable      (read_done),$$' $(RELEASE_OUT)/early_read/$$wrapper)" = 1 || exit 1; \
+	  sed -i 's/^    \.enable      (read_done),$$/    .enable      (ce \&\& !we),/' $(RELEASE_OUT)/early_read/$$wrapper; \
+	done
+	! READ_PATH_RTL=$(RELEASE_OUT)/early_read/rtl $(READ_PATH) --prefix $(RELEASE_OUT)/early_read_check \
+	  > $(RELEASE_OUT)/early_read.log 2>&1
+	grep -c "DONE (FAIL, rc=2)" $(RELEASE_OUT)/early_read.log | grep -qx 3
+
 # LATER STAGES
 -include flow/backend.mk
