@@ -38,34 +38,39 @@ while {[llength $nets]} {
   set nets $next
 }
 
+# Sums the report's rows over the tree and prints the total and leakage in mW.
+proc report_tree_power {mode activity tree} {
+  sta::redirect_string_begin
+  report_power -instances $tree -digits 6
+  set text [sta::redirect_string_end]
+  set total 0.0
+  set leakage_total 0.0
+  set cells 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+(\S+)\s*$} $line -> \
+          internal switching leakage power name]} {
+      set total [expr {$total + $power}]
+      set leakage_total [expr {$leakage_total + $leakage}]
+      incr cells
+    }
+  }
+  if {$cells != [llength $tree]} {
+    puts "FAIL: read the power of $cells of [llength $tree] tree cells\n$text"
+    exit 1
+  }
+  puts "TREE_POWER $mode $activity $cells [format %.6f [expr {$total * 1e3}]] [format %.6f [expr {$leakage_total * 1e3}]]"
+}
+
+# PROPAGATED ACTIVITY
 # The power engine passes data activity through the switch's gate and ignores its case
 # analysis, which gives the tree the same rate in both modes. The switch output is given the
 # selected clock instead, two edges a period at half duty. Activity counts per period of the
 # fastest clock, which is ck_hr in both modes, so the rate is scaled to it.
+set mux_output [get_pins $::env(FLOW_CLOCK_RESET).u_core_mux/Y]
 set period [get_property [get_clocks core_clk] period]
 set fastest $period
 foreach clock [all_clocks] {
   set fastest [expr {min($fastest, [get_property $clock period])}]
 }
-set_power_activity -pins [get_pins $::env(FLOW_CLOCK_RESET).u_core_mux/Y] \
-  -activity [expr {2.0 * $fastest / $period}] -duty 0.5
-
-sta::redirect_string_begin
-report_power -instances $tree -digits 6
-set text [sta::redirect_string_end]
-set total 0.0
-set leakage_total 0.0
-set cells 0
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+(\S+)\s*$} $line -> \
-        internal switching leakage power name]} {
-    set total [expr {$total + $power}]
-    set leakage_total [expr {$leakage_total + $leakage}]
-    incr cells
-  }
-}
-if {$cells != [llength $tree]} {
-  puts "FAIL: read the power of $cells of [llength $tree] tree cells\n$text"
-  exit 1
-}
-puts "TREE_POWER $mode $cells [format %.6f [expr {$total * 1e3}]] [format %.6f [expr {$leakage_total * 1e3}]]"
+set_power_activity -pins $mux_output -activity [expr {2.0 * $fastest / $period}] -duty 0.5
+report_tree_power $mode propagated $tree

@@ -237,21 +237,38 @@ check-clock-tree-selftest: $(FINAL_NETLIST) $(FINAL_SPEF)
 check-clock-tree-bad:
 	$(call clock_tree_check,$(BACKEND_CHECKS)/early_register.v,clock_tree_bad)
 
-check-tree-power: $(FINAL_NETLIST) $(FINAL_SPEF)
-	@mkdir -p $(BACKEND_CHECKS)
-	$(FLOW_PYTHON) checks/tree_power.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --out $(BACKEND_CHECKS)/power
+# TREE POWER
+# The core tree's power at TT in hr and lr, judged with the activity of the testbench's workload
+# and workload_lr runs on the final netlist, from a quarter of each run's pixels to its end. The
+# RTL runs give the start of that window first. The figure with propagated activity is printed
+# beside it.
+TREE_POWER = $(FLOW_PYTHON) checks/tree_power.py --simulator "$(POWER_SIM)" --dump-options "$(POWER_SIM_DUMP)"
 
-# With ck_lp given the ck_hr period, the tree takes as much power in lr as in hr.
-check-tree-power-selftest: $(FINAL_NETLIST) $(FINAL_SPEF)
-	@mkdir -p $(BACKEND_CHECKS)/power_selftest
-	sed 's/-period 2500 \[get_ports ck_lp\]/-period 1250 [get_ports ck_lp]/' constraints/lr.sdc \
-	  > $(BACKEND_CHECKS)/power_selftest/lr.sdc
-	grep -q "period 1250 \[get_ports ck_lp\]" $(BACKEND_CHECKS)/power_selftest/lr.sdc
-	! $(FLOW_PYTHON) checks/tree_power.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) \
-	  --out $(BACKEND_CHECKS)/power_selftest --lr-sdc $(BACKEND_CHECKS)/power_selftest/lr.sdc \
-	  > $(BACKEND_CHECKS)/power_selftest/run.log 2>&1
-	grep -q "^FAIL: tree power in lr" $(BACKEND_CHECKS)/power_selftest/run.log
-	@echo "tree power self-test: the check failed on the fast lr clock, as it must"
+define tree_power_files
+	@mkdir -p $(2)/models
+	$(FLOW_PYTHON) checks/scan_shift.py --netlist $(1) --out $(2)/models --models-only
+	printf '%s\n' $(TB_RAMS) $(TB_CELLS) $(TB_FILES) checks/tree_power_window.sv > $(2)/rtl.f
+	printf '%s\n' $(TB_RAMS) $(2)/models/cells.v $(2)/models/clock_gates.v $(1) $(RATE_BENCH) \
+	  checks/tree_power_window.sv > $(2)/netlist.f
+endef
+
+check-tree-power: $(FINAL_NETLIST) $(FINAL_SPEF) $(TB_RAMS)
+	$(call tree_power_files,$(FINAL_NETLIST),$(BACKEND_CHECKS)/power)
+	$(TREE_POWER) --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --out $(BACKEND_CHECKS)/power \
+	  --rtl-files $(BACKEND_CHECKS)/power/rtl.f --netlist-files $(BACKEND_CHECKS)/power/netlist.f
+
+# The lr figure takes the activity of the hr workload run, so the tree runs at the ck_hr rate in
+# both modes and the check must fail.
+check-tree-power-selftest: $(FINAL_NETLIST) $(FINAL_SPEF) $(TB_RAMS)
+	$(call tree_power_files,$(FINAL_NETLIST),$(BACKEND_CHECKS)/power_selftest)
+	! $(TREE_POWER) --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --out $(BACKEND_CHECKS)/power_selftest \
+	  --rtl-files $(BACKEND_CHECKS)/power_selftest/rtl.f --netlist-files $(BACKEND_CHECKS)/power_selftest/netlist.f \
+	  --lr-run workload > $(BACKEND_CHECKS)/power_selftest/run.log 2>&1
+	cat $(BACKEND_CHECKS)/power_selftest/run.log
+	grep -q "^FAIL: tree power in lr: the dump clocks the tree at 800.0 MHz, core_clk is 400.0 MHz" \
+	  $(BACKEND_CHECKS)/power_selftest/run.log
+	grep -q "^FAIL: tree power in lr is [0-9.]* of hr, over 0.5" $(BACKEND_CHECKS)/power_selftest/run.log
+	@echo "tree power self-test: the check failed on lr with the hr run's activity, as it must"
 
 # RATE CHANGE
 # The testbench's rate_change run under traffic, on the RTL in the testbench's own build and on
