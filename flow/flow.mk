@@ -148,13 +148,23 @@ picture: $(FLOW_OUT)/8_place.odb
 	convert $(FLOW_OUT)/place_full.png -resize 800x -colors 64 runs/cerknica_dsc_place.png
 
 # RELEASE EQUIVALENCE
-# The RTL of the tree against release 1.0, with clock gates taken as enables. The equivalence
-# checker finds no relation between 1.0's SRAM read registers, which load on every edge, and
+# The RTL of the tree against release 1.0, with clock gates taken as enables. The whole design in
+# one job gave no answer within 1,500 s, so it is split. Each module whose logic changed is
+# compared with its 1.0 version as its own top, with scan_en held low. The top is then compared
+# with those modules as boxes on both sides, so their input pins are compared and their outputs
+# are free. That proof holds whatever the boxes contain, so together with the unit proofs it
+# covers the whole design.
+#
+# The checker finds no relation between 1.0's SRAM read registers, which load on every edge, and
 # those that now load only after a read. So it compares a copy whose read registers are clocked
 # by clk again, and the read path check proves that no consumer samples them in other cycles.
 RELEASE_BASE := 6823597
 RELEASE_OUT := $(FLOW_OUT)/release
-RELEASE_THREADS := 4
+RELEASE_THREADS := 6
+RELEASE_UNITS := dsc_lane_linebuf dsc_lane_parse dsc_lane_output dsc_regs_core dsc_sram_256x256 dsc_sram_256x128
+RELEASE_PARAMETERS_dsc_regs_core := NUM_LANES=$(NUM_LANES)
+RELEASE_PARAMETERS_$(FLOW_TOP) := NUM_LANES=$(NUM_LANES)
+RELEASE_CLOCKS := ck_hr ck_lp lnk_clk hclk scan_clk
 READ_WRAPPERS := rtl/dsc_sram_256x256.sv rtl/dsc_sram_256x128.sv
 READ_PATH_CELLS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)
 
@@ -172,6 +182,16 @@ define ungated_copy
 	done
 endef
 
+# Unit $(2) of the sources in $(1), checked in $(1)_check/$(2), with boxes $(3) and clocks $(4).
+# Only the summary line of each unit is shown.
+define release_unit
+	FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(1)_check/$(2) $(RELEASE_OUT)/base $(1) $(2) \
+	  "$(RELEASE_PARAMETERS_$(2))" "$(3)" "$(4)" $(RTL_FILES) > $(1)_$(2).log 2>&1 \
+	  || { tail -n 3 $(1)_$(2).log; grep "^release equivalence of" $(1)_$(2).log; exit 1; }
+	grep "^release equivalence of $(2): equal in" $(1)_$(2).log
+
+endef
+
 READ_PATH = READ_PATH_CELLS=$(READ_PATH_CELLS) READ_PATH_FILES=$(RELEASE_OUT)/rtl.f sby -f -j 3 flow/read_path.sby
 
 release-sources:
@@ -187,24 +207,33 @@ release-sources:
 
 equivalence-release: release-sources
 	$(call ungated_copy,$(RELEASE_OUT)/candidate)
-	FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/check $(RELEASE_OUT)/base $(RELEASE_OUT)/candidate $(FLOW_TOP) \
-	  "NUM_LANES=$(NUM_LANES)" $(RTL_FILES)
+	$(foreach unit,$(RELEASE_UNITS),$(call release_unit,$(RELEASE_OUT)/candidate,$(unit),,clk))
+	$(call release_unit,$(RELEASE_OUT)/candidate,$(FLOW_TOP),$(RELEASE_UNITS),$(RELEASE_CLOCKS))
 	READ_PATH_RTL=$(RELEASE_OUT)/tree/rtl $(READ_PATH) --prefix $(RELEASE_OUT)/read_path > $(RELEASE_OUT)/read_path.log 2>&1 \
 	  || { grep "summary\|DONE" $(RELEASE_OUT)/read_path.log; exit 1; }
 	grep -c "DONE (PASS, rc=0)" $(RELEASE_OUT)/read_path.log | grep -qx 3
 
-# A lane output slot gated on the other slot's load must not pass the comparison, and a read gate
-# open in the cycle of the read, one cycle early, must fail the read path check. The comparison of
-# the wrong slot is cut at four minutes, so a difference or no answer satisfies this test, while a
-# pass, a refusal or a crash of the checker fails it.
+# Three wrong copies must fail. A lane output slot gated on the other slot's load must give a
+# complete counterexample in its own unit. A lane that feeds 1 to its output unit's scan_en must
+# fail the top at that box pin, which shows that the box pins are compared. A read gate open in
+# the cycle of the read, one cycle early, must fail the read path check. No answer, a refusal or
+# a crash of the checker fails this test.
 equivalence-release-selftest: release-sources
 	$(call ungated_copy,$(RELEASE_OUT)/wrong_slot)
 	test "$$(grep -c 'write_slot == s\[0\]' $(RELEASE_OUT)/wrong_slot/rtl/dsc_lane_output.sv)" = 1
 	sed -i 's/write_slot == s\[0\]/write_slot != s[0]/' $(RELEASE_OUT)/wrong_slot/rtl/dsc_lane_output.sv
-	! FLOW_THREADS=$(RELEASE_THREADS) EQUIV_BUDGET=240 $(EQUIV_RELEASE) $(RELEASE_OUT)/wrong_slot_check \
-	  $(RELEASE_OUT)/base $(RELEASE_OUT)/wrong_slot $(FLOW_TOP) "NUM_LANES=$(NUM_LANES)" $(RTL_FILES) \
+	! FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/wrong_slot_check/dsc_lane_output \
+	  $(RELEASE_OUT)/base $(RELEASE_OUT)/wrong_slot dsc_lane_output "" "" clk $(RTL_FILES) \
 	  > $(RELEASE_OUT)/wrong_slot.log 2>&1
-	grep -E "^release equivalence: (NOT.EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))$$" $(RELEASE_OUT)/wrong_slot.log
+	grep -E "^release equivalence of dsc_lane_output: differs at .*, complete counterexample" $(RELEASE_OUT)/wrong_slot.log
+	$(call ungated_copy,$(RELEASE_OUT)/scan_pin)
+	test "$$(grep -c '^    \.scan_en    (scan_en),$$' $(RELEASE_OUT)/scan_pin/rtl/dsc_lane.sv)" = 1
+	sed -i "s/^    \.scan_en    (scan_en),$$/    .scan_en    (1'b1),/" $(RELEASE_OUT)/scan_pin/rtl/dsc_lane.sv
+	! FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/scan_pin_check/$(FLOW_TOP) \
+	  $(RELEASE_OUT)/base $(RELEASE_OUT)/scan_pin $(FLOW_TOP) "NUM_LANES=$(NUM_LANES)" "$(RELEASE_UNITS)" \
+	  "$(RELEASE_CLOCKS)" $(RTL_FILES) > $(RELEASE_OUT)/scan_pin.log 2>&1
+	grep -E "^release equivalence of $(FLOW_TOP): differs at g_lane\[[0-9]\]\.u_lane\.u_output\.scan_en " \
+	  $(RELEASE_OUT)/scan_pin.log
 	rm -rf $(RELEASE_OUT)/early_read
 	mkdir -p $(RELEASE_OUT)/early_read
 	cp -r $(RELEASE_OUT)/tree/rtl $(RELEASE_OUT)/early_read/
