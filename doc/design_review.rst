@@ -6,8 +6,9 @@ it against the requirements: areas and pin counts against the floorplan,
 budgets across clocks and corners, the clock and power plans, and the
 design's own hazards. Every fault below was shown with a failing case, and
 the plan was fixed as stated before the RTL was written. A second review of
-the fixed plan added rows 11 to 15, and a review of the move of the core
-clock pins to the north edge added rows 16 and 17.
+the fixed plan added rows 11 to 15, a review of the move of the core
+clock pins to the north edge added rows 16 and 17, and a review of the
+clock gating of release 1.1 added rows 18 to 22.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +181,60 @@ clock pins to the north edge added rows 16 and 17.
        core's south edge, register centre about 143 um), and the feed budget
        comes from the stage count.
      - same run as row 16
+   * - 18
+     - A gate on a whole lane, open while the lane owns a slice-line, closes
+       at the line's last pixel while the reconstruction tail and the last
+       line-store write-back are still in the lane. With one stream of one
+       slice, line 1 waits for line 0's write-back forever, and at the end
+       of a picture the last pixels stay in the lane.
+     - high
+     - No gate on a whole lane. Only register groups are gated, each on its
+       own load condition.
+     - testbench runs ``workload``, ``credits`` and ``limits`` on the RTL
+       and both netlists (sign-off ``bench`` and ``gatesim``)
+   * - 19
+     - A gate whose enable is only the load condition stops a synchronously
+       reset register from seeing reset while its unit is idle, so control
+       registers stay unknown after power-up and stale valid bits survive a
+       core reset.
+     - high
+     - For a register with a synchronous reset the enable is the load
+       condition or the synchronized core reset (the line counts and their
+       snapshot).
+     - four-state reset check on the RTL and the netlist in all three modes
+       (``make check-xstate``), testbench run ``reset_core``
+   * - 20
+     - The plan's estimate (about 6 mW from the listed groups) does not
+       reach the 70.0 mW target, which needs 6.6 mW.
+     - high
+     - The parse window and the reconstruction stay ungated. The estimate
+       counts the leaf buffers and pin load below each gate, read from
+       1.0's reports, and every other low-duty group with a load condition
+       was weighed (run record "Power breakdown of release 1.0").
+     - sign-off ``power`` at TT with the goal on the logic's power
+   * - 21
+     - A whole-lane gate changes registers that loaded every cycle in 1.0,
+       so neither the equivalence proof nor the locked testbench can show it
+       right, and a mutant forcing it open survives.
+     - medium
+     - No whole-lane gate. Gates on groups replace existing enables, and an
+       equivalence check of 1.1's RTL against 1.0's, with clock gates as
+       enables, shows that each gated register loads as before. The SRAM
+       read registers, which loaded every cycle in 1.0, have a formal check
+       of their read path instead. A survivor that needs a new test is
+       listed while the testbench is locked.
+     - ``make equivalence-release``, sign-off ``equiv``, ``rtl`` and
+       ``mutants``
+   * - 22
+     - The plan said the tree-power ratio does not change. The part of the
+       tree's power that does not scale with the selected clock stays while
+       gating cuts the part that does, so the ratio rises a little.
+     - low
+     - The specification says so, and the ratio stays open with its new
+       figure. Stopping the unselected clock ahead of its feed would cost
+       about 20 ps of the 18 ps insertion margin, so it is not done.
+     - ``make check-tree-power`` in ``hr`` and ``lr`` with the workload
+       runs' activity, on 1.0 and on 1.1
 
 The first review also checked, and found sound, the throughput (2.23 Gpix/s
 in ``hr`` and 1.12 in ``lr``), the swap schedule (about 28 to 30 cycles
@@ -200,3 +255,15 @@ at each clock pin with the driver of the block's constraints. The whole
 sign-off of that layout passed its pulse-width items in every mode and
 corner. No check reports the ``scan_clk`` feed, and the tree step prints
 only an estimate of it from placement.
+
+The review of the clock gating found that a leaf gate taking a leaf
+buffer's place keeps insertion and skew, that the enable's setup at the gate
+roughly trades for the old mux and flop setup, that the 600 ps pulse check
+is untouched, and that scan shift and the rate change are safe with
+latch-based gates. It did not check the setup slack of each enable at its
+gate, whether the crossings check accepts a gate-qualified capture of the
+core copy of the stream registers, hold-repair growth, IR drop and area from
+the new gates, or whether the macro models hold their outputs between reads.
+The crossings check passed the gated copy. The kit's macro model drives its
+output unknown in a cycle without a read, so the SRAM read registers load
+only in the cycle after a read.

@@ -900,19 +900,72 @@ nominal 0.7 V), fed over the M7 pins. The block takes the whole 2.5%,
 because it has no partition. The macros add 7 x 3.0 + 1.5 = 22.5 mW to the
 cell power of the workload.
 
+Clock gating
+------------
+
+Every clock gate is a ``dsc_clock_gate``, the ASAP7 latch-based ICG, at the
+leaf level beside its registers, with ``scan_en`` as its test enable so that
+scan shift clocks every chain flop. A gate stands in front of a register
+group that loads in few cycles, in place of the group's hold mux. For a
+register without reset the gate's enable is exactly the register's load
+condition. For a register with a synchronous reset the enable is the load
+condition or the synchronized core reset, so that the reset reaches it while
+its unit is idle. No gate stops a whole lane, because a lane that owns no
+slice-line can still hold its last pixels and a pending write-back. The parse
+window and piece registers load on every unit and the reconstruction
+pipeline on every pixel, so they run on the free clock.
+
+=====================================  ===========  =====================================
+group                                  gates        enable
+=====================================  ===========  =====================================
+ICH history, per component             3 a lane     restore, reset load or a write of it
+save buffer                            1 a lane     context saved at the last group
+line-store return register             1 a lane     ``rd_stage``
+ingress half words and write word      4 and 1      write of that word
+ingress FIFO entries (``lnk_clk``)     8            write of that entry
+context-store word and write data      2            word fetch, word or parameter write
+output router entries                  4 a lane     write of that entry
+SRAM read register                     1 a macro    read in the previous cycle
+prefetch entries (entropy decoder)     2 a lane     ``cb_rvalid`` into that entry
+line-buffer entries                    2 a lane     ``ls_rvalid`` into that entry
+previous pixel of the line buffer      1 a lane     pop of the head word
+line-store write word, each half       2 a lane     ``store_low``, ``store_high``
+output hold slots                      2 a lane     group load into that slot
+core copy of a stream's registers      4            that stream's enable rises
+drop timeout                           1            every stream enable low
+line counts                            1            a line done, or core reset
+line-count snapshot                    1            count request, or core reset
+=====================================  ===========  =====================================
+
+The groups from the SRAM read registers down were added in release 1.1,
+from the power breakdown of release 1.0 (run record "Power breakdown of
+release 1.0"). The SRAM read register loads only in the cycle after a read,
+when the macro output holds the word read. The consumer of each macro (the
+line-store return, the compressed buffer's lane return and the context
+restore) samples it in exactly that cycle. The macros' own clock pins are
+not gated.
+
+Gating leaves the part of the tree's power that does not scale with the
+selected clock (leakage, and the feed of the unselected clock) and cuts the
+part that does in both modes, so tree power in ``lr`` against ``hr`` rises a
+little. Stopping the unselected clock ahead of its feed would add a gate to
+the selected path, about 20 ps against the insertion margin, so it is not
+done.
+
 Clock tree and scan
 -------------------
 
 The switch drives one tree to every core register, the eight macros and the
 ``ck_out`` port. Skew at the core registers is at most 80 ps, and insertion
 delay from ``ck_hr`` or ``ck_lp`` through the switch is at most 350 ps, in
-both modes. Clock gates stop idle lanes, the history components and the
-save buffers. ``lnk_clk`` and ``hclk`` have trees of their own behind their
-test muxes.
+both modes. The clock gates of the section above sit below the tree's leaf
+level. ``lnk_clk`` and ``hclk`` have trees of their own behind their test
+muxes.
 
 * The switch cells (the two clock gates, the OR gate and the core test mux)
   are moved to the measured centre of the core registers before the tree is
-  built.
+  built, in SLVT cells, and held there. The tree's root buffer is moved
+  beside the test mux.
 * The tree uses SLVT buffers (BUFx12f to BUFx24) in clusters of 16, with a
   skew target of 50 ps and no useful skew, and the clock gates are cloned.
 * Each of ``ck_hr``, ``ck_lp`` and ``scan_clk`` reaches the switch through
@@ -938,20 +991,23 @@ estimate.
 The insertion delay is budgeted by stage at SS with the late derate:
 
 =====================================  ======  ==========================
-part                                   budget  north pins, routed
+part                                   budget  release 1.1, routed
 =====================================  ======  ==========================
-feed, one buffer and the wire          50 ps   41.8 ps (``hr``), 42.4 ps
+feed, one buffer and the wire          50 ps   42.7 ps (``hr``), 42.2 ps
                                                (``lr``)
-switch gate, OR gate and test mux      65 ps   57.6 ps, 57.2 ps
-tree and the lanes' clock gates        210 ps  232.6 ps
-total                                  325 ps  332.1 ps, 332.2 ps
+switch gate, OR gate and test mux      65 ps   58.3 ps, 55.8 ps
+tree and the clock gates               210 ps  227.7 ps
+total                                  325 ps  328.7 ps, 325.7 ps
 =====================================  ======  ==========================
 
-The figures are those of the layout with the clock pins on the north edge
-(run record "North clock pins"), where skew is 28.4 ps. The tree is deeper
-than its share, so the total keeps 18 ps under the 350 ps limit. The third
-layout, with the clock pins on the south edge, took 101 ps in the feed and
-gave 374.7 ps (run record "Whole sign-off of the third layout").
+The figures are those of the gated layout of release 1.1 (run record
+"Clock gating (release 1.1)"), where skew is 36.8 ps and the latest sink is
+a save-buffer register behind its lane's save gate. The tree is deeper than
+its share, so the total keeps 21 ps under the 350 ps limit. Release 1.0
+gave 332.1 ps and 332.2 ps with 28.4 ps of skew (run record "North clock
+pins"). The third layout, with the clock pins on the south edge, took
+101 ps in the feed and gave 374.7 ps (run record "Whole sign-off of the
+third layout").
 
 There are eight scan chains: six in the core domain, one in the link domain
 and one in the fabric domain, so no chain crosses a domain and no lockup latch
