@@ -232,6 +232,7 @@ check-clock-tree-selftest: $(FINAL_NETLIST) $(FINAL_SPEF)
 	  END { exit !moved }' $(FINAL_NETLIST) > $(BACKEND_CHECKS)/early_register.v
 	! $(MAKE) --no-print-directory check-clock-tree-bad > $(BACKEND_CHECKS)/clock_tree_selftest.log 2>&1
 	grep -q "^FAIL: skew .* at the core registers is over 80.0 ps (hr, slow)" $(BACKEND_CHECKS)/clock_tree_selftest.log
+	grep -q "earliest sink .* at g_lane\[0\]\.u_lane\.u_recon\.s5_prediction\[0\]" $(BACKEND_CHECKS)/clock_tree_selftest.log
 	@echo "clock tree self-test: the check failed on the early register, as it must"
 
 check-clock-tree-bad:
