@@ -187,22 +187,25 @@ for {set start [$die xMin]} {$start < [$die xMax]} {incr start $period_dbu} {
 # north edge straight above the clock switch, whose box is centred 68 um below that edge and
 # 152 um above the south one, so that a single buffer drives each feed. They take the gap between
 # two M7 bands nearest the switch, and the AHB-Lite pins keep to the stretch east of that gap.
-set_io_pin_constraint -region left:* -pin_names [get_ports {lnk_clk lnk_rst_n in_*}]
-set_io_pin_constraint -region right:* -pin_names [get_ports {ck_out out_*}]
-set south_start [expr {$margin + $row_start}]
-set_io_pin_constraint -region bottom:[format %.3f $south_start]-[format %.3f [expr {$margin + $width}]] \
-  -pin_names [get_ports {scan_mode scan_en scan_in* scan_out* core_rst_n}]
-
-set gap_start [expr {$band_width + $period * floor(($centre_x - $band_width) / $period)}]
-set gap_end [expr {$gap_start + $period - $band_width}]
-if {$centre_x > $gap_end + 0.5 * $band_width} {
-  set gap_start [expr {$gap_start + $period}]
-  set gap_end [expr {$gap_end + $period}]
+# Release 1.0 placed them so, and chip integration builds on its positions. Later netlists would
+# move them, since the placer follows the cells, so each pin is placed where release 1.0 has it.
+set table [open flow/pins_1_0.tsv]
+set placed 0
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line "\t"] name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
 }
-set_io_pin_constraint -region top:[format %.3f [expr {$gap_start + 1.0}]]-[format %.3f [expr {$gap_end - 1.0}]] \
-  -pin_names [get_ports {ck_hr ck_lp scan_clk}]
-set_io_pin_constraint -region top:[format %.3f [expr {$gap_end + 1.0}]]-[format %.3f [expr {$margin + $width}]] \
-  -pin_names [get_ports {hclk hresetn h* irq}]
-place_pins -hor_layers M4 -ver_layers M5
+close $table
+set signals 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signals
+  }
+}
+if {$placed != $signals} {
+  error "flow/pins_1_0.tsv places $placed pins, the block has $signals signal pins"
+}
 
 write_db $::env(FLOW_OUT)/2_floorplan.odb

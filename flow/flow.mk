@@ -73,7 +73,7 @@ $(FLOW_OUT)/1_setup.odb: $(FLOW_OUT)/stamps/setup.sum
 	$(call run_stage,setup)
 
 $(FLOW_OUT)/stamps/floorplan.sum: $(FLOW_OUT)/1_setup.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/1_setup.odb flow/floorplan.tcl flow/load.tcl -- $(FLOOR_SETTINGS)
+	@$(STAMP) $@ $(FLOW_OUT)/1_setup.odb flow/floorplan.tcl flow/load.tcl flow/pins_1_0.tsv -- $(FLOOR_SETTINGS)
 
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/stamps/floorplan.sum
 	$(call run_stage,floorplan)
