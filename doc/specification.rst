@@ -8,9 +8,9 @@ stream. A lane changes context at each slice-line boundary, so the decoder is
 time-shared and keeps the state of every slice in SRAM between slice-lines.
 
 The block is hardened flat in ASAP7 as one level, ``cerknica_dsc``, with eight
-SRAM macros and about 89,000 cells. There is no
-partition, so every budget of the requirements belongs to this level, the
-static IR-drop limit included.
+SRAM macros and about 100,000 cells. There is no partition, so every budget
+of the requirements belongs to this level, the static IR-drop limit
+included.
 
 Units and pipeline
 ------------------
@@ -842,7 +842,10 @@ south edge between the line-store macros. The north edge takes the AHB-Lite
 pins and the core clock pins (``ck_hr``, ``ck_lp`` and ``scan_clk``). The
 clock pins lie in the gap between two M7 bands nearest the centre of the
 clock switch box (x = 188.4 to 196.6 um), and the AHB-Lite pins keep to the
-stretch east of that gap.
+stretch east of that gap. Release 1.0 placed the pins by these rules. From
+release 1.1 on, every pin is placed at its release 1.0 position from a
+table written from that layout, because the pin placer follows the cells
+and moved 370 of the 398 pins for the gated netlist.
 
 The switch box is centred 152 um above the core's south edge and 68 um below
 its north edge. The core registers centre about 143 um above the south edge
@@ -993,17 +996,18 @@ The insertion delay is budgeted by stage at SS with the late derate:
 =====================================  ======  ==========================
 part                                   budget  release 1.1, routed
 =====================================  ======  ==========================
-feed, one buffer and the wire          50 ps   42.7 ps (``hr``), 42.2 ps
+feed, one buffer and the wire          50 ps   42.2 ps (``hr``), 42.0 ps
                                                (``lr``)
-switch gate, OR gate and test mux      65 ps   58.3 ps, 55.8 ps
-tree and the clock gates               210 ps  227.7 ps
-total                                  325 ps  328.7 ps, 325.7 ps
+switch gate, OR gate and test mux      65 ps   57.7 ps, 56.8 ps
+tree and the clock gates               210 ps  225.7 ps
+total                                  325 ps  325.6 ps, 324.4 ps
 =====================================  ======  ==========================
 
-The figures are those of the gated layout of release 1.1 (run record
-"Clock gating (release 1.1)"), where skew is 36.8 ps and the latest sink is
-a save-buffer register behind its lane's save gate. The tree is deeper than
-its share, so the total keeps 21 ps under the 350 ps limit. Release 1.0
+The figures are those of the gated layout of release 1.1 with the pins of
+release 1.0 (run record "Clock gating (release 1.1)"), where skew is
+51.9 ps and the latest sink is an ICH history register behind its
+component's gate. The tree is deeper than its share, so the total keeps
+24 ps under the 350 ps limit. Release 1.0
 gave 332.1 ps and 332.2 ps with 28.4 ps of skew (run record "North clock
 pins"). The third layout, with the clock pins on the south edge, took
 101 ps in the feed and gave 374.7 ps (run record "Whole sign-off of the
@@ -1011,8 +1015,8 @@ third layout").
 
 There are eight scan chains: six in the core domain, one in the link domain
 and one in the fabric domain, so no chain crosses a domain and no lockup latch
-is needed. The stitch of the north-pin layout gives core chains of 3,512 to
-3,523 flops, a link chain of 1,074 and a fabric chain of 537, so a load takes
-3,523 ``scan_clk`` cycles (35.2 us). A synchronizer's second stage always
+is needed. The stitch of the release 1.1 layout gives core chains of 3,515
+to 3,525 flops, a link chain of 1,074 and a fabric chain of 537, so a load
+takes 3,525 ``scan_clk`` cycles (35.3 us). A synchronizer's second stage always
 follows its first on a chain. ``scan_out`` is tied low in the RTL, and the
 chains are inserted after synthesis. SLVT cells are at most 28% of all cells.
