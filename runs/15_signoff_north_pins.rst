@@ -15,7 +15,7 @@ die-area goal. It started at 05:58 and ended at 08:51 with SIGNOFF PASS:
 had nothing to judge. With ``--record`` it wrote its 16 main figures to
 ``runs/signoff.csv``.
 
-.. image:: cerknica_dsc_routed.png
+.. image:: cerknica_dsc_routed_1_0.png
 
 Flow
 ----

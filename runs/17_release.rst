@@ -39,7 +39,7 @@ the flow repeats exactly from a clean checkout. The picture drawn from the
 release DEF by ``make routed-picture`` has the same pixels as the committed
 one (0 of 472,000 pixels differ), so the committed picture stands.
 
-.. image:: cerknica_dsc_routed.png
+.. image:: cerknica_dsc_routed_1_0.png
 
 Sign-off
 --------
