@@ -9,12 +9,33 @@ scan on the south. The ports, registers and their timing are given in the
 interface specification. These notes give the rules that the chip around
 the block must keep.
 
+Release 1.1
+-----------
+
+Release 1.1 adds clock gates in front of register groups that load in few
+cycles and is otherwise a drop-in replacement of release 1.0:
+
+* The outline, the pins (position, layer and size of every pin), the M7
+  bands and the supply straps are those of release 1.0, so its LEF
+  abstract has the same pins.
+* The ports, the register map and the constraints are unchanged. The timing
+  models, SPEF and netlist must be taken again, because every path was
+  placed and routed anew.
+* The block takes 65.2 mW on the sign-off workload at TT, of which
+  23.9 mW are logic, against 76.6 mW and 35.2 mW in release 1.0. The
+  macros' part is an estimate from their typical-only views.
+* The scan chains keep their ports and domains, and their lengths changed
+  slightly (section Scan).
+
 Pins
 ----
 
 Positions are along the edge from the die origin, in um, on the layout of
 release 1.0 (run record "Release 1.0"), rebuilt from a clean checkout with
 the figures of the run record "Whole sign-off of the north-pin layout".
+Release 1.1 places every pin at the same position, on the same layer and
+with the same size, from a table written from that layout, so its LEF pins
+equal those of release 1.0.
 
 ======================================  =====  =====  =====  ==============
 pins                                    count  edge   layer  position
@@ -164,12 +185,12 @@ the die origin and then every 12.288 um. The chip grid connects to them from
 M8. Static IR drop inside the block is at most 2.5% on each rail, fed over
 these pins, with 3.0 mW for each of the seven 256x256 macros and 1.5 mW for
 the 256x128. The block has no partition, so its limit is the whole 2.5%
-that the requirements give. The whole sign-off run of the north-pin layout
-read 0.64% on VDD (4.5 mV) and 0.60% on VSS (4.2 mV), with ideal supplies
-at the pins and macro power from the figures above. The drop of the chip
-grid down to the M7 pins adds to it, so if the chip holds the same 2.5%
-from its bumps to the cells, 1.86% on VDD and 1.90% on VSS are left to the
-levels above the block.
+that the requirements give. The whole sign-off run of the release 1.1
+layout read 0.63% on VDD and 0.62% on VSS (0.64% and 0.60% on
+release 1.0), with ideal supplies at the pins and macro power from the
+figures above. The drop of the chip grid down to the M7 pins adds to it,
+so if the chip holds the same 2.5% from its bumps to the cells, 1.87%
+on VDD and 1.88% on VSS are left to the levels above the block.
 
 Scan
 ----
@@ -186,9 +207,9 @@ port           use
 ``scan_out``   eight chain outputs
 =============  =============================================================
 
-Six chains of 3,512 to 3,523 flops are in the core domain, one of 1,074 in
-the link domain and one of 537 in the fabric domain, so a load takes 3,523
-``scan_clk`` cycles. ``scan_mode`` is static. It is tied low in functional
+Six chains of 3,515 to 3,525 flops are in the core domain, one of 1,074 in
+the link domain and one of 537 in the fabric domain, so a load takes 3,525
+``scan_clk`` cycles on release 1.1 (3,523 on release 1.0). ``scan_mode`` is static. It is tied low in functional
 use and held high for the whole test, because a change of ``scan_mode``
 reaches the clock and the reset of the output lane registers by two paths
 and can give a pulse. No chain crosses a domain, so the chains need no lockup

@@ -12,89 +12,100 @@ clock with eight SRAM macros, and is signed off in the modes `hr`, `lr` and
 
 ## Status
 
-The figures below come from release 1.0, the run of `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit `6823597` with an
-empty build folder (`runs/17_release.rst`), unless a row names another run.
-That run rebuilt the north-pin layout, and every figure that the sign-off
-command records equals that of the whole sign-off of the same layout
-(`runs/15_signoff_north_pins.rst`, figures in `runs/signoff.csv`). The
-command ended with **SIGNOFF PASS** under its release bars in `hr`, `lr`
-and `shift`, with the die-area goal met (29 checks passed, and frozen,
-antenna, rebuilt, levels and faults had nothing to judge). One target that
-the command does not measure is still missed (tree power, in bold below),
-so the design is not signed off. It stands in `signoff/pending` with its
-figures and cause, and release 1.0 is handed over with it open.
+Release 1.1 adds clock gates in front of the register groups that load in
+few cycles, which cuts the logic's power on the sign-off workload from
+35.2 mW to 23.9 mW (`runs/18_power_breakdown.rst`,
+`runs/19_clock_gating.rst`). The figures below come from the whole sign-off
+of its layout, `signoff run signoff/cerknica_dsc.toml -j 6 --record` on the
+layout built from commit `24fa3b1` (`runs/19_clock_gating.rst`, figures in
+`runs/signoff.csv`), unless a row names another run. The command ended
+with **SIGNOFF PASS** in `hr`, `lr` and `shift`, with the die-area goal and
+the goal on the logic's power met (28 checks passed, frozen, antenna,
+rebuilt, levels and faults had nothing to judge, and record wrote the
+figures). Release 1.1 has
+not yet had its release run from a clean checkout, and one target that the
+command does not measure is still missed (tree power, in bold below), so
+the design is not signed off. Release 1.0's figures stand in
+`runs/17_release.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput in `hr` | at least 2,000 Mpix/s | 2,295 Mpix/s | testbench run `workload`, sign-off `bench` |
 | throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr`, sign-off `bench` |
-| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 6.62 cycles on RTL, 6.66 on the final netlist, no pixel lost or repeated | `make rate-change` (`runs/17_release.rst`) |
-| shortest pulse at the switch | 600 ps | 625 ps in simulation on RTL and netlist; pulse-width slack passes in every mode and corner, at least 531.5 ps at SS | `make rate-change`, sign-off `slack` |
-| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +136.5 ps in `hr`, +646.3 ps in `lr` and `shift` | sign-off `slack` |
-| hold, SS and FF | 8 ps uncertainty | +11.7 ps at FF (into a macro, estimate), +35.0 ps at SS | sign-off `slack` |
-| port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | pass; in the models of both modes one bit each of `in_data`, `hwdata`, `hrdata` and `out_pixel` meets its budget at SS, TT and FF | sign-off `slack`, `make handoff-readback` |
-| core clock skew | 80 ps | 28.4 ps (SS), 28.5 ps (FF) | `make check-clock-tree` (`runs/17_release.rst`) |
-| insertion through the switch | 350 ps | 332.1 ps (`hr`), 332.2 ps (`lr`) at SS with the late derate | `make check-clock-tree` (`runs/17_release.rst`) |
+| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 6.62 cycles on RTL, 6.66 on the final netlist, no pixel lost or repeated | `make rate-change` (`runs/19_clock_gating.rst`) |
+| shortest pulse at the switch | 600 ps | 625 ps in simulation on RTL and netlist; pulse-width slack passes in every mode and corner, at least 529.8 ps at SS | `make rate-change`, sign-off `slack` |
+| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +83.2 ps in `hr`, +657.9 ps in `lr` | sign-off `slack` |
+| hold, SS and FF | 8 ps uncertainty | +9.1 ps at FF, +27.4 ps at SS | sign-off `slack` |
+| port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | pass; the hand-off models of both modes meet the budgets of `in_data`, `hwdata`, `hrdata` and `out_pixel` at SS, TT and FF | sign-off `slack`, `make handoff-readback` |
+| core clock skew | 80 ps | 51.9 ps (SS), 47.6 ps (FF) | `make check-clock-tree` (`runs/19_clock_gating.rst`) |
+| insertion through the switch | 350 ps | 325.6 ps (`hr`), 324.4 ps (`lr`) at SS with the late derate | `make check-clock-tree` (`runs/19_clock_gating.rst`) |
 | slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off `electrical` |
-| tree power in `lr` | half of `hr` | **0.511** of `hr` at TT (6.272 against 12.278 mW); 0.506 with the `workload` runs' enable activity | `make check-tree-power` (`runs/17_release.rst`), probe (`runs/16_tree_power_activity.rst`) |
+| logic power on the workload, TT | at most 28.6 mW (goal of release 1.1) | 23.9 mW (65.2 mW with 41.4 mW of macros, an estimate from their typical-only views); release 1.0 35.2 mW | sign-off `power`, `goals` |
+| tree power in `lr` | half of `hr` | **0.507** of `hr` at TT with the `workload` runs' activity (3.677 against 7.258 mW); 0.521 with propagated activity | `make check-tree-power` (`runs/19_clock_gating.rst`) |
 | outline | 1.4:1 at 53% starting utilization, die at most 70,300 um2 | 308.45 x 220.32 um core (1.400:1), die 70,260 um2 | `runs/03_outline.rst`, sign-off `goals` |
-| pin sides | ingress west, output east, AHB-Lite north | as required, core clocks on the north edge | `make floorplan-check`, `make handoff-readback` |
+| pins | ingress west, output east, AHB-Lite north; release 1.0's positions | as required; all 398 signal pins at release 1.0's position, layer and size | `make floorplan-check`, `make handoff-readback`, `runs/19_clock_gating.rst` |
 | M7 reservation | a third of the tracks | 34.0% (1,664 of 4,887 tracks), no shape in a band | `make check-m7` |
-| SLVT share | at most 28% of cells | 4.8% | `make check-slvt` |
-| static IR drop | 2.5% per rail | 0.64% on VDD, 0.60% on VSS | sign-off `ir` |
+| SLVT share | at most 28% of cells | 3.6% | `make check-slvt` |
+| static IR drop | 2.5% per rail | 0.63% on VDD, 0.62% on VSS | sign-off `ir` |
 | DRC and LVS | no class of error beyond a stock block's | DRC 3 of 3 and LVS 7 of 7 items pass (SRAM macros as black boxes) | sign-off `drc`, `lvs` |
 | scan shift | eight chains, one domain each | 8 of 8 chains shift with only `scan_clk` running | `make check-scan` |
 | four-state reset | no unknown control output | none, RTL and netlist, three modes | `make check-xstate` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off `coverage` |
 | gate simulation | every run on both netlists, random and all-ones starts | 24 of 24 | sign-off `gatesim` |
-| equivalence | final netlist against synthesis and RTL | pass | sign-off `equiv`, `rtl`; `make equivalence` |
-| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor reaches no port | sign-off `mutants`, `runs/12_mutant_tests.rst` |
+| equivalence | final netlist against synthesis and RTL; RTL of 1.1 against 1.0 | pass | sign-off `equiv`, `rtl`; `make equivalence`, `make equivalence-release` |
+| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20; neither survivor can be seen at a port | sign-off `mutants` |
 
 The plan estimated about 50,000 instances. One lane synthesizes to about
 20,000 cells against the estimate of 12,000, so three lanes (the count
 nearest 50,000, `runs/01_trial_count.rst` and `runs/03_outline.rst`) give
-84,616 cells after synthesis and 105,034 in the routed layout, with
-20,955 um2 of macros.
+78,693 cells after synthesis and 99,461 in the routed layout of
+release 1.1 (84,616 and 105,034 in release 1.0), with 20,955 um2 of macros.
 
 What is signed off, open and left out:
 
-* Passed: the sign-off command under its release bars on release 1.0 in
-  `hr`, `lr` and `shift` with the die-area goal, the read-back of every
-  hand-off view and every own check but tree power (`runs/17_release.rst`).
-* Not signed off: the design as a whole, while tree power is open.
-* Open: tree power (`signoff/pending`), 0.511 of `hr` against half with the
-  power engine's propagated activity, and 0.506 with the enable activity of
-  the `workload` runs (`runs/16_tree_power_activity.rst`). Leakage does not
-  halve with the clock, which sets a floor of 0.503 for equal work per
-  cycle, and lower-leakage leaf buffers left the ratio at 0.511
-  (`runs/14_north_clock_pins.rst`).
-  One mutant of the sign-off draw survives, in the line field of a lane's
-  saved context. The lane's `line` and `height` registers and the field's 12
-  context bits feed only each other, so this is logic with no effect at any
-  port, and no test at the ports can catch the mutant
-  (`runs/12_mutant_tests.rst`, specification section "Slice context").
+* Passed: the sign-off command on the release 1.1 layout in `hr`, `lr` and
+  `shift` with both goals, the read-back of every hand-off view and every
+  own check but tree power (`runs/19_clock_gating.rst`).
+* Not signed off: the design as a whole, while tree power is open, and
+  release 1.1 has not had its release run.
+* Open: tree power (`signoff/pending`), 0.507 of `hr` against half with
+  the `workload` runs' activity (0.504 in release 1.0). Leakage does not
+  halve with the clock, which sets a floor of 0.505 for equal work per
+  cycle, and the gates of release 1.1 raise the ratio a little, since they
+  cut only the part that scales with the clock.
+  Two mutants of the sign-off draw survive, and the testbench, locked for
+  this work, has no test that could catch either. One is in the line field
+  of a lane's saved context: the lane's `line` and `height` registers and
+  the field's 12 context bits feed only each other, so this is logic with
+  no effect at any port (`runs/12_mutant_tests.rst`, specification section
+  "Slice context"). The other holds bit 6 of `blue` at 0 at the input of
+  the clamp's comparison `value > 4095` in the lane output, which cannot
+  change its result, since that value is already 0 or positive there and
+  bits 12 and 13 alone decide it.
 * Left out or estimated by the sign-off run: DRC runs on a share of the
   die's windows and does not judge rule classes that stock blocks break,
   LVS has no device extraction and takes the SRAM macros as black boxes,
   equivalence holds `scan_en` at 0 and rests on random cycles for one of
-  its 70,490 compare points, and paths, power and IR drop through
-  the SRAM macros rest on their typical-only views and are estimates
-  (`runs/17_release.rst`).
-* RTL freeze: the RTL is frozen at commit `4255778`. A later RTL change
-  needs a reason from a report, a review or a failing test, given in its
-  commit message. Flat timing across a hierarchy does not apply, since the
-  block is one level.
+  its 70,514 compare points, and paths, power and IR drop through the
+  SRAM macros rest on their typical-only views and are estimates
+  (`runs/19_clock_gating.rst`).
+* RTL freeze: the RTL was frozen at commit `4255778`. Release 1.1 changed
+  it with the power breakdown as its reason, one commit a register group,
+  under the locked testbench. Flat timing across a hierarchy does not
+  apply, since the block is one level.
 
 ## Release
 
-Release 1.0 is commit `6823597`. It holds the RTL, constraints and layout
-scripts of the north-pin layout, and its release run of `make signoff` from
-a clean checkout rebuilt that layout with the same figures
-(`runs/17_release.rst`). `make handoff` builds its views for chip
-integration (`doc/integration.rst`). The commits after it up to `b826c1f`
-add run records, documents and the text of the open item in
-`signoff/pending` only.
+| release | commit | what it is |
+|---|---|---|
+| 1.1 | `24fa3b1` (layout) | clock gates on low-duty register groups, release 1.0's pins frozen by table; whole sign-off with `--record` (`runs/19_clock_gating.rst`); its release run from a clean checkout has not been made |
+| 1.0 | `6823597` | the north-pin layout; release run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (`runs/17_release.rst`) |
+
+Release 1.0 still rebuilds from its own commit. `make handoff` builds the
+views for chip integration (`doc/integration.rst`), which also says what
+changed for the top level in release 1.1. The commits after `24fa3b1` add
+run records, documents, the text of the open item and the recorded figures
+only.
 
 ## Building and testing
 
