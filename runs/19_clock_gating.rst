@@ -221,7 +221,8 @@ cycles on the RTL and 6.66 on the netlist, shortest pulse 625 ps, 30,720 of
 30,720 pixels) and ``handoff`` with ``handoff-readback`` (HANDOFF READBACK
 PASS). They were run one by one rather than by ``make signoff``, since the
 layout was already built. The release run of ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout has not been made.
+SIGNOFF_FLAGS=--release`` from a clean checkout came later (run record
+"Release 1.1").
 
 =================================  ====================  ====================
 figure                             release 1.0           release 1.1
