@@ -12,8 +12,9 @@ the block must keep.
 Release 1.1
 -----------
 
-Release 1.1 adds clock gates in front of register groups that load in few
-cycles and is otherwise a drop-in replacement of release 1.0:
+Release 1.1 (commit 084c896, run record "Release 1.1") adds clock gates in
+front of register groups that load in few cycles and is otherwise a
+drop-in replacement of release 1.0:
 
 * The outline, the pins (position, layer and size of every pin), the M7
   bands and the supply straps are those of release 1.0, so its LEF
@@ -185,8 +186,8 @@ the die origin and then every 12.288 um. The chip grid connects to them from
 M8. Static IR drop inside the block is at most 2.5% on each rail, fed over
 these pins, with 3.0 mW for each of the seven 256x256 macros and 1.5 mW for
 the 256x128. The block has no partition, so its limit is the whole 2.5%
-that the requirements give. The whole sign-off run of the release 1.1
-layout read 0.63% on VDD and 0.62% on VSS (0.64% and 0.60% on
+that the requirements give. The release run of release 1.1 read 0.63% on
+VDD and 0.62% on VSS (0.64% and 0.60% on
 release 1.0), with ideal supplies at the pins and macro power from the
 figures above. The drop of the chip grid down to the M7 pins adds to it,
 so if the chip holds the same 2.5% from its bumps to the cells, 1.87%

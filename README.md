@@ -12,19 +12,21 @@ clock with eight SRAM macros, and is signed off in the modes `hr`, `lr` and
 
 ## Status
 
-Release 1.1 adds clock gates in front of the register groups that load in
-few cycles, which cuts the logic's power on the sign-off workload from
-35.2 mW to 23.9 mW (`runs/18_power_breakdown.rst`,
-`runs/19_clock_gating.rst`). The figures below come from the whole sign-off
-of its layout, `signoff run signoff/cerknica_dsc.toml -j 6 --record` on the
-layout built from commit `24fa3b1` (`runs/19_clock_gating.rst`, figures in
-`runs/signoff.csv`), unless a row names another run. The command ended
-with **SIGNOFF PASS** in `hr`, `lr` and `shift`, with the die-area goal and
-the goal on the logic's power met (28 checks passed, frozen, antenna,
-rebuilt, levels and faults had nothing to judge, and record wrote the
-figures). Release 1.1 has
-not yet had its release run from a clean checkout, and one target that the
-command does not measure is still missed (tree power, in bold below), so
+Release 1.1 (commit `084c896`) adds clock gates in front of the register
+groups that load in few cycles, which cuts the logic's power on the
+sign-off workload from 35.2 mW to 23.9 mW (`runs/18_power_breakdown.rst`,
+`runs/19_clock_gating.rst`). The figures below come from its release run,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`084c896` with an empty build folder (`runs/20_release_1_1.rst`), unless a
+row names another run. The sign-off command in that run ended with
+**SIGNOFF PASS** in `hr`, `lr` and `shift`, with the die-area goal and the
+goal on the logic's power met (29 checks passed; frozen, antenna, rebuilt,
+levels and faults had nothing to judge), and its record check found every
+figure equal to `runs/signoff.csv`, which the whole sign-off with
+`--record` of the same layout (commit `24fa3b1`, `runs/19_clock_gating.rst`)
+wrote. The read-back of the hand-off views passed, and so did every own
+check but one: tree power (in bold below), which the command does not
+measure, is still missed, so `make signoff` ended with exit status 2 and
 the design is not signed off. Release 1.0's figures stand in
 `runs/17_release.rst`.
 
@@ -32,16 +34,16 @@ the design is not signed off. Release 1.0's figures stand in
 |---|---|---|---|
 | throughput in `hr` | at least 2,000 Mpix/s | 2,295 Mpix/s | testbench run `workload`, sign-off `bench` |
 | throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr`, sign-off `bench` |
-| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 6.62 cycles on RTL, 6.66 on the final netlist, no pixel lost or repeated | `make rate-change` (`runs/19_clock_gating.rst`) |
+| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 6.62 cycles on RTL, 6.66 on the final netlist, no pixel lost or repeated | `make rate-change` (`runs/20_release_1_1.rst`) |
 | shortest pulse at the switch | 600 ps | 625 ps in simulation on RTL and netlist; pulse-width slack passes in every mode and corner, at least 529.8 ps at SS | `make rate-change`, sign-off `slack` |
 | setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +83.2 ps in `hr`, +657.9 ps in `lr` | sign-off `slack` |
 | hold, SS and FF | 8 ps uncertainty | +9.1 ps at FF, +27.4 ps at SS | sign-off `slack` |
 | port budgets (ingress, AHB-Lite, pixel lanes and credits) | as the specification | pass; the hand-off models of both modes meet the budgets of `in_data`, `hwdata`, `hrdata` and `out_pixel` at SS, TT and FF | sign-off `slack`, `make handoff-readback` |
-| core clock skew | 80 ps | 51.9 ps (SS), 47.6 ps (FF) | `make check-clock-tree` (`runs/19_clock_gating.rst`) |
-| insertion through the switch | 350 ps | 325.6 ps (`hr`), 324.4 ps (`lr`) at SS with the late derate | `make check-clock-tree` (`runs/19_clock_gating.rst`) |
+| core clock skew | 80 ps | 51.9 ps (SS), 47.6 ps (FF) | `make check-clock-tree` (`runs/20_release_1_1.rst`) |
+| insertion through the switch | 350 ps | 325.6 ps (`hr`), 324.4 ps (`lr`) at SS with the late derate | `make check-clock-tree` (`runs/20_release_1_1.rst`) |
 | slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off `electrical` |
 | logic power on the workload, TT | at most 28.6 mW (goal of release 1.1) | 23.9 mW (65.2 mW with 41.4 mW of macros, an estimate from their typical-only views); release 1.0 35.2 mW | sign-off `power`, `goals` |
-| tree power in `lr` | half of `hr` | **0.507** of `hr` at TT with the `workload` runs' activity (3.677 against 7.258 mW); 0.521 with propagated activity | `make check-tree-power` (`runs/19_clock_gating.rst`) |
+| tree power in `lr` | half of `hr` | **0.507** of `hr` at TT with the `workload` runs' activity (3.677 against 7.258 mW); 0.521 with propagated activity | `make check-tree-power` (`runs/20_release_1_1.rst`) |
 | outline | 1.4:1 at 53% starting utilization, die at most 70,300 um2 | 308.45 x 220.32 um core (1.400:1), die 70,260 um2 | `runs/03_outline.rst`, sign-off `goals` |
 | pins | ingress west, output east, AHB-Lite north; release 1.0's positions | as required; all 398 signal pins at release 1.0's position, layer and size | `make floorplan-check`, `make handoff-readback`, `runs/19_clock_gating.rst` |
 | M7 reservation | a third of the tracks | 34.0% (1,664 of 4,887 tracks), no shape in a band | `make check-m7` |
@@ -63,11 +65,11 @@ release 1.1 (84,616 and 105,034 in release 1.0), with 20,955 um2 of macros.
 
 What is signed off, open and left out:
 
-* Passed: the sign-off command on the release 1.1 layout in `hr`, `lr` and
-  `shift` with both goals, the read-back of every hand-off view and every
-  own check but tree power (`runs/19_clock_gating.rst`).
-* Not signed off: the design as a whole, while tree power is open, and
-  release 1.1 has not had its release run.
+* Passed: in the release run of release 1.1, the sign-off command in
+  `hr`, `lr` and `shift` with both goals and its record check, the
+  read-back of every hand-off view and every own check but tree power
+  (`runs/20_release_1_1.rst`).
+* Not signed off: the design as a whole, while tree power is open.
 * Open: tree power (`signoff/pending`), 0.507 of `hr` against half with
   the `workload` runs' activity (0.504 in release 1.0). Leakage does not
   halve with the clock, which sets a floor of 0.505 for equal work per
@@ -88,7 +90,7 @@ What is signed off, open and left out:
   equivalence holds `scan_en` at 0 and rests on random cycles for one of
   its 70,514 compare points, and paths, power and IR drop through the
   SRAM macros rest on their typical-only views and are estimates
-  (`runs/19_clock_gating.rst`).
+  (`runs/20_release_1_1.rst`).
 * RTL freeze: the RTL was frozen at commit `4255778`. Release 1.1 changed
   it with the power breakdown as its reason, one commit a register group,
   under the locked testbench. Flat timing across a hierarchy does not
@@ -98,14 +100,17 @@ What is signed off, open and left out:
 
 | release | commit | what it is |
 |---|---|---|
-| 1.1 | `24fa3b1` (layout) | clock gates on low-duty register groups, release 1.0's pins frozen by table; whole sign-off with `--record` (`runs/19_clock_gating.rst`); its release run from a clean checkout has not been made |
-| 1.0 | `6823597` | the north-pin layout; release run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (`runs/17_release.rst`) |
+| 1.1 | `084c896` | clock gates on low-duty register groups, release 1.0's pins frozen by table; its layout is that of `24fa3b1`, which had the whole sign-off with `--record` (`runs/19_clock_gating.rst`); release run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with tree power open (`runs/20_release_1_1.rst`) |
+| 1.0 | `6823597` | the north-pin layout; release run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with tree power open (`runs/17_release.rst`) |
 
-Release 1.0 still rebuilds from its own commit. `make handoff` builds the
-views for chip integration (`doc/integration.rst`), which also says what
-changed for the top level in release 1.1. The commits after `24fa3b1` add
+Each release builds from its own commit; nothing in release 1.0's commit
+has changed since its release run. `make handoff` builds the views for
+chip integration (`doc/integration.rst`), which also says what changed for
+the top level in release 1.1. The commits from `24fa3b1` to `084c896` add
 run records, documents, the text of the open item and the recorded figures
-only.
+only, and the release run rebuilt the layout of `24fa3b1` with the same
+MD5 sums. The commits after `084c896` add the release run's record and
+documents only.
 
 ## Building and testing
 
