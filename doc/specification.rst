@@ -248,21 +248,18 @@ field         bits    meaning
 ``fullness``  13      rate-control fullness, two's complement
 ``sp``        12      size predictors ``{sp[Y], sp[Co], sp[Cg]}``, 4 bits
                       each
-``line``      12      line of the picture that the slice decodes next,
-                      0 after the last line of a picture
+reserved      12      written as 0, ignored on restore
 ============  ======  ================================================
 
 At line 0 of a picture the lane starts from the reset context: every history
 entry is ``{2048, 0, 0}``, ``fullness`` is 0 and every ``sp`` is 0.
 
-The ``line`` field is logic with no effect at any port. The lane's ``line``
-and ``height`` registers and the 12 context bits feed only each other:
-``line`` is loaded from a restored context, the next line is computed from
-``line`` and ``height`` into the save buffer, and the save buffer writes it
-back into the context. The scheduler's command, not this field, sets the
-line that a lane decodes. A change to this logic can therefore not be seen
-by any test at the ports, and one mutant of the sign-off's draw in it
-survives (run record "Tests for the surviving mutants").
+The 12 reserved bits held a ``line`` field up to release 1.1. The lane kept
+``line`` and ``height`` registers, loaded ``line`` from a restored context,
+computed the next line from both into the save buffer and wrote it back, and
+nothing else read them, since the scheduler's command sets the line that a
+lane decodes. Release 1.2 removes the registers and the next-line logic,
+because every cell must serve the function, and writes the bits as 0.
 
 Context store layout
 ~~~~~~~~~~~~~~~~~~~~
@@ -270,7 +267,7 @@ Context store layout
 Slot ``s`` (0 to 15) of the context store holds words ``16s`` to ``16s + 15``.
 Words 0 to 12 hold the context, words 13 to 15 the stream parameters of the
 slice. The context is packed as one 1,664-bit vector,
-``{zeros, line, sp, fullness, ich[31], ..., ich[0]}``, with ``ich[0]`` in bits
+``{zeros, reserved, sp, fullness, ich[31], ..., ich[0]}``, with ``ich[0]`` in bits
 37 to 0, and word ``k`` holds bits ``128k + 127`` to ``128k``. The parameter
 words hold:
 

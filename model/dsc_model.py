@@ -144,7 +144,6 @@ def pack_rgb(pixel):
 # SLICE CONTEXT
 class Context:
     def __init__(self):
-        self.line = 0
         self.reset()
 
     def reset(self):
@@ -154,7 +153,6 @@ class Context:
 
     def copy(self):
         other = Context()
-        other.line = self.line
         other.ich = list(self.ich)
         other.fullness = self.fullness
         other.sp = list(self.sp)
@@ -167,7 +165,6 @@ class Context:
         sp = (self.sp[0] << 8) | (self.sp[1] << 4) | self.sp[2]
         vector |= (self.fullness & 0x1FFF) << 1216
         vector |= sp << 1229
-        vector |= (self.line & 0xFFF) << 1241
         return vector
 
     def words(self):
@@ -538,7 +535,6 @@ def encode_stream(params, picture_lines, modes=(MMAP, BP, MPP, ICH)):
             original = [rgb_to_ycocg(p) for p in picture_lines[sequence][i * width:(i + 1) * width]]
             chunk, line = encode_slice_line(original, params.bpp, contexts[i], None if first else above[i],
                                             modes)
-            contexts[i].line = (sequence + 1) % params.height
             above[i] = line
             recon[i].append(line)
             row.append(chunk)
@@ -561,7 +557,6 @@ def decode_stream(params, chunks, records=None):
             line_records = [] if records is not None else None
             line = decode_slice_line(chunks[sequence][i], params.chunk_bits, params.slice_width, params.bpp,
                                      contexts[i], None if first else above[i], line_records)
-            contexts[i].line = (sequence + 1) % params.height
             above[i] = line
             recon[i].append(line)
             if records is not None:
@@ -638,7 +633,6 @@ def trace(directory, stream, slice_index, line, out=None):
             break
         above = decode_slice_line(chunks[sequence][slice_index], params.chunk_bits, params.slice_width,
                                   params.bpp, context, above)
-        context.line = (sequence + 1) % params.height
 
     out.write("stream %d slice %d slice-line %d picture line %d width %d bpp %d chunk %d bits (%d beats, %d words)\n"
               % (stream, slice_index, line, line % params.height, params.slice_width, params.bpp,
@@ -646,7 +640,7 @@ def trace(directory, stream, slice_index, line, out=None):
     out.write("context at start (word: value)%s\n" % (" after reset" if above is None else ""))
     for k, word in enumerate(context.words()):
         out.write("  %2d: %032x\n" % (k, word))
-    out.write("  fullness %d sp %s line %d\n" % (context.fullness, context.sp, context.line))
+    out.write("  fullness %d sp %s\n" % (context.fullness, context.sp))
 
     records = []
     decode_slice_line(chunks[line][slice_index], params.chunk_bits, params.slice_width, params.bpp,

@@ -274,13 +274,12 @@ def test_context_words():
     context.ich[31] = (1, 2, 3)
     context.fullness = -2
     context.sp = [14, 1, 2]
-    context.line = 0xABC
     vector = context.pack()
     assert vector & ((1 << 38) - 1) == model.pack_pixel((4095, -1, 1))
     assert (vector >> (31 * 38)) & ((1 << 38) - 1) == model.pack_pixel((1, 2, 3))
     assert (vector >> 1216) & 0x1FFF == 0x1FFE
     assert (vector >> 1229) & 0xFFF == 0xE12
-    assert (vector >> 1241) == 0xABC
+    assert (vector >> 1241) == 0
     words = context.words()
     assert len(words) == 13 and words[0] & ((1 << 38) - 1) == model.pack_pixel((4095, -1, 1))
 

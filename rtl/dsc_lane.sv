@@ -76,12 +76,10 @@ module dsc_lane
   // STREAM PARAMETERS
   logic [11:0]             width;
   logic [6:0]              group_budget;
-  logic [11:0]             height;
   logic [5:0]              chunk_words;
   logic [1:0]              stream;
   logic [2:0]              slice_index;
   logic [LS_ADDR_BITS-1:0] base;
-  logic [11:0]             line;
 
   // UNIT CONNECTIONS
   logic                    advance;
@@ -153,18 +151,12 @@ module dsc_lane
     if (word_params) begin
       width <= ctx_data[11:0];
       group_budget <= 7'd3 * {2'd0, ctx_data[16:12]};
-      height <= ctx_data[28:17];
       chunk_words <= (ctx_data[33:29] == 5'd0) ? 6'd32 : {1'b0, ctx_data[33:29]};
       stream <= ctx_data[35:34];
       slice_index <= ctx_data[38:36];
     end
     if (word_base) begin
       base <= ctx_data[LS_ADDR_BITS-1:0];
-    end
-    if (start && cmd_first_line) begin
-      line <= 12'd0;
-    end else if (word_state) begin
-      line <= ctx_data[100:89];
     end
   end
 
@@ -407,19 +399,17 @@ module dsc_lane
   );
 
   // SAVE BUFFER
-  localparam int SAVE_BITS = ICH_ENTRIES * PIX_BITS + 13 + 12 + 12;
+  localparam int SAVE_BITS = ICH_ENTRIES * PIX_BITS + 13 + 12;
 
   logic                 save_load;
   logic                 save_clock;
   logic [SAVE_BITS-1:0] save_buffer;
-  logic [11:0]          line_next;
   logic [16*CTX_WORD-1:0] save_image;
 
   // A save buffer freed in this cycle is taken a cycle later, to keep
   // save_done off the lane's stall path.
   assign save_free = !save_valid;
   assign save_load = group_fire && g_last;
-  assign line_next = (line + 12'd1 == height) ? 12'd0 : line + 12'd1;
 
   dsc_clock_gate u_save_gate (
     .clk         (clk),
@@ -429,7 +419,7 @@ module dsc_lane
   );
 
   always_ff @(posedge save_clock) begin
-    save_buffer <= {line_next, sp, fullness, packed_history};
+    save_buffer <= {sp, fullness, packed_history};
   end
 
   always_ff @(posedge clk) begin

@@ -43,7 +43,6 @@ def build(directory, stream, out):
                     words.append(0)
             line = model.decode_slice_line(chunk, params.chunk_bits, params.slice_width, params.bpp,
                                            contexts[i], None if first else above[i])
-            contexts[i].line = (sequence + 1) % params.height
             above[i] = line
             for x, pixel in enumerate(line):
                 tag = (stream | (i << 2) | ((x == 0) << 5) | ((x == params.slice_width - 1) << 6)
