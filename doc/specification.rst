@@ -274,12 +274,16 @@ words hold:
 ======  =============================================================
 word    bits
 ======  =============================================================
-13      ``[11:0]`` slice width, ``[16:12]`` BPP, ``[28:17]`` height,
+13      ``[11:0]`` slice width, ``[16:12]`` BPP, ``[28:17]`` reserved,
         ``[33:29]`` chunk words, ``[35:34]`` stream, ``[38:36]`` slice
         index, ``[42:39]`` slot
 14      ``[10:0]`` line-store base word of the slice
 15      reserved, zero
 ======  =============================================================
+
+Reserved bits are written as 0 and never read. Bits ``[28:17]`` of word 13
+held the stream's height up to release 1.1, and only the lane's ``line``
+logic read them, so they went with it.
 
 Compressed buffer
 ~~~~~~~~~~~~~~~~~

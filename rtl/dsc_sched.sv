@@ -431,7 +431,6 @@ module dsc_sched
     .slice_width   (slice_width),
     .slices        (slices),
     .bpp           (bpp),
-    .height        (height),
     .slot_base     (slot_base),
     .ls_base       (ls_base),
     .chunk_words   (chunk_words),

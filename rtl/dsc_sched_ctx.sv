@@ -22,7 +22,6 @@ module dsc_sched_ctx
   input  logic [NUM_STREAMS-1:0][11:0]       slice_width,
   input  logic [NUM_STREAMS-1:0][3:0]        slices,
   input  logic [NUM_STREAMS-1:0][4:0]        bpp,
-  input  logic [NUM_STREAMS-1:0][11:0]       height,
   input  logic [NUM_STREAMS-1:0][3:0]        slot_base,
   input  logic [NUM_STREAMS-1:0][10:0]       ls_base,
   input  logic [NUM_STREAMS-1:0][5:0]        chunk_words,
@@ -235,7 +234,6 @@ module dsc_sched_ctx
       2'd0: begin
         pw_data[11:0]  = slice_width[pw_stream];
         pw_data[16:12] = bpp[pw_stream];
-        pw_data[28:17] = height[pw_stream];
         pw_data[33:29] = chunk_words[pw_stream][4:0];
         pw_data[35:34] = pw_stream;
         pw_data[38:36] = pw_slice;
