@@ -276,14 +276,16 @@ word    bits
 ======  =============================================================
 13      ``[11:0]`` slice width, ``[16:12]`` BPP, ``[28:17]`` reserved,
         ``[33:29]`` chunk words, ``[35:34]`` stream, ``[38:36]`` slice
-        index, ``[42:39]`` slot
+        index, ``[42:39]`` reserved
 14      ``[10:0]`` line-store base word of the slice
 15      reserved, zero
 ======  =============================================================
 
 Reserved bits are written as 0 and never read. Bits ``[28:17]`` of word 13
 held the stream's height up to release 1.1, and only the lane's ``line``
-logic read them, so they went with it.
+logic read them, so they went with it. Bits ``[42:39]`` held the slice's
+slot, which no lane reads, because the lane takes its slot from the
+scheduler's command.
 
 Compressed buffer
 ~~~~~~~~~~~~~~~~~

@@ -237,7 +237,6 @@ module dsc_sched_ctx
         pw_data[33:29] = chunk_words[pw_stream][4:0];
         pw_data[35:34] = pw_stream;
         pw_data[38:36] = pw_slice;
-        pw_data[42:39] = pw_slot;
       end
       2'd1: begin
         pw_data[10:0] = pw_base;

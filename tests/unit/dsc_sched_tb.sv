@@ -84,11 +84,9 @@ module dsc_sched_tb;
     if (word == 13) begin
       value[11:0]  = slice_width[t];
       value[16:12] = bpp[t];
-      value[28:17] = height[t];
       value[33:29] = chunk_words[t][4:0];
       value[35:34] = 2'(t);
       value[38:36] = 3'(i);
-      value[42:39] = 4'(slot);
     end else if (word == 14) begin
       value[10:0] = 11'(int'(ls_base[t]) + i * words_per_slice(int'(slice_width[t])));
     end
