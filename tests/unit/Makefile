@@ -55,7 +55,10 @@ TB_outrouter4 := dsc_outrouter_tb
 SOURCES_outrouter4 := $(SOURCES_outrouter)
 GFLAGS_outrouter4 := -GNUM_LANES=4
 
-BENCHES := wrappers clock_reset fifo cbuf cbuf4 ingress regs linestore linestore4 outrouter outrouter4
+TB_sched := dsc_sched_tb
+SOURCES_sched := $(COMMON) $(SRAM) $(ROOT)/rtl/dsc_sched_ctx.sv $(ROOT)/rtl/dsc_sched.sv
+
+BENCHES := wrappers clock_reset fifo cbuf cbuf4 ingress regs linestore linestore4 outrouter outrouter4 sched
 
 .PHONY: all $(BENCHES)
 all: $(BENCHES)
