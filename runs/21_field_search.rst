@@ -10,7 +10,7 @@ the compressed buffer (two 256x256 in ``dsc_cbuf``). We therefore traced each
 field of each word type in them on its own. A field is live only if the
 registers that its read-back loads reach an output port, directly or through
 another live field. This record covers the RTL of release 1.1 (commit
-084c896). The RTL has not changed since.
+084c896), before anything was removed.
 
 How it was traced
 -----------------
@@ -158,8 +158,12 @@ Two groups have no effect at any port.
   (``dsc_sched_ctx.sv:307``). The field has no register of its own, so only
   the select logic into ``port_wdata[42:39]`` goes with it.
 
-Both fields are listed in the specification's context store layout, which
-would then show them as reserved.
+Both groups were removed, each in its own commit: the lanes' ``line`` and
+``height`` registers with the next-line logic and word 9 bits 100 to 89
+(2f06f2d), word 13 bits 28 to 17 with the context port's ``height`` input
+(108c381), and word 13 bits 42 to 39 (9aa3ad5). The bits are written as 0,
+and the specification's context table and context store layout show them as
+reserved.
 
 The lane's ``received`` bits 10, 11, 12 and 15 (``dsc_lane.sv:185``) are
 set by context words that a restore never sends and are never read.
