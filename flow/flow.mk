@@ -148,47 +148,53 @@ picture: $(FLOW_OUT)/8_place.odb
 	convert $(FLOW_OUT)/place_full.png -resize 800x -colors 64 runs/cerknica_dsc_place.png
 
 # RELEASE EQUIVALENCE
-# The RTL of the tree against release 1.0, with clock gates taken as enables. The whole design in
-# one job gave no answer within 1,500 s, so it is split. Each module whose logic changed is
-# compared with its 1.0 version as its own top, with scan_en held low. The top is then compared
-# with those modules as boxes on both sides, so their input pins are compared and their outputs
+# The RTL of the tree against release 1.1, with clock gates taken as enables and scan_en held low.
+# The lane and the scheduler, which hold every change, are each compared as their own top, and
+# the top is then compared with both as boxes, so their input pins are compared and their outputs
 # are free. That proof holds whatever the boxes contain, so together with the unit proofs it
 # covers the whole design.
 #
-# The checker finds no relation between 1.0's SRAM read registers, which load on every edge, and
-# those that now load only after a read. So it compares a copy whose read registers are clocked
-# by clk again, and the read path check proves that no consumer samples them in other cycles.
-RELEASE_BASE := 6823597
+# Release 1.2 removed fields that no port sees and writes them as 0. The 1.1 side is taken with
+# exactly those fields forced to 0 where they leave their unit, so the check passes only if every
+# output and register is otherwise unchanged. The self-test shows that the unforced 1.1 differs.
+RELEASE_BASE := 084c896
 RELEASE_OUT := $(FLOW_OUT)/release
 RELEASE_THREADS := 6
-RELEASE_UNITS := dsc_lane_linebuf dsc_lane_parse dsc_lane_output dsc_regs_core dsc_sram_256x256 dsc_sram_256x128
-RELEASE_PARAMETERS_dsc_regs_core := NUM_LANES=$(NUM_LANES)
+RELEASE_UNITS := dsc_lane dsc_sched
+RELEASE_PARAMETERS_dsc_sched := NUM_LANES=$(NUM_LANES)
 RELEASE_PARAMETERS_$(FLOW_TOP) := NUM_LANES=$(NUM_LANES)
 RELEASE_CLOCKS := ck_hr ck_lp lnk_clk hclk scan_clk
-READ_WRAPPERS := rtl/dsc_sram_256x256.sv rtl/dsc_sram_256x128.sv
 READ_PATH_CELLS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)
+
+# REMOVED FIELDS
+# File, line in release 1.1 and the same line with the field at 0.
+RELEASE_ZERO_1 := rtl/dsc_lane.sv
+RELEASE_FROM_1 := ^  assign save_image = {{(16\*CTX_WORD - SAVE_BITS){1'b0}}, save_buffer};$$
+RELEASE_TO_1 := \ \ assign save_image = {{(16*CTX_WORD - SAVE_BITS + 12){1'b0}}, save_buffer[SAVE_BITS-13:0]};
+RELEASE_ZERO_2 := rtl/dsc_sched_ctx.sv
+RELEASE_FROM_2 := ^        pw_data\[28:17\] = height\[pw_stream\];$$
+RELEASE_TO_2 := \ \ \ \ \ \ \ \ pw_data[28:17] = 12'd0;
+RELEASE_ZERO_3 := rtl/dsc_sched_ctx.sv
+RELEASE_FROM_3 := ^        pw_data\[42:39\] = pw_slot;$$
+RELEASE_TO_3 := \ \ \ \ \ \ \ \ pw_data[42:39] = 4'd0;
+RELEASE_FIELDS := 1 2 3
 
 .PHONY: release-sources equivalence-release equivalence-release-selftest
 
-# Copy of the tree's RTL in $(1) with the read registers on clk.
-define ungated_copy
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp -r $(RELEASE_OUT)/tree/rtl $(1)/
-	for wrapper in $(READ_WRAPPERS); do \
-	  test "$$(grep -c '^  always_ff @(posedge read_clk) begin$$' $(1)/$$wrapper)" = 1 \
-	    || { echo "$$wrapper: no single read register on read_clk"; exit 1; }; \
-	  sed -i 's/^  always_ff @(posedge read_clk) begin$$/  always_ff @(posedge clk) begin/' $(1)/$$wrapper; \
-	done
+# Unit $(3) of the sources in $(2) against the 1.1 sources in $(1), checked in $(2)_check/$(3),
+# with boxes $(4) and clocks $(5). Only the summary line of each unit is shown.
+define release_unit
+	FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(2)_check/$(3) $(1) $(2) $(3) \
+	  "$(RELEASE_PARAMETERS_$(3))" "$(4)" "$(5)" $(RTL_FILES) > $(2)_$(3).log 2>&1 \
+	  || { tail -n 3 $(2)_$(3).log; grep "^release equivalence of" $(2)_$(3).log; exit 1; }
+	grep "^release equivalence of $(3): equal in" $(2)_$(3).log
+
 endef
 
-# Unit $(2) of the sources in $(1), checked in $(1)_check/$(2), with boxes $(3) and clocks $(4).
-# Only the summary line of each unit is shown.
-define release_unit
-	FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(1)_check/$(2) $(RELEASE_OUT)/base $(1) $(2) \
-	  "$(RELEASE_PARAMETERS_$(2))" "$(3)" "$(4)" $(RTL_FILES) > $(1)_$(2).log 2>&1 \
-	  || { tail -n 3 $(1)_$(2).log; grep "^release equivalence of" $(1)_$(2).log; exit 1; }
-	grep "^release equivalence of $(2): equal in" $(1)_$(2).log
+define zero_field
+	test "$$(grep -c "$(RELEASE_FROM_$(1))" $(RELEASE_OUT)/base/$(RELEASE_ZERO_$(1)))" = 1 \
+	  || { echo "$(RELEASE_ZERO_$(1)): removed field $(1) not found once in release 1.1"; exit 1; }
+	sed -i "s/$(RELEASE_FROM_$(1))/$(RELEASE_TO_$(1))/" $(RELEASE_OUT)/base/$(RELEASE_ZERO_$(1))
 
 endef
 
@@ -196,48 +202,58 @@ READ_PATH = READ_PATH_CELLS=$(READ_PATH_CELLS) READ_PATH_FILES=$(RELEASE_OUT)/rt
 
 release-sources:
 	@git cat-file -e $(RELEASE_BASE)^{commit} 2> /dev/null \
-	  || { echo "release 1.0 ($(RELEASE_BASE)) is not in this clone"; exit 1; }
-	rm -rf $(RELEASE_OUT)/base
-	mkdir -p $(RELEASE_OUT)/base
-	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(RELEASE_OUT)/base
+	  || { echo "release 1.1 ($(RELEASE_BASE)) is not in this clone"; exit 1; }
+	rm -rf $(RELEASE_OUT)/plain $(RELEASE_OUT)/base
+	mkdir -p $(RELEASE_OUT)/plain
+	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(RELEASE_OUT)/plain
+	cp -r $(RELEASE_OUT)/plain $(RELEASE_OUT)/base
+	$(foreach field,$(RELEASE_FIELDS),$(call zero_field,$(field)))
 	rm -rf $(RELEASE_OUT)/tree
 	mkdir -p $(RELEASE_OUT)/tree
 	cp -r rtl $(RELEASE_OUT)/tree/
 	echo $(RTL_FILES) | tr ' ' '\n' > $(RELEASE_OUT)/rtl.f
+	git diff --stat $(RELEASE_BASE) -- rtl
 
 equivalence-release: release-sources
-	$(call ungated_copy,$(RELEASE_OUT)/candidate)
-	$(foreach unit,$(RELEASE_UNITS),$(call release_unit,$(RELEASE_OUT)/candidate,$(unit),,clk))
-	$(call release_unit,$(RELEASE_OUT)/candidate,$(FLOW_TOP),$(RELEASE_UNITS),$(RELEASE_CLOCKS))
+	$(foreach unit,$(RELEASE_UNITS),$(call release_unit,$(RELEASE_OUT)/base,$(RELEASE_OUT)/tree,$(unit),,clk))
+	$(call release_unit,$(RELEASE_OUT)/base,$(RELEASE_OUT)/tree,$(FLOW_TOP),$(RELEASE_UNITS),$(RELEASE_CLOCKS))
 	READ_PATH_RTL=$(RELEASE_OUT)/tree/rtl $(READ_PATH) --prefix $(RELEASE_OUT)/read_path > $(RELEASE_OUT)/read_path.log 2>&1 \
 	  || { grep "summary\|DONE" $(RELEASE_OUT)/read_path.log; exit 1; }
 	grep -c "DONE (PASS, rc=0)" $(RELEASE_OUT)/read_path.log | grep -qx 3
 
-# Three wrong copies must fail. A lane output slot gated on the other slot's load must give a
-# complete counterexample in its own unit. A lane that feeds 1 to its output unit's scan_en must
-# fail the top at that box pin, which shows that the box pins are compared. A read gate open in
-# the cycle of the read, one cycle early, must fail the read path check. No answer, a refusal or
-# a crash of the checker fails this test.
+# Four wrong inputs must fail. Release 1.1 without its removed fields forced to 0 must differ
+# from the tree's lane at the saved context. A lane output slot gated on the other slot's load
+# must give a complete counterexample in the lane. A lane that feeds 1 to its scan_en must fail
+# the top at that box pin, which shows that the box pins are compared. A read gate open in the
+# cycle of the read, one cycle early, must fail the read path check. No answer, a refusal or a
+# crash of the checker fails this test.
 equivalence-release-selftest: release-sources
-	$(call ungated_copy,$(RELEASE_OUT)/wrong_slot)
+	! FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/plain_check/dsc_lane \
+	  $(RELEASE_OUT)/plain $(RELEASE_OUT)/tree dsc_lane "" "" clk $(RTL_FILES) > $(RELEASE_OUT)/plain.log 2>&1
+	grep -E "^release equivalence of dsc_lane: differs at save_data.*, complete counterexample" $(RELEASE_OUT)/plain.log
+	rm -rf $(RELEASE_OUT)/wrong_slot
+	mkdir -p $(RELEASE_OUT)/wrong_slot
+	cp -r rtl $(RELEASE_OUT)/wrong_slot/
 	test "$$(grep -c 'write_slot == s\[0\]' $(RELEASE_OUT)/wrong_slot/rtl/dsc_lane_output.sv)" = 1
 	sed -i 's/write_slot == s\[0\]/write_slot != s[0]/' $(RELEASE_OUT)/wrong_slot/rtl/dsc_lane_output.sv
-	! FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/wrong_slot_check/dsc_lane_output \
-	  $(RELEASE_OUT)/base $(RELEASE_OUT)/wrong_slot dsc_lane_output "" "" clk $(RTL_FILES) \
+	! FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/wrong_slot_check/dsc_lane \
+	  $(RELEASE_OUT)/base $(RELEASE_OUT)/wrong_slot dsc_lane "" "" clk $(RTL_FILES) \
 	  > $(RELEASE_OUT)/wrong_slot.log 2>&1
-	grep -E "^release equivalence of dsc_lane_output: differs at .*, complete counterexample" $(RELEASE_OUT)/wrong_slot.log
-	$(call ungated_copy,$(RELEASE_OUT)/scan_pin)
-	test "$$(grep -c '^    \.scan_en    (scan_en),$$' $(RELEASE_OUT)/scan_pin/rtl/dsc_lane.sv)" = 1
-	sed -i "s/^    \.scan_en    (scan_en),$$/    .scan_en    (1'b1),/" $(RELEASE_OUT)/scan_pin/rtl/dsc_lane.sv
+	grep -E "^release equivalence of dsc_lane: differs at .*, complete counterexample" $(RELEASE_OUT)/wrong_slot.log
+	rm -rf $(RELEASE_OUT)/scan_pin
+	mkdir -p $(RELEASE_OUT)/scan_pin
+	cp -r rtl $(RELEASE_OUT)/scan_pin/
+	test "$$(grep -c '^      \.scan_en          (scan_en),$$' $(RELEASE_OUT)/scan_pin/rtl/$(FLOW_TOP).sv)" = 1
+	sed -i "s/^      \.scan_en          (scan_en),$$/      .scan_en          (1'b1),/" $(RELEASE_OUT)/scan_pin/rtl/$(FLOW_TOP).sv
 	! FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/scan_pin_check/$(FLOW_TOP) \
 	  $(RELEASE_OUT)/base $(RELEASE_OUT)/scan_pin $(FLOW_TOP) "NUM_LANES=$(NUM_LANES)" "$(RELEASE_UNITS)" \
 	  "$(RELEASE_CLOCKS)" $(RTL_FILES) > $(RELEASE_OUT)/scan_pin.log 2>&1
-	grep -E "^release equivalence of $(FLOW_TOP): differs at g_lane\[[0-9]\]\.u_lane\.u_output\.scan_en " \
+	grep -E "^release equivalence of $(FLOW_TOP): differs at g_lane\[[0-9]\]\.u_lane\.scan_en " \
 	  $(RELEASE_OUT)/scan_pin.log
 	rm -rf $(RELEASE_OUT)/early_read
 	mkdir -p $(RELEASE_OUT)/early_read
 	cp -r $(RELEASE_OUT)/tree/rtl $(RELEASE_OUT)/early_read/
-	for wrapper in $(READ_WRAPPERS); do \
+	for wrapper in rtl/dsc_sram_256x256.sv rtl/dsc_sram_256x128.sv; do \
 	  test "$$(grep -c '^    \.enable      (read_done),$$' $(RELEASE_OUT)/early_read/$$wrapper)" = 1 || exit 1; \
 	  sed -i 's/^    \.enable      (read_done),$$/    .enable      (ce \&\& !we),/' $(RELEASE_OUT)/early_read/$$wrapper; \
 	done

@@ -36,11 +36,12 @@ sdc = ["constraints/environment.sdc", "constraints/shift.sdc"]
 workload = "test=workload"
 
 # The logic's power on the sign-off workload at TT, the macros apart, whose figure rests on their
-# typical-only views. 28.6 mW equals a power_mw of 70.0 mW with the macros as in release 1.0.
+# typical-only views. 24.4 mW is release 1.1's 23.86 mW and 0.5 mW for the spare cells, so that a
+# loss from the spares or the removed fields shows.
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 28.6
+max = 24.4
 
 # PORT BUDGETS BEYOND THE LIMITS
 [[timing.port]]
