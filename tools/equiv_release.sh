@@ -154,6 +154,9 @@ elif status == 1 and differences:
     trace = "complete" if first["witness_complete"] else "partial"
     print(f"release equivalence of {unit}: differs at {first['candidate']} in cycle {first['frames']}, "
           f"{trace} counterexample, in {seconds:.0f} s")
+    failing = sorted({point["candidate"] for point in report.get("diagnosis", {}).get("failing", [])})
+    if failing:
+        print(f"release equivalence of {unit}: {len(failing)} points found to differ: {' '.join(failing)}")
 else:
     print(f"release equivalence of {unit}: no result ({report['verdict']}, exit {status}) in {seconds:.0f} s")
     if status in (0, 1):
