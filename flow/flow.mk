@@ -222,15 +222,18 @@ equivalence-release: release-sources
 	grep -c "DONE (PASS, rc=0)" $(RELEASE_OUT)/read_path.log | grep -qx 3
 
 # Four wrong inputs must fail. Release 1.1 without its removed fields forced to 0 must differ
-# from the tree's lane at the saved context. A lane output slot gated on the other slot's load
-# must give a complete counterexample in the lane. A lane that feeds 1 to its scan_en must fail
+# from the tree's lane at the saved context, at the 12 bits of the removed line field and nowhere
+# else that the checker finds. A lane output slot gated on the other slot's load
+# must differ in the lane at that slot's gate. A lane that feeds 1 to its scan_en must fail
 # the top at that box pin, which shows that the box pins are compared. A read gate open in the
 # cycle of the read, one cycle early, must fail the read path check. No answer, a refusal or a
 # crash of the checker fails this test.
 equivalence-release-selftest: release-sources
 	! FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/plain_check/dsc_lane \
 	  $(RELEASE_OUT)/plain $(RELEASE_OUT)/tree dsc_lane "" "" clk $(RTL_FILES) > $(RELEASE_OUT)/plain.log 2>&1
-	grep -E "^release equivalence of dsc_lane: differs at save_data.*, complete counterexample" $(RELEASE_OUT)/plain.log
+	grep -E "^release equivalence of dsc_lane: differs at save_data\[(89|9[0-9]|100)\] in cycle" $(RELEASE_OUT)/plain.log
+	grep -x "release equivalence of dsc_lane: 12 points found to differ: save_data\[100\] $(foreach bit,89 90 91 92 93 94 95 96 97 98 99,save_data\[$(bit)\])" \
+	  $(RELEASE_OUT)/plain.log
 	rm -rf $(RELEASE_OUT)/wrong_slot
 	mkdir -p $(RELEASE_OUT)/wrong_slot
 	cp -r rtl $(RELEASE_OUT)/wrong_slot/
@@ -239,7 +242,10 @@ equivalence-release-selftest: release-sources
 	! FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/wrong_slot_check/dsc_lane \
 	  $(RELEASE_OUT)/base $(RELEASE_OUT)/wrong_slot dsc_lane "" "" clk $(RTL_FILES) \
 	  > $(RELEASE_OUT)/wrong_slot.log 2>&1
-	grep -E "^release equivalence of dsc_lane: differs at .*, complete counterexample" $(RELEASE_OUT)/wrong_slot.log
+	grep -E "^release equivalence of dsc_lane: differs at .* in cycle [0-9]+, (complete|partial) counterexample" \
+	  $(RELEASE_OUT)/wrong_slot.log
+	grep -E "^release equivalence of dsc_lane: [0-9]+ points found to differ: .*u_output\.g_slot\[[01]\]\.u_gate" \
+	  $(RELEASE_OUT)/wrong_slot.log
 	rm -rf $(RELEASE_OUT)/scan_pin
 	mkdir -p $(RELEASE_OUT)/scan_pin
 	cp -r rtl $(RELEASE_OUT)/scan_pin/
