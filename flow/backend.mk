@@ -73,23 +73,28 @@ final: $(FLOW_OUT)/13_final.odb
 gds: $(FINAL_GDS)
 
 # HAND-OFF VIEWS
-# One timing model for each functional mode and corner, each in a session of its own. The
-# constraints of each mode are written by the timer that signs them off, and the SPEF of each
+# One timing model for each mode and corner, scan shift included, each in a session of its own.
+# The constraints of each mode are written by the timer that signs them off, and the SPEF of each
 # corner is the finish stage's one extraction, because the kit has a single set of extraction
 # rules.
 include tools/handoff.mk
 
 .PHONY: handoff-readback handoff-readback-selftest handoff-readback-bad rate-change rate-change-selftest
 
-VIEW_MODES := hr lr
+VIEW_MODES := hr lr shift
 VIEW_CORNERS := ss tt ff
-VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(HANDOFF)/$(FLOW_TOP)_$(mode)_%.lib))
+VIEW_MODE_MODELS = $(VIEW_CORNERS:%=$(HANDOFF)/$(FLOW_TOP)_$(1)_%.lib)
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(call VIEW_MODE_MODELS,$(mode)))
 VIEW_SDC := $(addprefix $(HANDOFF)/$(FLOW_TOP)_,hr.sdc lr.sdc shift.sdc)
 VIEW_SPEF := $(VIEW_CORNERS:%=$(HANDOFF)/$(FLOW_TOP)_%.spef)
 VIEWS := $(VIEW_MODELS) $(VIEW_SDC) $(VIEW_SPEF) $(addprefix $(HANDOFF)/$(FLOW_TOP).,lef v gds)
 
+$(call VIEW_MODE_MODELS,hr): constraints/hr.sdc
+$(call VIEW_MODE_MODELS,lr): constraints/lr.sdc
+$(call VIEW_MODE_MODELS,shift): constraints/shift.sdc
+
 $(VIEW_MODELS): $(HANDOFF)/$(FLOW_TOP)_%.lib: $(FLOW_OUT)/13_final.odb $(FINAL_SPEF) flow/views.tcl \
-  constraints/environment.sdc constraints/hr.sdc constraints/lr.sdc
+  constraints/environment.sdc
 	@mkdir -p $(HANDOFF) $(FLOW_OUT)/logs
 	VIEW_KIND=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUT=$(HANDOFF) \
 	  FINAL_SPEF=$(FINAL_SPEF) $(PNR_RUN) flow/views.tcl > $(FLOW_OUT)/logs/views_$*.log 2>&1 \
@@ -176,23 +181,40 @@ endef
 handoff-readback:
 	$(call readback,$(HANDOFF),$(READBACK_OUT))
 
-# A copy of the views in which the lr model at SS has lost every arc from ck_lp and the shift
-# constraints are missing. The read-back must fail on both.
+# A copy of the views in which the lr model at SS has lost every arc from ck_lp, the shift
+# model at SS has an arc from lnk_clk, which shift holds, into in_ready, the shift model at FF
+# has lost the arcs of scan_out, and the shift constraints are missing. The read-back must fail
+# on all four.
 READBACK_BAD := $(READBACK_OUT)-selftest/views
+READBACK_CHANGED := %_lr_ss.lib %_shift_ss.lib %_shift_ff.lib %_shift.sdc
 
 handoff-readback-selftest:
 	@rm -rf $(READBACK_BAD); mkdir -p $(READBACK_BAD)
-	for view in $(filter-out %_lr_ss.lib %_shift.sdc,$(VIEWS:$(HANDOFF)/%=%)); do \
+	for view in $(filter-out $(READBACK_CHANGED),$(VIEWS:$(HANDOFF)/%=%)); do \
 	  ln -s $(abspath $(HANDOFF))/$$view $(READBACK_BAD)/$$view; done
 	awk '/^ *timing\(\) *\{/ && !depth { depth = 1; group = $$0 "\n"; drop = 0; next } \
 	  depth { group = group $$0 "\n"; if ($$0 ~ /related_pin : "ck_lp"/) drop = 1; \
 	    depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) { if (drop) removed++; else printf "%s", group } next } \
 	  { print } END { exit !removed }' $(HANDOFF)/$(FLOW_TOP)_lr_ss.lib > $(READBACK_BAD)/$(FLOW_TOP)_lr_ss.lib
+	awk '/^ *pin\("/ { pin = $$0 } \
+	  /^ *timing\(\) *\{/ && !depth { depth = 1; group = $$0 "\n"; next } \
+	  depth { group = group $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth) next; printf "%s", group; \
+	    if (pin ~ /"in_ready"/ && sub(/related_pin : "lnk_rst_n"/, "related_pin : \"lnk_clk\"", group)) { printf "%s", group; added++ } \
+	    next } \
+	  { print } END { exit !added }' $(HANDOFF)/$(FLOW_TOP)_shift_ss.lib > $(READBACK_BAD)/$(FLOW_TOP)_shift_ss.lib
+	awk '/^ *pin\("/ { pin = $$0 } \
+	  /^ *timing\(\) *\{/ && !depth { depth = 1; group = $$0 "\n"; next } \
+	  depth { group = group $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth) next; \
+	    if (pin ~ /"scan_out\[/) removed++; else printf "%s", group; next } \
+	  { print } END { exit !removed }' $(HANDOFF)/$(FLOW_TOP)_shift_ff.lib > $(READBACK_BAD)/$(FLOW_TOP)_shift_ff.lib
 	! $(MAKE) --no-print-directory handoff-readback-bad > $(READBACK_OUT)-selftest/readback.log 2>&1
 	grep -q "^FAIL: view .*_shift.sdc is missing" $(READBACK_OUT)-selftest/readback.log
 	grep -q "^FAIL: lr ss: out_pixel\[0\] has no timing arc in the model" $(READBACK_OUT)-selftest/readback.log
+	grep -q "^FAIL: shift ss: lnk_clk is held with no clock declared, but the model has [0-9]* timing arcs" \
+	  $(READBACK_OUT)-selftest/readback.log
+	grep -q "^FAIL: shift ff: scan_out\[0\] has no timing arc in the model" $(READBACK_OUT)-selftest/readback.log
 	grep -q "^HANDOFF READBACK FAIL" $(READBACK_OUT)-selftest/readback.log
-	@echo "hand-off read-back self-test: it failed on the lr model without ck_lp arcs and the missing shift constraints, as it must"
+	@echo "hand-off read-back self-test: it failed on the lr model without ck_lp arcs, the shift models with an arc from a held port and without scan_out arcs, and the missing shift constraints, as it must"
 
 handoff-readback-bad:
 	$(call readback,$(READBACK_BAD),$(READBACK_OUT)-selftest/run)
