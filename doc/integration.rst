@@ -235,16 +235,27 @@ file                              content
 ``cerknica_dsc.v``                final netlist without taps and fillers
 ``cerknica_dsc_ss.spef``,         parasitics of the routed layout, one file a
 ``_tt.spef``, ``_ff.spef``        corner
-``cerknica_dsc_hr_ss.lib`` to     timing models of ``hr`` and ``lr`` at SS, TT
-``cerknica_dsc_lr_ff.lib``        and FF, six files
+``cerknica_dsc_hr_ss.lib`` to     timing models of ``hr``, ``lr`` and ``shift`` at
+``cerknica_dsc_shift_ff.lib``     SS, TT and FF, nine files
 ``cerknica_dsc_hr.sdc``,          constraints of each mode as the timer read
 ``_lr.sdc``, ``_shift.sdc``       them, for timing the block alone
 ================================  ===========================================
 
 * A timing model holds one mode. In ``hr`` the core is clocked from
   ``ck_hr`` and ``ck_lp`` reaches only the switch's own flops, and in
-  ``lr`` the reverse. The chip loads the model of the mode it times. There
-  is no model of scan shift.
+  ``lr`` the reverse. The chip loads the model of the mode it times.
+* The ``shift`` models (``cerknica_dsc_shift_ss.lib``, ``_tt.lib`` and
+  ``_ff.lib``) hold scan shift. ``scan_clk`` clocks every chain flop through
+  the test muxes and leaves on ``ck_out``, and ``ck_hr`` and ``ck_lp`` reach
+  only the switch's own flops. The chip times its scan chains in shift with
+  the ``shift`` model of each block, from its scan inputs through each
+  block's ``scan_in`` and ``scan_out`` to its scan outputs, against
+  ``scan_clk``, with setup at SS and hold at FF. The functional ports keep
+  their tester budgets of the table in the interface notes.
+* ``scan_mode`` and ``scan_en`` are held high in shift, and ``lnk_clk`` and
+  ``hclk`` are not used, so the ``shift`` models have no arc from or to these
+  four ports. The change of ``scan_en`` between shift and capture is timed
+  by no model.
 * Each model was written in a session of its own, from constraints without
   a driving cell, so the chip's own driver delay adds to every arc. Path
   exceptions with ``-through`` are left out of the models, so a model can
