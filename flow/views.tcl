@@ -40,8 +40,49 @@ if {$kind eq "timing"} {
   read_sdc $undriven_file
   read_sdc constraints/$mode.sdc
 
-  write_timing_model -library_name ${top}_${mode}_${corner} $out/${top}_${mode}_${corner}.lib
-  puts "views: timing model of $mode at $tag in $out/${top}_${mode}_${corner}.lib"
+  # BUDGET REFERENCES
+  # A budget given through at_mean_arrival counts from the register that the constraints chose
+  # near the mean arrival. The model names that register and its arrival at this corner, because
+  # the model's own insertion range spans every tree that the clock reaches.
+  set references {}
+  set handle [open constraints/$mode.sdc]
+  set text [read $handle]
+  close $handle
+  foreach {match variable clock} [regexp -all -inline -line {^set (\w+) \[at_mean_arrival (\w+)\]} $text] {
+    set words [set ::$variable]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      error "views: at_mean_arrival chose no register for $clock in constraints/$mode.sdc"
+    }
+    set pin [lindex $words $at+1]
+    with_output_to_variable arrival [list report_arrival $pin]
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $arrival -> early late]} {
+      error "views: no rising arrival of $clock at [get_full_name $pin]: $arrival"
+    }
+    lappend references [format "/* budget reference: %s at %s, early %.1f late %.1f ps */" \
+      $clock [get_full_name $pin] $early $late]
+    puts "views: [lindex $references end]"
+  }
+
+  set model $out/${top}_${mode}_${corner}.lib
+  write_timing_model -library_name ${top}_${mode}_${corner} $model
+
+  # The references go in front of the library group, where the read-back looks for them.
+  set handle [open $model]
+  set text [read $handle]
+  close $handle
+  set at [string first "library (" $text]
+  if {$at < 0} {
+    error "views: $model has no library group"
+  }
+  set handle [open $model w]
+  puts -nonewline $handle [string range $text 0 $at-1]
+  foreach reference $references {
+    puts $handle $reference
+  }
+  puts -nonewline $handle [string range $text $at end]
+  close $handle
+  puts "views: timing model of $mode at $tag in $model"
 }
 
 # LAYOUT ABSTRACT
