@@ -20,7 +20,7 @@ proc finish {} {
 
 # BUDGETS OF THE MODE
 # Periods, uncertainties and port delays come from the block's own constraints. A delay given
-# through at_mean_arrival counts from the mean clock arrival at the registers.
+# through at_mean_arrival counts from the register clock pin nearest the mean arrival.
 set handle [open constraints/$mode.sdc]
 set text [regsub -all {\\\n\s*} [read $handle] { }]
 close $handle
@@ -137,6 +137,35 @@ if {[catch {read_liberty $model} message]} {
   fail "$model is not readable: $message"
   finish
 }
+
+# Each clock that budgets count from must be named in front of the library group with its
+# reference register and that register's arrival. Without them no budget can be laid on the
+# model, so the read-back stops there.
+set handle [open $model]
+set head [read $handle 8000]
+close $handle
+set arrivals [dict create]
+set unnamed 0
+foreach line [split [string range $head 0 [string first "library (" $head]] "\n"] {
+  if {![string match "*budget reference*" $line]} continue
+  if {![regexp {^/\* budget reference: (\w+) at (\S+), early (-?[\d.]+) late (-?[\d.]+) ps \*/$} $line \
+      -> clock pin early late]} {
+    fail "unreadable budget reference '$line'"
+    incr unnamed
+    continue
+  }
+  dict set arrivals $clock [list $pin $early $late]
+}
+foreach clock [lsort -unique [dict values $references]] {
+  if {![dict exists $arrivals $clock]} {
+    fail "the model names no budget reference for $clock"
+    incr unnamed
+  }
+}
+if {$unnamed} {
+  finish
+}
+
 set library [get_full_name [get_libs *]]
 if {$library ne "${top}_${mode}_$corner"} {
   fail "library name $library, expected ${top}_${mode}_$corner"
@@ -196,6 +225,9 @@ dict for {clock period} $periods {
   puts [format "  clock %-8s period %7.1f ps, insertion %6.1f to %6.1f ps" $clock $period $early $late]
 }
 puts [format "  clock %-8s generated at the ck_out pin from %s" ck_out $core_port]
+dict for {clock arrival} $arrivals {
+  puts [format "  reference %s at %s, arrival %.1f to %.1f ps" $clock {*}$arrival]
+}
 
 # HELD PORTS
 # A port that the mode holds constant may start no arc of the model, and no check of the model
@@ -233,8 +265,8 @@ dict for {pattern reason} $held {
 # PORTS AGAINST THE BUDGETS
 # Each port is timed alone with no port delay and no uncertainty, which gives the model's own
 # arc: setup and hold at an input, the settling window at an output. The budget is then laid
-# on it, with the earliest or latest insertion where the budget counts from the registers. A
-# budget on core_clk counts from the core clock's port, since the model hides the switch.
+# on it, with the early or late arrival at the reference register where the budget counts from
+# it. A budget on core_clk is timed at the core clock's port, since the model hides the switch.
 proc worst_slack {port side direction} {
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
   set ends [find_timing_paths $option [get_ports $port] -path_delay $side]
@@ -247,9 +279,10 @@ proc worst_slack {port side direction} {
 }
 
 proc port_margins {port direction} {
-  global periods insertion core_clock setup_uncertainty hold_uncertainty
+  global periods arrivals core_clock setup_uncertainty hold_uncertainty
   lassign [budget $port $direction max] late_value clock origin
   lassign [budget $port $direction min] early_value
+  set reference $clock
   if {$clock eq "core_clk"} {
     set clock $core_clock
   }
@@ -271,11 +304,7 @@ proc port_margins {port direction} {
   }
   set period [dict get $periods $launch]
   if {$origin eq "mean"} {
-    if {![dict exists $insertion $clock]} {
-      fail "$port counts from $clock, whose insertion the model does not give"
-      return {}
-    }
-    lassign [dict get $insertion $clock] first last
+    lassign [dict get $arrivals $reference] pin first last
   } else {
     set first 0.0
     set last 0.0
@@ -300,7 +329,7 @@ proc port_margins {port direction} {
     set hold_margin [expr {$min_slack + $early_value - $hold_uncertainty}]
     set arc [format "changes %6.1f, settles %6.1f ps after the ck_out pin" $change $settle]
   }
-  set from [expr {$origin eq "mean" ? "the registers' clock" : "the $clock pin"}]
+  set from [expr {$origin eq "mean" ? "the reference register" : "the $clock pin"}]
   set text [format "%s; budget %s %.0f / %.0f ps from %s; margin setup %7.1f, hold %7.1f ps" $arc \
     [expr {$direction eq "input" ? "arrival" : "required"}] $late_value $early_value $from $setup_margin $hold_margin]
   if {$setup_margin < 0 || $hold_margin < 0} {
