@@ -183,10 +183,11 @@ handoff-readback:
 
 # A copy of the views in which the lr model at SS has lost every arc from ck_lp, the shift
 # model at SS has an arc from lnk_clk, which shift holds, into in_ready, the shift model at FF
-# has lost the arcs of scan_out, and the shift constraints are missing. The read-back must fail
-# on all four.
+# has lost the arcs of scan_out, the shift model at TT names no budget reference, the hr model
+# at TT has an unreadable one for hclk, and the shift constraints are missing. The read-back
+# must fail on all six.
 READBACK_BAD := $(READBACK_OUT)-selftest/views
-READBACK_CHANGED := %_lr_ss.lib %_shift_ss.lib %_shift_ff.lib %_shift.sdc
+READBACK_CHANGED := %_lr_ss.lib %_shift_ss.lib %_shift_ff.lib %_shift_tt.lib %_hr_tt.lib %_shift.sdc
 
 handoff-readback-selftest:
 	@rm -rf $(READBACK_BAD); mkdir -p $(READBACK_BAD)
@@ -207,14 +208,21 @@ handoff-readback-selftest:
 	  depth { group = group $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth) next; \
 	    if (pin ~ /"scan_out\[/) removed++; else printf "%s", group; next } \
 	  { print } END { exit !removed }' $(HANDOFF)/$(FLOW_TOP)_shift_ff.lib > $(READBACK_BAD)/$(FLOW_TOP)_shift_ff.lib
+	awk '/^\/\* budget reference: / { removed++; next } { print } END { exit !removed }' \
+	  $(HANDOFF)/$(FLOW_TOP)_shift_tt.lib > $(READBACK_BAD)/$(FLOW_TOP)_shift_tt.lib
+	awk '/^\/\* budget reference: hclk / { changed += sub(/ late [0-9.]+ ps/, " late ps") } { print } END { exit !changed }' \
+	  $(HANDOFF)/$(FLOW_TOP)_hr_tt.lib > $(READBACK_BAD)/$(FLOW_TOP)_hr_tt.lib
 	! $(MAKE) --no-print-directory handoff-readback-bad > $(READBACK_OUT)-selftest/readback.log 2>&1
 	grep -q "^FAIL: view .*_shift.sdc is missing" $(READBACK_OUT)-selftest/readback.log
 	grep -q "^FAIL: lr ss: out_pixel\[0\] has no timing arc in the model" $(READBACK_OUT)-selftest/readback.log
 	grep -q "^FAIL: shift ss: lnk_clk is held with no clock declared, but the model has [0-9]* timing arcs" \
 	  $(READBACK_OUT)-selftest/readback.log
 	grep -q "^FAIL: shift ff: scan_out\[0\] has no timing arc in the model" $(READBACK_OUT)-selftest/readback.log
+	grep -q "^FAIL: shift tt: the model names no budget reference for scan_clk" $(READBACK_OUT)-selftest/readback.log
+	grep -q "^FAIL: hr tt: unreadable budget reference '/\* budget reference: hclk at .* late ps \*/'" \
+	  $(READBACK_OUT)-selftest/readback.log
 	grep -q "^HANDOFF READBACK FAIL" $(READBACK_OUT)-selftest/readback.log
-	@echo "hand-off read-back self-test: it failed on the lr model without ck_lp arcs, the shift models with an arc from a held port and without scan_out arcs, and the missing shift constraints, as it must"
+	@echo "hand-off read-back self-test: it failed on the lr model without ck_lp arcs, the shift models with an arc from a held port, without scan_out arcs and without a budget reference, the hr model with an unreadable budget reference, and the missing shift constraints, as it must"
 
 handoff-readback-bad:
 	$(call readback,$(READBACK_BAD),$(READBACK_OUT)-selftest/run)
