@@ -260,6 +260,10 @@ file                              content
   a driving cell, so the chip's own driver delay adds to every arc. Path
   exceptions with ``-through`` are left out of the models, so a model can
   be tighter than the block's sign-off but never looser.
+* A port budget given against a clock's mean arrival counts from one
+  register clock pin near that mean. Each model names this register and
+  its early and late arrival at the model's corner in a comment ahead of
+  its library group, and the chip lays those budgets on that arrival.
 * ``ck_out`` is a clock output. The chip defines it as a generated clock
   at the block's ``ck_out`` pin, from ``ck_hr`` in ``hr`` and ``ck_lp`` in
   ``lr``, divided by one, and times the output lanes against it.
