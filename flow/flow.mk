@@ -39,9 +39,23 @@ PLACE_DENSITY := 0.60
 PLACE_SEED := 1
 export PLACE_DENSITY PLACE_SEED
 
+# SPARE CELLS
+# 63 clusters of 24 cells start from a 9 by 7 grid. Every register must lie within
+# SPARE_DISTANCE of a cluster. At global placement the clusters are fitted to 18 um, because
+# 5 um bins and legalization near the macros add up to 7 um. Neither Liberty nor the constraints
+# limit fanout, so a tie net takes at most half of a cluster's 48 tied inputs.
+SPARE_COLUMNS := 9
+SPARE_ROWS := 7
+SPARE_PULL := 12
+SPARE_REACH := 18
+SPARE_TIE_FANOUT := 24
+SPARE_DISTANCE := 25
+export SPARE_COLUMNS SPARE_ROWS SPARE_PULL SPARE_REACH SPARE_TIE_FANOUT SPARE_DISTANCE
+
 FLOOR_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(FIFO_STRIP) $(CBUF_GAP) $(CBUF_CHANNEL) $(CONTEXT_OFFSET) \
   $(FLOW_CBUF) $(FLOW_LINESTORE) $(FLOW_SCHED)
-PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_SEED)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_SEED) $(SPARE_COLUMNS) $(SPARE_ROWS) $(SPARE_PULL) $(SPARE_REACH) \
+  $(SPARE_TIE_FANOUT)
 
 .PHONY: synth floorplan flow-ci place equivalence early floorplan-check picture FORCE
 FORCE:

@@ -31,8 +31,11 @@ set roots [dict create \
   $::env(FLOW_CLOCK_RESET).u_link_mux link \
   $::env(FLOW_CLOCK_RESET).u_bus_mux bus]
 set flops [dict create core {} link {} bus {}]
+# Spare flops stay out of the chains. A metal-only change that uses one rewires its D and SI,
+# which would cut any chain through it.
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set root [clock_root [$inst findITerm CLK]]
   if {![dict exists $roots $root]} {
     error "scan stitch: [$inst getName] is clocked from '$root', not from a test mux"
