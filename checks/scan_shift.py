@@ -208,7 +208,7 @@ def data_source(net):
 # gate ignores ENA, so those pins are left open. Were SE or the test enable wrong, the open
 # pins would show as wrong bits, so the cut can make the check fail but never pass.
 def scan_cone():
-    kept = {name for name, (master, _) in instances.items() if master.startswith("SDF")}
+    kept = {name for name, (master, _) in instances.items() if master.startswith("SDF") and not name.startswith("spare_")}
     nets = [net for name in kept for pin, net in instances[name][1].items() if pin in ("CLK", "SE", "SI")]
     nets += [net for net in drivers if re.fullmatch(r"scan_out\[\d+\]", net)]
     seen = set()
@@ -294,8 +294,16 @@ domains = collections.Counter(chain["domain"] for chain in chains)
 (passed if dict(domains) == CHAINS_PER_DOMAIN else fail)(f"chains by domain {dict(domains)}")
 
 # STRUCTURE
-scan_flops = {name for name, (master, _) in instances.items() if master.startswith("SDF")}
+# Spare flops (spare_*) stay out of the chains, because a metal-only change that uses one
+# rewires its D and SI and would cut the chain through it.
+spare_flops = {name for name, (master, _) in instances.items() if master.startswith("SDF") and name.startswith("spare_")}
+scan_flops = {name for name, (master, _) in instances.items() if master.startswith("SDF")} - spare_flops
 listed = collections.Counter(flop for chain in chains for flop in chain["flops"])
+chained_spares = sorted(spare_flops & set(listed))
+if chained_spares:
+    fail(f"{len(chained_spares)} spare flops in a chain ({', '.join(chained_spares[:3])})")
+elif spare_flops:
+    passed(f"{len(spare_flops)} spare flops, none in a chain")
 twice = sorted(name for name, count in listed.items() if count > 1)
 missing = sorted(scan_flops - set(listed))
 foreign = sorted(set(listed) - scan_flops)

@@ -32,11 +32,13 @@ if arguments.design.endswith(".def"):
         stop(f"no COMPONENTS section in {arguments.design}")
     items = [item.strip() for item in found.group(2).split(";") if item.strip()]
     masters = []
+    names = []
     for item in items:
         fields = item.split()
         if len(fields) < 3 or fields[0] != "-":
             stop(f"unparsed component {item[:80]!r}")
         masters.append(fields[2])
+        names.append(fields[1])
     if len(masters) != int(found.group(1)):
         stop(f"COMPONENTS says {found.group(1)}, {len(masters)} read")
 else:
@@ -45,14 +47,17 @@ else:
         stop(f"{len(modules)} modules in {arguments.design}, a flat netlist has one")
     body = modules[0]
     masters = []
+    names = []
     for statement in body.split(";"):
         statement = statement.strip()
         keyword = statement.split(None, 1)[0] if statement else ""
         if keyword in ("", "module", "input", "output", "inout", "wire", "assign", "endmodule"):
             continue
-        if not re.match(r"[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement):
+        found = re.match(r"[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement)
+        if not found:
             stop(f"unparsed statement {statement[:80]!r}")
         masters.append(keyword)
+        names.append(found.group(1).lstrip("\\"))
 
 # COUNT
 # Physical-only cells (taps, fill, decap) and macros are left out, so a netlist and the DEF
@@ -79,6 +84,7 @@ print(f"{'flavour':8} {'cells':>8} {'share':>7}")
 for tag, name in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")):
     print(f"{name:8} {flavours[tag]:8d} {100 * flavours[tag] / cells:6.1f}%")
 print(f"{'all':8} {cells:8d}")
+print(f"of which spares {sum(1 for name in names if name.startswith('spare_'))}, counted like every other cell")
 verdict = "PASS" if share <= LIMIT else "FAIL"
 print(f"SLVT SHARE {verdict}: {100 * share:.2f}% of {cells} cells, limit {100 * LIMIT:.0f}%")
 sys.exit(0 if verdict == "PASS" else 1)

@@ -6,7 +6,8 @@ import sys
 SLVT_LIMIT = 0.28
 
 netlist = open(sys.argv[1]).read()
-masters = re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", netlist, re.MULTILINE)
+cells = re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+\\?(\S+)", netlist, re.MULTILINE)
+masters = [master for master, _ in cells]
 if not masters:
     sys.exit(f"cell_share.py: no kit cells in {sys.argv[1]}")
 
@@ -14,8 +15,11 @@ flavours = collections.Counter(master.rsplit("_", 1)[1] for master in masters)
 total = len(masters)
 slvt = flavours["SL"] / total
 flops = sum(1 for master in masters if master.startswith(("DFF", "SDF")))
+spares = [master for master, name in cells if name.startswith("spare_")]
+spare_flops = sum(1 for master in spares if master.startswith(("DFF", "SDF")))
 print(f"cells {total}, flops {flops}, LVT {flavours['L']}, RVT {flavours['R']}, "
       f"SLVT {flavours['SL']} ({100 * slvt:.1f}%)")
+print(f"logic cells {total - len(spares)} with {flops - spare_flops} flops, spares {len(spares)} with {spare_flops} flops")
 
 # SLVT SHARE AND SCAN-READY FLOPS
 failed = False

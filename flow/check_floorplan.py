@@ -52,14 +52,21 @@ def overlap(a, b):
 
 # LEF SIZES
 sizes = {}
+inputs = collections.defaultdict(set)
 lef_dir = os.path.join(os.environ["PLATFORM_DIR"], "lef")
 for name in os.listdir(lef_dir):
     if name.endswith(".lef"):
         master = None
+        pin = None
         for line in open(os.path.join(lef_dir, name)):
             found = re.match(r"\s*MACRO\s+(\S+)", line)
             if found:
                 master = found.group(1)
+            found = re.match(r"\s*PIN\s+(\S+)", line)
+            if found:
+                pin = found.group(1)
+            if pin and master and re.match(r"\s*DIRECTION\s+INPUT", line):
+                inputs[master].add(pin)
             found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
             if found and master:
                 sizes[master] = (float(found.group(1)), float(found.group(2)))
@@ -285,7 +292,9 @@ for line in open(arguments.chains):
 domains = collections.Counter(chain["domain"] for chain in chains)
 (passed if dict(domains) == CHAINS else fail)(f"chains by domain {dict(domains)}")
 chained = collections.Counter(flop for chain in chains for flop in chain["flops"])
-scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF") and not name.startswith("spare_")}
+if any(flop.startswith("spare_") for flop in chained):
+    fail(f"spare flops in a chain: {', '.join(sorted(f for f in chained if f.startswith('spare_'))[:5])}")
 if set(chained) != scan_flops or max(chained.values(), default=0) > 1:
     fail(f"{len(scan_flops - set(chained))} scan flops outside the chains, "
          f"{len(set(chained) - scan_flops)} chained names that are no scan flop")
@@ -304,7 +313,7 @@ for index, chain in enumerate(chains):
 nets = collections.defaultdict(set)
 for item in section("NETS"):
     name = item.split()[1]
-    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", item):
+    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", item.split(" + ")[0]):
         nets[name].add((instance.replace("\\", ""), pin))
 net_of = {}
 for name, members in nets.items():
@@ -356,6 +365,74 @@ while tree:
     f"scan_en tree of {len(seen)} nets reaches {enables} SE pins, widest net {widest} loads")
 if enables < len(scan_flops):
     fail(f"scan_en reaches {enables} of {len(scan_flops)} scan flops through buffers")
+
+# SPARE CELLS
+# Clusters are named spare_c<N>_<kind>_<index>. Each register must have a cluster centre within
+# SPARE_DISTANCE, every spare input except a flop's clock must sit on its cluster's tie nets, and
+# no tie net may carry more than SPARE_TIE_FANOUT inputs.
+spare_distance = float(settings["SPARE_DISTANCE"])
+tie_fanout = int(settings["SPARE_TIE_FANOUT"])
+physical = ("TAPCELL", "FILLER", "DECAP")
+spares = {name: c for name, c in components.items() if name.startswith("spare_")}
+logic = [name for name, c in components.items()
+         if name not in spares and c["master"] not in MACROS and not c["master"].startswith(physical)]
+clusters = collections.defaultdict(list)
+unnamed = []
+for name, cell in spares.items():
+    found = re.fullmatch(r"spare_c(\d+)_([a-z0-9]+)_\d+", name)
+    if not found:
+        unnamed.append(name)
+        continue
+    clusters[int(found.group(1))].append((found.group(2), cell))
+if unnamed:
+    fail(f"spare names outside the pattern spare_c<N>_<kind>_<index>: {', '.join(sorted(unnamed)[:5])}")
+mix = collections.Counter(kind for cells in clusters.values() for kind, _ in cells)
+print(f"cells: {len(logic)} logic cells and {len(spares)} spares ({100 * len(spares) / max(1, len(logic) + len(spares)):.2f}%), "
+      f"taps, fill and macros apart")
+if not clusters:
+    fail("the layout has no spare cells")
+else:
+    passed(f"{len(spares)} spares in {len(clusters)} clusters: "
+           + ", ".join(f"{kind} {count}" for kind, count in sorted(mix.items())))
+
+centres = {}
+for number, cells in clusters.items():
+    boxes = [cell["box"] for _, cell in cells]
+    centres[number] = (sum(b[0] + b[2] for b in boxes) / 2 / len(boxes), sum(b[1] + b[3] for b in boxes) / 2 / len(boxes))
+registers = [(name, ((c["box"][0] + c["box"][2]) / 2, (c["box"][1] + c["box"][3]) / 2)) for name, c in components.items()
+             if name not in spares and c["master"].startswith(("SDF", "DFF"))]
+if centres and registers:
+    points = list(centres.items())
+    farthest = max(((min(((x - cx) ** 2 + (y - cy) ** 2, number) for number, (cx, cy) in points), name)
+                    for name, (x, y) in registers))
+    (distance_squared, number), name = farthest
+    distance = distance_squared ** 0.5
+    (passed if distance <= spare_distance else fail)(
+        f"farthest register {name} is {distance:.1f} um from spare cluster {number} (at most {spare_distance:.0f} um), "
+        f"{len(registers)} registers")
+
+ties = {}
+tied = set()
+for name, members in nets.items():
+    if not any(inst in spares and pin == "L" for inst, pin in members):
+        continue
+    loads = [(inst, pin) for inst, pin in members if pin != "L"]
+    ties[name] = len(loads)
+    tied.update(loads)
+    if any(inst not in spares for inst, pin in loads):
+        fail(f"tie net {name} reaches cells that are no spares")
+loose = [f"{name}/{pin}" for name, cell in spares.items() for pin in sorted(inputs[cell["master"]] - {"CLK"})
+         if (name, pin) not in tied]
+if loose:
+    fail(f"{len(loose)} spare inputs not on a tie net: {', '.join(sorted(loose)[:5])}")
+unclocked = [name for name, cell in spares.items() if "CLK" in inputs[cell["master"]] and
+             (net_of.get((name, "CLK")) is None or net_of.get((name, "CLK")) in ties)]
+if unclocked:
+    fail(f"{len(unclocked)} spare flops without a clock: {', '.join(sorted(unclocked)[:5])}")
+if spares:
+    widest = max(ties.values(), default=0)
+    (passed if widest <= tie_fanout else fail)(
+        f"{len(ties)} tie nets, widest {widest} inputs (at most {tie_fanout})")
 
 print(f"{'FLOORPLAN CHECK FAIL' if failures else 'FLOORPLAN CHECK PASS'}: {len(failures)} failures")
 sys.exit(1 if failures else 0)

@@ -146,13 +146,22 @@ equivalence: $(FLOW_OUT)/7_legal.odb
 early: $(FLOW_OUT)/7_legal.odb
 	signoff run signoff/cerknica_dsc.toml --early $(PLACED_DEF) --out $(FLOW_OUT)/signoff-early
 
-# The check must also fail on a layout with a turned macro.
+# The check must also fail on a layout with a turned macro, on one without spares, and on one
+# without the cluster whose registers lie farthest from any other.
 floorplan-check: $(FLOW_OUT)/7_legal.odb
 	$(FLOW_PYTHON) flow/check_floorplan.py $(PLACED_DEF) --chains $(FLOW_OUT)/scan_chains.txt
 	$(FLOW_PYTHON) flow/rotate_macro.py $(PLACED_DEF) $(FLOW_OUT)/rotated.def
 	! $(FLOW_PYTHON) flow/check_floorplan.py $(FLOW_OUT)/rotated.def --chains $(FLOW_OUT)/scan_chains.txt \
 	  > $(FLOW_OUT)/logs/rotated_check.log
 	grep -q "has orientation E, not N or MY" $(FLOW_OUT)/logs/rotated_check.log
+	$(FLOW_PYTHON) flow/remove_spares.py $(PLACED_DEF) $(FLOW_OUT)/no_spares.def
+	! $(FLOW_PYTHON) flow/check_floorplan.py $(FLOW_OUT)/no_spares.def --chains $(FLOW_OUT)/scan_chains.txt \
+	  > $(FLOW_OUT)/logs/no_spares_check.log
+	grep "^FAIL the layout has no spare cells" $(FLOW_OUT)/logs/no_spares_check.log
+	$(FLOW_PYTHON) flow/remove_spares.py $(PLACED_DEF) $(FLOW_OUT)/lost_cluster.def --cluster widest
+	! $(FLOW_PYTHON) flow/check_floorplan.py $(FLOW_OUT)/lost_cluster.def --chains $(FLOW_OUT)/scan_chains.txt \
+	  > $(FLOW_OUT)/logs/lost_cluster_check.log
+	grep "^FAIL farthest register .* (at most $(SPARE_DISTANCE) um)" $(FLOW_OUT)/logs/lost_cluster_check.log
 
 # PICTURE
 # Cells only show at a fine resolution, so the image is drawn large and then scaled down.
