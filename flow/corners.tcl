@@ -59,3 +59,32 @@ proc repair_static_inputs {parasitics} {
   uplevel #0 $parasitics
   repair_design
 }
+
+# SPARE CELLS
+# Every spare and its tie nets are held from repair. A stage fails if one lost that hold or if
+# an input other than a flop's clock left its tie net.
+proc check_spares {stage} {
+  set cells 0
+  set faults 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    incr cells
+    if {![$inst isDoNotTouch]} {
+      puts "FLOW FAIL $stage: spare [$inst getName] is not held"
+      incr faults
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [$iterm getMTerm]
+      if {[$pin getName] eq "CLK" || [$pin getSigType] in {POWER GROUND} || [$pin getIoType] ne "INPUT"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match spare_c*_tie_* [$net getName]] || ![$net isDoNotTouch]} {
+        puts "FLOW FAIL $stage: [$inst getName]/[$pin getName] is off its held tie net"
+        incr faults
+      }
+    }
+  }
+  if {$cells == 0} {
+    puts "FLOW FAIL $stage: no spare cells"
+  }
+  puts "spares: $cells cells after $stage, $faults faults"
+}

@@ -285,4 +285,5 @@ report_worst_slack -min
 detailed_placement
 check_placement
 
+check_spares cts
 write_db $::env(FLOW_OUT)/9_cts.odb

@@ -69,4 +69,5 @@ if {$hold < 0} {
   puts "eco: after the round shift hold slack [format %.1f [sta::worst_slack -min]] ps"
 }
 
+check_spares eco
 write_db $out/12_eco.odb

@@ -20,6 +20,8 @@ if {$antennas > 0} {
 }
 source $::env(FINISH_TOOL_CHECKS)
 
+check_spares finish
+
 # RESULTS
 # The database and DEF are written before extraction, which drops the router's patches from
 # the database.
