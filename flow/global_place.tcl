@@ -128,9 +128,30 @@ proc onto_register {x y registers} {
   return [lrange $registers [expr {2 * $index}] [expr {2 * $index + 1}]]
 }
 
+proc farthest_bin {points centres} {
+  set far ""
+  set far_distance -1
+  foreach {x y count} $points {
+    lassign [nearest $x $y $centres] index distance
+    if {$distance > $far_distance} {
+      set far [list $x $y $index $distance]
+      set far_distance $distance
+    }
+  }
+  return $far
+}
+
+# A centre that snaps within 4 um of one already placed goes to the register nearest the bin
+# farthest from every other centre instead. Two centres had met on one register at the foot of
+# the compressed buffer.
 set placed {}
 foreach {cx cy} $centres {
-  lappend placed {*}[onto_register $cx $cy $registers]
+  lassign [onto_register $cx $cy $registers] x y
+  if {[llength $placed] && [lindex [nearest $x $y $placed] 1] < (4 * $dbu) ** 2} {
+    lassign [farthest_bin $points $placed] far_x far_y
+    lassign [onto_register $far_x $far_y $registers] x y
+  }
+  lappend placed $x $y
 }
 
 # Snapping still left a register at the rim of the compressed buffer 27 um from its cluster.
@@ -138,23 +159,14 @@ foreach {cx cy} $centres {
 # until every bin lies within SPARE_REACH.
 set target [expr {$::env(SPARE_REACH) * $dbu}]
 for {set step 0} {$step < 60} {incr step} {
-  set far ""
-  set far_distance 0
-  foreach {x y count} $points {
-    lassign [nearest $x $y $placed] index distance
-    if {$distance > $far_distance} {
-      set far [list $x $y $index]
-      set far_distance $distance
-    }
-  }
+  lassign [farthest_bin $points $placed] x y index far_distance
   set far_distance [expr {sqrt($far_distance)}]
   if {$far_distance <= $target} break
-  lassign $far x y index
   lassign [lrange $placed [expr {2 * $index}] [expr {2 * $index + 1}]] cx cy
   set share [expr {($far_distance - $target) / $far_distance}]
-  lset placed [expr {2 * $index}] [expr {$cx + $share * ($x - $cx)}]
-  lset placed [expr {2 * $index + 1}] [expr {$cy + $share * ($y - $cy)}]
-  lassign [onto_register [lindex $placed [expr {2 * $index}]] [lindex $placed [expr {2 * $index + 1}]] $registers] cx cy
+  lassign [onto_register [expr {$cx + $share * ($x - $cx)}] [expr {$cy + $share * ($y - $cy)}] $registers] cx cy
+  set others [lreplace $placed [expr {2 * $index}] [expr {2 * $index + 1}]]
+  if {[lindex [nearest $cx $cy $others] 1] < (4 * $dbu) ** 2} break
   lset placed [expr {2 * $index}] $cx
   lset placed [expr {2 * $index + 1}] $cy
 }
