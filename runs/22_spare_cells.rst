@@ -4,10 +4,11 @@ Spare cells (release 1.2)
 The layout gets 63 clusters of spare cells for metal-only changes after
 tape-out. They are made in the global placement stage, legalized with the
 rest and held from repair, so that the flow that CI runs already has them.
-This record covers the first routed layout with spares, built with the
-scripts of commit cb8d2e7 from release 1.1's build, so that every stage
-from global placement on ran again and synthesis, the floorplan and the
-grid stayed those of release 1.1.
+This record covers the first routed layout with spares. It was built from
+release 1.1's RTL and build with the spare-cell scripts as they stand at
+commit 696e386 (before the field removal reached them), so that every
+stage from global placement on ran again and synthesis, the floorplan and
+the grid stayed those of release 1.1.
 
 Clusters
 --------
