@@ -7,8 +7,9 @@ budgets across clocks and corners, the clock and power plans, and the
 design's own hazards. Every fault below was shown with a failing case, and
 the plan was fixed as stated before the RTL was written. A second review of
 the fixed plan added rows 11 to 15, a review of the move of the core
-clock pins to the north edge added rows 16 and 17, and a review of the
-clock gating of release 1.1 added rows 18 to 22.
+clock pins to the north edge added rows 16 and 17, a review of the
+clock gating of release 1.1 added rows 18 to 22, and a review of the
+tape-out preparation of release 1.2 added rows 23 to 26.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +224,8 @@ clock gating of release 1.1 added rows 18 to 22.
        read registers, which loaded every cycle in 1.0, have a formal check
        of their read path instead. A survivor that needs a new test is
        listed while the testbench is locked.
-     - ``make equivalence-release``, sign-off ``equiv``, ``rtl`` and
-       ``mutants``
+     - ``make equivalence-release`` at release 1.1 (run record "Clock
+       gating (release 1.1)"), sign-off ``equiv``, ``rtl`` and ``mutants``
    * - 22
      - The plan said the tree-power ratio does not change. The part of the
        tree's power that does not scale with the selected clock stays while
@@ -235,6 +236,48 @@ clock gating of release 1.1 added rows 18 to 22.
        about 20 ps of the 18 ps insertion margin, so it is not done.
      - ``make check-tree-power`` in ``hr`` and ``lr`` with the workload
        runs' activity, on 1.0 and on 1.1
+   * - 23
+     - The search rule "reaches no port, directly or through a macro whose
+       read data reaches one" calls the ``line`` field live, because other
+       fields of the same context word reach ``out_pixel``, so the search
+       misses the case it was written for. Synthesis already deletes
+       registers with no path at all. Had the search removed a group outside
+       the lane, "every unit but the lane is equal" would have failed.
+     - medium
+     - Each field of a macro word is traced on its own and is live only if
+       its own read-back reaches a port. The expected result of the
+       equivalence run follows from the list of removed fields.
+     - run record "Search for logic without effect at the ports" (every
+       field traced, two groups found), ``make equivalence-release`` of 1.2
+       against 1.1 with the removed fields forced to 0 on the 1.1 side
+   * - 24
+     - "Every target of release 1.1 holds" and "tree power must hold", as a
+       rule for the spare flops' clock pins, name a check that already
+       fails.
+     - low
+     - Every target that 1.1 meets still holds. Tree power must not rise
+       above 1.1's 0.507 and stays open with its three attempts. Stopping
+       the unselected clock ahead of its feed does not change the figure,
+       because the check counts the core test mux and what lies behind it,
+       not the feeds.
+     - ``make check-tree-power`` on 1.1 and 1.2 with the workload runs'
+       activity, in the before-and-after table of the run record
+       "Tape-out preparation (release 1.2)"
+   * - 25
+     - One tie-low cell a cluster would drive 36 to 54 spare inputs, and the
+       spares are kept from repair, so a fanout limit would fail at sign-off.
+     - low
+     - Each cluster has as many tie cells as the fanout bound needs, and
+       they are counted in the mix.
+     - sign-off ``electrical`` on the new layout, the floorplan check's
+       count of the widest tie net
+   * - 26
+     - The goal on the logic's power (28.6 mW) cannot fail at 1.1's
+       23.86 mW, so a loss from the spares or the removal would not show.
+     - low
+     - The goal becomes at most 24.4 mW, 1.1's figure and 0.5 mW for the
+       spares. The macros stay out of the goal.
+     - sign-off ``goals`` in the whole run with ``--record``
 
 The first review also checked, and found sound, the throughput (2.23 Gpix/s
 in ``hr`` and 1.12 in ``lr``), the swap schedule (about 28 to 30 cycles
