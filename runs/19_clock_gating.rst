@@ -257,4 +257,4 @@ the comparison depends on bits 12 and 13 alone, so the mutant cannot change
 any output and no test can catch it. The clamp is that of release 1.0, and
 the draw, which follows the RTL, picked this point only now.
 
-.. image:: cerknica_dsc_routed.png
+.. image:: cerknica_dsc_routed_1_1.png

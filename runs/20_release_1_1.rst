@@ -27,7 +27,7 @@ committed one (0 of 472,000 pixels differ), so the committed picture
 stands. It was drawn outside the release checkout, so that the run's
 folder kept its committed files.
 
-.. image:: cerknica_dsc_routed.png
+.. image:: cerknica_dsc_routed_1_1.png
 
 Sign-off
 --------
