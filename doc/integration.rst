@@ -9,6 +9,34 @@ scan on the south. The ports, registers and their timing are given in the
 interface specification. These notes give the rules that the chip around
 the block must keep.
 
+Release 1.2
+-----------
+
+Release 1.2 (run record "Tape-out preparation (release 1.2)") prepares the
+block for tape-out and is otherwise a drop-in replacement of release 1.1:
+
+* Logic with no effect at any port is removed: each lane's ``line`` and
+  ``height`` registers with the next-line logic, and the height and slot
+  fields of the context store's parameter word. The 12 bits of the slice
+  context and the bits of the parameter word that held the two fields are
+  written as 0 and ignored on restore, and the specification shows them as
+  reserved. No port,
+  register of the register map or output changes.
+* The layout holds 1,512 spare cells in 63 clusters for metal-only changes
+  (section Spare cells).
+* The hand-off has timing models of scan shift at SS, TT and FF (section
+  Hand-off views).
+* The outline, the pins (release 1.0's table), the M7 bands, the supply
+  straps, the constraints and the clock structure are those of release
+  1.1. The timing models, SPEF and netlist must be taken again, because
+  every path was placed and routed anew.
+* The block takes 65.8 mW on the sign-off workload at TT, of which
+  24.4 mW are logic, spares included, against 65.2 mW and 23.9 mW in
+  release 1.1. The macros' part is an estimate from their typical-only
+  views.
+* The scan chains keep their ports and domains. The core chains are 3,497
+  to 3,506 flops long (section Scan), and no spare flop is on a chain.
+
 Release 1.1
 -----------
 
@@ -186,12 +214,12 @@ the die origin and then every 12.288 um. The chip grid connects to them from
 M8. Static IR drop inside the block is at most 2.5% on each rail, fed over
 these pins, with 3.0 mW for each of the seven 256x256 macros and 1.5 mW for
 the 256x128. The block has no partition, so its limit is the whole 2.5%
-that the requirements give. The release run of release 1.1 read 0.63% on
-VDD and 0.62% on VSS (0.64% and 0.60% on
-release 1.0), with ideal supplies at the pins and macro power from the
-figures above. The drop of the chip grid down to the M7 pins adds to it,
-so if the chip holds the same 2.5% from its bumps to the cells, 1.87%
-on VDD and 1.88% on VSS are left to the levels above the block.
+that the requirements give. The whole sign-off of release 1.2 read 0.70% on
+VDD and 0.66% on VSS (0.63% and 0.62% on release 1.1), with ideal
+supplies at the pins and macro power from the figures above. The drop of
+the chip grid down to the M7 pins adds to it, so if the chip holds the
+same 2.5% from its bumps to the cells, 1.80% on VDD and 1.84% on VSS are
+left to the levels above the block.
 
 Scan
 ----
@@ -208,9 +236,10 @@ port           use
 ``scan_out``   eight chain outputs
 =============  =============================================================
 
-Six chains of 3,515 to 3,525 flops are in the core domain, one of 1,074 in
-the link domain and one of 537 in the fabric domain, so a load takes 3,525
-``scan_clk`` cycles on release 1.1 (3,523 on release 1.0). ``scan_mode`` is static. It is tied low in functional
+Six chains of 3,497 to 3,506 flops are in the core domain, one of 1,074 in
+the link domain and one of 537 in the fabric domain, so a load takes 3,506
+``scan_clk`` cycles on release 1.2 (3,525 on release 1.1 and 3,523 on
+release 1.0). The 126 spare flops are on no chain. ``scan_mode`` is static. It is tied low in functional
 use and held high for the whole test, because a change of ``scan_mode``
 reaches the clock and the reset of the output lane registers by two paths
 and can give a pulse. No chain crosses a domain, so the chains need no lockup
@@ -219,6 +248,297 @@ on the chains. Every chain flop inverts, so a bit at ``scan_in`` before
 edge k of ``scan_clk`` appears at ``scan_out`` after edge k + N - 1 of a
 chain of N flops, inverted when N is odd. In scan mode the three resets
 reach the logic straight from their pins.
+
+Spare cells
+-----------
+
+The layout holds spare cells for metal-only changes after tape-out: 63
+clusters of 24 cells of the smallest RVT drives, placed where the logic is
+dense, so that every register has a cluster within about 25 um. Every
+spare's inputs are tied low, its output is open, and its name is
+``spare_c<N>_<kind>_<index>`` for cluster N. The two spare flops of each
+cluster (SDFHx1, scan flops without a reset) have their clock pins on the
+nearest leaf net of the core tree, so they are clocked and timed already,
+and they are on no scan chain. Their scan enable and scan input are tied
+low with their data input.
+
+The text and tables below were written by ``flow/spare_table.py`` from the
+routed DEF of release 1.2 (run record "Tape-out preparation (release
+1.2)"). A cluster's position is the mean of its cells' lower left
+corners, in um from the die origin.
+
+100,233 logic cells and 1,512 spares (1.49% of 101,745 cells, taps, fill and macros apart), in 63 clusters of 24 cells. 3,024 inputs are tied low by 126 tie cells, at most 24 on one, and every output is open.
+
+.. list-table:: Spare cells by kind
+   :header-rows: 1
+   :widths: 12 28 12 10
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Total
+   * - inv
+     - INVx1_ASAP7_75t_R
+     - 4
+     - 252
+   * - nand2
+     - NAND2x1_ASAP7_75t_R
+     - 4
+     - 252
+   * - nor2
+     - NOR2x1_ASAP7_75t_R
+     - 4
+     - 252
+   * - aoi22
+     - AOI22x1_ASAP7_75t_R
+     - 2
+     - 126
+   * - buf
+     - BUFx2_ASAP7_75t_R
+     - 2
+     - 126
+   * - oai22
+     - OAI22x1_ASAP7_75t_R
+     - 2
+     - 126
+   * - sdfh
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - 126
+   * - tielo
+     - TIELOx1_ASAP7_75t_R
+     - 2
+     - 126
+   * - xor2
+     - XOR2x1_ASAP7_75t_R
+     - 2
+     - 126
+   * - all
+     -
+     - 24
+     - 1,512
+
+.. list-table:: Spare cluster positions (um)
+   :header-rows: 1
+   :widths: 8 8 8 8 8 8 8 8 8
+
+   * - Cluster
+     - x
+     - y
+     - Cluster
+     - x
+     - y
+     - Cluster
+     - x
+     - y
+   * - c0
+     - 105.1
+     - 4.2
+     - c1
+     - 113.1
+     - 5.2
+     - c2
+     - 63.2
+     - 5.0
+   * - c3
+     - 210.4
+     - 5.9
+     - c4
+     - 251.9
+     - 8.1
+     - c5
+     - 156.6
+     - 15.5
+   * - c6
+     - 258.4
+     - 16.7
+     - c7
+     - 210.7
+     - 28.0
+     - c8
+     - 58.7
+     - 34.2
+   * - c9
+     - 250.7
+     - 34.7
+     - c10
+     - 113.3
+     - 35.0
+     - c11
+     - 159.9
+     - 38.4
+   * - c12
+     - 46.4
+     - 39.6
+     - c13
+     - 210.6
+     - 49.2
+     - c14
+     - 104.8
+     - 50.7
+   * - c15
+     - 60.0
+     - 66.0
+     - c16
+     - 156.9
+     - 87.0
+     - c17
+     - 254.9
+     - 87.0
+   * - c18
+     - 295.1
+     - 88.6
+     - c19
+     - 121.4
+     - 93.3
+     - c20
+     - 228.8
+     - 97.5
+   * - c21
+     - 184.1
+     - 97.8
+     - c22
+     - 11.7
+     - 98.4
+     - c23
+     - 61.9
+     - 101.6
+   * - c24
+     - 89.4
+     - 104.1
+     - c25
+     - 289.7
+     - 105.8
+     - c26
+     - 189.7
+     - 113.4
+   * - c27
+     - 155.4
+     - 113.8
+     - c28
+     - 238.3
+     - 119.3
+     - c29
+     - 75.7
+     - 123.5
+   * - c30
+     - 117.7
+     - 123.6
+     - c31
+     - 264.2
+     - 123.7
+     - c32
+     - 17.3
+     - 126.3
+   * - c33
+     - 294.7
+     - 127.3
+     - c34
+     - 210.4
+     - 128.0
+     - c35
+     - 179.3
+     - 138.4
+   * - c36
+     - 65.1
+     - 142.6
+     - c37
+     - 103.7
+     - 147.6
+     - c38
+     - 145.3
+     - 149.6
+   * - c39
+     - 235.8
+     - 152.4
+     - c40
+     - 10.7
+     - 152.7
+     - c41
+     - 267.4
+     - 160.8
+   * - c42
+     - 168.2
+     - 164.5
+     - c43
+     - 207.2
+     - 166.1
+     - c44
+     - 83.0
+     - 168.4
+   * - c45
+     - 61.3
+     - 176.8
+     - c46
+     - 10.4
+     - 177.3
+     - c47
+     - 290.2
+     - 177.7
+   * - c48
+     - 143.1
+     - 178.2
+     - c49
+     - 112.7
+     - 180.7
+     - c50
+     - 291.2
+     - 181.8
+   * - c51
+     - 249.0
+     - 186.7
+     - c52
+     - 182.9
+     - 187.9
+     - c53
+     - 218.5
+     - 191.0
+   * - c54
+     - 161.9
+     - 196.1
+     - c55
+     - 85.0
+     - 203.5
+     - c56
+     - 251.5
+     - 209.3
+   * - c57
+     - 146.8
+     - 214.2
+     - c58
+     - 182.7
+     - 217.7
+     - c59
+     - 114.6
+     - 217.8
+   * - c60
+     - 215.7
+     - 219.0
+     - c61
+     - 18.1
+     - 220.2
+     - c62
+     - 140.4
+     - 221.4
+
+A metal-only change uses the spares in this way:
+
+* The change is made in the RTL first, as a patch of its own in ``eco/``
+  against the release's RTL, and passes the testbench and the equivalence
+  of the patched RTL with the netlist after the change.
+* A script on the routed database of the release joins the spares that the
+  change needs: it takes their inputs off the tie nets, connects them and
+  their outputs to the logic, removes the wires of every net whose pins
+  changed and routes those nets again on the metal layers. No cell is
+  added, moved, resized or removed, so the base layers stay as taped out.
+  A spare near the logic that changes is taken from the cluster table
+  above.
+* The change has its own sign-off configuration, which takes that of the
+  release and adds a ``[frozen]`` table: its start is the routed database
+  of the release, it keeps ``base_layers``, ``pins`` and ``outline``, and
+  ``except`` lists the spares that the change uses
+  (``spare_c<N>_<kind>_<index>``), with the change as its reason. The
+  whole sign-off then runs on the changed layout as for a release.
 
 Hand-off views
 --------------
