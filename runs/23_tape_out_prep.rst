@@ -253,4 +253,5 @@ Open
 ----
 
 * Tree power: 0.507 of ``hr`` against half, open in ``signoff/pending``.
-* Release 1.2's release run from a clean checkout has not been made.
+* The release run from a clean checkout followed at commit 0ffd230 (run
+  record "Release 1.2").
