@@ -12,7 +12,8 @@ the block must keep.
 Release 1.2
 -----------
 
-Release 1.2 (run record "Tape-out preparation (release 1.2)") prepares the
+Release 1.2 (commit 0ffd230, run records "Tape-out preparation (release
+1.2)" and "Release 1.2") prepares the
 block for tape-out and is otherwise a drop-in replacement of release 1.1:
 
 * Logic with no effect at any port is removed: each lane's ``line`` and

@@ -30,8 +30,12 @@ frozen, antenna, rebuilt, levels, faults and record had nothing to judge),
 and wrote `runs/signoff.csv`. The read-back of the hand-off views passed,
 and so did every own check but tree power (in bold below), which the
 command does not measure, so `make signoff` ended with exit status 2 and
-the design is not signed off. Release 1.2's release run from a clean
-checkout has not been made yet. Release 1.1's figures stand in
+the design is not signed off. The release run of release 1.2, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`0ffd230` with an empty build folder, rebuilt the same layout (equal MD5
+sums of the routed DEF and netlists), ended with SIGNOFF PASS with its
+record check passing, and gave the same figures and the same single miss
+(`runs/24_release_1_2.rst`). Release 1.1's figures stand in
 `runs/20_release_1_1.rst` and release 1.0's in `runs/17_release.rst`.
 
 | target | limit | measured | run |
@@ -71,18 +75,16 @@ cells), with 20,955 um2 of macros.
 
 What is signed off, open and left out:
 
-* Passed: in the whole sign-off with `--record` of release 1.2's design,
-  the sign-off command in `hr`, `lr` and `shift` with both goals, the
+* Passed: in the release run of release 1.2 and in the whole sign-off
+  with `--record` of its design, the sign-off command in `hr`, `lr` and `shift` with both goals, the
   read-back of every hand-off view and every own check but tree power
-  (`runs/23_tape_out_prep.rst`).
+  (`runs/23_tape_out_prep.rst`, `runs/24_release_1_2.rst`).
 * Not signed off: the design as a whole, while tree power is open.
 * Open: tree power (`signoff/pending`), 0.507 of `hr` against half with
   the `workload` runs' activity (0.5069; release 1.1 0.5066, release 1.0
   0.504). Leakage does not halve with the clock, which sets a floor of
   about 0.505 for equal work per cycle, and the clock gates cut only the
   part that scales with the clock.
-* Open: the release run of release 1.2 (`make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout) has not been made.
 * Survivor: one mutant of the sign-off draw survives. It holds bit 6 of
   `blue` at 0 at the input of the clamp's comparison `value > 4095` in the
   lane output, which cannot change its result, since that value is already
@@ -111,12 +113,16 @@ What is signed off, open and left out:
 
 | release | commit | what it is |
 |---|---|---|
-| 1.2 | not yet | logic without effect removed, spare cells, scan-shift models; the whole sign-off with `--record` of commit `d49259d` passed with tree power open (`runs/23_tape_out_prep.rst`); release run not yet made |
+| 1.2 | `0ffd230` | logic without effect removed, spare cells, scan-shift models; its layout is that of `d49259d`, which had the whole sign-off with `--record` (`runs/23_tape_out_prep.rst`); release run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with tree power open (`runs/24_release_1_2.rst`) |
 | 1.1 | `084c896` | clock gates on low-duty register groups, release 1.0's pins frozen by table; its layout is that of `24fa3b1`, which had the whole sign-off with `--record` (`runs/19_clock_gating.rst`); release run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with tree power open (`runs/20_release_1_1.rst`) |
 | 1.0 | `6823597` | the north-pin layout; release run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, SIGNOFF PASS with tree power open (`runs/17_release.rst`) |
 
 Each release builds from its own commit; nothing in the commits of
-releases 1.0 and 1.1 has changed since their release runs. `make handoff`
+releases 1.0, 1.1 and 1.2 has changed since their release runs. The
+commits from `d49259d` to `0ffd230` add the design review's rows, run
+records, documents, the text of the open item and the recorded figures
+only, and the commits after `0ffd230` add the release run's record and
+documents only. `make handoff`
 builds the views for chip integration (`doc/integration.rst`), which also
 says what changed for the top level in releases 1.1 and 1.2 and how a
 metal-only change uses the spares.
