@@ -120,7 +120,11 @@ module cerknica_dsc_tb;
   bit hr_steady = 0;                        // ck_out must run on ck_hr alone
   realtime steady_rise = -1.0;
 
-  cerknica_dsc dut (
+  // A build with four decoder lanes defines DUT_PARAMETERS, since a netlist takes none.
+`ifndef DUT_PARAMETERS
+`define DUT_PARAMETERS
+`endif
+  cerknica_dsc `DUT_PARAMETERS dut (
     .ck_hr            (ck_hr),
     .ck_lp            (ck_lp),
     .scan_clk         (scan_clk),

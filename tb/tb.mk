@@ -47,3 +47,29 @@ bench-one: $(TB_SIM)
 	@args=$$($(TB_DESIGN) 'next((a for a in d["bench"]["plusargs"] if a.split()[0] == "+test=$(TEST)"), "+test=$(TEST)")'); \
 	$(TB_SIM) $$args +period_ns=$(TB_PERIOD) $(ARGS) 2>&1 | tee $(TB_DIR)/logs/$(TEST).log | tail -n 40; \
 	[ "$$(grep -v -e '^- ' -e '^FIGURE ' $(TB_DIR)/logs/$(TEST).log | tail -n 1)" = "BENCH PASS" ]
+
+# FOUR DECODER LANES
+# The same testbench around an RTL build with NUM_LANES = 4, for the runs listed here.
+TB4_DIR  := $(BUILD)/tb4
+TB4_SIM  := $(TB4_DIR)/obj/V$(TB_TOP)
+TB4_RUNS := 
+
+.PHONY: bench-lanes4
+
+$(TB4_SIM): $(TB_RAMS) $(TB_CELLS) $(TB_FILES) design.json tb/tb.mk
+	mkdir -p $(TB4_DIR)/obj
+	verilator --binary --timing -j 2 -O2 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module $(TB_TOP) -Mdir $(TB4_DIR)/obj '+define+DUT_PARAMETERS=#(.NUM_LANES(4))' \
+	  $(TB_RAMS) $(TB_CELLS) $(TB_FILES) > $(TB4_DIR)/build.log 2>&1 || { tail -40 $(TB4_DIR)/build.log; exit 1; }
+
+bench-lanes4: $(TB4_SIM)
+	mkdir -p $(TB4_DIR)/logs
+	@failed=0; \
+	for args in $(TB4_RUNS); do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  $(TB4_SIM) $$(echo "$$args" | tr ',' ' ') +period_ns=$(TB_PERIOD) > $(TB4_DIR)/logs/$$name.log 2>&1; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(TB4_DIR)/logs/$$name.log | tail -n 1); \
+	  printf '%-28s %s\n' "$$name" "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	test -n "$(TB4_RUNS)" && exit $$failed
