@@ -48,7 +48,7 @@ port            width  dir   function
 ==============  =====  ====  ===============================================
 
 ``in_stream`` and ``in_sof`` are sampled with ``in_data``, in the cycle that
-takes the beat.
+takes the beat. ``in_valid`` may fall before the beat is taken.
 
 ``in_ready`` falls as ``lnk_rst_n`` falls. After ``core_rst_n`` falls it
 falls once the core reset has crossed into the link domain, within four
@@ -80,7 +80,8 @@ port                  width  dir   function
 
 Every signal of this interface is launched and captured on the rising edge
 of ``ck_out``. ``out_pixel`` and ``out_tag`` of a lane hold while its
-``out_valid`` is high and ``out_ready`` is low.
+``out_valid`` is high and ``out_ready`` is low. ``out_valid`` stays high
+until its pixel is taken, except in core reset.
 
 =========  ===================================================
 tag bits   meaning
@@ -143,8 +144,8 @@ offset      name              access  reset       fields
                                                   ``[8]`` rate change done
 ``0x010``   ``IRQ_ENABLE``    RW      0           as ``IRQ_STATUS``
 ``0x014``   ``DROP_TIMEOUT``  RW      0x1000      ``[15:0]`` link cycles that
-                                                  a full slot may hold its
-                                                  stream
+                                                  a beat may wait at the head
+                                                  of the link FIFO
 ``0x018``   ``ERROR``         RO      0           ``[2:0]`` cause of the last
                                                   refused enable, ``[5:4]``
                                                   its stream
@@ -177,8 +178,10 @@ offset      name             access  reset  fields
 ``IRQ_STATUS[3:0]`` is set by a drop of its stream for any cause but a core
 reset or the disable itself, as the specification lists them under streams,
 limits and drops. Every beat that arrives for a stream that is not enabled
-sets it again.
-``IRQ_STATUS[8]`` is set when a rate change completes.
+sets it again. Beats of an enabled stream that waits for its ``in_sof`` are
+thrown away without a report.
+``IRQ_STATUS[8]`` is set when a rate change completes. A write of the rate
+in use while no change is in progress starts no change and sets no bit.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -222,10 +225,10 @@ cause  name      refused when
 1      geometry  the slice width is 0 or not a multiple of 3, or the height is 0
 2      slices    ``S_SLICES`` is 0 or more than 8
 3      chunk     ``S_BPP`` is 0, or ``ceil(width * bpp / 256)`` is over 32 words
-4      slots     the slots run past slot 15 or overlap a busy stream's
-5      lines     the line-store words run past word 1,279 or overlap a busy
-                 stream's, which also keeps all streams within the 1,280
-                 words
+4      slots     the slots run past slot 15 or overlap another busy stream's
+5      lines     the line-store words run past word 1,279 or overlap another
+                 busy stream's, which also keeps all streams within the
+                 1,280 words
 6      busy      the stream itself is still busy
 =====  ========  ==============================================================
 
@@ -252,7 +255,9 @@ Registers
   the new value.
 * ``CTRL.RATE`` written while a change is in progress is taken once that
   change has completed, so the switch ends on the last value written and
-  ``STATUS[1]`` stays high until then.
+  ``STATUS[1]`` stays high until then. ``STATUS[1]`` rises one ``hclk``
+  cycle after the write, so a read in the transfer right after it can still
+  show the old rate and no change.
 
 Output order
 ~~~~~~~~~~~~

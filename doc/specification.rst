@@ -145,14 +145,14 @@ A slice-line is coded in groups of three horizontally adjacent pixels. Group
 with a header, followed by one unit for each component in the order Y, Co,
 Cg:
 
-=========  ==========  =================================================
+=========  ==========  ==========================================================
 header     mode        what follows
-=========  ==========  =================================================
+=========  ==========  ==========================================================
 ``00``     MMAP        three size-prefixed units
-``01``     BP          a 2-bit distance code ``v``, then three units
+``01``     BP          a 2-bit distance code ``v``, then three size-prefixed units
 ``10``     MPP         three size-prefixed units
 ``11``     ICH         three 5-bit history indices, pixel 0 first
-=========  ==========  =================================================
+=========  ==========  ==========================================================
 
 A size-prefixed unit is a prefix and three residuals. The prefix is ``u``
 ones followed by one zero, with ``u`` from 0 to 15. It gives the change of
@@ -475,8 +475,9 @@ Ingress follows each enabled stream's position (slice, beat and line) from
 the ``in_sof`` that brought it into step. A stream is dropped until its next
 ``in_sof`` when:
 
-* its slot stays full for more than ``DROP_TIMEOUT`` link cycles, counted in
-  steps of four (0 turns the time-out off)
+* a beat of the stream waits at the head of the link FIFO for room in its
+  full slot for more than ``DROP_TIMEOUT`` link cycles, counted in steps of
+  four (0 turns the time-out off)
 * an ``in_sof`` comes anywhere but on the first beat of a picture, or the
   first beat of a picture comes without it
 * it is disabled
@@ -485,9 +486,11 @@ the ``in_sof`` that brought it into step. A stream is dropped until its next
 A drop discards the partial chunk and the half-word. Every cause but the core
 reset and the disable itself sets the stream's bit in ``IRQ_STATUS``. A link
 reset sets it for each stream that was in step, and every beat that arrives
-for a disabled stream sets it again. While a stream is dropped its beats are
-taken and thrown away, so one stalled stream never holds ``in_ready`` low for
-the others.
+for a disabled stream sets it again. A beat still in the link FIFO when the
+disable reaches ingress counts as arriving after it. While a stream is
+dropped its beats are taken and thrown away, so one stalled stream never
+holds ``in_ready`` low for the others. Beats of an enabled stream that waits
+for its ``in_sof`` are thrown away without a report.
 
 The scheduler then realigns the stream. Slice-lines that a lane has started
 finish. Every slice that is behind the most advanced slice of the stream
@@ -502,7 +505,9 @@ Ingress takes the stream's next ``in_sof`` only after this, so the new
 picture starts with empty slots and equal line numbers. An ``in_sof`` that
 arrives before the realignment has finished waits at the head of the link
 FIFO and holds ``in_ready`` low, for at most ``DROP_TIMEOUT`` link cycles,
-after which it is dropped too. In the same way, the first ``in_sof`` after
+after which it is dropped too. A misplaced ``in_sof`` that causes a drop
+then waits at the head of the link FIFO like any ``in_sof`` that arrives
+during the realignment, and starts the next picture. In the same way, the first ``in_sof`` after
 an enable is taken only once the scheduler has written the stream's
 parameter words into the context store. Only a core reset cuts a line at
 the downstream, and the downstream then clears its own state.
