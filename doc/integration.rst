@@ -110,10 +110,14 @@ clock          period   rule at the chip
   the switch stops the old clock and starts the new one on their own edges.
   A change to a clock that is stopped completes only once that clock runs,
   and the core clock is stopped until then.
+* ``ck_lp`` must be held low whenever it is stopped, also from power-up,
+  because the switch's ``ck_lp`` gate has no reset.
 * The core clock selected by ``CTRL.RATE`` must run while ``core_rst_n`` is
   low, because the core reset is applied through a synchronizer on it. A
   ``core_rst_n`` pulse must last at least one cycle of that clock plus
-  setup, and a shorter one may be missed.
+  setup. A pulse that can fall in a rate change must last at least 15 ns,
+  because the switch may hold the core clock low for up to 12 ns. A shorter
+  one may be missed.
 * ``scan_mode`` and ``scan_en`` are tied low in functional use.
 
 Forwarded clock

@@ -645,9 +645,11 @@ switch's own flops reset asynchronously, because the ASAP7 scan flop
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A ``core_rst_n`` pulse of one core clock cycle plus setup is always seen,
-and a shorter one may be missed. The core stays in reset for two core
-edges after ``core_rst_n`` rises.
+A ``core_rst_n`` pulse of one core clock cycle plus setup is seen outside a
+rate change. A pulse that can fall in a rate change must last at least
+15 ns, because the switch may hold the core clock low for up to 12 ns. A
+shorter one may be missed. The core stays in reset for two core edges after
+``core_rst_n`` rises.
 
 * The selected core clock keeps running and the switch does not change, so
   the synchronous resets act and the switch never changes its output on a
@@ -694,12 +696,14 @@ Power-up and scan
 ~~~~~~~~~~~~~~~~~
 
 The clock switch itself is reset only while ``core_rst_n`` and ``hresetn`` are
-both low, as at power-up. The core clock is stopped during that reset. The
-switch restarts on ``ck_hr`` about three ``ck_hr`` cycles after either reset
-rises, and the core reset is held for the first two edges of the restarted
-clock, so the synchronous resets see clock edges even when ``core_rst_n`` rose
-while the clock was off. In ``scan_mode`` the three resets reach the logic
-straight from their pins, bypassing the synchronizers.
+both low, as at power-up. The core clock is stopped during that reset,
+apart from the first high phase of a ``ck_hr`` or ``ck_lp`` that is high at
+power-up. The switch restarts on ``ck_hr`` about three ``ck_hr`` cycles
+after either reset rises, and the core reset is held for the first two edges
+of the restarted clock, so the synchronous resets see clock edges even when
+``core_rst_n`` rose while the clock was off. In ``scan_mode`` the three
+resets reach the logic straight from their pins, bypassing the
+synchronizers.
 
 Protocol models
 ---------------
