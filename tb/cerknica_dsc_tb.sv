@@ -993,6 +993,103 @@ module cerknica_dsc_tb;
     check_lines_decoded();
     if (u_monitor.beats_in_reset != 0)
       fail($sformatf("%0d beats taken during reset", u_monitor.beats_in_reset));
+    short_core_resets();
+    switch_resets();
+  endtask
+
+  // Core reset pulses of one cycle plus 200 ps at four phases of ck_hr, each between two passes of the
+  // case, with the stream idle and its one line credit given. The next pass must come out whole, which
+  // needs the credit that the downstream gives once it sees out_credit_ready again.
+  task automatic short_core_resets();
+    real phases [4] = '{0.1, 0.4, 0.7, 1.0};
+    int stream = 1;
+    load_case("oneslice");
+    u_down.space[stream] = 1;
+    u_down.check_overrun[stream] = 1'b1;
+    reset_all();
+    configure_case();
+    u_link.passes = 5;
+    u_down.passes = 5;
+    start_traffic();
+    for (int i = 0; i < 4; i++) begin
+      while (u_link.pass != i || u_link.position[stream] < u_link.stream_beats[stream])
+        @(negedge lnk_clk);
+      u_link.paused = 1'b1;
+      wait_lines(stream, (i + 1) * u_down.lines_sent[stream], "before a short core reset");
+      #(200.0 * scale);
+      @(posedge ck_hr);
+      #(phases[i] * scale);
+      core_rst_n = 1'b0;
+      u_down.reset_event(1'b1, case_streams);
+      #((1.25 + 0.2) * scale);
+      core_rst_n = 1'b1;
+      $display("%t short core reset %0d released", $realtime, i);
+      #(50.0 * scale);
+      u_down.restart_line[stream] = (i + 1) * u_down.lines_sent[stream];
+      u_link.paused = 1'b0;
+    end
+    wait_complete("short core resets");
+    check_lines_decoded();
+  endtask
+
+  task automatic wait_lines(input int stream, input int lines, input string what);
+    realtime limit = $realtime + 20000.0 * scale;
+    while ((u_down.next_line[8 * stream] < lines || u_down.lane_busy[0] || u_down.lane_busy[1] ||
+            u_down.lane_busy[2]) && $realtime < limit)
+      #(10.0 * scale);
+    if ($realtime >= limit)
+      fail($sformatf("%s: stream %0d never reached line %0d", what, stream, lines));
+  endtask
+
+  // Resets of the clock switch with a pixel waiting at the port, from hr and from lr. hresetn falls
+  // first, so the switch stops the core clock before the core reset synchronizer sees an edge, and
+  // core_rst_n rises while the clock is stopped. The ports must be low from core_rst_n's fall through
+  // the first edges of the restarted clock.
+  task automatic switch_resets();
+    logic [31:0] data;
+    int polls;
+    for (int i = 0; i < 2; i++) begin
+      load_case("oneslice");
+      u_down.space[1] = 2;
+      reset_all();
+      if (i == 1)
+        change_rate(1'b1, 1'b0);
+      configure_case();
+      start_traffic();
+      wait_progress(case_streams, 2, "switch reset");
+      u_down.ready_percent = 0;
+      #(100.0 * scale);
+      if (out_valid === 3'b000)
+        fail("no pixel waits at the port before the switch reset");
+      hresetn = 1'b0;
+      #(0.28 * scale);
+      core_rst_n = 1'b0;
+      u_down.reset_event(1'b1, case_streams);
+      $display("%t switch reset asserted with out_valid %b", $realtime, out_valid);
+      #(30.0 * scale);
+      core_rst_n = 1'b1;
+      #((6.0 + 10.0 * i) * scale);
+      hresetn = 1'b1;
+      u_down.ready_percent = 100;
+      polls = 0;
+      do begin
+        read_register(STATUS, data);
+        polls++;
+      end while ((data[8] || data[1:0] != 2'b00) && polls < 50);
+      if (data[8] || data[1:0] != 2'b00)
+        fail($sformatf("STATUS 0x%0h after a switch reset", data));
+      check_period(1.25 * scale, "after a switch reset");
+      wait_idle(4'hF, 400, "after a switch reset");
+      occupied = 4'b0;
+
+      // the stream again from its next picture
+      pause_link();
+      restart_streams(case_streams);
+      configure_case();
+      u_link.paused = 1'b0;
+      wait_complete("after a switch reset");
+      check_lines_decoded();
+    end
   endtask
 
   // The workload case has eight slices of 23-word chunks, so the reset cuts a line whose later chunks are

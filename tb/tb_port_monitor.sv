@@ -15,7 +15,6 @@ module tb_port_monitor (
 );
 
   // Edges of a port clock that the reset synchronizers may take before the port is held.
-  localparam int CORE_GRACE = 4;
   localparam int LINK_GRACE = 3;
   localparam int CORE_TO_LINK_GRACE = 6;
 
@@ -24,6 +23,7 @@ module tb_port_monitor (
   realtime min_pulse = 0.6;
   realtime last_change = -1.0;
   realtime last_rise = -1.0;
+  realtime core_fall = -1.0;
   realtime shortest_pulse = 1.0e9;
   int ck_out_rises = 0;
   int errors = 0;
@@ -75,10 +75,11 @@ module tb_port_monitor (
   // The edge and the change are compared a picosecond later, once every event of that time has run.
   realtime valid_change = 0.0;
 
+  // A fall as core_rst_n falls is the one change allowed between edges.
   always @(out_valid) begin
     valid_change = $realtime;
     #(0.001);
-    if (armed && last_rise != valid_change)
+    if (armed && last_rise != valid_change && !(out_valid === 3'b000 && core_fall == valid_change))
       fail($sformatf("out_valid changed to %b away from a rising ck_out edge", out_valid));
   end
 
@@ -105,28 +106,54 @@ module tb_port_monitor (
     bus_sample = {hreadyout, hresp, irq};
 
   // CORE SIDE
+  // At every ck_out edge from core_rst_n's fall until the core reset is released, two edges after
+  // core_rst_n rises, out_valid and out_credit_ready must be low. That includes the first edges of a
+  // clock that restarts after a reset of the switch. When core_rst_n falls after the falling-edge
+  // sample, the ports are read again at the rising edge, before it acts.
+  realtime last_sample = -1.0;
+  bit core_fell = 0;
+
+  always @(negedge core_rst_n) begin
+    core_fall = $realtime;
+    core_fell = 1'b1;
+  end
+
+  always @(negedge ck_out)
+    last_sample = $realtime;
+
   always @(posedge ck_out) begin
-    if (core_rst_n !== 1'b1) begin
+    logic [2:0] valid_now;
+    logic credit_ready_now;
+    valid_now = valid_sample;
+    credit_ready_now = credit_ready_sample;
+    if (core_fall > last_sample) begin
+      valid_now = out_valid;
+      credit_ready_now = out_credit_ready;
+    end
+    if (core_rst_n !== 1'b1 || core_fell) begin
       core_low_edges++;
       since_core_release = 0;
       waiting_credit_ready = 1'b1;
-      if (core_low_edges > CORE_GRACE && armed) begin
-        if (valid_sample !== 3'b000)
-          fail($sformatf("out_valid %b during core reset", valid_sample));
-        if (credit_ready_sample !== 1'b0)
+      if (armed) begin
+        if (valid_now !== 3'b000)
+          fail($sformatf("out_valid %b during core reset", valid_now));
+        if (credit_ready_now !== 1'b0)
           fail("out_credit_ready high during core reset");
       end
     end
     else begin
       core_low_edges = 0;
       since_core_release++;
-      if (waiting_credit_ready && credit_ready_sample === 1'b1) begin
+      if (since_core_release <= 2 && armed && valid_now !== 3'b000)
+        fail($sformatf("out_valid %b at ck_out edge %0d after core_rst_n rose", valid_now, since_core_release));
+      if (waiting_credit_ready && credit_ready_now === 1'b1) begin
         if (since_core_release <= 2 && armed)
           fail($sformatf("out_credit_ready high %0d ck_out cycles after core reset", since_core_release));
         waiting_credit_ready = 1'b0;
       end
     end
-    if (armed && $isunknown({valid_sample, credit_ready_sample}))
+    core_fell = core_rst_n !== 1'b1;
+    if (armed && $isunknown({valid_now, credit_ready_now}))
       fail("out_valid or out_credit_ready unknown");
   end
 
@@ -146,11 +173,14 @@ module tb_port_monitor (
         held = 1'b1;
       link_first_edge = 1'b0;
     end
+    // A core reset shorter than the grace may end before it reaches the link side, so only a longer
+    // one holds in_ready at the first edge after it.
     if (core_rst_n !== 1'b1) begin
       core_low_link_edges++;
-      core_first_link_edge = 1'b1;
-      if (core_low_link_edges > CORE_TO_LINK_GRACE)
+      if (core_low_link_edges > CORE_TO_LINK_GRACE) begin
         held = 1'b1;
+        core_first_link_edge = 1'b1;
+      end
     end
     else begin
       core_low_link_edges = 0;
