@@ -158,9 +158,9 @@ resets. In short:
 ==============  ===========================================================
 reset           seen at the ports
 ==============  ===========================================================
-``core_rst_n``  ``out_valid`` and ``out_credit_ready`` low, ``in_ready``
-                low, credits ignored, every stream waits for its next
-                ``in_sof``, registers keep their values
+``core_rst_n``  ``out_valid`` and ``out_credit_ready`` low from the pin's
+                fall, ``in_ready`` low, credits ignored, every stream
+                waits for its next ``in_sof``, registers keep their values
 ``lnk_rst_n``   ``in_ready`` low, every stream waits for its next
                 ``in_sof``, cut lines are completed with fill lines
 ``hresetn``     registers to their reset values, every stream disabled at

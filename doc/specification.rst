@@ -654,9 +654,13 @@ shorter one may be missed. The core stays in reset for two core edges after
 * The selected core clock keeps running and the switch does not change, so
   the synchronous resets act and the switch never changes its output on a
   reset edge.
-* ``out_valid`` is reset synchronously from the registered reset, so it
-  falls and later rises only on core clock edges, which are ``ck_out``
-  edges, and no pixel leaves during reset.
+* ``out_valid`` and ``out_credit_ready`` fall as ``core_rst_n`` falls. A
+  reset synchronizer on the core clock, the port hold, is cleared by the pin
+  at once and gates both ports, so they are low at every ``ck_out`` edge of
+  the reset, also while the core clock is stopped and the registered reset
+  has not acted yet. It opens two edges after ``core_rst_n`` rises, once the
+  registered reset has cleared the output registers, so no pixel leaves
+  during reset and ``out_valid`` rises only on a ``ck_out`` edge.
 * ``out_credit_ready`` is low during core reset and for two ``ck_out``
   cycles after it. Credit pulses in that time are ignored, and every credited
   line limit restarts at zero. The downstream side resets its credit state
@@ -701,7 +705,9 @@ apart from the first high phase of a ``ck_hr`` or ``ck_lp`` that is high at
 power-up. The switch restarts on ``ck_hr`` about three ``ck_hr`` cycles
 after either reset rises, and the core reset is held for the first two edges
 of the restarted clock, so the synchronous resets see clock edges even when
-``core_rst_n`` rose while the clock was off. In ``scan_mode`` the three
+``core_rst_n`` rose while the clock was off. The port hold keeps
+``out_valid`` and ``out_credit_ready`` low through those edges. In
+``scan_mode`` the three
 resets reach the logic straight from their pins, bypassing the
 synchronizers.
 

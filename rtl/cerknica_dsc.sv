@@ -54,6 +54,7 @@ module cerknica_dsc
   // CLOCKS AND RESETS
   logic core_clk;
   logic core_rst;
+  logic core_ports_open;
   logic link_clk;
   logic link_rst;
   logic bus_clk;
@@ -76,6 +77,7 @@ module cerknica_dsc
     .hresetn       (hresetn),
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .core_ports_open (core_ports_open),
     .link_clk      (link_clk),
     .link_rst      (link_rst),
     .bus_clk       (bus_clk),
@@ -381,6 +383,7 @@ module cerknica_dsc
   dsc_outrouter #(.NUM_LANES(NUM_LANES)) u_outrouter (
     .clk              (core_clk),
     .rst              (core_rst),
+    .ports_open       (core_ports_open),
     .scan_en          (scan_en),
     .pix_valid        (pix_valid),
     .pix_ready        (pix_ready),

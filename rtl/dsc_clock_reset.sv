@@ -12,6 +12,7 @@ module dsc_clock_reset (
 
   output logic core_clk,
   output logic core_rst,
+  output logic core_ports_open,     // out_valid and out_credit_ready may rise
   output logic link_clk,
   output logic link_rst,
   output logic bus_clk,
@@ -113,6 +114,16 @@ module dsc_clock_reset (
   );
 
   assign core_rst = ~core_rst_n_selected;
+
+  // PORT HOLD
+  // core_rst_n clears this synchronizer at once, so the output ports fall before the next ck_out edge,
+  // also while the core clock is stopped and the core reset cannot act yet. It opens two edges after
+  // core_rst_n rises, no earlier than the core reset is released.
+  dsc_reset_sync u_port_hold (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (core_ports_open)
+  );
 
   // Both core reset flops cross on their own, so that each first stage has
   // a single source.

@@ -6,6 +6,7 @@ module dsc_outrouter
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 ports_open,     // low from core_rst_n's fall
   input  logic                                 scan_en,
 
   // DECODER LANES
@@ -98,12 +99,17 @@ module dsc_outrouter
   // SOURCE OF EACH OUTPUT LANE
   // A fourth decoder lane shares output lane 2 with lane 2, taking turns by
   // whole slice-lines so that a slice-line never mixes with another.
+  logic [NUM_OUT-1:0]                  valid_held;
+  logic [NUM_OUT-1:0]                  taken;
   logic [NUM_OUT-1:0]                  load;
   logic [NUM_OUT-1:0][$clog2(NUM_LANES)-1:0] source;
 
+  assign out_valid = valid_held & {NUM_OUT{ports_open}};
+
   always_comb begin
     for (int o = 0; o < NUM_OUT; o++) begin
-      load[o] = !out_valid[o] || out_ready[o];
+      taken[o] = out_valid[o] && out_ready[o];
+      load[o]  = !valid_held[o] || taken[o];
     end
   end
 
@@ -157,11 +163,11 @@ module dsc_outrouter
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= '0;
+      valid_held <= '0;
     end else begin
       for (int o = 0; o < NUM_OUT; o++) begin
         if (load[o]) begin
-          out_valid[o] <= nonempty[source[o]];
+          valid_held[o] <= nonempty[source[o]];
         end
       end
     end
@@ -180,7 +186,7 @@ module dsc_outrouter
     if (rst) begin
       line_left <= '0;
     end else begin
-      line_left <= out_valid & out_ready & {out_tag[2][TAG_LAST], out_tag[1][TAG_LAST], out_tag[0][TAG_LAST]};
+      line_left <= taken & {out_tag[2][TAG_LAST], out_tag[1][TAG_LAST], out_tag[0][TAG_LAST]};
     end
   end
 
@@ -195,22 +201,25 @@ module dsc_outrouter
   // A credit counts only if out_credit_ready was high in the cycle the
   // downstream side drove it, so the ready flag is delayed with the sample.
   logic ready_wait;
+  logic ready_held;
   logic ready_seen;
   logic [NUM_STREAMS-1:0] credit_sample;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_wait       <= 1'b0;
-      out_credit_ready <= 1'b0;
-      ready_seen       <= 1'b0;
-      credit_sample    <= '0;
+      ready_wait    <= 1'b0;
+      ready_held    <= 1'b0;
+      ready_seen    <= 1'b0;
+      credit_sample <= '0;
     end else begin
-      ready_wait       <= 1'b1;
-      out_credit_ready <= ready_wait;
-      ready_seen       <= out_credit_ready;
-      credit_sample    <= out_credit;
+      ready_wait    <= 1'b1;
+      ready_held    <= ready_wait;
+      ready_seen    <= out_credit_ready;
+      credit_sample <= out_credit;
     end
   end
+
+  assign out_credit_ready = ready_held & ports_open;
 
   assign credit_pulse = credit_sample & {NUM_STREAMS{ready_seen}};
 

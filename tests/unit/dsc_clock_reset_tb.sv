@@ -15,6 +15,7 @@ module dsc_clock_reset_tb;
 
   logic core_clk;
   logic core_rst;
+  logic core_ports_open;
   logic link_clk;
   logic link_rst;
   logic bus_clk;
@@ -103,6 +104,18 @@ module dsc_clock_reset_tb;
     if (!scan_mode && $realtime > 0 && $realtime != last_rise && dut.core_started_n) begin
       fail("core_rst changed between core clock edges");
     end
+  end
+
+  // The port hold is low while core_rst_n is low, and opens only on a core clock edge with the core
+  // out of reset.
+  always @(core_ports_open or core_rst_n) begin
+    #0.001;
+    if (core_rst_n === 1'b0 && core_ports_open !== 1'b0) fail("port hold open with core_rst_n low");
+  end
+
+  always @(posedge core_ports_open) begin
+    if ($realtime != last_rise) fail("port hold opened between core clock edges");
+    if (core_rst) fail("port hold opened in core reset");
   end
 
   // RATE CHANGE

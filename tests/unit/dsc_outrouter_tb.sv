@@ -7,6 +7,7 @@ module dsc_outrouter_tb;
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic scan_en = 1'b0;
+  logic ports_open = 1'b0;                  // opens after reset as the port hold does
 
   always #1 clk = ~clk;
 
@@ -26,6 +27,9 @@ module dsc_outrouter_tb;
   logic [NUM_STREAMS-1:0]             credit_pulse;
 
   dsc_outrouter #(.NUM_LANES(NUM_LANES)) dut (.*);
+
+  always @(posedge clk)
+    ports_open <= !rst;
 
   int cycle;
   int errors;
