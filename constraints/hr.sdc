@@ -67,6 +67,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 set_max_delay 1250 -from [get_ports {core_rst_n lnk_rst_n hresetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n hresetn}] -comment "held by the bound above"
 
+# core_rst_n also clears the port hold at once, which pulls out_valid and out_credit_ready low.
+# A fall one core cycle ahead of a ck_out edge must hold both ports low at that edge, so the pin
+# to port path is bounded to one cycle, the output delay of the ports included.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {out_valid* out_credit_ready}]
+
 # CROSSINGS
 # Into the core: ingress FIFO pointers and register-block enables through two-flop
 # synchronizers, FIFO words and stream parameters qualified by them. Bounded to one core cycle,
@@ -75,8 +80,10 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks {lnk_clk hclk}] -to [
 set_false_path -hold -from [get_clocks {lnk_clk hclk}] -to [get_clocks core_clk] -comment "held by the bound above"
 
 # Out of the core: FIFO read pointer and status back through synchronizers, bounded alike.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {lnk_clk hclk}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {lnk_clk hclk}] -comment "held by the bound above"
+# The paths start at the core registers, not at the clock, because the timer drops the pulse-width
+# check of a clock that an exception starts from.
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks {lnk_clk hclk}]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks {lnk_clk hclk}] -comment "held by the bound above"
 
 # Clock switch: the rate select and each side's enable cross through two-flop synchronizers.
 # Bounded to one ck_hr cycle.
