@@ -387,7 +387,8 @@ def test_encoder_picks_each_mode():
 
 
 # CASE FILES
-@pytest.mark.parametrize("case", [c.name for c in gen_cases.CASES])
+@pytest.mark.parametrize("case", [c.name for c in gen_cases.CASES] +
+                         [gen_cases.INFLIGHT_DIRECTORY + "/" + c.name for c in gen_cases.INFLIGHT_CASES])
 def test_case_files_decode_to_expect(case):
     directory = os.path.join(CASES, case)
     streams, values = model.read_case_params(directory)

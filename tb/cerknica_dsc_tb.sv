@@ -1207,6 +1207,10 @@ module cerknica_dsc_tb;
     wait_complete(test);
     check_lines_decoded();
     check_drops(4'b0);
+
+    // slice-lines in flight behind a stalled downstream, one stream of four slices and four streams
+    inflight_phase("inflight/slices4", 1'b1, 1'b0, "four slices in flight");
+    inflight_phase("inflight/streams4", 1'b1, 1'b0, "four streams in flight");
   endtask
 
   task automatic test_limits();
@@ -1604,6 +1608,79 @@ module cerknica_dsc_tb;
     check_period(1.25 * scale, "after ck_lp started again");
   endtask
 
+  // SLICE-LINES IN FLIGHT
+  // Slice-lines of 6 pixels are short enough that a lane takes its next slice-line while the last pixels
+  // of its previous one still wait in its output stage: behind a downstream that holds every out_ready low
+  // until line 0 of all slices has been decoded, and with four lanes behind the other lane of a shared
+  // output lane. Every slice-line must leave, S_LINES must count each of them, and the streams must go
+  // idle at their disable. A phase either starts from a core reset or follows the streams of its run,
+  // which it disables first.
+  task automatic wait_slice_lines(input realtime limit_ns, input string what);
+    realtime limit = $realtime + limit_ns * scale;
+    while (!(u_down.complete() && u_link.done()) && $realtime < limit)
+      #(20.0 * scale);
+    #(400.0 * scale);
+    traffic_running = 1'b0;
+    for (int t = 0; t < stream_count; t++)
+      if (case_streams[t])
+        for (int s = 0; s < slices[t]; s++)
+          if (u_down.completed[8 * t + s] != u_down.passes * lines_sent[t])
+            fail($sformatf("%s: stream %0d slice %0d: %0d of %0d slice-lines left", what, t, s,
+                           u_down.completed[8 * t + s], u_down.passes * lines_sent[t]));
+  endtask
+
+  task automatic inflight_phase(input string name, input bit stall, input bit fresh, input string what);
+    int pixels_before;
+    if (!fresh)
+      disable_streams(occupied, {what, ": streams before it"});
+    load_case(name);
+    for (int t = 0; t < stream_count; t++) begin
+      u_down.space[t] = 4;
+      u_down.check_overrun[t] = case_streams[t];
+    end
+    u_down.ready_percent = stall ? 0 : 100;
+    u_down.ready_burst = 0;
+    u_down.drain_percent = 100;
+    u_link.gap_percent = 0;
+    if (fresh)
+      reset_all();
+    configure_case();
+    pixels_before = u_down.pixels;
+    start_traffic();
+    if (stall) begin
+      #(2000.0 * scale);
+      if (u_down.pixels != pixels_before)
+        fail($sformatf("%s: %0d pixels left with out_ready low", what, u_down.pixels - pixels_before));
+      u_down.ready_percent = 100;
+    end
+    wait_slice_lines(10000.0, what);
+    check_lines_decoded();
+    check_drops(4'b0);
+    disable_streams(case_streams, {what, " at the end"});
+  endtask
+
+  // Short slices of four streams under random back-pressure, link gaps and slow credits, twice over.
+  task automatic test_inflight_random();
+    load_case("inflight/mixed");
+    for (int t = 0; t < stream_count; t++) begin
+      u_down.space[t] = 1 + (seed + t) % 3;
+      u_down.check_overrun[t] = case_streams[t];
+    end
+    reset_all();
+    configure_case();
+    u_link.passes = 2;
+    u_down.passes = 2;
+    u_down.ready_percent = 50;
+    u_down.ready_burst = 30;
+    u_down.drain_percent = 40;
+    u_link.gap_percent = 20;
+    start_traffic();
+    wait_slice_lines(15000.0, test);
+    check_lines_decoded();
+    check_drops(4'b0);
+    disable_streams(case_streams, {test, " at the end"});
+  endtask
+
   // The link may stay out of reset, and in_ready must still stay low while the core clock is stopped.
   task automatic power_up_reset(input bit with_link);
     logic [31:0] data;
@@ -1670,6 +1747,10 @@ module cerknica_dsc_tb;
       "modes":        test_modes();
       "errors":       test_errors();
       "protocol":     test_protocol();
+      "inflight_slices":  inflight_phase("inflight/slices4", 1'b1, 1'b1, test);
+      "inflight_streams": inflight_phase("inflight/streams4", 1'b1, 1'b1, test);
+      "inflight_shared":  inflight_phase("inflight/shared", 1'b0, 1'b1, test);
+      "inflight_random":  test_inflight_random();
       default:        fail({"no test ", test});
     endcase
     if (foreign_edges != 0)
