@@ -391,9 +391,12 @@ to the first pixel of the next one on the same lane, when nothing else uses
 the context store and the next slice-line is of another slice. The lane copies
 its context into a save buffer at its last group, so it takes the next command
 before the last pixel has left, and the save buffer is written back behind the
-restore. The lane's unit testbench, with the scheduler's word order and
-three-cycle memory latency, gives this schedule for a slice-line that is not
-on line 0, where C is the command cycle:
+restore. It reports each slice-line done, with that slice-line's slot, once its
+last pixel and last line-store word have left the lane. It holds up to four
+slice-lines that wait for this and takes no command while it holds four. The
+lane's unit testbench, with the scheduler's word order and three-cycle memory
+latency, gives this schedule for a slice-line that is not on line 0, where C is
+the command cycle:
 
 ================  ==========================================================
 cycle             event

@@ -130,6 +130,7 @@ module dsc_lane
   logic                    g_ready;
   logic                    group_fire;
   logic                    save_free;
+  logic                    done_full;
 
   // CONTEXT WORDS
   logic       take_word;
@@ -209,7 +210,7 @@ module dsc_lane
     end
   end
 
-  assign idle = (state == IDLE);
+  assign idle = (state == IDLE) && !done_full;
   assign cb_release_slot = slot;
   assign cb_release_words = chunk_words;
 
@@ -442,34 +443,59 @@ module dsc_lane
   assign save_data = save_image[CTX_WORD*save_index +: CTX_WORD];
 
   // LINE DONE
-  logic       pixel_done;
-  logic       write_done;
-  logic [3:0] done_slot;
+  // The lane takes its next command once its last group is saved and its
+  // reads are done, so the last pixels and the last line-store word of
+  // earlier slice-lines may still be in the lane. Each saved slice-line
+  // waits here with its own slot. Last pixels and last words come in line
+  // order, so those not yet matched belong to the oldest entries, the
+  // oldest is done once one of each is counted, and at most one is done a
+  // cycle. The lane takes no command while every entry is in use.
+  localparam int DONE_DEPTH = 4;
+
+  logic [DONE_DEPTH-1:0][3:0] done_slot;
+  logic [1:0]                 done_head;     // entry of the oldest
+  logic [2:0]                 done_count;    // saved and not yet done
+  logic [2:0]                 pixels_seen;   // of those, last pixel sent
+  logic [2:0]                 writes_seen;   // of those, last word written
+  logic                       done_now;
+
+  assign done_now = (pixels_seen != 3'd0 || last_sent) && (writes_seen != 3'd0 || last_written);
+  assign done_full = done_count == 3'(DONE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pixel_done <= 1'b0;
-      write_done <= 1'b0;
+      done_head <= 2'd0;
+      done_count <= 3'd0;
+      pixels_seen <= 3'd0;
+      writes_seen <= 3'd0;
       line_done <= 1'b0;
     end else begin
-      line_done <= 1'b0;
-      if ((pixel_done || last_sent) && (write_done || last_written)) begin
-        pixel_done <= 1'b0;
-        write_done <= 1'b0;
-        line_done <= 1'b1;
-      end else begin
-        pixel_done <= pixel_done || last_sent;
-        write_done <= write_done || last_written;
+      line_done <= done_now;
+      done_count <= done_count + {2'd0, save_load} - {2'd0, done_now};
+      pixels_seen <= pixels_seen + {2'd0, last_sent} - {2'd0, done_now};
+      writes_seen <= writes_seen + {2'd0, last_written} - {2'd0, done_now};
+      if (done_now) begin
+        done_head <= done_head + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (save_load) begin
-      done_slot <= slot;
+      done_slot[done_head + done_count[1:0]] <= slot;
+    end
+    if (done_now) begin
+      line_done_slot <= done_slot[done_head];
     end
   end
 
-  assign line_done_slot = done_slot;
+  // Every last pixel and last word belongs to a saved slice-line.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(last_sent && pixels_seen == done_count));
+      assert (!(last_written && writes_seen == done_count));
+      assert (!(save_load && done_full));
+    end
+  end
 
 endmodule
