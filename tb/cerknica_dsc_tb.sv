@@ -1376,6 +1376,9 @@ module cerknica_dsc_tb;
     if (u_down.stream_max_gap[keep] > (TIMEOUT_CYCLES * 3.2 + 1500.0) * scale)
       fail($sformatf("stream 2 stopped for %0.0f ns", u_down.stream_max_gap[keep]));
     check_drops(4'b0, 4'(~(1 << stall)));
+
+    // cuts right after a picture that arrived whole
+    test_drop_whole();
   endtask
 
   // Protocol model cases not covered by the other runs: a drop while line 0 still waits in the slots,
@@ -1439,6 +1442,90 @@ module cerknica_dsc_tb;
     u_link.paused = 1'b0;
     wait_complete(test);
     check_drops(4'b0, 4'(~(1 << stall) & ~(1 << keep)));
+  endtask
+
+  // Picture 0 of the case arrives whole and waits in the slots for credit while picture 1 is cut: it comes
+  // without its in_sof, its in_sof comes again inside it, or the link is reset before it begins. The link
+  // then sends picture 1 again from its in_sof. No partial line reaches the downstream, so every line of
+  // the case is compared exactly, and a line of the cut picture or a line of picture 0 missing shows.
+  // The third cut runs in lr. +cut=N runs cut N alone.
+  task automatic test_drop_whole();
+    string cuts [3] = '{"picture without in_sof", "in_sof inside the picture", "link reset between pictures"};
+    int first_cut = 0;
+    int last_cut = 2;
+    int stream = 1;
+    int second;
+    int line_beats;
+    int polls;
+    realtime limit;
+    realtime pulse;
+    logic [31:0] data;
+    if ($value$plusargs("cut=%d", first_cut))
+      last_cut = first_cut;
+    for (int cut = first_cut; cut <= last_cut; cut++) begin
+      load_case("modes");
+      u_down.space[stream] = 1;
+      u_down.check_overrun[stream] = 1'b1;
+      u_down.drain_percent = 0;
+      if (cut == first_cut) begin
+        reset_all();
+        configure_case();
+      end
+      if (cut == 2)
+        change_rate(1'b1, 1'b0);
+      second = u_link.picture_start[stream][1];
+      line_beats = slices[stream] * u_link.chunk_beats[stream];
+      case (cut)
+        0: begin
+          u_link.bare_stream = stream;
+          u_link.bare_at = second;
+          u_link.jump_at = u_link.stream_beats[stream];
+        end
+        1: u_link.jump_at = second + line_beats + u_link.chunk_beats[stream] + 3;
+        default: begin
+          u_link.hold_stream = stream;
+          u_link.hold_at = second;
+        end
+      endcase
+      if (cut < 2) begin
+        u_link.jump_stream = stream;
+        u_link.jump_to = second;
+      end
+      $display("%t cut %0d: %s", $realtime, cut, cuts[cut]);
+      start_traffic();
+
+      // The link reset follows once the last beat of picture 0 has left the link FIFO.
+      if (cut == 2) begin
+        limit = $realtime + 20000.0 * scale;
+        while (!(u_link.position[stream] == second && !u_link.offer_valid) && $realtime < limit)
+          #(1.0 * scale);
+        #(100.0 * scale);
+        @(posedge lnk_clk);
+        #(0.37 * 3.2 * scale);
+        pulse = (4.0 + u_link.random_below(21)) * scale;
+        lnk_rst_n = 1'b0;
+        u_link.abort_offer();
+        #(pulse);
+        lnk_rst_n = 1'b1;
+        $display("%t link reset of %0.1f ns", $realtime, pulse);
+        u_link.hold_stream = -1;
+      end
+
+      polls = 0;
+      do begin
+        read_register(IRQ_STATUS, data);
+        polls++;
+      end while (!data[stream] && polls < 4000);
+      if (!data[stream])
+        fail($sformatf("%s: stream %0d never dropped", cuts[cut], stream));
+      u_ahb.write(IRQ_STATUS, 32'h1 << stream);
+      u_down.drain_percent = 100;
+      wait_complete(cuts[cut]);
+      if (u_down.unchecked_lines != 0)
+        fail($sformatf("%s: %0d lines checked by tag only", cuts[cut], u_down.unchecked_lines));
+    end
+    check_lines_decoded();
+    check_drops(4'b0);
   endtask
 
   // Each case is sent twice, so that every lane wraps a slice from the last line of a picture to line 0.
@@ -1751,6 +1838,7 @@ module cerknica_dsc_tb;
       "inflight_streams": inflight_phase("inflight/streams4", 1'b1, 1'b1, test);
       "inflight_shared":  inflight_phase("inflight/shared", 1'b0, 1'b1, test);
       "inflight_random":  test_inflight_random();
+      "drop_whole":   test_drop_whole();
       default:        fail({"no test ", test});
     endcase
     if (foreign_edges != 0)

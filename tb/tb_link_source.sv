@@ -35,6 +35,15 @@ module tb_link_source #(
   int pass = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
+  // SCRIPTED CUTS
+  int hold_stream = -1;                     // not offered while it stands at beat hold_at
+  int hold_at = 0;
+  int jump_stream = -1;                     // after beat jump_at goes on from beat jump_to, once
+  int jump_at = 0;
+  int jump_to = 0;
+  int bare_stream = -1;                     // beat bare_at goes out once with in_sof low
+  int bare_at = 0;
+
   // STATE
   int position [4] = '{default: 0};         // next beat of each stream to offer
   bit offer_valid = 0;
@@ -149,6 +158,10 @@ module tb_link_source #(
   endtask
 
   // BEAT CHOICE
+  function automatic bit offered(input int stream);
+    return position[stream] < stream_beats[stream] && !(stream == hold_stream && position[stream] == hold_at);
+  endfunction
+
   task automatic choose();
     int stream = -1;
     bit spent = 1'b1;
@@ -167,11 +180,11 @@ module tb_link_source #(
       offer_stream = junk_stream;
       return;
     end
-    if (!interleave_beats && chunk_count > 0 && position[current_stream] < stream_beats[current_stream])
+    if (!interleave_beats && chunk_count > 0 && offered(current_stream))
       stream = current_stream;
     else
       for (int k = 1; k <= stream_count; k++)
-        if (stream < 0 && position[(current_stream + k) % 4] < stream_beats[(current_stream + k) % 4])
+        if (stream < 0 && offered((current_stream + k) % 4))
           stream = (current_stream + k) % 4;
     if (stream < 0)
       return;
@@ -186,6 +199,11 @@ module tb_link_source #(
     chunk_count++;
     if (chunk_count >= chunk_beats[stream])
       chunk_count = 0;
+    if (stream == jump_stream && position[stream] == jump_at) begin
+      position[stream] = jump_to;
+      jump_stream = -1;
+      chunk_count = 0;
+    end
   endtask
 
   // DRIVE
@@ -202,6 +220,8 @@ module tb_link_source #(
         junk_left--;
         junk_first = 1'b0;
       end
+      else if (offer_stream == bare_stream && offer_position == bare_at)
+        bare_stream = -1;
       offer_valid = 1'b0;
     end
     if (!offer_valid && running && !paused && !(gap_percent > 0 && random_below(100) < gap_percent))
@@ -216,7 +236,7 @@ module tb_link_source #(
       beat = beat_mem[stream_index[offer_stream][offer_position]];
       in_data   <= #(drive_delay) beat[127:0];
       in_stream <= #(drive_delay) beat[129:128];
-      in_sof    <= #(drive_delay) beat[130];
+      in_sof    <= #(drive_delay) beat[130] && !(offer_stream == bare_stream && offer_position == bare_at);
     end
   end
 
