@@ -153,6 +153,7 @@ module cerknica_dsc
   // INGRESS AND COMPRESSED BUFFER
   logic [NUM_STREAMS-1:0] resync;
   logic [NUM_STREAMS-1:0] stream_drop;
+  logic [NUM_STREAMS-1:0][7:0] picture_base;
   logic                   cb_wr_valid;
   logic                   cb_wr_rewind;
   logic [3:0]             cb_wr_slot;
@@ -185,6 +186,7 @@ module cerknica_dsc
     .stream_drop     (stream_drop),
     .stream_overflow (stream_overflow),
     .stream_busy     (ingress_busy),
+    .picture_base    (picture_base),
     .wr_valid        (cb_wr_valid),
     .wr_rewind       (cb_wr_rewind),
     .wr_slot         (cb_wr_slot),
@@ -265,6 +267,7 @@ module cerknica_dsc
     .sched_busy       (sched_busy),
     .stream_drop      (stream_drop),
     .ingress_busy     (ingress_busy),
+    .picture_base     (picture_base),
     .resync           (resync),
     .slot_fill        (slot_fill),
     .flush_valid      (flush_valid),

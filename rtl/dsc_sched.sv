@@ -23,6 +23,7 @@ module dsc_sched
   // INGRESS AND COMPRESSED BUFFER
   input  logic [NUM_STREAMS-1:0]             stream_drop,
   input  logic [NUM_STREAMS-1:0]             ingress_busy,
+  input  logic [NUM_STREAMS-1:0][7:0]        picture_base,   // lines ahead of the picture ingress was in
   output logic [NUM_STREAMS-1:0]             resync,
   input  logic [NUM_SLOTS-1:0][5:0]          slot_fill,
   output logic                               flush_valid,
@@ -59,6 +60,7 @@ module dsc_sched
     OFF,
     INIT,
     RUN,
+    DRAIN,
     FINISH,
     FLUSH
   } stream_state_t;
@@ -69,6 +71,7 @@ module dsc_sched
   logic [NUM_STREAMS-1:0][11:0]          cursor_line;   // picture line
   logic [NUM_STREAMS-1:0][15:0]          line_seq;      // lines begun since core reset
   logic [NUM_STREAMS-1:0][15:0]          limit;         // credited lines since core reset
+  logic [NUM_STREAMS-1:0][7:0]           aligned_lines; // lines begun since ingress came into step
   logic [NUM_STREAMS-1:0]                drop_seen;
   logic [NUM_STREAMS-1:0][2:0]           flush_count;
 
@@ -126,29 +129,43 @@ module dsc_sched
     end
   end
 
+  // LINES BEFORE THE CUT PICTURE
+  logic [NUM_STREAMS-1:0] before_cut;
+
+  always_comb begin
+    for (int t = 0; t < NUM_STREAMS; t++) begin
+      logic [7:0] lines_left;
+      lines_left    = picture_base[t] - aligned_lines[t];
+      before_cut[t] = !lines_left[7] && lines_left != 8'd0;
+    end
+  end
+
   // ELIGIBILITY
   // Each stream offers one slice-line, the next one in link order, which is
   // its oldest. It runs when the stream is running, its line is below the
   // credited limit, its chunk is whole in the slot and the slot is free.
-  // While a stopped stream finishes its cut line, a slice without a whole
-  // chunk runs on a chunk of zeros (a fill line), so that the downstream
-  // side always receives whole lines. The zeros come from dsc_sched_fill.
+  // A dropped stream first decodes the pictures that had arrived whole. While
+  // a stopped stream finishes its cut line, a slice without a whole chunk
+  // runs on a chunk of zeros (a fill line), so that the downstream side
+  // always receives whole lines. The zeros come from dsc_sched_fill.
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
       logic [3:0]  slot;
       logic [15:0] headroom;
       logic        whole;
       logic        running;
+      logic        draining;
       logic        finishing;
       slot      = slot_base[t] + {1'b0, cursor_slice[t]};
       headroom  = limit[t] - line_seq[t];
       whole     = slot_fill[slot] >= chunk_words[t];
       running   = state[t] == RUN && stream_enable[t] && !drop_seen[t] && !stream_drop[t] && whole;
+      draining  = state[t] == DRAIN && stream_enable[t] && before_cut[t] && whole;
       finishing = state[t] == FINISH && !ingress_busy[t] && cursor_slice[t] != 3'd0;
       if (rst) begin
         cand_valid[t] <= 1'b0;
       end else begin
-        cand_valid[t] <= (running || finishing) && headroom != 16'd0 && !headroom[15] && !slot_busy[slot];
+        cand_valid[t] <= (running || draining || finishing) && headroom != 16'd0 && !headroom[15] && !slot_busy[slot];
       end
       cand_slot[t]  <= slot;
       cand_first[t] <= cursor_line[t] == 12'd0;
@@ -171,7 +188,7 @@ module dsc_sched
 
   always_comb begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
-      stream_ready[t] = cand_valid[t] && (state[t] == RUN || state[t] == FINISH);
+      stream_ready[t] = cand_valid[t] && (state[t] == RUN || state[t] == DRAIN || state[t] == FINISH);
     end
     lane_free = lane_idle & ~cmd_valid;
 
@@ -242,9 +259,11 @@ module dsc_sched
   end
 
   // REALIGNMENT
-  // A dropped or disabled stream takes no new line. Once ingress holds
+  // A dropped stream goes on up to the first line of the picture that ingress
+  // was receiving, and a disabled one takes no new line. Once ingress holds
   // nothing of it, its cut line is finished, and once its slots are free
-  // they are flushed one a cycle. It then restarts at slice 0 of line 0.
+  // they are flushed one a cycle, which discards the rest of the cut picture.
+  // It then restarts at slice 0 of line 0.
   logic [NUM_STREAMS-1:0] flush_ready;
   logic [1:0]             flush_stream;
   logic                   flush_found;
@@ -284,21 +303,23 @@ module dsc_sched
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
       if (rst) begin
-        state[t]        <= OFF;
-        cursor_slice[t] <= 3'd0;
-        cursor_line[t]  <= 12'd0;
-        line_seq[t]     <= 16'd0;
-        limit[t]        <= 16'd0;
-        drop_seen[t]    <= 1'b0;
-        flush_count[t]  <= 3'd0;
+        state[t]         <= OFF;
+        cursor_slice[t]  <= 3'd0;
+        cursor_line[t]   <= 12'd0;
+        line_seq[t]      <= 16'd0;
+        aligned_lines[t] <= 8'd0;
+        limit[t]         <= 16'd0;
+        drop_seen[t]     <= 1'b0;
+        flush_count[t]   <= 3'd0;
       end else begin
         limit[t] <= limit[t] + {15'd0, credit_pulse[t]};
 
         if (dispatch && pick == 2'(t)) begin
           if ({1'b0, cursor_slice[t]} == slices[t] - 4'd1) begin
-            cursor_slice[t] <= 3'd0;
-            cursor_line[t]  <= (cursor_line[t] == height[t] - 12'd1) ? 12'd0 : cursor_line[t] + 12'd1;
-            line_seq[t]     <= line_seq[t] + 16'd1;
+            cursor_slice[t]  <= 3'd0;
+            cursor_line[t]   <= (cursor_line[t] == height[t] - 12'd1) ? 12'd0 : cursor_line[t] + 12'd1;
+            line_seq[t]      <= line_seq[t] + 16'd1;
+            aligned_lines[t] <= aligned_lines[t] + 8'd1;
           end else begin
             cursor_slice[t] <= cursor_slice[t] + 3'd1;
           end
@@ -306,7 +327,8 @@ module dsc_sched
 
         case (state[t])
           OFF: begin
-            drop_seen[t] <= 1'b0;
+            drop_seen[t]     <= 1'b0;
+            aligned_lines[t] <= 8'd0;
             if (param_start && param_stream == 2'(t)) begin
               state[t]        <= INIT;
               cursor_slice[t] <= 3'd0;
@@ -321,7 +343,14 @@ module dsc_sched
           end
           RUN: begin
             drop_seen[t] <= drop_seen[t] || stream_drop[t];
-            if (!stream_enable[t] || drop_seen[t] || stream_drop[t]) begin
+            if (!stream_enable[t]) begin
+              state[t] <= FINISH;
+            end else if (drop_seen[t] || stream_drop[t]) begin
+              state[t] <= DRAIN;
+            end
+          end
+          DRAIN: begin
+            if (!stream_enable[t] || !before_cut[t]) begin
               state[t] <= FINISH;
             end
           end
@@ -335,10 +364,11 @@ module dsc_sched
             if (flush_found && flush_stream == 2'(t)) begin
               flush_count[t] <= flush_count[t] + 3'd1;
               if (flush_last) begin
-                state[t]        <= stream_enable[t] ? RUN : OFF;
-                drop_seen[t]    <= 1'b0;
-                cursor_slice[t] <= 3'd0;
-                cursor_line[t]  <= 12'd0;
+                state[t]         <= stream_enable[t] ? RUN : OFF;
+                drop_seen[t]     <= 1'b0;
+                aligned_lines[t] <= 8'd0;
+                cursor_slice[t]  <= 3'd0;
+                cursor_line[t]   <= 12'd0;
               end
             end
           end

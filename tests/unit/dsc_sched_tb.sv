@@ -25,6 +25,7 @@ module dsc_sched_tb;
   logic [NUM_STREAMS-1:0]             sched_busy;
   logic [NUM_STREAMS-1:0]             stream_drop;
   logic [NUM_STREAMS-1:0]             ingress_busy;
+  logic [NUM_STREAMS-1:0][7:0]        picture_base;
   logic [NUM_STREAMS-1:0]             resync;
   logic [NUM_SLOTS-1:0][5:0]          slot_fill;
   logic                               flush_valid;
@@ -98,8 +99,13 @@ module dsc_sched_tb;
   endfunction
 
   // COMPRESSED BUFFER AND LINK
-  // Each slot holds a queue of whole chunks, each tagged with its picture line.
+  // Each slot holds a queue of whole chunks, each tagged with its picture line
+  // and with its picture, counted from the in_sof that brought the stream into step.
   int   chunk_line [NUM_SLOTS][32];
+  int   chunk_picture [NUM_SLOTS][32];
+  int   source_picture [NUM_STREAMS];
+  int   cut_picture [NUM_STREAMS];     // picture that a drop cut, -1 for none or a disable
+  logic drop_cuts [NUM_STREAMS];       // the next drop is not a disable
   int   chunk_head [NUM_SLOTS];
   int   chunk_count [NUM_SLOTS];
   int   source_slice [NUM_STREAMS];
@@ -151,6 +157,8 @@ module dsc_sched_tb;
         synced[u]       = 1'b0;
         drop_wait[u]    = 1'b1;
         drop_request[u] = 1'b0;
+        cut_picture[u]  = drop_cuts[u] ? source_picture[u] : -1;
+        drop_cuts[u]    = 1'b0;
       end
       if (drop_wait[u] && resync[u]) begin
         drop_wait[u] = 1'b0;
@@ -165,9 +173,11 @@ module dsc_sched_tb;
       if (drop_wait[t] || resync[t]) begin
         return;
       end
-      synced[t]       = 1'b1;
-      source_slice[t] = 0;
-      source_line[t]  = 0;
+      synced[t]         = 1'b1;
+      source_slice[t]   = 0;
+      source_line[t]    = 0;
+      source_picture[t] = 0;
+      picture_base[t]   = 8'd0;
     end
     if (source_slice[t] == link_stop_at[t]) begin
       return;
@@ -176,18 +186,24 @@ module dsc_sched_tb;
     if ((chunk_count[s] + 1) * int'(chunk_words[t]) > CB_SLOT_WORDS) begin
       return;
     end
-    chunk_line[s][(chunk_head[s] + chunk_count[s]) % 32] = source_line[t];
+    chunk_line[s][(chunk_head[s] + chunk_count[s]) % 32]    = source_line[t];
+    chunk_picture[s][(chunk_head[s] + chunk_count[s]) % 32] = source_picture[t];
     chunk_count[s]++;
     source_slice[t]++;
     if (source_slice[t] == int'(slices[t])) begin
       source_slice[t] = 0;
       source_line[t]  = (source_line[t] + 1) % int'(height[t]);
+      if (source_line[t] == 0) begin
+        source_picture[t]++;
+        picture_base[t] = picture_base[t] + height[t][7:0];
+      end
     end
   endtask
 
   task automatic drop_stream(int t);
     @(posedge clk);
     drop_request[t] = 1'b1;
+    drop_cuts[t]    = 1'b1;
   endtask
 
   // REFERENCE OF THE SCHEDULER STATE
@@ -463,6 +479,10 @@ module dsc_sched_tb;
         drop_wait[t]     = 1'b0;
         drop_timer[t]    = 0;
         drop_request[t]  = 1'b0;
+        drop_cuts[t]     = 1'b0;
+        cut_picture[t]   = -1;
+        source_picture[t] = 0;
+        picture_base[t]  = 8'd0;
         expect_slice[t]  = 0;
         expect_line[t]   = 0;
         lines_started[t] = 0;
@@ -482,6 +502,12 @@ module dsc_sched_tb;
           fail($sformatf("flush of slot %0d while it is in use", flush_slot));
         end
         if (t >= 0 && synced[t]) fail($sformatf("flush of slot %0d while ingress holds its stream", flush_slot));
+        for (int k = 0; t >= 0 && k < chunk_count[flush_slot]; k++) begin
+          if (chunk_picture[flush_slot][(chunk_head[flush_slot] + k) % 32] < cut_picture[t]) begin
+            fail($sformatf("flush of slot %0d discards a chunk of picture %0d, which arrived whole before picture %0d was cut",
+                           flush_slot, chunk_picture[flush_slot][(chunk_head[flush_slot] + k) % 32], cut_picture[t]));
+          end
+        end
         clear_slot(int'(flush_slot));
       end
 
@@ -501,6 +527,7 @@ module dsc_sched_tb;
           end
           expect_slice[t] = 0;
           expect_line[t]  = 0;
+          cut_picture[t]  = -1;
         end
       end
 
