@@ -283,9 +283,11 @@ Streams and credits
   is not whole, so the last line leaves whole.
   Beats that arrive after the disable are dropped, and its busy bit in
   ``STATUS`` stays high until its lanes and write-backs have finished.
-* A drop and a link reset end a picture in the same way. A fill line carries
-  the usual tags, and its pixels are the decoder's prediction with zero
-  residuals.
+* A drop and a link reset end only the picture that was arriving, and every
+  earlier picture leaves whole. The cut picture leaves a whole number of
+  lines from its line 0, possibly none, with fill lines where its chunks are
+  not whole. A fill line carries the usual tags, and its pixels are the
+  decoder's prediction with zero residuals.
 * An enable that needs slots or line-store words of a busy stream is
   refused.
 * A credit counts only when ``out_credit_ready`` is high in the same

@@ -359,8 +359,8 @@ reset and advances by one for each ``ck_out`` cycle in which its
 The counts run on across pictures and are compared modulo 2^16. A candidate
 is eligible when:
 
-* its stream is enabled, its parameter words are in the context store, and
-  the stream is not being realigned after a drop
+* its stream is enabled and its parameter words are in the context store,
+  and after a drop the slice-line comes before the cut picture
 * its stream has started fewer lines than its credited limit, where every
   slice of a line runs on the credit of that line
 * its whole chunk is in the compressed buffer
@@ -495,15 +495,24 @@ dropped its beats are taken and thrown away, so one stalled stream never
 holds ``in_ready`` low for the others. Beats of an enabled stream that waits
 for its ``in_sof`` are thrown away without a report.
 
-The scheduler then realigns the stream. Slice-lines that a lane has started
-finish. Every slice that is behind the most advanced slice of the stream
-then completes the cut line, from its chunk when the chunk is whole, or else
-as a fill line on a chunk of zero words, which is a valid line of MMAP
-groups with zero residuals. The cut line thus reaches the downstream
-whole. Once no lane owns a slice of the stream and ingress holds nothing of
-it, the scheduler flushes its slots, which discards the complete chunks of
-the cut picture, and sets every slice to line 0 with equal line counts. A
-disabled stream is realigned in the same way.
+The scheduler then realigns the stream. It first decodes every picture that
+had arrived whole, on its credits as usual. Ingress reports the line at
+which the cut picture began, counted modulo 256 from the ``in_sof`` that
+brought the stream into step, and the scheduler stops there. The count is
+exact because a slot holds at most 32 chunks, so the scheduler is never more
+than 33 lines behind ingress. Where the scheduler had already begun the cut
+picture, slice-lines that a lane has started finish, and every slice that
+is behind the most advanced slice of the stream completes the cut line,
+from its chunk when the chunk is whole, or else as a fill line on a chunk
+of zero words, which is a valid line of MMAP groups with zero residuals.
+The cut line thus reaches the downstream whole. Once no lane owns a slice
+of the stream and ingress holds nothing of it, the scheduler flushes its
+slots, which discards the remaining complete chunks of the cut picture, and
+sets every slice to line 0 with equal line counts. A disabled stream is
+realigned from its next slice-line boundary instead, and the flush discards
+every chunk left in its slots. Because the whole pictures wait for their
+credits, a realignment can last as long as the downstream takes to free
+their lines.
 Ingress takes the stream's next ``in_sof`` only after this, so the new
 picture starts with empty slots and equal line numbers. An ``in_sof`` that
 arrives before the realignment has finished waits at the head of the link
@@ -685,7 +694,7 @@ Link reset alone
   synchronized into the core. ``in_ready`` stays low until both sides are
   out of reset.
 * Every stream is dropped until its next ``in_sof`` and realigned, as
-  described under drops. Slice-lines that lanes have started finish, fill
+  described under drops. Pictures that had arrived whole are decoded, fill
   lines complete the cut lines, and the remaining chunks of the cut pictures
   are discarded.
 
@@ -788,9 +797,10 @@ slice-line by core reset, to stay under five minutes. Messages are taken in
 the cycle they are sent. The swap model serves the port in arrival order by
 whole bursts, whereas the RTL gives restores priority word by word, and it
 restores 16 words where the RTL restores 12. The message model decodes all
-whole chunks that are left after a drop, whereas the scheduler decodes only
-those of the cut line, fills the rest of that line and flushes the other
-chunks, and that combination was not run. Each counterexample is a protocol scenario for the testbench's
+whole chunks that are left after a drop, whereas the scheduler decodes those
+of the pictures that had arrived whole and of the cut line, fills the rest
+of that line and flushes the other chunks of the cut picture, and that
+combination was not run. Each counterexample is a protocol scenario for the testbench's
 ``protocol`` run.
 
 Floorplan
