@@ -519,9 +519,9 @@ arrives before the realignment has finished waits at the head of the link
 FIFO and holds ``in_ready`` low, for at most ``DROP_TIMEOUT`` link cycles,
 after which it is dropped too. A misplaced ``in_sof`` that causes a drop
 then waits at the head of the link FIFO like any ``in_sof`` that arrives
-during the realignment, and starts the next picture. In the same way, the first ``in_sof`` after
-an enable is taken only once the scheduler has written the stream's
-parameter words into the context store. Only a core reset cuts a line at
+during the realignment, and starts the next picture. In the same way, the
+first ``in_sof`` after an enable is taken only once the scheduler has
+written the stream's parameter words into the context store. Only a core reset cuts a line at
 the downstream, and the downstream then clears its own state.
 
 Invalid streams
