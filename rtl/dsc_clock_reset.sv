@@ -59,11 +59,14 @@ module dsc_clock_reset (
   );
 
   // TEST MUXES
+  // The switch clock enters the core mux at A2, whose arc delays a falling edge least against a
+  // rising one, because each picosecond of difference narrows the low phase against its 600 ps
+  // floor.
   AO22x2_ASAP7_75t_R u_core_mux (
-    .A1 (scan_clk),
-    .A2 (scan_mode),
-    .B1 (switch_clk),
-    .B2 (scan_mode_n),
+    .A1 (scan_mode_n),
+    .A2 (switch_clk),
+    .B1 (scan_clk),
+    .B2 (scan_mode),
     .Y  (core_clk)
   );
 
