@@ -16,6 +16,7 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: cts global-route route final gds handoff backend-checks check-clock-tree check-clock-tree-selftest \
   check-clock-tree-bad check-tree-power check-tree-power-selftest check-rate-change check-rate-change-selftest \
+  check-pulse-width check-pulse-width-selftest check-pulse-width-bad \
   routed-picture signoff
 
 # STAGES
@@ -268,6 +269,37 @@ check-clock-tree-selftest: $(FINAL_NETLIST) $(FINAL_SPEF)
 check-clock-tree-bad:
 	$(call clock_tree_check,$(BACKEND_CHECKS)/early_register.v,clock_tree_bad)
 
+# PULSE WIDTH
+# The 600 ps floor at the switch output, ck_out and the core registers, in hr and lr at both corners,
+# one session each, side by side.
+define pulse_width_check
+	@mkdir -p $(BACKEND_CHECKS)
+	@failed=0; for run in $(CLOCK_TREE_RUNS); do \
+	  CHECK_MODE=$${run%-*} CHECK_CORNER=$${run#*-} CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) $(1) \
+	    timeout 1800 sta -no_splash -exit checks/pulse_width.tcl > $(BACKEND_CHECKS)/$(2)_$$run.log 2>&1 & \
+	done; \
+	for run in $(CLOCK_TREE_RUNS); do wait -n || failed=1; done; \
+	grep -h "^pulse_width:\|^FAIL\|^Error" $(BACKEND_CHECKS)/$(2)_*.log; \
+	exit $$failed
+endef
+
+check-pulse-width: $(FINAL_NETLIST) $(FINAL_SPEF)
+	$(call pulse_width_check,,pulse_width)
+
+# ck_hr with a low phase of 590 ps must fail at the switch output and at the registers.
+check-pulse-width-selftest: $(FINAL_NETLIST) $(FINAL_SPEF)
+	@mkdir -p $(BACKEND_CHECKS)/pulse_width_bad
+	sed 's/^create_clock -name ck_hr -period 1250 \[get_ports ck_hr\]$$/create_clock -name ck_hr -period 1250 -waveform {0 660} [get_ports ck_hr]/' \
+	  constraints/hr.sdc > $(BACKEND_CHECKS)/pulse_width_bad/hr.sdc
+	grep -q "waveform {0 660}" $(BACKEND_CHECKS)/pulse_width_bad/hr.sdc
+	! $(MAKE) --no-print-directory check-pulse-width-bad CLOCK_TREE_RUNS=hr-slow > $(BACKEND_CHECKS)/pulse_width_selftest.log 2>&1
+	grep -q "^FAIL: low pulse under 600.0 ps at the switch output (hr, slow)" $(BACKEND_CHECKS)/pulse_width_selftest.log
+	grep -q "^FAIL: low pulse of .* ps at .*, under 600.0 ps (hr, slow)" $(BACKEND_CHECKS)/pulse_width_selftest.log
+	@echo "pulse-width self-test: the check failed on a ck_hr with a 590 ps low phase, as it must"
+
+check-pulse-width-bad:
+	$(call pulse_width_check,CHECK_SDC=$(BACKEND_CHECKS)/pulse_width_bad/hr.sdc,pulse_width_bad)
+
 # TREE POWER
 # The core tree's power at TT in hr and lr, judged with the activity of the testbench's workload
 # and workload_lr runs on the final netlist, from a quarter of each run's pixels to its end. The
@@ -352,7 +384,7 @@ check-rate-change-selftest:
 	grep -q "^FAIL: rate_change_bad: 1 pixels lost, repeated or changed" $(BACKEND_CHECKS)/rate_change_selftest.log
 	@echo "rate change self-test: the check failed on the slow change, the short pulse and the lost pixel, as it must"
 
-backend-checks: check-clock-tree check-tree-power check-rate-change
+backend-checks: check-clock-tree check-tree-power check-rate-change check-pulse-width
 
 # SIGN-OFF
 # The whole layout is rebuilt from the checkout, then the sign-off command, the read-back of the
