@@ -279,7 +279,7 @@ define pulse_width_check
 	    timeout 1800 sta -no_splash -exit checks/pulse_width.tcl > $(BACKEND_CHECKS)/$(2)_$$run.log 2>&1 & \
 	done; \
 	for run in $(CLOCK_TREE_RUNS); do wait -n || failed=1; done; \
-	grep -h "^pulse_width:\|^FAIL\|^Error" $(BACKEND_CHECKS)/$(2)_*.log; \
+	for run in $(CLOCK_TREE_RUNS); do grep -h "^pulse_width:\|^FAIL\|^Error" $(BACKEND_CHECKS)/$(2)_$$run.log; done; \
 	exit $$failed
 endef
 
