@@ -8,7 +8,7 @@ all: check
 
 # CONTINUOUS INTEGRATION
 # The checks that every landing passes, in order; each runs even when an earlier one failed.
-CHECKS := model-test cases-check unit bench-signoff flow-ci equivalence early floorplan-check checks checks-selftest
+CHECKS := model-test cases-check unit bench-signoff bench-lanes4 flow-ci equivalence early floorplan-check checks checks-selftest
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 check:
