@@ -180,7 +180,9 @@ picture: $(FLOW_OUT)/8_place.odb
 # Release 1.2 removed fields that no port sees and writes them as 0. The 1.1 side is taken with
 # exactly those fields forced to 0 where they leave their unit, so the check passes only if every
 # output and register is otherwise unchanged. The self-test shows that the unforced 1.1 differs.
+# Both sides come from their release commits, so that later RTL leaves the check as it was.
 RELEASE_BASE := 084c896
+RELEASE_TREE := 0ffd230
 RELEASE_OUT := $(FLOW_OUT)/release
 RELEASE_THREADS := 6
 RELEASE_UNITS := dsc_lane dsc_sched
@@ -226,6 +228,8 @@ READ_PATH = READ_PATH_CELLS=$(READ_PATH_CELLS) READ_PATH_FILES=$(RELEASE_OUT)/rt
 release-sources:
 	@git cat-file -e $(RELEASE_BASE)^{commit} 2> /dev/null \
 	  || { echo "release 1.1 ($(RELEASE_BASE)) is not in this clone"; exit 1; }
+	@git cat-file -e $(RELEASE_TREE)^{commit} 2> /dev/null \
+	  || { echo "release 1.2 ($(RELEASE_TREE)) is not in this clone"; exit 1; }
 	rm -rf $(RELEASE_OUT)/plain $(RELEASE_OUT)/base
 	mkdir -p $(RELEASE_OUT)/plain
 	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(RELEASE_OUT)/plain
@@ -233,9 +237,9 @@ release-sources:
 	$(foreach field,$(RELEASE_FIELDS),$(call zero_field,$(field)))
 	rm -rf $(RELEASE_OUT)/tree
 	mkdir -p $(RELEASE_OUT)/tree
-	cp -r rtl $(RELEASE_OUT)/tree/
+	git archive $(RELEASE_TREE) rtl | tar -x -C $(RELEASE_OUT)/tree
 	echo $(RTL_FILES) | tr ' ' '\n' > $(RELEASE_OUT)/rtl.f
-	git diff --stat $(RELEASE_BASE) -- rtl
+	git diff --stat $(RELEASE_BASE) $(RELEASE_TREE) -- rtl
 
 equivalence-release: release-sources
 	$(foreach unit,$(RELEASE_UNITS),$(call release_unit,$(RELEASE_OUT)/base,$(RELEASE_OUT)/tree,$(unit),,clk))
@@ -259,7 +263,7 @@ equivalence-release-selftest: release-sources
 	  $(RELEASE_OUT)/plain.log
 	rm -rf $(RELEASE_OUT)/wrong_slot
 	mkdir -p $(RELEASE_OUT)/wrong_slot
-	cp -r rtl $(RELEASE_OUT)/wrong_slot/
+	cp -r $(RELEASE_OUT)/tree/rtl $(RELEASE_OUT)/wrong_slot/
 	test "$$(grep -c 'write_slot == s\[0\]' $(RELEASE_OUT)/wrong_slot/rtl/dsc_lane_output.sv)" = 1
 	sed -i 's/write_slot == s\[0\]/write_slot != s[0]/' $(RELEASE_OUT)/wrong_slot/rtl/dsc_lane_output.sv
 	! FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/wrong_slot_check/dsc_lane \
@@ -271,7 +275,7 @@ equivalence-release-selftest: release-sources
 	  $(RELEASE_OUT)/wrong_slot.log
 	rm -rf $(RELEASE_OUT)/scan_pin
 	mkdir -p $(RELEASE_OUT)/scan_pin
-	cp -r rtl $(RELEASE_OUT)/scan_pin/
+	cp -r $(RELEASE_OUT)/tree/rtl $(RELEASE_OUT)/scan_pin/
 	test "$$(grep -c '^      \.scan_en          (scan_en),$$' $(RELEASE_OUT)/scan_pin/rtl/$(FLOW_TOP).sv)" = 1
 	sed -i "s/^      \.scan_en          (scan_en),$$/      .scan_en          (1'b1),/" $(RELEASE_OUT)/scan_pin/rtl/$(FLOW_TOP).sv
 	! FLOW_THREADS=$(RELEASE_THREADS) $(EQUIV_RELEASE) $(RELEASE_OUT)/scan_pin_check/$(FLOW_TOP) \
