@@ -80,10 +80,13 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks {lnk_clk hclk}] -to [
 set_false_path -hold -from [get_clocks {lnk_clk hclk}] -to [get_clocks core_clk] -comment "held by the bound above"
 
 # Out of the core: FIFO read pointer and status back through synchronizers, bounded alike.
-# The paths start at the core registers, not at the clock, because the timer drops the pulse-width
-# check of a clock that an exception starts from.
-set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks {lnk_clk hclk}]
-set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks {lnk_clk hclk}] -comment "held by the bound above"
+# The paths start at the core's crossing registers, not at the core clock, because the timer drops
+# the pulse-width checks of a clock that an exception starts from.
+set core_crossing [get_cells {u_clock_reset.u_core_rst_sync.stage2* u_clock_reset.u_core_start.stage2* \
+  u_ingress.u_fifo.r_ack* u_ingress.u_fifo.r_req* u_ingress.u_fifo.rgray* u_regs.u_core.count_ack* \
+  u_regs.u_core.count_hold* u_regs.u_core.drop_flag* u_regs.u_core.stream_active*}]
+set_max_delay 1250 -ignore_clock_latency -from $core_crossing -to [get_clocks {lnk_clk hclk}]
+set_false_path -hold -from $core_crossing -to [get_clocks {lnk_clk hclk}] -comment "held by the bound above"
 
 # Clock switch: the rate select and each side's enable cross through two-flop synchronizers.
 # Bounded to one ck_hr cycle.

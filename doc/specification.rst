@@ -607,8 +607,15 @@ below the computed bound.
 Every pulse at the switch output is a whole phase of ``ck_hr`` (625 ps) or
 ``ck_lp`` (1,250 ps), or a longer low time during a change. The 625 ps phase
 of ``ck_hr`` leaves only 25 ps of duty-cycle distortion against the 600 ps
-minimum pulse, so the switch uses cells with balanced rise and fall, and the
-constraints set a 600 ps minimum pulse width at its output.
+minimum pulse. The switch gates, the test mux and every tree buffer delay a
+falling edge a few picoseconds more than a rising one, so the low phase
+narrows from the switch to the registers, and the test mux takes the switch
+clock at the input whose arc differs least. The constraints set a 600 ps
+minimum pulse width on the core clock, which the timer checks at every
+register clock pin, and ``make check-pulse-width`` also times both phases at
+the switch output and at the ``ck_out`` port buffer, in ``hr`` and ``lr`` at
+the slow and fast corners. No timing exception starts from the core clock,
+because the timer then drops its pulse-width checks.
 
 Scan clocking
 ~~~~~~~~~~~~~
