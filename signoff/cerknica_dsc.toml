@@ -136,6 +136,13 @@ reason = "the switch and the restart hold of the core reset clear only while cor
 [[crossing]]
 scheme = "reset"
 modes = ["hr", "lr"]
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_port_hold.*"]
+reason = "the port hold is cleared by core_rst_n at once, which pulls out_valid and out_credit_ready low, and is released on the core clock by its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["hr", "lr"]
 from = ["lnk_rst_n"]
 to = ["u_clock_reset.u_link_rst_sync.*"]
 reason = "the link reset is asserted at once and released on lnk_clk by its reset synchronizer"
