@@ -123,10 +123,12 @@ tape-out preparation of release 1.2 added rows 23 to 26.
        chunk.
      - high
      - A drop or reset discards the partial chunk and the half-word. The
-       slices behind the most advanced one complete the cut line, with a
-       fill line (a zero chunk) where their chunk is not whole. The slots
-       are then flushed and all slices restart at line 0 with equal counts
-       before the next ``in_sof`` is taken.
+       pictures that had arrived whole are decoded first, up to the line at
+       which ingress found the cut picture to begin. The slices behind the
+       most advanced one complete the cut line, with a fill line (a zero
+       chunk) where their chunk is not whole. The slots are then flushed
+       and all slices restart at line 0 with equal counts before the next
+       ``in_sof`` is taken.
      - testbench runs ``reset_link``, ``stall_drop`` and ``limits``
    * - 12
      - A credit sent in the first cycles after core reset can be missed, and
@@ -134,8 +136,10 @@ tape-out preparation of release 1.2 added rows 23 to 26.
      - high
      - A new output, ``out_credit_ready``, is low in core reset and for two
        cycles after it, and the downstream issues credits only after
-       sampling it high.
-     - testbench run ``reset_core``, output router unit testbench
+       sampling it high. It falls with ``core_rst_n`` itself, through the
+       port hold, also while the core clock is stopped.
+     - testbench run ``reset_core``, output router and clock and reset unit
+       testbenches
    * - 13
      - With the functional clocks stopped on the tester the core scan
        chains get no clock.
