@@ -67,11 +67,6 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 set_max_delay 1250 -from [get_ports {core_rst_n lnk_rst_n hresetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n hresetn}] -comment "held by the bound above"
 
-# core_rst_n also clears the port hold at once, which pulls out_valid and out_credit_ready low.
-# A fall one core cycle ahead of a ck_out edge must hold both ports low at that edge, so the pin
-# to port path is bounded to one cycle, the output delay of the ports included.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {out_valid* out_credit_ready}]
-
 # CROSSINGS
 # Into the core: ingress FIFO pointers and register-block enables through two-flop
 # synchronizers, FIFO words and stream parameters qualified by them. Bounded to one core cycle,

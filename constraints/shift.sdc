@@ -43,10 +43,6 @@ set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n hresetn}] -comment "
 # has its own bound of one scan cycle, which includes the output delay of in_ready.
 set_max_delay 10000 -from [get_ports lnk_rst_n] -to [get_ports in_ready]
 
-# core_rst_n clears the port hold at once, which pulls out_valid and out_credit_ready low, with a
-# bound of one scan cycle that includes their output delay.
-set_max_delay 10000 -from [get_ports core_rst_n] -to [get_ports {out_valid* out_credit_ready}]
-
 # CROSSINGS
 # Clock switch: the rate select and each side's enable cross through two-flop synchronizers.
 # Bounded to one ck_hr cycle, and hold is left to the synchronizers.

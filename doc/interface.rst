@@ -371,10 +371,10 @@ block's registers. Minimum delays are 0 on every port, for hold.
   first item covers the path from the pin to the synchronizer, and the
   constraints set no bound from the pin to ``in_ready``.
 * ``core_rst_n`` reaches ``out_valid`` and ``out_credit_ready`` through
-  the port hold, whose flops it clears asynchronously. That path is bounded
-  to one core cycle, 1.25 ns in ``hr`` and 2.5 ns in ``lr``, the output
-  delay of the ports included, so a fall one cycle ahead of a ``ck_out``
-  edge holds both ports low at that edge. In ``shift`` the bound is 10 ns.
+  the port hold, whose flops it clears asynchronously. As for ``in_ready``,
+  the first item bounds the path from the pin to those flops, and the
+  constraints set no bound from the pin to the ports, since the timer
+  does not time through a flop's asynchronous clear.
 * ``scan_mode`` is static and set by case analysis in each mode.
 * Inputs are driven by ``BUFx2_ASAP7_75t_R``, clock inputs by
   ``BUFx4_ASAP7_75t_R``, and every output drives 3 fF.
