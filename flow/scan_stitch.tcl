@@ -58,6 +58,27 @@ proc second_stage {inst} {
   return $twin
 }
 
+# The D input of the flop is driven, through buffers at most, by a flop of another clock root.
+proc fed_across {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+      return [expr {[clock_root [$source findITerm CLK]] ne [clock_root [$inst findITerm CLK]]}]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
 # Flops are split by x into columns of equal count, one chain each, and each column is walked
 # in rows of 10 um, west to east and back, so that chain wires stay short.
 proc order_chains {insts count} {
@@ -80,8 +101,20 @@ proc order_chains {insts count} {
       set row [expr {$y / $row_height}]
       lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
     }
+    set walk [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+    # A chain must not end on a flop fed straight from a flop of another clock, which acts as a
+    # synchronizer's first stage, so the unit nearest the end that is not fed so becomes the last.
+    set index [expr {[llength $walk] - 1}]
+    while {$index >= 0 && [fed_across [lindex [lindex $walk $index] 2 end]]} {
+      incr index -1
+    }
+    if {$index < 0} {
+      error "scan stitch: every flop of a chain is fed from another clock"
+    }
+    set walk [concat [lreplace $walk $index $index] [list [lindex $walk $index]]]
     set chain {}
-    foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    foreach unit $walk {
       lappend chain {*}[lindex $unit 2]
     }
     lappend chains $chain
