@@ -244,7 +244,7 @@ Hold at SS is +24.1 ps, into a scan input of the lane output (``SI`` of
 ``u_output.g_slot[1].pixel[95]``), and at FF +9.7 ps, into the scan input
 of a lane's save buffer.
 
-.. image:: cerknica_dsc_routed.png
+.. image:: cerknica_dsc_routed_1_2.png
 
 The layout picture marks the 63 spare clusters. It was drawn by ``make
 routed-picture`` from the routed DEF of this run.
