@@ -58,7 +58,8 @@ proc second_stage {inst} {
   return $twin
 }
 
-# The D input of the flop is driven, through buffers at most, by a flop of another clock root.
+# The D input of the flop is driven, through buffers and inverters at most, by a flop of another
+# clock root.
 proc fed_across {inst} {
   set net [[$inst findITerm D] getNet]
   while {$net ne "NULL"} {
@@ -71,7 +72,7 @@ proc fed_across {inst} {
     if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
       return [expr {[clock_root [$source findITerm CLK]] ne [clock_root [$inst findITerm CLK]]}]
     }
-    if {![regexp {^(BUF|HB)} $master]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return 0
     }
     set net [[$source findITerm A] getNet]
