@@ -110,11 +110,18 @@ tape-out preparation of release 1.2 added rows 23 to 26.
      - The 625 ps phase of ``ck_hr`` leaves 25 ps of duty-cycle distortion
        against the 600 ps minimum pulse.
      - medium
-     - A 600 ps minimum pulse width is constrained at the switch output,
-       and the switch uses cells with balanced rise and fall.
-     - pulse-width check at sign-off (600 ps at the switch output in ``hr``
-       and ``lr``), pulse monitor on ``ck_out`` in every testbench run, clock
-       and reset unit testbench
+     - A 600 ps minimum pulse width is set on the core clock, and no timing
+       exception starts from that clock, since the timer then drops its
+       pulse-width checks. The core test mux takes the switch clock at its
+       least uneven input. The floor is still missed in ``hr`` at SS:
+       599.70 ps at the worst of 7 register clock pins in the sign-off of
+       the layout of c48aa13, and 597.69 ps in the own check of the layout
+       of 2757698, because every buffer of the switch and tree delays a
+       falling edge more than a rising one (open in ``signoff/pending``).
+     - sign-off ``slack`` (pulse width at every core register clock pin),
+       ``make check-pulse-width`` (switch output, ``ck_out`` port buffer and
+       registers, ``hr`` and ``lr`` at SS and FF), pulse monitor on
+       ``ck_out`` in every testbench run, clock and reset unit testbench
    * - 11
      - A link reset after 20 beats of slice 4, line 500 leaves 10 stale
        words in slot 4, slices 0 to 3 at line 501 and slices 4 to 7 at line

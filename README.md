@@ -12,102 +12,99 @@ clock with eight SRAM macros, and is signed off in the modes `hr`, `lr` and
 
 ## Status
 
-Release 1.2 prepares the block for tape-out. It removes logic that has no
-effect at any port (each lane's `line` and `height` registers with the
-next-line logic, and the height and slot fields of the context store's
-parameter word), because the requirements ask that every cell serve the
-function; the surviving mutant in the line field pointed at it, but is not
-the reason. It adds 1,512 spare cells in 63 clusters for metal-only
-changes and timing models of scan shift to the hand-off
-(`runs/21_field_search.rst`, `runs/22_spare_cells.rst`,
-`runs/23_tape_out_prep.rst`). The figures below come from the whole
-`make signoff SIGNOFF_FLAGS=--record` of the RTL, constraints and scripts
-of commit `d49259d` with an empty build folder (`runs/23_tape_out_prep.rst`),
-unless a row names another run. The sign-off command ended with
-**SIGNOFF PASS** in `hr`, `lr` and `shift`, with the die-area goal and the
-goal on the logic's power (now at most 24.4 mW) met (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record had nothing to judge),
-and wrote `runs/signoff.csv`. The read-back of the hand-off views passed,
-and so did every own check but tree power (in bold below), which the
-command does not measure, so `make signoff` ended with exit status 2 and
-the design is not signed off. The release run of release 1.2, `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`0ffd230` with an empty build folder, rebuilt the same layout (equal MD5
-sums of the routed DEF and netlists), ended with SIGNOFF PASS with its
-record check passing, and gave the same figures and the same single miss
-(`runs/24_release_1_2.rst`). Release 1.1's figures stand in
-`runs/20_release_1_1.rst` and release 1.0's in `runs/17_release.rst`.
+This design repairs four defects of release 1.2 at the output and in the
+realignment: the output ports showed their state from before a reset at the
+first edge of a restarted core clock, `out_credit_ready` stayed high for up
+to three edges after a short core reset so that a credit given then was
+wiped, a slice-line whose last pixel was still in its lane when the lane
+took new work was never counted finished, and a drop or link reset
+discarded whole lines of an earlier picture. It also restores the timing of
+the 600 ps pulse floor at the clock switch, which exceptions starting from
+the core clock had taken out of the timer's report
+(`runs/25_port_reset_and_realignment.rst`).
+
+**The design is not signed off.** The figures below come from the whole
+`make signoff SIGNOFF_FLAGS=--record` of commit `c48aa13`, unless a row
+names another run. Its layout stages had been built in the same build
+folder from the same committed inputs and were taken as built; the GDS,
+hand-off views, sign-off command and own checks ran afresh. By the time
+of this status the command had passed every check it had reported but
+`slack`, whose only miss is the pulse floor below (open,
+`signoff/pending`), and had not yet reported `constrained`, `sdc`,
+`exceptions`, `clocks`, `goals` and `record`; the own checks of that run
+had not started. A CI run of the same design then found three faults in
+the project's own files, mended in the commits after `c48aa13`: three
+bounds from `core_rst_n` that matched no path, a scan chain that ended on a
+flop fed from another clock, and the locked capture-mode limit, which is
+now a pending row. The new chain order gives a new layout
+(commit `2757698`), on which we ran the flow, the own checks and the
+crossings check, and not the whole sign-off. On it the own pulse-width
+check fails at the registers (597.69 ps at a line-store read register, 222
+pins under 600 ps in `hr` at SS).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput in `hr` | at least 2,000 Mpix/s | 2,295 Mpix/s | testbench run `workload`, sign-off `bench` |
 | throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr`, sign-off `bench` |
-| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 6.62 cycles on RTL, 6.66 on the final netlist, no pixel lost or repeated | `make rate-change` |
-| shortest pulse at the switch | 600 ps | 625 ps in simulation on RTL and netlist; pulse-width slack passes in every mode and corner, at least 527.8 ps at SS | `make rate-change`, sign-off `slack` |
-| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +130.4 ps in `hr`, +601.9 ps in `lr` | sign-off `slack` |
-| hold, SS and FF | 8 ps uncertainty | +9.7 ps at FF, +24.1 ps at SS | sign-off `slack` |
-| port budgets (ingress, AHB-Lite, pixel lanes and credits, scan) | as the specification | pass; the hand-off models of `hr` and `lr` meet the budgets of `in_data`, `hwdata`, `hrdata` and `out_pixel`, and those of `shift` the scan ports' budgets against `scan_clk` with no arc from a port that shift holds, at SS, TT and FF | sign-off `slack`, `make handoff-readback` |
-| core clock skew | 80 ps | 45.1 ps (SS), 43.6 ps (FF) | `make check-clock-tree` |
-| insertion through the switch | 350 ps | 334.5 ps (`hr`), 332.4 ps (`lr`) at SS with the late derate | `make check-clock-tree` |
+| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 16.56 ns (6.62 cycles) on RTL, no pixel lost or repeated; the netlist run was not reached | `make rate-change` |
+| shortest pulse at the switch | 600 ps | **599.70 ps** at `spare_c8_sdfh_0/CLK`, 7 of 22,914 register clock pins under 600 ps in `hr` at SS (sign-off); own check on the flow's extraction: 616.5 ps at the switch output, 605.5 ps at the `ck_out` port buffer, 600.64 ps at the worst register; `lr` over 1,180 ps; 625 ps in simulation | sign-off `slack`, `make check-pulse-width`, `make rate-change` |
+| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +76.6 ps in `hr`, +578.9 ps in `lr` (release 1.2: +130.4 and +601.9) | sign-off `slack` |
+| hold, SS and FF | 8 ps uncertainty | +11.0 ps at FF, +36.3 ps at SS | sign-off `slack` |
+| core clock skew and insertion | 80 ps and 350 ps | not reached in the recorded run (release 1.2: 45.1 ps and 334.5 ps) | `make check-clock-tree` |
 | slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off `electrical` |
-| logic power on the workload, TT | at most 24.4 mW (goal of release 1.2) | 24.39 mW, spares included (65.8 mW with 41.4 mW of macros, an estimate from their typical-only views); release 1.1 23.86 mW, release 1.0 35.2 mW | sign-off `power`, `goals` |
-| tree power in `lr` | half of `hr` | **0.507** of `hr` at TT with the `workload` runs' activity (3.785 against 7.467 mW); 0.522 with propagated activity | `make check-tree-power` |
-| outline | 1.4:1 at 53% starting utilization, die at most 70,300 um2 | 308.45 x 220.32 um core (1.400:1), die 70,260 um2 | `runs/03_outline.rst`, sign-off `goals` |
-| pins | ingress west, output east, AHB-Lite north; release 1.0's positions | as required; all 398 signal pins of the routed DEF at release 1.0's position, layer and size (`flow/freeze_pins.py` on it equals `flow/pins_1_0.tsv`) | `make floorplan-check`, `make handoff-readback`, `runs/23_tape_out_prep.rst` |
-| M7 reservation | a third of the tracks | 34.0% (1,664 of 4,887 tracks), no shape in a band | `make check-m7` |
-| SLVT share | at most 28% of cells | 4.55% of 101,745 cells, spares counted like every other cell | `make check-slvt` |
-| static IR drop | 2.5% per rail | 0.70% on VDD, 0.66% on VSS | sign-off `ir` |
+| logic power on the workload, TT | at most 24.4 mW (goal of release 1.2) | not reported by the time of this status; sign-off `power` passed its 7 items | sign-off `power`, `goals` |
+| tree power in `lr` | half of `hr` | not reached in the recorded run; open since release 1.0 at 0.507 (`signoff/pending`) | `make check-tree-power` |
+| outline and pins | 1.4:1, die at most 70,300 um2, release 1.0's pins | unchanged from release 1.2: 308.45 x 220.32 um core, die 70,260 um2, pins as `flow/pins_1_0.tsv` | `make floorplan-check` |
+| static IR drop | 2.5% per rail | 0.58% on VDD, 0.45% on VSS | sign-off `ir` |
 | DRC and LVS | no class of error beyond a stock block's | DRC 3 of 3 and LVS 7 of 7 items pass (SRAM macros as black boxes) | sign-off `drc`, `lvs` |
-| scan shift | eight chains, one domain each | 8 of 8 chains shift with only `scan_clk` running; none of the 126 spare flops is on a chain | `make check-scan` |
-| four-state reset | no unknown control output | none, RTL and netlist, three modes | `make check-xstate` |
-| spare cells | about 1.5% of routed cells in clusters of about 24, a cluster within about 25 um of every register | 1,512 of 101,745 cells (1.49%) in 63 clusters of 24; farthest register 22.3 um; widest tie net 24 inputs | `make floorplan-check` |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off `coverage` |
+| crossings | every crossing listed | 20 of 20 items pass, with the port hold's reset crossing, which the run of `c48aa13` found unlisted and which a run of the check alone on that layout then passed | sign-off `crossings` |
+| scan shift | eight chains, one domain each | on the final layout 8 of 8 chains shift, none ends on a flop fed from another clock, none of the 126 spare flops is on a chain | `make check-scan` |
+| SLVT share | at most 28% of cells | 5.15% of 107,741 cells (final layout) | `make check-slvt` |
+| M7 reservation | a third of the tracks | 34.0% (1,664 of 4,887 tracks), no shape in a band (final layout) | `make check-m7` |
+| four-state reset | no unknown control output | none, RTL and netlist, three modes (final layout) | `make check-xstate` |
+| coverage | 90% of lines and branches | pass | sign-off `coverage` |
 | gate simulation | every run on both netlists, random and all-ones starts | 24 of 24 | sign-off `gatesim` |
-| equivalence | final netlist against synthesis and RTL; RTL of 1.2 against 1.1 | pass; 1.2 against 1.1 equal with the three removed fields forced to 0 on the 1.1 side | sign-off `equiv`, `rtl`; `make equivalence`, `make equivalence-release` |
-| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor cannot be seen at a port | sign-off `mutants` |
+| equivalence | final netlist against synthesis and RTL | pass | sign-off `equiv`, `rtl`; `make equivalence` |
+| mutants | 85% of all, 70% in control | pass; the survivor is release 1.2's (bit 6 of `blue` in the clamp) | sign-off `mutants` |
 
-The plan estimated about 50,000 instances. One lane synthesizes to about
-20,000 cells against the estimate of 12,000, so three lanes (the count
-nearest 50,000, `runs/01_trial_count.rst` and `runs/03_outline.rst`) give
-78,434 cells after synthesis and, in the routed layout of release 1.2,
-100,233 logic cells and 1,512 spares (release 1.1: 78,693 and 99,461 logic
-cells), with 20,955 um2 of macros.
+What is closed, open and left out:
 
-What is signed off, open and left out:
-
-* Passed: in the release run of release 1.2 and in the whole sign-off
-  with `--record` of its design, the sign-off command in `hr`, `lr` and `shift` with both goals, the
-  read-back of every hand-off view and every own check but tree power
-  (`runs/23_tape_out_prep.rst`, `runs/24_release_1_2.rst`).
-* Not signed off: the design as a whole, while tree power is open.
-* Open: tree power (`signoff/pending`), 0.507 of `hr` against half with
-  the `workload` runs' activity (0.5069; release 1.1 0.5066, release 1.0
-  0.504). Leakage does not halve with the clock, which sets a floor of
-  about 0.505 for equal work per cycle, and the clock gates cut only the
-  part that scales with the clock.
-* Survivor: one mutant of the sign-off draw survives. It holds bit 6 of
-  `blue` at 0 at the input of the clamp's comparison `value > 4095` in the
-  lane output, which cannot change its result, since that value is already
-  0 or positive there and bits 12 and 13 alone decide it. Release 1.1's
-  other survivor, in the line field of a lane's saved context, went with
-  the field.
-* Weaknesses found and not mended: the scheduler's unit bench was not run
-  by `tests/unit/Makefile` until release 1.2 (it passes now); the hand-off
-  SDC names other reference registers for the port budgets than the
-  timing models' comments do; the change of `scan_en` between shift and
-  capture is timed by no model; and the `lnk_rst_n` to `in_ready` bound is
-  not in the `shift` model.
+* Closed in the RTL, each with a testbench phase that fails on release
+  1.2 and passes now: the port hold for `out_valid` and
+  `out_credit_ready` (run `reset_core`), the lane's completion of every
+  slice-line still in flight (run `credits +seed=3`, and the four-lane runs
+  of `make bench-lanes4`), and the realignment that ends only the picture
+  that was arriving (run `stall_drop`, four-lane run `drop_whole`). The
+  bench passes in every run, throughput is unchanged.
+* Open: the 600 ps floor on the low phase in `hr` at SS, missed by 0.3 ps
+  at sign-off on the recorded layout and by 2.3 ps in the own check on the
+  final one (`signoff/pending`). Every buffer of the switch and tree delays
+  a falling edge more than a rising one, and the three attempts in the
+  pending row did not win a margin.
+* Open: tree power in `lr` against half of `hr` (`signoff/pending`).
+* Open: the locked limits name a mode `capture` for `scan_clk`, which the
+  requirements do not have, so the sign-off command's `sdc` check finds a
+  limit that binds no mode (`signoff/pending`).
+* Not run: the whole sign-off of the final layout; `make
+  equivalence-release` (now taking release 1.2's RTL from its commit) and
+  its self-test; the hand-off read-back of the final layout; the Murphi
+  models, which do not model the new drain step of the realignment.
+* Weaknesses found and not mended: a realignment now lasts until the
+  pictures that arrived whole have been credited, and an `in_sof` waiting
+  meanwhile holds `in_ready` low for every stream for up to `DROP_TIMEOUT`
+  link cycles; the timer does not trace `core_rst_n` through the port
+  hold's asynchronous clear, so that path has no bound; and those of
+  release 1.2 (hand-off SDC reference registers, the `scan_en` change
+  between shift and capture, the `lnk_rst_n` to `in_ready` bound in
+  `shift`).
 * Left out or estimated by the sign-off run: DRC runs on a share of the
-  die's windows and does not judge rule classes that stock blocks break,
-  LVS has no device extraction and takes the SRAM macros as black boxes,
-  equivalence holds `scan_en` at 0, and paths, power and IR drop through
-  the SRAM macros rest on their typical-only views and are estimates
-  (`runs/23_tape_out_prep.rst`).
-* RTL freeze: the RTL was frozen at commit `4255778`. Release 1.1 changed
-  it with the power breakdown as its reason, one commit a register group,
-  and release 1.2 with the rule that every cell serves the function, one
-  commit a group of removed logic, both under the locked testbench. Flat
-  timing across a hierarchy does not apply, since the block is one level.
+  die's windows, LVS has no device extraction and takes the SRAM macros as
+  black boxes, equivalence holds `scan_en` at 0, and paths, power and IR
+  drop through the SRAM macros rest on their typical-only views.
+* RTL freeze: the RTL was frozen at commit `4255778`; releases 1.1 and 1.2
+  and this repair changed it with their stated reasons. The testbench is
+  no longer locked. Flat timing across a hierarchy does not apply, since
+  the block is one level.
 
 ## Release
 
@@ -121,8 +118,9 @@ Each release builds from its own commit; nothing in the commits of
 releases 1.0, 1.1 and 1.2 has changed since their release runs. The
 commits from `d49259d` to `0ffd230` add the design review's rows, run
 records, documents, the text of the open item and the recorded figures
-only, and the commits after `0ffd230` add the release run's record and
-documents only. `make handoff`
+only, and the commits after `0ffd230` up to `9f4c9db` add the release run's
+record and documents only. The commits after `9f4c9db` are the repairs of
+this status, which are no release. `make handoff`
 builds the views for chip integration (`doc/integration.rst`), which also
 says what changed for the top level in releases 1.1 and 1.2 and how a
 metal-only change uses the spares.
@@ -135,7 +133,7 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, the check that the committed test cases
 equal a fresh generation, the unit benches, the sign-off command's lock,
-design and bench checks, the flow to global placement, the equivalence check
+design and bench checks, the four-lane testbench runs, the flow to global placement, the equivalence check
 of the placed netlist against the RTL, the early constraint check, the
 floorplan check and the project's own checks with their self-tests. It ends
 with a line `N passed, N failed`.
@@ -145,6 +143,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | every run of the top-level testbench in Verilator |
+| `make bench-lanes4` | the listed runs of the testbench on an RTL build with four decoder lanes |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the two Murphi protocol models (outside CI, needs the `rumur` package) |
 | `make place` | the flow through timing repair and detailed placement |
@@ -152,6 +151,7 @@ Other targets:
 | `make handoff-readback` | reads every hand-off view back and checks pins, M7 bands, models and constraints |
 | `make rate-change` | the rate change under traffic on the RTL and on the final netlist |
 | `make check-clock-tree`, `make check-tree-power` | skew and insertion, and tree power in `lr` against `hr`, on the routed layout |
+| `make check-pulse-width` | the 600 ps floor of both phases at the switch output, the `ck_out` port buffer and the core registers, in `hr` and `lr` at SS and FF |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the sign-off command, the read-back of the views and the project's own checks; `SIGNOFF_FLAGS=--release` adds the command's release bars |
 
