@@ -140,7 +140,8 @@ files, mended in the commits after c48aa13:
 The new chain order gave a new layout (commit 2757698, setup +111.9 ps
 and hold +8.4 ps at the router's last report). On it we ran the flow, the
 own checks and the crossings check. Scan shift, four-state reset, SLVT
-share and M7 reservation passed; the pulse-width check failed in ``hr`` at
+share, M7 reservation and the clock tree check passed (skew 53.1 ps and
+insertion 345.1 ps in ``hr`` at SS, against 80 and 350 ps); the pulse-width check failed in ``hr`` at
 SS:
 
 .. code-block:: text

@@ -50,7 +50,7 @@ pins under 600 ps in `hr` at SS).
 | shortest pulse at the switch | 600 ps | **599.70 ps** at `spare_c8_sdfh_0/CLK`, 7 of 22,914 register clock pins under 600 ps in `hr` at SS (sign-off); own check on the flow's extraction: 616.5 ps at the switch output, 605.5 ps at the `ck_out` port buffer, 600.64 ps at the worst register; `lr` over 1,180 ps; 625 ps in simulation | sign-off `slack`, `make check-pulse-width`, `make rate-change` |
 | setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +76.6 ps in `hr`, +578.9 ps in `lr` (release 1.2: +130.4 and +601.9) | sign-off `slack` |
 | hold, SS and FF | 8 ps uncertainty | +11.0 ps at FF, +36.3 ps at SS | sign-off `slack` |
-| core clock skew and insertion | 80 ps and 350 ps | not reached in the recorded run (release 1.2: 45.1 ps and 334.5 ps) | `make check-clock-tree` |
+| core clock skew and insertion | 80 ps and 350 ps | on the final layout (commit `2757698`): skew 53.1 ps at SS and 42.7 ps at FF, insertion 345.1 ps at SS in `hr`, check passed; not reached in the recorded run (release 1.2: 45.1 ps and 334.5 ps) | `make check-clock-tree` |
 | slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off `electrical` |
 | logic power on the workload, TT | at most 24.4 mW (goal of release 1.2) | not reported by the time of this status; sign-off `power` passed its 7 items | sign-off `power`, `goals` |
 | tree power in `lr` | half of `hr` | not reached in the recorded run; open since release 1.0 at 0.507 (`signoff/pending`) | `make check-tree-power` |
