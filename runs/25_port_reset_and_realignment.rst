@@ -8,8 +8,8 @@ those of release 1.2. The record covers ``make signoff
 SIGNOFF_FLAGS=--record`` of commit c48aa13. Its layout stages had been
 built earlier in the same build folder from the same committed inputs
 (commit d4ecdda's flow, equal stamps) and were taken as built, and the GDS,
-the hand-off views and the sign-off command ran afresh. The record was
-written before that run ended.
+the hand-off views and the sign-off command ran afresh. The run was
+stopped after 100 minutes, before it ended.
 
 Defects and repairs
 -------------------
@@ -108,7 +108,7 @@ recorded run of c48aa13 gave:
    PASS  corners      14 of 14 items passed, 5267 s
 
 The checks ``constrained``, ``sdc``, ``exceptions``, ``clocks``, ``goals``
-and ``record`` had not reported when this record was written, and the own
+and ``record`` had not reported when the run was stopped, and the own
 checks of ``make signoff`` had not started, so the verdict, the logic's
 power against its goal, skew and insertion, tree power and the rate change
 on the netlist of this run are not in this record. The worst paths in the

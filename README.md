@@ -27,12 +27,11 @@ the core clock had taken out of the timer's report
 `make signoff SIGNOFF_FLAGS=--record` of commit `c48aa13`, unless a row
 names another run. Its layout stages had been built in the same build
 folder from the same committed inputs and were taken as built; the GDS,
-hand-off views, sign-off command and own checks ran afresh. By the time
-of this status the command had passed every check it had reported but
-`slack`, whose only miss is the pulse floor below (open,
-`signoff/pending`), and had not yet reported `constrained`, `sdc`,
-`exceptions`, `clocks`, `goals` and `record`; the own checks of that run
-had not started. A CI run of the same design then found three faults in
+hand-off views and sign-off command ran afresh. The run was stopped after
+100 minutes, before it had reported `constrained`, `sdc`, `exceptions`,
+`clocks`, `goals` and `record` and before its own checks, so it has no
+verdict. Every check it had reported passed but `slack`, whose only miss is
+the pulse floor below (open, `signoff/pending`). A CI run of the same design then found three faults in
 the project's own files, mended in the commits after `c48aa13`: three
 bounds from `core_rst_n` that matched no path, a scan chain that ended on a
 flop fed from another clock, and the locked capture-mode limit, which is
