@@ -71,7 +71,9 @@ puts "  skew [format %.1f $skew] ps, latest macro clock pin [format %.1f $macro_
 
 # FEED, SWITCH AND TREE
 # The late arrival at the switch gate's clock pin is the feed, the test mux output closes the
-# switch, and the rest is the tree below it.
+# switch, and the rest is the tree below it. The test mux inverts, and the upper tree turns the
+# clock back, so at its output the PLL's rising edge is a falling one. Of the two edges there, the
+# one that the rising edge launched is the earlier, since the other comes half a period later.
 set gate [dict get {hr u_gate_hr lr u_gate_lp} $mode]
 set gate_pin [get_pins -quiet u_clock_reset.u_switch.$gate.u_icg/CLK]
 set mux_pin [get_pins -quiet u_clock_reset.u_core_mux/Y]
@@ -80,7 +82,7 @@ if {[llength $gate_pin] != 1 || [llength $mux_pin] != 1} {
   exit 1
 }
 set feed [get_property $gate_pin arrival_max_rise]
-set switched [get_property $mux_pin arrival_max_rise]
+set switched [expr {min([get_property $mux_pin arrival_max_rise], [get_property $mux_pin arrival_max_fall])}]
 puts "  feed [format %.1f $feed] ps to $gate, switch and test mux [format %.1f [expr {$switched - $feed}]] ps,\
  tree [format %.1f [expr {$late - $switched}]] ps"
 

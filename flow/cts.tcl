@@ -190,10 +190,69 @@ foreach {clock sink} [list ck_hr [$gate_hr findITerm CLK] ck_lp [$gate_lp findIT
   lappend feeds $clock $sink
 }
 
-# The test mux drives the tree's root buffer. A single-strength mux gave it a 35 ps edge, and
-# timing repair sizes a swapped cell back unless it is held. Repair also took the ck_lp gate back
+# INVERTED UPPER TREE
+# Each gate and buffer from the PLL pin to a register delays a falling edge 2 to 6 ps more than a
+# rising one, most of all the test mux, the root buffer and the second level, whose inputs come
+# over the long trunks with slow edges. The low phase of ck_hr thus reached the latest registers
+# up to 27 ps short of its 625 ps, under the 600 ps floor. So the test mux inverts (AOI22, one
+# stage, on the same inputs) and the buffers two levels below the root become inverters: the
+# upper tree carries the inverted clock, in which the PLL's low phase is the high phase, and
+# there the same unevenness widens it. Every sink sees the clock through two inversions. A
+# buffer above the second level that drives a sink inverts too, and its branch stays upright.
+# Repair holds the mux at its size, since a single-strength AO22 gave the root a 35 ps edge.
+set inverter_for {BUFx12f_ASAP7_75t_SL INVx11_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL INVx13_ASAP7_75t_SL
+                  BUFx24_ASAP7_75t_SL INVx13_ASAP7_75t_SL}
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  return $buffers
+}
+proc drives_sink {inst} {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+set root_buffers [tree_buffers $core_net]
+if {[llength $root_buffers] != 1 || [llength [$core_net getITerms]] != 2} {
+  error "the test mux must drive the tree's root buffer alone"
+}
+if {[drives_sink [lindex $root_buffers 0]]} {
+  error "the tree's root buffer drives a sink"
+}
+set inverted {}
+set level [list [list [lindex $root_buffers 0] 1]]
+for {set depth 1} {[llength $level]} {incr depth} {
+  set next {}
+  foreach item $level {
+    lassign $item parent upside_down
+    foreach inst [tree_buffers [[$parent findITerm Y] getNet]] {
+      set turn [expr {$upside_down && ($depth >= 2 || [drives_sink $inst])}]
+      if {$turn} {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $inverter_for $master]} {
+          error "no inverter for the tree buffer [$inst getName] ($master)"
+        }
+        $inst swapMaster [[ord::get_db] findMaster [dict get $inverter_for $master]]
+        lappend inverted [$inst getName]
+      }
+      lappend next [list $inst [expr {$upside_down && !$turn}]]
+    }
+  }
+  set level $next
+}
+$core_mux swapMaster [[ord::get_db] findMaster AOI22x1_ASAP7_75t_SL]
+puts "cts: test mux inverts, [llength $inverted] tree buffers below it are inverters"
+
+# Timing repair sizes a swapped cell back unless it is held. Repair also took the ck_lp gate back
 # to RVT, which cost 27 ps in lr, so the switch cells are held too.
-$core_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 global_connect
 detailed_placement
 $gate_lp setPlacementStatus FIRM
@@ -239,6 +298,21 @@ set parent [lindex [lsort -integer -decreasing -stride 2 -index 1 $parents] 0]
 set parent_net [$block findNet $parent]
 
 [$port_driver findITerm A] connect $parent_net
+
+# The port takes the clock upright: the net holds an even number of inversions from the test mux
+# on, the mux's own included.
+set inversions 0
+set net $parent_net
+while {$net ne $core_net} {
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match INV* [[$driver getMaster] getName]]} {
+    incr inversions
+  }
+  set net [[$driver findITerm A] getNet]
+}
+if {$inversions % 2 == 0} {
+  error "ck_out would hang on the inverted clock at $parent"
+}
 global_connect
 detailed_placement
 
