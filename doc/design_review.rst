@@ -112,12 +112,12 @@ tape-out preparation of release 1.2 added rows 23 to 26.
      - medium
      - A 600 ps minimum pulse width is set on the core clock, and no timing
        exception starts from that clock, since the timer then drops its
-       pulse-width checks. The core test mux takes the switch clock at its
-       least uneven input. The floor is still missed in ``hr`` at SS:
-       599.70 ps at the worst of 7 register clock pins in the sign-off of
-       the layout of c48aa13, and 597.69 ps in the own check of the layout
-       of 2757698, because every buffer of the switch and tree delays a
-       falling edge more than a rising one (open in ``signoff/pending``).
+       pulse-width checks. Every gate and buffer of the switch and tree
+       delays a falling edge more than a rising one, which missed the floor
+       in ``hr`` at SS (596.83 ps at sign-off of the layout of 99259f7), so
+       the core test mux inverts and the tree's second level turns the clock
+       back: the upper tree carries the inverted clock, whose unevenness
+       widens the low phase. The own check of that layout reads 610.59 ps.
      - sign-off ``slack`` (pulse width at every core register clock pin),
        ``make check-pulse-width`` (switch output, ``ck_out`` port buffer and
        registers, ``hr`` and ``lr`` at SS and FF), pulse monitor on

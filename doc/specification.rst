@@ -608,9 +608,11 @@ Every pulse at the switch output is a whole phase of ``ck_hr`` (625 ps) or
 ``ck_lp`` (1,250 ps), or a longer low time during a change. The 625 ps phase
 of ``ck_hr`` leaves only 25 ps of duty-cycle distortion against the 600 ps
 minimum pulse. The switch gates, the test mux and every tree buffer delay a
-falling edge a few picoseconds more than a rising one, so the low phase
-narrows from the switch to the registers, and the test mux takes the switch
-clock at the input whose arc differs least. The constraints set a 600 ps
+falling edge a few picoseconds more than a rising one, so an upright tree
+narrows the low phase from the switch to the registers, by up to 27 ps at
+SS. The test mux therefore inverts, and the tree turns the clock back two
+levels below its root: in the upper tree the low phase of ``ck_hr`` is the
+high phase, which the same unevenness widens. The constraints set a 600 ps
 minimum pulse width on the core clock, which the timer checks at every
 register clock pin, and ``make check-pulse-width`` also times both phases at
 the switch output and at the ``ck_out`` port buffer, in ``hr`` and ``lr`` at
@@ -1015,8 +1017,13 @@ muxes.
   spacing. A chain of buffers costs about 30 ps a stage at SS with the late
   derate however short its wire, so the feed takes one stage. The tree is
   built in ``hr``, and the equal feeds keep both rates alike.
-* The core test mux is an AO22x2, held at that size, because it drives the
-  tree's root buffer.
+* The core test mux is written as an AO22x2 in the RTL. The layout takes an
+  AOI22x1 on the same inputs, held at that size, which inverts the clock
+  into the tree's root buffer, and the buffers two levels below the root
+  are inverters (INVx11 or INVx13), as is any buffer above them that drives
+  a register or clock gate. Every sink thus sees
+  the clock through two inversions, and the ``ck_out`` buffer's net is
+  checked for it when the buffer is hung on.
 * Every level above the leaves is routed with double spacing, and the trunks
   stay on M5 and M6.
 * The macros stay in the tree. Their clock pins came out within 2 ps of the

@@ -151,12 +151,39 @@ SS:
    pulse_width: hr slow worst register u_linestore.g_macro[0].u_sram.rdata[212]$_DFF_P_/CLK (low): 597.69 ps against 600.00, slack -2.31 ps
    pulse_width: hr slow 222 register clock pins under the floor
 
-The whole sign-off of this layout was not run, so it is not signed off.
+Whole sign-off of the final layout
+----------------------------------
 
-.. image:: cerknica_dsc_routed.png
+``make signoff SIGNOFF_FLAGS=--record`` of commit 99259f7, from an empty
+build folder, ended SIGNOFF FAIL after 8,770 s of the sign-off command:
 
-The picture was drawn by ``make routed-picture`` from the routed DEF of
-c48aa13's layout.
+.. code-block:: text
+
+   OPEN  slack        71 of 72 items passed, 4391 s
+           fail pulse_width/hr/SS: -0.003171 ns (at least 0), u_linestore.g_macro[0].u_sram.rdata[212]$_DFF_P_/CLK; 619 of 22914 endpoints miss, by 0.4326 ns in all [open: ...]
+   OPEN  sdc          32 of 33 items passed, 8770 s
+           fail unmatched: 1 tighter limits bind nothing (optional = true where only some variants have it): [[timing.clock]] capture matches no mode [open: ...]
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail logic_power_mw: 24.983 (at most 24.4)
+   SIGNOFF FAIL cerknica_dsc (not signed off): 25 passed; failed: goals; open: slack, sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: bench 19 of 19, equiv 6 of 6, gatesim 24 of
+24, crossings 20 of 20, electrical 19 of 19, clocks 27 of 27, drc 3 of 3,
+lvs 7 of 7, ir 2 of 2. The worst paths in its reports give setup
++123.8 ps in ``hr`` and +588.9 ps in ``lr`` at SS, and hold +7.0 ps at FF
+and +26.7 ps at SS. Of the own checks that followed, the hand-off
+read-back, rate change (6.62 ``ck_lp`` cycles on RTL, 6.66 on the
+netlist), clock tree, scan shift, four-state reset, SLVT share and M7
+reservation passed; tree power failed at 0.507 (3.856 of 7.612 mW), and
+pulse width failed at 597.69 ps. The figures are in ``runs/signoff.csv``
+as the run wrote them. The logic power rose 0.589 mW from release 1.2's
+24.394 mW with 141 more registers from synthesis; by class it is 8.742 mW
+in flops, 7.111 mW in the clock tree and 2.472 mW in repair buffers
+(``flow/power_breakdown.py``).
+
+No picture of this layout is kept; ``runs/cerknica_dsc_routed.png`` shows
+the layout of the run record "Inverted upper tree", which has the same
+floorplan, macros and grid.
 
 Open
 ----
@@ -164,6 +191,7 @@ Open
 * The 600 ps floor of the low phase in ``hr`` at SS (``signoff/pending``).
 * Tree power in ``lr`` against half of ``hr`` (``signoff/pending``).
 * The capture-mode limit (``signoff/pending``).
-* The whole sign-off of the final layout, ``make equivalence-release`` and
-  the hand-off read-back of the final layout were not run. The Murphi
-  models do not model the drain step of the realignment.
+* The logic power goal, failed at 24.983 mW against 24.4.
+* ``make equivalence-release`` was not run. The Murphi models do not model
+  the drain step of the realignment.
+* The pulse floor is taken up in the run record "Inverted upper tree".

@@ -26,3 +26,5 @@ spares-first-routed,696e386,3,routed,101512,38.1,0.0,8.1,,0,,22_spare_cells.rst
 tape-out-prep-1.2,d49259d,3,signoff,101745,130.4,0.0,9.7,0,0,37841,23_tape_out_prep.rst
 release-1.2,0ffd230,3,signoff,101745,130.4,0.0,9.7,0,0,37841,24_release_1_2.rst
 port-reset-realignment,c48aa13,3,signoff,,76.6,0.0,11.0,,0,,25_port_reset_and_realignment.rst
+port-reset-realignment-final,99259f7,3,signoff,,123.8,0.0,7.0,0,0,,25_port_reset_and_realignment.rst
+inverted-upper-tree,5bf198a,3,route,,53.7,0.0,5.4,0,,,26_inverted_upper_tree.rst

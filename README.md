@@ -24,43 +24,43 @@ the core clock had taken out of the timer's report
 (`runs/25_port_reset_and_realignment.rst`).
 
 **The design is not signed off.** The figures below come from the whole
-`make signoff SIGNOFF_FLAGS=--record` of commit `c48aa13`, unless a row
-names another run. Its layout stages had been built in the same build
-folder from the same committed inputs and were taken as built; the GDS,
-hand-off views and sign-off command ran afresh. The run was stopped after
-100 minutes, before it had reported `constrained`, `sdc`, `exceptions`,
-`clocks`, `goals` and `record` and before its own checks, so it has no
-verdict. Every check it had reported passed but `slack`, whose only miss is
-the pulse floor below (open, `signoff/pending`). A CI run of the same design then found three faults in
-the project's own files, mended in the commits after `c48aa13`: three
-bounds from `core_rst_n` that matched no path, a scan chain that ended on a
-flop fed from another clock, and the locked capture-mode limit, which is
-now a pending row. The new chain order gives a new layout
-(commit `2757698`), on which we ran the flow, the own checks and the
-crossings check, and not the whole sign-off. On it the own pulse-width
-check fails at the registers (597.69 ps at a line-store read register, 222
-pins under 600 ps in `hr` at SS).
+`make signoff SIGNOFF_FLAGS=--record` of commit `99259f7`, unless a row
+names another run. That run ended SIGNOFF FAIL: the logic power goal
+failed (24.983 mW against 24.4), `slack` stayed open on the pulse floor
+(596.83 ps in `hr` at SS, 619 register clock pins under 600 ps), and `sdc`
+on the locked capture-mode limit (both in `signoff/pending`); its other 25
+checks passed. Of its own checks, tree power and pulse width failed, and the
+rest passed.
+
+The layout now inverts the clock at the core test mux and turns it back two
+levels below the tree's root, so that the upper tree widens the low phase
+instead of narrowing it (commit `5bf198a`, `runs/26_inverted_upper_tree.rst`).
+On that layout the flow and the own pulse-width and clock-tree checks ran:
+the low phase reads 610.59 ps at the worst register in `hr` at SS, with no
+pin under the floor, and skew and insertion are 53.9 ps and 344.7 ps. Its
+whole sign-off had not ended when these figures were written; until it has,
+the pulse floor stays open.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput in `hr` | at least 2,000 Mpix/s | 2,295 Mpix/s | testbench run `workload`, sign-off `bench` |
 | throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr`, sign-off `bench` |
-| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 16.56 ns (6.62 cycles) on RTL, no pixel lost or repeated; the netlist run was not reached | `make rate-change` |
-| shortest pulse at the switch | 600 ps | **599.70 ps** at `spare_c8_sdfh_0/CLK`, 7 of 22,914 register clock pins under 600 ps in `hr` at SS (sign-off); own check on the flow's extraction: 616.5 ps at the switch output, 605.5 ps at the `ck_out` port buffer, 600.64 ps at the worst register; `lr` over 1,180 ps; 625 ps in simulation | sign-off `slack`, `make check-pulse-width`, `make rate-change` |
-| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +76.6 ps in `hr`, +578.9 ps in `lr` (release 1.2: +130.4 and +601.9) | sign-off `slack` |
-| hold, SS and FF | 8 ps uncertainty | +11.0 ps at FF, +36.3 ps at SS | sign-off `slack` |
-| core clock skew and insertion | 80 ps and 350 ps | on the final layout (commit `2757698`): skew 53.1 ps at SS and 42.7 ps at FF, insertion 345.1 ps at SS in `hr`, check passed; not reached in the recorded run (release 1.2: 45.1 ps and 334.5 ps) | `make check-clock-tree` |
+| rate change under traffic | 12 `ck_lp` cycles (30 ns) | 6.62 cycles on RTL and 6.66 on the netlist, no pixel lost, repeated or changed | `make rate-change` |
+| shortest pulse at the switch | 600 ps | **596.83 ps** at a line-store read register, 619 of 22,914 register clock pins under 600 ps in `hr` at SS (sign-off); own check 597.69 ps. Inverted upper tree (commit `5bf198a`), own check only: 616.5 ps at the switch output, 615.6 ps at the `ck_out` port buffer, 610.59 ps at the worst register, no pin under 600 ps; `lr` over 1,230 ps; 625 ps in simulation | sign-off `slack`, `make check-pulse-width`, `make rate-change` |
+| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +123.8 ps in `hr`, +588.9 ps in `lr` (release 1.2: +130.4 and +601.9) | sign-off `slack` |
+| hold, SS and FF | 8 ps uncertainty | +7.0 ps at FF, +26.7 ps at SS | sign-off `slack` |
+| core clock skew and insertion | 80 ps and 350 ps | skew 53.1 ps at SS, insertion 345.1 ps at SS in `hr`; inverted upper tree: 53.9 ps and 344.7 ps (release 1.2: 45.1 ps and 334.5 ps) | `make check-clock-tree` |
 | slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off `electrical` |
-| logic power on the workload, TT | at most 24.4 mW (goal of release 1.2) | not reported by the time of this status; sign-off `power` passed its 7 items | sign-off `power`, `goals` |
-| tree power in `lr` | half of `hr` | not reached in the recorded run; open since release 1.0 at 0.507 (`signoff/pending`) | `make check-tree-power` |
+| logic power on the workload, TT | at most 24.4 mW (goal of release 1.2) | **24.983 mW, failed** (release 1.2: 24.394); the repairs' logic, not reduced | sign-off `power`, `goals` |
+| tree power in `lr` | half of `hr` | 0.507 (3.856 of 7.612 mW), open since release 1.0 (`signoff/pending`) | `make check-tree-power` |
 | outline and pins | 1.4:1, die at most 70,300 um2, release 1.0's pins | unchanged from release 1.2: 308.45 x 220.32 um core, die 70,260 um2, pins as `flow/pins_1_0.tsv` | `make floorplan-check` |
 | static IR drop | 2.5% per rail | 0.58% on VDD, 0.45% on VSS | sign-off `ir` |
 | DRC and LVS | no class of error beyond a stock block's | DRC 3 of 3 and LVS 7 of 7 items pass (SRAM macros as black boxes) | sign-off `drc`, `lvs` |
-| crossings | every crossing listed | 20 of 20 items pass, with the port hold's reset crossing, which the run of `c48aa13` found unlisted and which a run of the check alone on that layout then passed | sign-off `crossings` |
-| scan shift | eight chains, one domain each | on the final layout 8 of 8 chains shift, none ends on a flop fed from another clock, none of the 126 spare flops is on a chain | `make check-scan` |
-| SLVT share | at most 28% of cells | 5.15% of 107,741 cells (final layout) | `make check-slvt` |
-| M7 reservation | a third of the tracks | 34.0% (1,664 of 4,887 tracks), no shape in a band (final layout) | `make check-m7` |
-| four-state reset | no unknown control output | none, RTL and netlist, three modes (final layout) | `make check-xstate` |
+| crossings | every crossing listed | 20 of 20 items pass | sign-off `crossings` |
+| scan shift | eight chains, one domain each | 8 of 8 chains shift, none ends on a flop fed from another clock, none of the 126 spare flops is on a chain | `make check-scan` |
+| SLVT share | at most 28% of cells | 5.15% of 107,741 cells | `make check-slvt` |
+| M7 reservation | a third of the tracks | 34.0% (1,664 of 4,887 tracks), no shape in a band | `make check-m7` |
+| four-state reset | no unknown control output | none, RTL and netlist, three modes | `make check-xstate` |
 | coverage | 90% of lines and branches | pass | sign-off `coverage` |
 | gate simulation | every run on both netlists, random and all-ones starts | 24 of 24 | sign-off `gatesim` |
 | equivalence | final netlist against synthesis and RTL | pass | sign-off `equiv`, `rtl`; `make equivalence` |
@@ -75,18 +75,24 @@ What is closed, open and left out:
   of `make bench-lanes4`), and the realignment that ends only the picture
   that was arriving (run `stall_drop`, four-lane run `drop_whole`). The
   bench passes in every run, throughput is unchanged.
-* Open: the 600 ps floor on the low phase in `hr` at SS, missed by 0.3 ps
-  at sign-off on the recorded layout and by 2.3 ps in the own check on the
-  final one (`signoff/pending`). Every buffer of the switch and tree delays
-  a falling edge more than a rising one, and the three attempts in the
-  pending row did not win a margin.
+* Open: the 600 ps floor on the low phase in `hr` at SS, missed by 3.2 ps
+  at sign-off of `99259f7` (`signoff/pending`). The inverted upper tree of
+  `5bf198a` gives 610.59 ps in the own check; the row stays until the
+  sign-off command has judged that layout.
+* The repairs are a new layout run from the RTL, not an ECO: no ECO or
+  metal-only script or patch was written for them, so none stays in the
+  tree.
+* Failed: the logic power goal of release 1.2 (24.4 mW), at 24.983 mW. The
+  repairs added 141 registers (22,788 from synthesis against release
+  1.2's 22,647) and their clock load; no attempt to win the power back
+  was made.
 * Open: tree power in `lr` against half of `hr` (`signoff/pending`).
 * Open: the locked limits name a mode `capture` for `scan_clk`, which the
   requirements do not have, so the sign-off command's `sdc` check finds a
   limit that binds no mode (`signoff/pending`).
-* Not run: the whole sign-off of the final layout; `make
-  equivalence-release` (now taking release 1.2's RTL from its commit) and
-  its self-test; the hand-off read-back of the final layout; the Murphi
+* Not run: the whole sign-off of the inverted upper tree to its end (it was
+  running when this status was written); `make equivalence-release` (now
+  taking release 1.2's RTL from its commit) and its self-test; the Murphi
   models, which do not model the new drain step of the realignment.
 * Weaknesses found and not mended: a realignment now lasts until the
   pictures that arrived whole have been credited, and an `in_sof` waiting
