@@ -117,7 +117,8 @@ tape-out preparation of release 1.2 added rows 23 to 26.
        in ``hr`` at SS (596.83 ps at sign-off of the layout of 99259f7), so
        the core test mux inverts and the tree's second level turns the clock
        back: the upper tree carries the inverted clock, whose unevenness
-       widens the low phase. The own check of that layout reads 610.59 ps.
+       widens the low phase. The sign-off of that layout (commit 5bf198a)
+       reads 609.64 ps.
      - sign-off ``slack`` (pulse width at every core register clock pin),
        ``make check-pulse-width`` (switch output, ``ck_out`` port buffer and
        registers, ``hr`` and ``lr`` at SS and FF), pulse monitor on

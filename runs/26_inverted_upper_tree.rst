@@ -81,10 +81,23 @@ and insertion were right before and after. ``signoff run --only
 equiv,structure`` on this layout passed 6 of 6 and 7 of 7 items, so the
 inverting mux and the inverters are equal to the RTL's clock.
 
-The whole ``make signoff SIGNOFF_FLAGS=--record`` of this commit had
-passed lock, size, design, structure, bench, coverage, crossings, equiv,
-lvs, corners, power and macros and was still running when this record was
-written; its verdict, slack and power are not in this record.
+The whole ``make signoff SIGNOFF_FLAGS=--record`` of this commit, still
+running when this record was written, had passed lock, size, design,
+structure, bench, coverage, crossings, equiv, lvs, electrical,
+parasitics, corners, power and macros. Its ``slack`` check met the pulse
+floor and failed only on the pending row that this layout made stale:
+
+.. code-block:: text
+
+   FAIL  slack        72 of 73 items passed, 4487 s
+           fail pending/pulse_width/hr/SS: nothing fails under the pending row cerknica_dsc:slack:pulse_width/hr/SS: remove the row
+
+   u_linestore.g_macro[4].u_sram.rdata[108]$_DFF_P_/CLK (low)    0.600000    0.609644    0.009644 (MET)
+
+The row was removed. The worst paths in its reports give setup +64.6 ps
+in ``hr`` and +598.0 ps in ``lr`` at SS, and hold +4.6 ps at FF and
++25.5 ps at SS. Its verdict, the logic power against its goal and the
+own checks that follow the command are not in this record.
 
 .. image:: cerknica_dsc_routed.png
 

@@ -35,20 +35,21 @@ rest passed.
 The layout now inverts the clock at the core test mux and turns it back two
 levels below the tree's root, so that the upper tree widens the low phase
 instead of narrowing it (commit `5bf198a`, `runs/26_inverted_upper_tree.rst`).
-On that layout the flow and the own pulse-width and clock-tree checks ran:
-the low phase reads 610.59 ps at the worst register in `hr` at SS, with no
-pin under the floor, and skew and insertion are 53.9 ps and 344.7 ps. Its
-whole sign-off had not ended when these figures were written; until it has,
-the pulse floor stays open.
+Its whole sign-off, still running when these figures were written, has
+judged its timing: the low phase reads 609.64 ps at the worst register in
+`hr` at SS, the pulse floor is met, and setup is +64.6 ps in `hr` and hold
++4.6 ps at FF. The own checks read 610.59 ps there, with skew and insertion
+of 53.9 ps and 344.7 ps. The rest of that run's verdict is not in this
+status.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput in `hr` | at least 2,000 Mpix/s | 2,295 Mpix/s | testbench run `workload`, sign-off `bench` |
 | throughput in `lr` | at least 1,000 Mpix/s | 1,147 Mpix/s | testbench run `workload_lr`, sign-off `bench` |
 | rate change under traffic | 12 `ck_lp` cycles (30 ns) | 6.62 cycles on RTL and 6.66 on the netlist, no pixel lost, repeated or changed | `make rate-change` |
-| shortest pulse at the switch | 600 ps | **596.83 ps** at a line-store read register, 619 of 22,914 register clock pins under 600 ps in `hr` at SS (sign-off); own check 597.69 ps. Inverted upper tree (commit `5bf198a`), own check only: 616.5 ps at the switch output, 615.6 ps at the `ck_out` port buffer, 610.59 ps at the worst register, no pin under 600 ps; `lr` over 1,230 ps; 625 ps in simulation | sign-off `slack`, `make check-pulse-width`, `make rate-change` |
-| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +123.8 ps in `hr`, +588.9 ps in `lr` (release 1.2: +130.4 and +601.9) | sign-off `slack` |
-| hold, SS and FF | 8 ps uncertainty | +7.0 ps at FF, +26.7 ps at SS | sign-off `slack` |
+| shortest pulse at the switch | 600 ps | **596.83 ps** at a line-store read register, 619 of 22,914 register clock pins under 600 ps in `hr` at SS (sign-off); own check 597.69 ps. Inverted upper tree (commit `5bf198a`): **609.64 ps** at sign-off, met; own check 616.5 ps at the switch output, 615.6 ps at the `ck_out` port buffer, 610.59 ps at the worst register; `lr` over 1,230 ps; 625 ps in simulation | sign-off `slack`, `make check-pulse-width`, `make rate-change` |
+| setup, SS with 5% OCV | 40 ps (`hr`) and 75 ps (`lr`) uncertainty | +123.8 ps in `hr`, +588.9 ps in `lr`; inverted upper tree +64.6 ps and +598.0 ps (release 1.2: +130.4 and +601.9) | sign-off `slack` |
+| hold, SS and FF | 8 ps uncertainty | +7.0 ps at FF, +26.7 ps at SS; inverted upper tree +4.6 ps and +25.5 ps | sign-off `slack` |
 | core clock skew and insertion | 80 ps and 350 ps | skew 53.1 ps at SS, insertion 345.1 ps at SS in `hr`; inverted upper tree: 53.9 ps and 344.7 ps (release 1.2: 45.1 ps and 334.5 ps) | `make check-clock-tree` |
 | slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | sign-off `electrical` |
 | logic power on the workload, TT | at most 24.4 mW (goal of release 1.2) | **24.983 mW, failed** (release 1.2: 24.394); the repairs' logic, not reduced | sign-off `power`, `goals` |
@@ -75,10 +76,10 @@ What is closed, open and left out:
   of `make bench-lanes4`), and the realignment that ends only the picture
   that was arriving (run `stall_drop`, four-lane run `drop_whole`). The
   bench passes in every run, throughput is unchanged.
-* Open: the 600 ps floor on the low phase in `hr` at SS, missed by 3.2 ps
-  at sign-off of `99259f7` (`signoff/pending`). The inverted upper tree of
-  `5bf198a` gives 610.59 ps in the own check; the row stays until the
-  sign-off command has judged that layout.
+* Closed: the 600 ps floor on the low phase in `hr` at SS, missed by 3.2 ps
+  at sign-off of `99259f7`, is met by the inverted upper tree of `5bf198a`
+  (609.64 ps in the sign-off command's `slack` check, which then found
+  nothing under the pending row, so the row was removed).
 * The repairs are a new layout run from the RTL, not an ECO: no ECO or
   metal-only script or patch was written for them, so none stays in the
   tree.
