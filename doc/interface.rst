@@ -79,7 +79,8 @@ port                  width  dir   function
 ====================  =====  ====  =========================================
 
 Every signal of this interface is launched and captured on the rising edge
-of ``ck_out``. ``out_pixel`` and ``out_tag`` of a lane hold while its
+of ``ck_out``, except that ``out_valid`` and ``out_credit_ready`` fall as
+``core_rst_n`` falls. ``out_pixel`` and ``out_tag`` of a lane hold while its
 ``out_valid`` is high and ``out_ready`` is low. ``out_valid`` stays high
 until its pixel is taken, except in core reset.
 
