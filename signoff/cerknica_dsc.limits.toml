@@ -36,7 +36,7 @@ period_ns = 5.0
 
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift", "capture"]
+modes = ["shift"]
 period_ns = 10.0
 
 [[timing.clock]]
@@ -51,7 +51,7 @@ uncertainty_ns = [0.008, 0.075]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift", "capture"]
+modes = ["shift"]
 uncertainty_ns = [0.008, 0.075]
 
 # INGRESS
