@@ -1379,6 +1379,9 @@ module cerknica_dsc_tb;
 
     // cuts right after a picture that arrived whole
     test_drop_whole();
+
+    // cuts deep inside a picture taller than 256 lines
+    test_drop_tall(1'b0);
   endtask
 
   // Protocol model cases not covered by the other runs: a drop while line 0 still waits in the slots,
@@ -1526,6 +1529,111 @@ module cerknica_dsc_tb;
     end
     check_lines_decoded();
     check_drops(4'b0);
+  endtask
+
+  // The first picture of a tall case is cut once the scheduler has begun more than 128 of its lines: by
+  // the in_sof of the second picture in place of slice 1 of line 140, or by a link reset after one beat
+  // of line 194. The link holds the second picture until the lines before the cut have left. The first
+  // picture must leave its whole lines from line 0, the misplaced in_sof's cut line with a fill line for
+  // slice 1, and then the second picture whole. No time-out is set, so nothing but the realignment can
+  // release the second picture's in_sof. +tallcut=N runs cut N alone.
+  task automatic test_drop_tall(input bit standalone);
+    string cuts [2] = '{"in_sof after 140 lines", "link reset after 194 lines"};
+    string names [2] = '{"tall/misplaced", "tall/linkreset"};
+    int first_cut = 0;
+    int last_cut = 1;
+    int stream = 1;
+    int second;
+    int line_beats;
+    int cut_lines;
+    int unchecked;
+    int fills;
+    int polls;
+    bit left;
+    realtime limit;
+    realtime pulse;
+    logic [31:0] data;
+    if ($value$plusargs("tallcut=%d", first_cut))
+      last_cut = first_cut;
+    if (standalone)
+      reset_all();
+    else
+      disable_streams(case_streams, "streams before the tall pictures");
+    u_ahb.write(DROP_TIMEOUT, 32'h0);
+    for (int cut = first_cut; cut <= last_cut; cut++) begin
+      load_case(names[cut]);
+      u_down.space[stream] = 8;
+      u_down.check_overrun[stream] = 1'b1;
+      u_down.drain_percent = 100;
+      configure_case();
+      second = u_link.picture_start[stream][1];
+      line_beats = slices[stream] * u_link.chunk_beats[stream];
+      cut_lines = (cut == 0) ? 140 : 194;
+      u_link.jump_stream = stream;
+      u_link.jump_at = cut_lines * line_beats + ((cut == 0) ? u_link.chunk_beats[stream] : 1);
+      u_link.jump_to = second;
+      u_link.hold_stream = stream;
+      u_link.hold_at = second;
+      unchecked = u_down.unchecked_lines;
+      fills = u_down.fill_lines;
+      $display("%t tall cut %0d: %s, %0d beats of picture 0", $realtime, cut, cuts[cut], u_link.jump_at);
+      start_traffic();
+
+      // every slice-line before the cut has left
+      limit = $realtime + 60000.0 * scale;
+      do begin
+        #(20.0 * scale);
+        left = u_down.next_line[8 * stream] >= cut_lines + ((cut == 0) ? 1 : 0);
+        for (int s = 1; s < slices[stream]; s++)
+          if (u_down.next_line[8 * stream + s] < cut_lines)
+            left = 1'b0;
+        for (int lane = 0; lane < 3; lane++)
+          if (u_down.lane_busy[lane])
+            left = 1'b0;
+      end while (!left && $realtime < limit);
+      if (!left)
+        fail($sformatf("%s: the lines before the cut never left", cuts[cut]));
+      #(200.0 * scale);
+      u_down.reset_event(1'b0, 4'(1 << stream));
+      u_down.restart_line[stream] = height[stream];
+
+      if (cut == 1) begin
+        @(posedge lnk_clk);
+        #(0.37 * 3.2 * scale);
+        pulse = (4.0 + u_link.random_below(21)) * scale;
+        lnk_rst_n = 1'b0;
+        u_link.abort_offer();
+        #(pulse);
+        lnk_rst_n = 1'b1;
+        $display("%t link reset of %0.1f ns", $realtime, pulse);
+      end
+      u_link.hold_stream = -1;
+
+      polls = 0;
+      do begin
+        read_register(IRQ_STATUS, data);
+        polls++;
+      end while (!data[stream] && polls < 4000);
+      if (!data[stream])
+        fail($sformatf("%s: stream %0d never dropped", cuts[cut], stream));
+      u_ahb.write(IRQ_STATUS, 32'h1 << stream);
+
+      limit = $realtime + 100000.0 * scale;
+      while (!(u_down.complete() && u_link.done()) && $realtime < limit)
+        #(100.0 * scale);
+      #(400.0 * scale);
+      traffic_running = 1'b0;
+      if (!u_down.complete())
+        fail($sformatf("%s: pictures incomplete, slice 0 at slice-line %0d", cuts[cut],
+                       u_down.next_line[8 * stream]));
+      if (u_down.unchecked_lines - unchecked != ((cut == 0) ? 1 : 0) ||
+          u_down.fill_lines - fills != ((cut == 0) ? 1 : 0))
+        fail($sformatf("%s: %0d lines checked by tag only and %0d fill lines", cuts[cut],
+                       u_down.unchecked_lines - unchecked, u_down.fill_lines - fills));
+      check_lines_decoded();
+      check_drops(4'b0);
+      disable_streams(case_streams, cuts[cut]);
+    end
   endtask
 
   // Each case is sent twice, so that every lane wraps a slice from the last line of a picture to line 0.
@@ -1839,6 +1947,7 @@ module cerknica_dsc_tb;
       "inflight_shared":  inflight_phase("inflight/shared", 1'b0, 1'b1, test);
       "inflight_random":  test_inflight_random();
       "drop_whole":   test_drop_whole();
+      "drop_tall":    test_drop_tall(1'b1);
       default:        fail({"no test ", test});
     endcase
     if (foreign_edges != 0)

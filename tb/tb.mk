@@ -52,7 +52,7 @@ bench-one: $(TB_SIM)
 # The same testbench around an RTL build with NUM_LANES = 4, for the runs listed here.
 TB4_DIR  := $(BUILD)/tb4
 TB4_SIM  := $(TB4_DIR)/obj/V$(TB_TOP)
-TB4_RUNS := +test=inflight_shared +test=inflight_random,+seed=3 +test=inflight_random,+seed=8 +test=drop_whole
+TB4_RUNS := +test=inflight_shared +test=inflight_random,+seed=3 +test=inflight_random,+seed=8 +test=drop_whole +test=drop_tall
 
 .PHONY: bench-lanes4
 
