@@ -497,10 +497,13 @@ for its ``in_sof`` are thrown away without a report.
 
 The scheduler then realigns the stream. It first decodes every picture that
 had arrived whole, on its credits as usual. Ingress reports the line at
-which the cut picture began, counted modulo 256 from the ``in_sof`` that
-brought the stream into step, and the scheduler stops there. The count is
-exact because a slot holds at most 32 chunks, so the scheduler is never more
-than 33 lines behind ingress. Where the scheduler had already begun the cut
+which the cut picture began, counted modulo 8,192 from the ``in_sof`` that
+brought the stream into step, and the scheduler counts the lines it begins
+in the same way and stops there. Their difference is exact because it lies
+between -4,094 and 33: a slot holds at most 32 chunks, so the scheduler is
+never more than 33 lines behind ingress, and a cut picture has fewer lines
+than the 4,095 of the largest ``S_HEIGHT``, so the scheduler is at most
+4,094 lines into it. Where the scheduler had already begun the cut
 picture, slice-lines that a lane has started finish, and every slice that
 is behind the most advanced slice of the stream completes the cut line,
 from its chunk when the chunk is whole, or else as a fill line on a chunk

@@ -153,7 +153,7 @@ module cerknica_dsc
   // INGRESS AND COMPRESSED BUFFER
   logic [NUM_STREAMS-1:0] resync;
   logic [NUM_STREAMS-1:0] stream_drop;
-  logic [NUM_STREAMS-1:0][7:0] picture_base;
+  logic [NUM_STREAMS-1:0][12:0] picture_base;
   logic                   cb_wr_valid;
   logic                   cb_wr_rewind;
   logic [3:0]             cb_wr_slot;

@@ -26,7 +26,7 @@ module dsc_ingress
   output logic [NUM_STREAMS-1:0]       stream_drop,
   output logic [NUM_STREAMS-1:0]       stream_overflow,
   output logic [NUM_STREAMS-1:0]       stream_busy,
-  output logic [NUM_STREAMS-1:0][7:0]  picture_base,   // lines ahead of the picture in progress
+  output logic [NUM_STREAMS-1:0][12:0] picture_base,   // lines ahead of the picture in progress
 
   // COMPRESSED BUFFER
   output logic                         wr_valid,
@@ -232,21 +232,22 @@ module dsc_ingress
   end
 
   // PICTURE START
-  // Lines are counted modulo 256 from the in_sof that brought the stream into
+  // Lines are counted modulo 8192 from the in_sof that brought the stream into
   // step, and the count stands still from a drop to the next in_sof, so the
-  // scheduler can decode every earlier picture before it flushes.
+  // scheduler can decode every earlier picture before it flushes. The scheduler
+  // counts the lines it begins in the same way; see dsc_sched for the range.
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
       logic       taken;
       logic       picture_end;
-      logic [7:0] base;
+      logic [12:0] base;
       taken       = head_take && head_stream == t[1:0] && (head_store || head_write);
       picture_end = taken && head_last && slice[t] == slices[t][2:0] - 3'd1 && line[t] == height[t] - 12'd1;
-      base        = (taken && head_sync) ? 8'd0 : picture_base[t];
+      base        = (taken && head_sync) ? 13'd0 : picture_base[t];
       if (rst) begin
-        picture_base[t] <= 8'd0;
+        picture_base[t] <= 13'd0;
       end else begin
-        picture_base[t] <= picture_end ? base + height[t][7:0] : base;
+        picture_base[t] <= picture_end ? base + {1'b0, height[t]} : base;
       end
     end
   end

@@ -23,7 +23,7 @@ module dsc_sched
   // INGRESS AND COMPRESSED BUFFER
   input  logic [NUM_STREAMS-1:0]             stream_drop,
   input  logic [NUM_STREAMS-1:0]             ingress_busy,
-  input  logic [NUM_STREAMS-1:0][7:0]        picture_base,   // lines ahead of the picture ingress was in
+  input  logic [NUM_STREAMS-1:0][12:0]       picture_base,   // lines ahead of the picture ingress was in
   output logic [NUM_STREAMS-1:0]             resync,
   input  logic [NUM_SLOTS-1:0][5:0]          slot_fill,
   output logic                               flush_valid,
@@ -71,7 +71,7 @@ module dsc_sched
   logic [NUM_STREAMS-1:0][11:0]          cursor_line;   // picture line
   logic [NUM_STREAMS-1:0][15:0]          line_seq;      // lines begun since core reset
   logic [NUM_STREAMS-1:0][15:0]          limit;         // credited lines since core reset
-  logic [NUM_STREAMS-1:0][7:0]           aligned_lines; // lines begun since ingress came into step
+  logic [NUM_STREAMS-1:0][12:0]          aligned_lines; // lines begun since ingress came into step
   logic [NUM_STREAMS-1:0]                drop_seen;
   logic [NUM_STREAMS-1:0][2:0]           flush_count;
 
@@ -130,13 +130,18 @@ module dsc_sched
   end
 
   // LINES BEFORE THE CUT PICTURE
+  // Both counts run modulo 8192 from the in_sof that brought the stream into
+  // step, so their difference is exact while it lies in -4096 to 4095. It
+  // lies in -4094 to 33: the scheduler is at most 33 lines behind ingress,
+  // whose count holds whole pictures only, and at most 4,094 lines into a cut
+  // picture, which has fewer lines than S_HEIGHT's 4,095.
   logic [NUM_STREAMS-1:0] before_cut;
 
   always_comb begin
     for (int t = 0; t < NUM_STREAMS; t++) begin
-      logic [7:0] lines_left;
+      logic [12:0] lines_left;
       lines_left    = picture_base[t] - aligned_lines[t];
-      before_cut[t] = !lines_left[7] && lines_left != 8'd0;
+      before_cut[t] = !lines_left[12] && lines_left != 13'd0;
     end
   end
 
@@ -307,7 +312,7 @@ module dsc_sched
         cursor_slice[t]  <= 3'd0;
         cursor_line[t]   <= 12'd0;
         line_seq[t]      <= 16'd0;
-        aligned_lines[t] <= 8'd0;
+        aligned_lines[t] <= 13'd0;
         limit[t]         <= 16'd0;
         drop_seen[t]     <= 1'b0;
         flush_count[t]   <= 3'd0;
@@ -319,7 +324,7 @@ module dsc_sched
             cursor_slice[t]  <= 3'd0;
             cursor_line[t]   <= (cursor_line[t] == height[t] - 12'd1) ? 12'd0 : cursor_line[t] + 12'd1;
             line_seq[t]      <= line_seq[t] + 16'd1;
-            aligned_lines[t] <= aligned_lines[t] + 8'd1;
+            aligned_lines[t] <= aligned_lines[t] + 13'd1;
           end else begin
             cursor_slice[t] <= cursor_slice[t] + 3'd1;
           end
@@ -328,7 +333,7 @@ module dsc_sched
         case (state[t])
           OFF: begin
             drop_seen[t]     <= 1'b0;
-            aligned_lines[t] <= 8'd0;
+            aligned_lines[t] <= 13'd0;
             if (param_start && param_stream == 2'(t)) begin
               state[t]        <= INIT;
               cursor_slice[t] <= 3'd0;
@@ -366,7 +371,7 @@ module dsc_sched
               if (flush_last) begin
                 state[t]         <= stream_enable[t] ? RUN : OFF;
                 drop_seen[t]     <= 1'b0;
-                aligned_lines[t] <= 8'd0;
+                aligned_lines[t] <= 13'd0;
                 cursor_slice[t]  <= 3'd0;
                 cursor_line[t]   <= 12'd0;
               end

@@ -29,7 +29,7 @@ module dsc_ingress_tb;
   logic [NUM_STREAMS-1:0]       stream_drop;
   logic [NUM_STREAMS-1:0]       stream_overflow;
   logic [NUM_STREAMS-1:0]       stream_busy;
-  logic [NUM_STREAMS-1:0][7:0]  picture_base;
+  logic [NUM_STREAMS-1:0][12:0] picture_base;
 
   logic               wr_valid;
   logic               wr_rewind;

@@ -25,7 +25,7 @@ module dsc_sched_tb;
   logic [NUM_STREAMS-1:0]             sched_busy;
   logic [NUM_STREAMS-1:0]             stream_drop;
   logic [NUM_STREAMS-1:0]             ingress_busy;
-  logic [NUM_STREAMS-1:0][7:0]        picture_base;
+  logic [NUM_STREAMS-1:0][12:0]       picture_base;
   logic [NUM_STREAMS-1:0]             resync;
   logic [NUM_SLOTS-1:0][5:0]          slot_fill;
   logic                               flush_valid;
@@ -177,7 +177,7 @@ module dsc_sched_tb;
       source_slice[t]   = 0;
       source_line[t]    = 0;
       source_picture[t] = 0;
-      picture_base[t]   = 8'd0;
+      picture_base[t]   = 13'd0;
     end
     if (source_slice[t] == link_stop_at[t]) begin
       return;
@@ -195,7 +195,7 @@ module dsc_sched_tb;
       source_line[t]  = (source_line[t] + 1) % int'(height[t]);
       if (source_line[t] == 0) begin
         source_picture[t]++;
-        picture_base[t] = picture_base[t] + height[t][7:0];
+        picture_base[t] = picture_base[t] + {1'b0, height[t]};
       end
     end
   endtask
@@ -482,7 +482,7 @@ module dsc_sched_tb;
         drop_cuts[t]     = 1'b0;
         cut_picture[t]   = -1;
         source_picture[t] = 0;
-        picture_base[t]  = 8'd0;
+        picture_base[t]  = 13'd0;
         expect_slice[t]  = 0;
         expect_line[t]   = 0;
         lines_started[t] = 0;
