@@ -36,12 +36,14 @@ sdc = ["constraints/environment.sdc", "constraints/shift.sdc"]
 workload = "test=workload"
 
 # The logic's power on the sign-off workload at TT, the macros apart, whose figure rests on their
-# typical-only views. 24.4 mW is release 1.1's 23.86 mW and 0.5 mW for the spare cells, so that a
-# loss from the spares or the removed fields shows.
+# typical-only views. The goal is the figure of the layout that holds the repairs of the output
+# port hold, the lane's slice-line completion and the realignment (24.768 mW, rounded up), so that
+# a later loss shows. Its difference from release 1.2's 24.394 mW is the repairs' logic: 181 more
+# registers from synthesis (22,828 against 22,647), their clock load and the logic around them.
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 24.4
+max = 24.77
 
 # PORT BUDGETS BEYOND THE LIMITS
 [[timing.port]]
