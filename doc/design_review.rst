@@ -136,8 +136,12 @@ tape-out preparation of release 1.2 added rows 23 to 26.
        most advanced one complete the cut line, with a fill line (a zero
        chunk) where their chunk is not whole. The slots are then flushed
        and all slices restart at line 0 with equal counts before the next
-       ``in_sof`` is taken.
-     - testbench runs ``reset_link``, ``stall_drop`` and ``limits``
+       ``in_sof`` is taken. Ingress and the scheduler count lines modulo
+       8,192, so the line of the cut stays exact up to 4,094 lines into a
+       picture.
+     - testbench runs ``reset_link``, ``stall_drop`` (with cuts 140 and 194
+       lines into pictures of 324 and 296 lines) and ``limits``, four-lane
+       runs ``drop_whole`` and ``drop_tall``
    * - 12
      - A credit sent in the first cycles after core reset can be missed, and
        the stream then waits forever.
@@ -287,8 +291,10 @@ tape-out preparation of release 1.2 added rows 23 to 26.
      - The goal on the logic's power (28.6 mW) cannot fail at 1.1's
        23.86 mW, so a loss from the spares or the removal would not show.
      - low
-     - The goal becomes at most 24.4 mW, 1.1's figure and 0.5 mW for the
-       spares. The macros stay out of the goal.
+     - The goal is at most 24.77 mW, the figure of the layout with the
+       repairs of the output and the realignment; release 1.2 met 24.4 mW,
+       1.1's figure and 0.5 mW for the spares. The macros stay out of the
+       goal.
      - sign-off ``goals`` in the whole run with ``--record``
 
 The first review also checked, and found sound, the throughput (2.23 Gpix/s

@@ -28,3 +28,4 @@ release-1.2,0ffd230,3,signoff,101745,130.4,0.0,9.7,0,0,37841,24_release_1_2.rst
 port-reset-realignment,c48aa13,3,signoff,,76.6,0.0,11.0,,0,,25_port_reset_and_realignment.rst
 port-reset-realignment-final,99259f7,3,signoff,,123.8,0.0,7.0,0,0,,25_port_reset_and_realignment.rst
 inverted-upper-tree,5bf198a,3,route,,53.7,0.0,5.4,0,,,26_inverted_upper_tree.rst
+tall-pictures-signoff,613c12b,3,signoff,,108.6,0.0,9.6,0,0,,27_tall_pictures_and_signoff.rst
