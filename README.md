@@ -66,9 +66,12 @@ What is closed, open and left out:
   slice-line still in flight (run `credits +seed=3`, and the four-lane runs
   of `make bench-lanes4`), the realignment that ends only the picture
   that was arriving (run `stall_drop`, four-lane run `drop_whole`), and
-  the line count of the realignment for cuts up to 4,094 lines into a
-  picture (run `stall_drop`, four-lane run `drop_tall`). The bench passes
-  in every run, throughput is unchanged.
+  the line count of the realignment, 13 bits wide so that it stays exact
+  up to 4,094 lines into a cut picture (run `stall_drop`, four-lane run
+  `drop_tall`, with cuts 140 and 194 lines into pictures of 324 and 296
+  lines in `hr`; the bound for deeper cuts and for `lr` is the
+  specification's argument, not a run). The bench passes in every run,
+  throughput is unchanged.
 * Closed: the 600 ps floor on the low phase in `hr` at SS, by the inverted
   upper tree (607.86 ps at sign-off).
 * Closed: the locked limits give `scan_clk` to the mode `shift` only, and
